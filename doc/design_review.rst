@@ -1,0 +1,169 @@
+Design review
+=============
+
+The block plan was reviewed before design work by reading it against the
+requirements, along three lines: ordinary operation, limits with errors and
+mode changes, and the budgets. A second reading of the plan added cases S1 to
+S5. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. The status of each test is
+kept in the verification plan and in the README, not here.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A CT update needs the turn rate, the S pivots, d2 and log det S at the
+       shared units at the west end, and results finishing at PE 3 must reach
+       banks 0 to 2. The plan had no path back from the east end of the array.
+     - serious
+     - A registered return path from the east end to the shared units, to the
+       entry of PE 0 and to every bank's writeback. The array and the shared
+       units form a ring, and the schedule counts its latency.
+     - Testbench run ``workload`` (every beat of a 32-track scan against the
+       reference model).
+   * - R2
+     - csb1 and addr1[1:3] sit on the east face of every macro and addr1[4:7]
+       on its outer face. With column 3 flush with the east core edge, eight
+       nets of that column have no access.
+     - serious
+     - A channel on both sides of every column, at least 20 um east of column
+       3. Read-address traffic uses the channel east of its column and
+       writeback the channel west of it.
+     - Floorplan check (channel widths) on the placed run. Opens on macro
+       pins are judged by the routed run, which is not made yet.
+   * - R3
+     - Writeback to the south row travels about 900 um and to the north row a
+       few microns, so a layout-driven schedule gives different cycle counts
+       for tracks 0 to 15 and 16 to 31.
+     - serious
+     - One writeback latency (3 cycles) for both rows, the north row padded.
+       The schedule does not depend on the row of a track.
+     - Testbench run ``cycles`` (every record's update cycles against the
+       reference model, tracks in both rows) and the bank testbench (read
+       and writeback latency of both rows).
+   * - R4
+     - With ``track_ready`` low after beat 2 of a record and no stall path in
+       the array, the remaining beats were lost.
+     - serious
+     - A record starts only when the track buffer has room for all three
+       beats.
+     - Testbench run ``backpressure`` (1, B-1, B, B+1 and 10,000 cycles at
+       every beat position, B = 3).
+   * - R5
+     - A transition matrix written over several APB cycles could be applied
+       half new, a write during a pending request could change the word being
+       sampled, and ``presetn`` alone could clear it mid-transfer.
+     - serious
+     - Working registers, a commit into a held snapshot without reset that is
+       stable from request to acknowledge, applied between tracks; a commit
+       while pending is refused with ``apb_pslverr``; a generation count in
+       every record.
+     - Testbench runs ``commit``, ``reset_core`` and ``reset_apb``; the
+       crossing testbench (every applied configuration equals one committed
+       snapshot).
+   * - R6
+     - At zero turn rate sin(wT)/w and (1 - cos wT)/w are 0/0, and a pivot
+       test ``p <= 0`` does not catch NaN, so the track is lost through mixing.
+     - serious
+     - Series terms below a fixed abs(wT), pivots tested as ``p > p_min``,
+       range clamped before 1/r.
+     - Testbench run ``ct_zero`` (w = 0, +-1e-7 rad/s and the switch point
+       +-1 ulp); reference model tests of the same cases.
+   * - R7
+     - A target entering a 0.3 g turn leaves the CV gate first. Coasting the
+       whole track keeps probability from moving to CT, and updating CV with
+       an 11-sigma innovation corrupts it.
+     - serious
+     - Each model is gated on its own. An out-of-gate model only predicts and
+       takes the likelihood floor, and the track coasts only when all three
+       are outside.
+     - Testbench run ``turn_gate`` (a turn crossing the CV gate only, and a
+       detection outside all gates).
+   * - R8
+     - The limits hold neither the read latency nor the cell estimate tightly.
+     - minor
+     - Not adopted as a limit. The cell ceiling stays at 80,000 because
+       synthesis settings alone move a count by half. The read latency is
+       held by an RTL assertion and the bank testbench, and per-track cycle
+       identity by the top-level testbench.
+     - Bank testbench; RTL assertion in the operand bank; testbench run
+       ``cycles``.
+   * - R9
+     - At about 10.5 um2 a cell, the 46% rule gives a die of about 2,228 x
+       1,114 um, which squeezes the west region to 91% density.
+     - serious
+     - The outline is derived from the first synthesis, with the shared units
+       at the west end of a full-width band and only the APB, crossing,
+       reset and detection buffer logic in a narrow west strip.
+     - Floorplan note (outline derivation) and the placed run.
+   * - R10
+     - Street and channels hold few cells, so band and west region end at 62%
+       before and 70 to 76% after the tree, where 74% did not route.
+     - serious
+     - Band and strip at or below 56% before the tree; street and south
+       channel used for the bank datapath.
+     - Density map of the placed run, held by the floorplan check.
+   * - R11
+     - With a 7,000-cell PE, "nearest 40,000 cells" picks N_PE = 3, which
+       gives nine macros and breaks the floorplan and the 800-cycle update.
+     - serious
+     - The size is eight macros and about 40,000 cells together. N_PE stays 4
+       unless its count falls outside 30,000 to 50,000 cells.
+     - First synthesis, cell count by unit (synthesis record in runs/).
+   * - S1
+     - A track with no detection in a scan was not predicted, so its next
+       update used one scan interval on a state two intervals old, and two
+       detections in one scan advanced time twice.
+     - serious
+     - The detection word carries a coast bit and a scan tag. The engine
+       sends a coast word for every initialised track missed in a scan, and
+       dt is the tag difference times T, so a second word in one scan has
+       dt = 0.
+     - Reference model tests (coast and repeated tag); testbench run
+       ``workload`` (coast words in the scan).
+   * - S2
+     - A core reset during a pending commit could leave the APB side pending
+       forever, and ``presetn`` during the core's capture could load a mix of
+       old bits and zeros.
+     - serious
+     - Four-phase handshake that sees both synchronized resets; the snapshot
+       has no reset; a core reset drops the pending commit, and the core
+       accepts no detection until a commit after its reset is applied.
+     - Crossing testbench (each reset alone in mid-handshake); testbench
+       runs ``reset_core`` and ``reset_apb``.
+   * - S3
+     - Mixing models of different state sizes with missing terms read as zero
+       pulls CT's turn rate from 0.30 to 0.20 rad/s in every scan.
+     - serious
+     - Where a source model lacks a component, mixing uses the destination
+       model's own mean and covariance terms for it.
+     - Reference model test (mixing of the turn rate) and testbench run
+       ``turn_gate``.
+   * - S4
+     - A 10% margin on typical SRAM timing does not cover the slow corner,
+       where the supply alone is 11% below typical.
+     - serious
+     - At the slow corner the macro's typical tables are scaled by the
+       typical-to-slow ratio measured on standard-cell arcs, and the 10%
+       derate is applied on top. Results on the macro are estimates.
+     - Technology set-up (estimated slow and fast macro views) and the
+       placed timing run.
+   * - S5
+     - A 512-word reference model that takes its writeback latency from the
+       new design cannot show that latency is unchanged.
+     - serious
+     - The reference organisation's latencies are fixed from the single-macro
+       bank (4-cycle read, 3-cycle writeback), independently of the new
+       floorplan. The new bank fits its extra south stage into the same 3
+       cycles.
+     - Reference model cycle comparison of both organisations; testbench run
+       ``cycles``.

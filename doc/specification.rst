@@ -1,0 +1,260 @@
+Dulcimer-IMM specification
+==========================
+
+Dulcimer-IMM updates the 32 tracks of a corner radar once per scan with an
+interacting-multiple-model filter. Every track carries three extended Kalman
+filters, constant velocity (CV), constant turn (CT) and constant acceleration
+(CA), whose states and covariances live in eight 256x32 SRAMs. The block is
+one flat level, ``dulcimer_imm``, in sky130hd at 80 MHz, of about 40,000
+cells. Flat timing is therefore the sign-off timing.
+
+The port-level behaviour is in the interface note, the filter's arithmetic in
+the algorithm note, the instruction set and the program in the schedule note,
+the number formats and shared units in the arithmetic note, the configuration
+crossing in the crossing note and the layout in the floorplan note. This
+document holds the plan that ties them together.
+
+Operation
+---------
+
+A detection word names a track, a scan tag and a polar measurement. For each
+word the block:
+
+- mixes the three models' states and covariances with the Markov transition
+  probabilities and the track's mode probabilities;
+- predicts each model over ``dt = k * T``, where k follows from the scan tags;
+- forms the predicted range, azimuth and range rate and their Jacobian, the
+  innovation covariance S and its factors, the Mahalanobis distance d2 and
+  log det S;
+- gates each model on its own, updates the models inside their gates, and
+  lets the others only predict and take the likelihood floor;
+- forms the log-likelihoods, normalises them by log-sum-exp into new mode
+  probabilities with a floor, and writes everything back;
+- sends a record of three beats with the combined estimate, the mode
+  probabilities, the status word and the combined covariance diagonal.
+
+A track that has no measurement in a scan gets a coast word from the
+detection engine, so it is predicted and output every scan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - Unit
+     - Function
+     - Clock
+     - Cell budget
+   * - ``detection_buffer``
+     - 128-bit valid/ready skid buffer at the detection pins
+     - clk
+     - 1,000
+   * - ``track_buffer``
+     - 8-beat output buffer; a record starts only with three free beats
+     - clk
+     - 1,000
+   * - ``sequencer``
+     - hardwired state machine with loop counters; steps through the
+       program's kernels, issues bank reads and writebacks, PE and shared
+       unit operations; keeps the per-track flags and scan tags
+     - clk
+     - 2,500
+   * - ``pe`` (x4)
+     - FP32 fused multiply-add, fully pipelined (5 cycles), local registers,
+       west input and east output of the linear array
+     - clk, gated
+     - 6,500 each
+   * - ``operand_bank`` (x4)
+     - two 256x32 macros; 4-cycle operand read and 3-cycle writeback, the
+       same for both rows
+     - clk
+     - 600 each
+   * - ``return_path``
+     - registered path from the east end of the array to the shared units,
+       to PE 0 and to every bank's writeback
+     - clk
+     - in the array
+   * - ``cordic``
+     - range and azimuth by vectoring, sine and cosine by rotation, angle
+       wrap
+     - clk, gated
+     - 3,000
+   * - ``rsqrt_seed``
+     - reciprocal and inverse-square-root seeds from tables
+     - clk, gated
+     - 1,000
+   * - ``mixing_unit``
+     - log-domain helpers with exponent and log tables
+     - clk, gated
+     - 3,000
+   * - ``apb_registers``
+     - APB3 slave, working registers, status
+     - pclk
+     - 2,000 with the crossing
+   * - ``config_crossing``
+     - snapshot and four-phase handshake to the core
+     - pclk, clk
+     - in the line above
+
+The budget adds up to about 41,900 cells. The first synthesis counts cells by
+unit and the figures are kept in the synthesis record in runs/.
+
+Memories and sizing
+-------------------
+
+N_PE is planned at 4. Each PE owns a bank of two
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, so eight macros keep the 32
+tracks of 64 words. The rule of the plan keeps N_PE at 4 unless the first
+synthesis falls outside 30,000 to 50,000 cells. The withdrawn 512x32 shape
+is used nowhere. The technology set-up builds the memory list from the
+installed kit without it, and the build stops when a netlist names it.
+
+Bank p holds 16 words of every track. The bank word address is
+``{track[4:0], word[3:0]}``. Its top bit selects macro 0 (north row, tracks 0
+to 15) or macro 1 (south row, tracks 16 to 31). The R port serves operand
+reads and the RW port takes writeback only.
+
+.. list-table:: Operand read, both rows
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+   * - 0
+     - address register
+     - street
+   * - 1
+     - macro samples the address, data after the falling edge
+     - macro
+   * - 2
+     - capture flop
+     - street, at the macro
+   * - 3
+     - transport flop
+     - street or channel
+   * - 4
+     - PE input register, bank select in front of it
+     - band, under the PE
+
+The read takes exactly 4 cycles from the address register to the PE input
+register for both rows, as in the 512-word design. Writeback takes 3 cycles
+from the bank's input register to the macro's write edge: input register,
+transport flop, and a last stage that sits in the south channel for the south
+row and is a padding flop for the north row. The 512-word reference
+organisation (one 512x32 macro per PE) has the same 4-cycle read and 3-cycle
+writeback, taken from the single-macro bank, so the program and every
+record's cycle count are the same in both organisations.
+
+The program never reads a bank word at the edge at which it is written. An
+assertion in the bank checks this.
+
+Each macro is taken at 8 mW when active. The macro has a typical Liberty
+view only. At the slow and fast corners we use views whose tables are the
+typical ones scaled by the ratio that the kit's standard cells show between
+the corners, and add the 10% derate of the limits on top, so all figures on
+macro paths are estimates. The 0.04 ns transition limit on the macro's
+address and mask pins, which no cell meets, is listed in the sign-off
+configuration with its reason.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Registers
+   * - ``clk``
+     - 12.5 ns
+     - 50 ns
+     - core, banks, stream buffers, core side of the crossing
+   * - ``pclk``
+     - 40 ns
+     - 50 ns
+     - APB registers, APB side of the crossing
+
+``clk`` and ``pclk`` are asynchronous. The only signals between them are the
+request and acknowledge of the configuration crossing, each through a
+two-flop synchronizer, the synchronized resets, and the snapshot, which is
+held stable from request to acknowledge. The constraints bound these paths by
+a maximum delay and do not time them as synchronous paths.
+
+Each reset is asserted asynchronously and released through a synchronizer on
+its own clock. ``test_mode`` bypasses the reset synchronizers. What each reset
+alone does is specified in the interface note.
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
+both clocks run at 50 ns. Every flop is a scan flop. There are 8 chains, 7 on
+``clk`` and 1 on ``pclk``, stitched by placement. No chain mixes clocks or
+ends on a synchronizer's first stage. The clock gates
+(``sky130_fd_sc_hd__sdlclkp``) serve each PE, ``cordic``, ``rsqrt_seed``,
+``mixing_unit`` and the configuration shadow, and take ``scan_en`` as test
+enable. SRAMs, clock gates and synchronizers are instantiated only inside
+their wrappers.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long edge east-west. The macros stand in two
+rows of four, column p under PE p. The north row is mirrored (MX) and the
+south row is R0, so the read ports of both rows face a street between them.
+Every column has a channel on both sides, at least 20 um east of column 3.
+The logic band runs the full width along the north edge, with the shared
+units and the sequencer at the west end above column 0 and the track buffer at
+the north-east corner. A narrow west strip holds the APB registers, the
+crossing, the reset synchronizers and the detection buffer. Both streams
+leave on the north edge, detections on the west half and tracks on the east
+half, each with bit 0 at its west end. APB, clocks, resets and scan pins sit
+on the west edge. The derivation of the outline, the channels and the grid is
+in the floorplan note.
+
+Signals use met1 to met4. The grid has met1 rails, met4 vertical straps and
+met5 horizontal straps over the whole die, and met5 straps tie the macros'
+met4 supply pins. Supply enters where the parent's ring meets the met5
+straps' ends on the west and east edges, and the drop analysis feeds only
+those points.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Setup
+     - 12.5 ns at ss_100C_1v60
+     - 0.4 ns uncertainty, 5% derate on cells and nets, 10% on the macros on
+       top of their estimated slow view
+   * - Hold
+     - 50 ps uncertainty
+     - at ss_100C_1v60 and ff_n40C_1v95
+   * - Macro read data
+     - half a cycle
+     - data leaves after the falling edge, so the capture flop sees 6.25 ns
+       less the macro's clock-to-data, uncertainty and derate
+   * - Track update
+     - about 800 cycles
+     - program length at N_PE = 4, identical to the 512-word reference
+   * - Scan of 32 tracks
+     - 80,000 cycles (1 ms)
+     - 32 updates of about 800 cycles take about 25,600 cycles
+   * - IR drop
+     - 3% per rail at tt_025C_1v80
+     - each SRAM at 8 mW, fed at the west and east strap ends. The limit is
+       this level's share; the parent's ring and package drop come on top.
+   * - Density
+     - 56% in band and strip before the clock tree
+     - taps, repair and the tree add 7 to 10 points, and about 68% routes on
+       four layers
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The outline is computed again from the frozen
+netlist at 46% starting utilization and 2:1, and then fixed.

@@ -1,0 +1,159 @@
+// Operand bank of one PE: two macros behind a 4-cycle read and a 3-cycle writeback.
+module operand_bank
+  import dulcimer_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rd_en,
+  input  logic [8:0]  rd_addr,
+  output logic        rd_valid,
+  output logic [31:0] rd_data,
+  input  logic        wr_en,
+  input  logic [8:0]  wr_addr,
+  input  logic [31:0] wr_data
+);
+
+  // READ ADDRESS REGISTER
+  logic       rd_en_q;
+  logic [8:0] rd_addr_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) rd_en_q <= 1'b0;
+    else        rd_en_q <= rd_en;
+  end
+
+  always_ff @(posedge clk) rd_addr_q <= rd_addr;
+
+  logic north_read, south_read;
+
+  assign north_read = rd_en_q & ~rd_addr_q[8];
+  assign south_read = rd_en_q &  rd_addr_q[8];
+
+  // WRITEBACK STAGES
+  logic        wb1_en_q, wb2_en_q;
+  logic [8:0]  wb1_addr_q, wb2_addr_q;
+  logic [31:0] wb1_data_q, wb2_data_q;
+  logic        north_pad_en_q, south_channel_en_q;
+  logic [7:0]  north_pad_addr_q, south_channel_addr_q;
+  logic [31:0] north_pad_data_q, south_channel_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb1_en_q           <= 1'b0;
+      wb2_en_q           <= 1'b0;
+      north_pad_en_q     <= 1'b0;
+      south_channel_en_q <= 1'b0;
+    end else begin
+      wb1_en_q           <= wr_en;
+      wb2_en_q           <= wb1_en_q;
+      north_pad_en_q     <= wb2_en_q & ~wb2_addr_q[8];
+      south_channel_en_q <= wb2_en_q &  wb2_addr_q[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb1_addr_q           <= wr_addr;
+    wb1_data_q           <= wr_data;
+    wb2_addr_q           <= wb1_addr_q;
+    wb2_data_q           <= wb1_data_q;
+    north_pad_addr_q     <= wb2_addr_q[7:0];
+    north_pad_data_q     <= wb2_data_q;
+    south_channel_addr_q <= wb2_addr_q[7:0];
+    south_channel_data_q <= wb2_data_q;
+  end
+
+  // MACROS
+  logic [31:0] north_dout, south_dout;
+
+  sram_256x32 u_sram_north (
+    .clk     (clk),
+    .wr_en   (north_pad_en_q),
+    .wr_addr (north_pad_addr_q),
+    .wr_data (north_pad_data_q),
+    .rd_en   (north_read),
+    .rd_addr (rd_addr_q[7:0]),
+    .rd_data (north_dout)
+  );
+
+  sram_256x32 u_sram_south (
+    .clk     (clk),
+    .wr_en   (south_channel_en_q),
+    .wr_addr (south_channel_addr_q),
+    .wr_data (south_channel_data_q),
+    .rd_en   (south_read),
+    .rd_addr (rd_addr_q[7:0]),
+    .rd_data (south_dout)
+  );
+
+  // CAPTURE AND TRANSPORT
+  logic        macro_valid_q, capture_valid_q, transport_valid_q;
+  logic        macro_row_q, capture_row_q, transport_row_q;
+  logic [31:0] north_capture_q, south_capture_q;
+  logic [31:0] north_transport_q, south_transport_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_valid_q     <= 1'b0;
+      capture_valid_q   <= 1'b0;
+      transport_valid_q <= 1'b0;
+    end else begin
+      macro_valid_q     <= rd_en_q;
+      capture_valid_q   <= macro_valid_q;
+      transport_valid_q <= capture_valid_q;
+    end
+  end
+
+  // The macro output changes only after a read, so the data flops run without enables.
+  always_ff @(posedge clk) begin
+    macro_row_q       <= rd_addr_q[8];
+    capture_row_q     <= macro_row_q;
+    transport_row_q   <= capture_row_q;
+    north_capture_q   <= north_dout;
+    south_capture_q   <= south_dout;
+    north_transport_q <= north_capture_q;
+    south_transport_q <= south_capture_q;
+  end
+
+  // BANK SELECT
+  assign rd_valid = transport_valid_q;
+  assign rd_data  = transport_row_q ? south_transport_q : north_transport_q;
+
+`ifndef SYNTHESIS
+  // ASSERTIONS
+
+  // Both ports sampling one word at one edge leave the read undefined.
+  north_collision: assert property (@(posedge clk) disable iff (!rst_n)
+    !(north_read && north_pad_en_q && rd_addr_q[7:0] == north_pad_addr_q))
+    else $error("operand_bank %m: north word %0d read at its write edge", rd_addr_q[7:0]);
+
+  south_collision: assert property (@(posedge clk) disable iff (!rst_n)
+    !(south_read && south_channel_en_q && rd_addr_q[7:0] == south_channel_addr_q))
+    else $error("operand_bank %m: south word %0d read at its write edge", rd_addr_q[7:0]);
+
+  // Shadow of every read: the word the macro drove after edge e+1 is on rd_data before edge e+4.
+  logic [READ_CYCLES:1] check_en_q;
+  logic [READ_CYCLES:1] check_row_q;
+  logic [31:0]          check_word_q [READ_CYCLES-1:READ_CYCLES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) check_en_q <= '0;
+    else        check_en_q <= {check_en_q[READ_CYCLES-1:1], rd_en};
+  end
+
+  always_ff @(posedge clk) begin
+    check_row_q                 <= {check_row_q[READ_CYCLES-1:1], rd_addr[8]};
+    check_word_q[READ_CYCLES-1] <= check_row_q[2] ? south_dout : north_dout;
+    check_word_q[READ_CYCLES]   <= check_word_q[READ_CYCLES-1];
+  end
+
+  read_latency: assert property (@(posedge clk) disable iff (!rst_n)
+    rd_valid == check_en_q[READ_CYCLES])
+    else $error("operand_bank %m: rd_valid does not follow rd_en by %0d cycles", READ_CYCLES);
+
+  read_data: assert property (@(posedge clk) disable iff (!rst_n)
+    check_en_q[READ_CYCLES] |-> rd_data === check_word_q[READ_CYCLES])
+    else $error("operand_bank %m: %s read not delivered after %0d cycles",
+                check_row_q[READ_CYCLES] ? "south" : "north", READ_CYCLES);
+`endif
+
+endmodule

@@ -1,0 +1,44 @@
+set sources [lassign $argv tech_tcl sdc_file out_dir]
+source $tech_tcl
+set_thread_count 8
+
+# LIBRARIES
+# The slow standard cells come first, since the first library sets the units.
+read_liberty $cell_lib(slow)
+foreach name $memories { read_liberty $memory_lib($name,slow) }
+read_lef $cell_tech_lef
+read_lef {*}$cell_lefs
+foreach name $memories { read_lef $memory_lef($name) }
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
+
+# DESIGN RULES
+# Registers keep their RTL names and polarity, and equal or constant ones stay, so that the netlist
+# pairs register by register with the RTL in sign-off and in the equivalence check.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_slang -top dulcimer_imm {*}$sources
+
+# HIERARCHY
+# Every module keeps its cells apart so that they can be counted by unit. Logic is still optimised
+# across the borders, and the netlist is written flat with the module path in each name.
+set_keep_hierarchy -all -across
+
+# Instantiated clock gates stay, also where a constant holds them open.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# SYNTHESIS
+synthesize -stages $out_dir/stages
+
+write_netlist -flat -paths $out_dir/dulcimer_imm.v
+write_register_record -flat $out_dir/registers.tsv
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells_by_module.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
+report_checks -path_count 20 -group_path_count 5 > $out_dir/timing.rpt
+report_check_types -violators > $out_dir/design_rules.rpt
+report_self_check > $out_dir/self_check.rpt

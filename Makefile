@@ -1,0 +1,102 @@
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+TOP := dulcimer_imm
+TCLSH ?= tclsh
+SIGNOFF ?= signoff
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+RTL_PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+TECH_DIR := build/tech
+SYNTH_DIR := build/synth
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# CONTENT STAMPS
+# $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the content of the inputs or the words
+# differ from what it holds, so a stage that depends on it reruns on content and not on dates.
+define stamp
+	@mkdir -p $(dir $1)
+	@{ echo "$3"; sha256sum $2; } > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv -f $1.new $1; echo "inputs changed: $1"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# TECHNOLOGY SET-UP
+KIT_VIEWS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/*.lef) \
+            $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/*.lib) \
+            $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__, \
+                tt_025C_1v80.lib ss_100C_1v60.lib ff_n40C_1v95.lib)
+
+$(TECH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,flow/tech_setup.tcl $(KIT_VIEWS),$(PDK_ROOT))
+
+$(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: $(TECH_DIR)/inputs.sha256
+	$(TCLSH) flow/tech_setup.tcl $(TECH_DIR) | tee $(TECH_DIR)/tech_setup.log
+
+.PHONY: tech
+tech: $(TECH_DIR)/tech.tcl
+
+# SYNTHESIS
+SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(TECH_DIR)/tech.tcl \
+               $(wildcard $(TECH_DIR)/lib/*.lib $(TECH_DIR)/lef/*.lef)
+
+$(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/tech.tcl FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTHESIZE) $$($(SYNTHESIZE) --version 2>&1 | head -1))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTHESIZE) tools/synth.tcl $(TECH_DIR)/tech.tcl constraints/func.sdc $(SYNTH_DIR) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	cp constraints/func.sdc $(SYNTH_DIR)/$(TOP).sdc
+	$(TCLSH) flow/count_cells.tcl $(TECH_DIR)/tech.tcl $@ > $(SYNTH_DIR)/cells_by_unit.rpt
+	cat $(SYNTH_DIR)/cells_by_unit.rpt
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# MEMORY LIST CHECK
+$(SYNTH_DIR)/check_memories.pass: $(SYNTH_DIR)/$(TOP).v $(TECH_DIR)/tech.tcl flow/check_memories.tcl
+	$(TCLSH) flow/check_memories.tcl $(TECH_DIR)/tech.tcl $<
+	touch $@
+
+.PHONY: check-memories
+check-memories: $(SYNTH_DIR)/check_memories.pass
+
+# FRAGMENTS
+# Each area keeps its own targets in mk/; the equivalence job lives with the tools.
+-include mk/*.mk
+include tools/equiv.mk
+
+# The placed database that the early sign-off reads, and the final one for a whole run.
+FLOW_PLACED_DEF ?= build/flow/4_place.def
+
+# VERIFICATION
+.PHONY: bench units model-test
+bench: | mk/bench.mk
+units: | mk/units.mk
+model-test: | mk/model.mk
+
+# LAYOUT
+.PHONY: ci-flow
+ci-flow: | mk/flow.mk
+
+# SIGN-OFF
+.PHONY: early signoff
+early: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
+
+signoff: all
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+.PHONY: all
+all: tech synth check-memories units model-test bench ci-flow equiv early

@@ -4,7 +4,7 @@ if {[llength $argv] != 1} {
     puts stderr "usage: tclsh flow/tech_setup.tcl OUT_DIR"
     exit 2
 }
-set out_dir [file normalize [lindex $argv 0]]
+set out_dir [lindex $argv 0]
 
 if {[info exists env(PDK_ROOT)]} {
     set pdk_root $env(PDK_ROOT)

@@ -1,0 +1,763 @@
+module dulcimer_imm_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MAX_STEPS = 65536;
+  localparam int BEATS = 3;
+  localparam int MAX_ERRORS = 20;
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int APB_WAIT_LIMIT = 16;
+
+  localparam logic [7:0] KIND_END = 8'h00;
+  localparam logic [7:0] KIND_WRITE = 8'h01;
+  localparam logic [7:0] KIND_READ = 8'h02;
+  localparam logic [7:0] KIND_DETECTION = 8'h03;
+  localparam logic [7:0] KIND_BEAT = 8'h04;
+  localparam logic [7:0] KIND_CYCLES = 8'h05;
+  localparam logic [7:0] KIND_WAIT = 8'h06;
+  localparam logic [7:0] KIND_IDLE = 8'h07;
+  localparam logic [7:0] KIND_CORE_RESET = 8'h08;
+  localparam logic [7:0] KIND_APB_RESET = 8'h09;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT = 12'h008;
+  localparam logic [11:0] ADDR_GENERATION = 12'h00C;
+  localparam logic [11:0] ADDR_TRACK_CMD = 12'h0A0;
+  localparam logic [31:0] ID_VALUE = 32'h494D4D01;
+
+  // CLOCKS AND PORTS
+  real period_ns = 12.5;
+  real pclk_period_ns = 40.0;
+  real pclk_phase_ns = 7.3;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  logic detection_valid = 1'b0;
+  logic [127:0] detection_data = '0;
+  logic detection_ready;
+  logic track_valid;
+  logic [127:0] track_data;
+  logic track_ready = 1'b1;
+
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  dulcimer_imm dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .detection_valid (detection_valid),
+    .detection_data  (detection_data),
+    .detection_ready (detection_ready),
+    .track_valid     (track_valid),
+    .track_data      (track_data),
+    .track_ready     (track_ready),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    void'($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns));
+    #(pclk_phase_ns);
+    forever #(pclk_period_ns / 2.0) pclk = ~pclk;
+  end
+
+  // RUN STATE
+  string test_name = "";
+  string case_name = "";
+  int seed = 1;
+  bit back_to_back = 1'b0;        // offer the next detection without waiting for the previous record
+  bit stall_plan = 1'b0;          // track_ready pattern of the backpressure run
+  bit started = 1'b0;             // first resets applied, X checks armed
+  bit verbose = 1'b0;
+  int error_count = 0;
+  longint unsigned cycle = 0;
+  longint unsigned last_progress = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    error_count++;
+    $error("%s: %s", test_name, message);
+    if (error_count >= MAX_ERRORS) begin
+      $display("BENCH FAIL (%0d errors, stopped)", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void progress();
+    last_progress = cycle;
+  endfunction
+
+  // CASE FILE
+  logic [167:0] step [0:MAX_STEPS-1];
+  int step_count = 0;
+
+  task automatic load_case(string name);
+    string path;
+    int file;
+    path = {"tests/cases/", name, ".mem"};
+    void'($value$plusargs("case_file=%s", path));
+    for (int index = 0; index < MAX_STEPS; index++) step[index] = '0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s cannot be opened", path));
+      return;
+    end
+    $fclose(file);
+    $readmemh(path, step);
+    while (step_count < MAX_STEPS && step[step_count][167:160] != KIND_END) step_count++;
+    if (step_count == MAX_STEPS) fail($sformatf("case %s has no end step", name));
+    $display("case %s: %0d steps", name, step_count);
+  endtask
+
+  // DETECTION DRIVER
+  typedef struct packed {
+    logic [127:0] word;
+    logic probe;                  // the bench's own word, not a step of the case
+    int record;                   // record number in the case, -1 for a probe
+  } offer_t;
+
+  typedef struct packed {
+    logic [127:0] word;
+    logic probe;
+    int record;
+    longint unsigned take_cycle;
+    logic counted;                // offered after the previous record had left
+  } taken_t;
+
+  offer_t offer_queue[$];
+  offer_t offer_current;
+  taken_t taken_fifo[$];
+  int unsigned offered_count = 0;
+  int unsigned taken_count = 0;
+  int outstanding = 0;            // taken words whose records have not fully left
+  bit offer_counted = 1'b0;
+  int commits_since_core_reset = 0;   // COMMIT writes started, since a slave may act on the setup phase
+  longint first_take = -1;
+  realtime first_take_time = 0.0;
+
+  localparam int STALL_PLANS = 15;
+  bit stall_active = 1'b0;
+  int stall_length = 0;
+  int stall_count = 0;
+  int stall_done = -1;            // record whose planned stall has run
+
+  function automatic bit may_offer();
+    if (back_to_back) return 1'b1;
+    return outstanding == 0 && track_ready && !stall_active;
+  endfunction
+
+  always @(negedge clk) begin
+    if (detection_valid && taken_count == offered_count) detection_valid = 1'b0;
+    if (!detection_valid && offer_queue.size() != 0 && may_offer()) begin
+      offer_current = offer_queue.pop_front();
+      offer_counted = !back_to_back;
+      detection_data = offer_current.word;
+      detection_valid = 1'b1;
+      offered_count++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (detection_valid && detection_ready) begin
+      taken_t taken;
+      if (!rst_n) fail("detection word taken while rst_n is low");
+      if (offer_current.probe && commits_since_core_reset == 0)
+        fail("probe word taken before the first commit after the core reset");
+      taken.word = detection_data;
+      taken.probe = offer_current.probe;
+      taken.record = offer_current.record;
+      taken.take_cycle = cycle;
+      taken.counted = offer_counted;
+      taken_fifo.push_back(taken);
+      taken_count++;
+      outstanding++;
+      if (first_take < 0 && !offer_current.probe) begin
+        first_take = longint'(cycle);
+        first_take_time = $realtime;
+      end
+      progress();
+    end
+  end
+
+  // TRACK MONITOR
+  typedef struct packed {
+    logic [127:0] data;
+    logic [127:0] mask;           // bits compared
+    int line;                     // step of the case, -1 for a probe
+  } expect_t;
+
+  expect_t expected[$];
+  taken_t record_source;
+  int beat_position = 0;
+  int records_received = 0;
+  int beats_received = 0;
+  longint first_valid = -1;       // edge at which the current record's first beat became valid
+  longint last_beat = -1;
+  realtime last_beat_time = 0.0;
+  bit held = 1'b0;
+  logic [127:0] held_data;
+  int expected_cycles[int];
+  int measured_cycles[int];
+  int measured_tracks[int];
+  int generations[$];             // generation of every accepted commit, in order
+  int generation_index = -1;      // entry of generations used by the latest record
+  int generation_mirror = 0;
+
+  function automatic void check_generation(int generation, int record_number);
+    for (int index = (generation_index < 0 ? 0 : generation_index); index < generations.size(); index++) begin
+      if (generations[index] == generation) begin
+        generation_index = index;
+        return;
+      end
+    end
+    fail($sformatf("record %0d: generation %0d is not the current one or a later commit's", record_number, generation));
+  endfunction
+
+  function automatic void check_status(logic [31:0] status, taken_t source, int record_number);
+    if (status[4:0] !== source.word[100:96])
+      fail($sformatf("record %0d: status track %0d, detection track %0d", record_number, status[4:0], source.word[100:96]));
+    if (status[27:24] !== source.word[105:102])
+      fail($sformatf("record %0d: status scan_tag %0d, detection scan_tag %0d", record_number, status[27:24], source.word[105:102]));
+    if (status[15:14] !== 2'b00 || status[31:28] !== 4'b0000)
+      fail($sformatf("record %0d: reserved status bits set (%h)", record_number, status));
+    check_generation(int'(status[23:16]), record_number);
+  endfunction
+
+  function automatic void receive_beat(logic [127:0] beat);
+    expect_t entry;
+    int record_number;
+    if (beat_position == 0) begin
+      if (taken_fifo.size() == 0) begin
+        fail($sformatf("beat %0d leaves with no detection word taken for it", beats_received));
+        record_source = '0;
+        record_source.record = -2;
+      end else begin
+        record_source = taken_fifo.pop_front();
+      end
+      if (record_source.counted && record_source.record >= 0 && first_valid >= 0) begin
+        measured_cycles[record_source.record] = int'(first_valid - longint'(record_source.take_cycle));
+        measured_tracks[record_source.record] = int'(record_source.word[100:96]);
+        compare_cycles(record_source.record);
+      end
+    end
+    record_number = record_source.record;
+    if (verbose) $display("%0t beat %0d of record %0d: %h", $realtime, beat_position, record_number, beat);
+    if (expected.size() == 0) begin
+      fail($sformatf("record %0d beat %0d: not expected (%h)", record_number, beat_position, beat));
+    end else begin
+      entry = expected.pop_front();
+      if (((beat ^ entry.data) & entry.mask) != '0 || $isunknown(beat))
+        fail($sformatf("record %0d beat %0d (step %0d): expected %h seen %h",
+                       record_number, beat_position, entry.line, entry.data, beat));
+    end
+    if (beat_position == 1 && record_source.record != -2) check_status(beat[127:96], record_source, record_number);
+    beats_received++;
+    last_beat = longint'(cycle);
+    last_beat_time = $realtime;
+    if (beat_position == BEATS - 1) begin
+      beat_position = 0;
+      records_received++;
+      outstanding--;
+      first_valid = -1;
+    end else begin
+      beat_position++;
+    end
+  endfunction
+
+  function automatic void compare_cycles(int record_number);
+    if (!expected_cycles.exists(record_number) || !measured_cycles.exists(record_number)) return;
+    if (expected_cycles[record_number] != measured_cycles[record_number])
+      fail($sformatf("record %0d (track %0d): update takes %0d cycles, reference %0d", record_number,
+                     measured_tracks[record_number], measured_cycles[record_number], expected_cycles[record_number]));
+  endfunction
+
+  always @(posedge clk) begin
+    if (started) begin
+      if ($isunknown({detection_ready, track_valid}) || $isunknown(scan_out))
+        fail("control output unknown after reset");
+    end
+    if (!rst_n) begin
+      if (detection_ready === 1'b1) fail("detection_ready high while rst_n is low");
+      if (track_valid === 1'b1) fail("track_valid high while rst_n is low");
+      held = 1'b0;
+    end else begin
+      if (held && (track_valid !== 1'b1 || track_data !== held_data))
+        fail($sformatf("record %0d beat %0d: track beat withdrawn or changed before it was taken",
+                       record_source.record, beat_position));
+      held = track_valid && !track_ready;
+      held_data = track_data;
+      if (track_valid && beat_position == 0 && first_valid < 0) first_valid = longint'(cycle) - 1;
+      if (track_valid && track_ready) begin
+        receive_beat(track_data);
+        progress();
+      end
+    end
+  end
+
+  // TRACK READY
+  // Stalls count only cycles in which a beat waits, so a stall before beat 0
+  // still holds that beat for its full length.
+  function automatic int plan_length(int record_number);
+    case (record_number / BEATS)
+      0: return 1;
+      1: return BEATS - 1;
+      2: return BEATS;
+      3: return BEATS + 1;
+      default: return 10000;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (stall_active && track_valid && !track_ready) stall_count++;
+  end
+
+  always @(negedge clk) begin
+    if (stall_plan) begin
+      if (stall_active && stall_count >= stall_length) begin
+        stall_active = 1'b0;
+        stall_done = records_received;
+        track_ready = 1'b1;
+      end else if (!stall_active && records_received < STALL_PLANS && stall_done != records_received
+                   && beat_position == records_received % BEATS) begin
+        stall_active = 1'b1;
+        stall_length = plan_length(records_received);
+        stall_count = 0;
+        track_ready = 1'b0;
+      end else if (!stall_active && records_received >= STALL_PLANS) begin
+        track_ready = ($urandom % 4) != 0;
+      end
+    end
+  end
+
+  // APB MASTER
+  logic sampled_pready;
+  logic sampled_pslverr;
+  logic [31:0] sampled_prdata;
+  bit apb_busy = 1'b0;
+  realtime apb_end_time = -1.0;
+  bit apb_x_armed = 1'b0;
+
+  always @(posedge pclk) begin
+    sampled_pready = apb_pready;
+    sampled_pslverr = apb_pslverr;
+    sampled_prdata = apb_prdata;
+    if (!presetn && apb_pready === 1'b1) fail("apb_pready high while presetn is low");
+    if (apb_x_armed && presetn && ($isunknown(apb_pready) || (apb_pready && $isunknown(apb_pslverr))))
+      fail("APB control output unknown after reset");
+  end
+
+  task automatic apb_acquire();
+    while (apb_busy) @(negedge pclk);
+    apb_busy = 1'b1;
+  endtask
+
+  task automatic apb_release();
+    apb_busy = 1'b0;
+  endtask
+
+  // A transfer starts at once when the previous one ended at this instant
+  // (back to back) or when the caller asks for it (first cycle after a
+  // reset), and otherwise at the next falling edge of pclk.
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output logic refused, input bit now = 1'b0);
+    int waits;
+    string direction;
+    direction = write ? "write" : "read";
+    if (!now && $realtime != apb_end_time) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    if (write && address[11:2] == ADDR_COMMIT[11:2] && write_data[0]) commits_since_core_reset++;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    do begin
+      @(negedge pclk);
+      waits++;
+    end while (sampled_pready !== 1'b1 && waits < APB_WAIT_LIMIT);
+    if (sampled_pready !== 1'b1) fail($sformatf("APB %s of %h never ends", direction, address));
+    else if (waits != 1) fail($sformatf("APB %s of %h ends after %0d access cycles", direction, address, waits));
+    read_data = sampled_prdata;
+    refused = sampled_pslverr;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_end_time = $realtime;
+    if (verbose) $display("%0t APB %s %h data %h%s", $realtime, direction, address,
+                          write ? write_data : read_data, refused ? " refused" : "");
+    if (write && address[11:2] == ADDR_COMMIT[11:2] && write_data[0] && refused === 1'b0) begin
+      generation_mirror = (generation_mirror + 1) % 256;
+      generations.push_back(generation_mirror);
+    end
+    progress();
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] value, logic expect_refused, int line);
+    logic [31:0] read_data;
+    logic refused;
+    apb_acquire();
+    apb_access(1'b1, address, value, read_data, refused);
+    apb_release();
+    if (refused !== expect_refused)
+      fail($sformatf("step %0d: write %h to %h %s, expected %s", line, value, address,
+                     refused ? "refused" : "accepted", expect_refused ? "refused" : "accepted"));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, logic [31:0] value, logic expect_refused, int line);
+    logic [31:0] read_data;
+    logic refused;
+    apb_acquire();
+    apb_access(1'b0, address, 32'h0, read_data, refused);
+    apb_release();
+    if (refused !== expect_refused)
+      fail($sformatf("step %0d: read of %h %s, expected %s", line, address,
+                     refused ? "refused" : "accepted", expect_refused ? "refused" : "accepted"));
+    if (read_data !== value)
+      fail($sformatf("step %0d: read of %h gives %h, expected %h", line, address, read_data, value));
+  endtask
+
+  // RESETS
+  bit core_probe_seen = 1'b0;
+  bit apb_probe_seen = 1'b0;
+  bit detection_at_apb_release = 1'b0;
+  bit watch_apb_release = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_apb_release) begin
+      detection_at_apb_release = detection_at_apb_release || detection_valid;
+      watch_apb_release = 1'b0;
+    end
+  end
+
+  function automatic void drop_records();
+    expected.delete();
+    taken_fifo.delete();
+    outstanding = 0;
+    beat_position = 0;
+    first_valid = -1;
+    held = 1'b0;
+  endfunction
+
+  // A track the case does not initialise before its next core reset, so the
+  // probe word is sure to meet an uninitialised track.
+  function automatic int probe_track(int from);
+    bit named [32];
+    for (int track = 0; track < 32; track++) named[track] = 1'b0;
+    for (int index = from; index < step_count; index++) begin
+      if (step[index][167:160] == KIND_CORE_RESET) break;
+      if (step[index][167:160] == KIND_WRITE && step[index][139:128] == ADDR_TRACK_CMD)
+        named[step[index][4:0]] = 1'b1;
+    end
+    for (int track = 31; track >= 0; track--) if (!named[track]) return track;
+    return -1;
+  endfunction
+
+  task automatic probe_during_core_reset();
+    logic [31:0] read_data;
+    logic refused;
+    repeat (3) @(posedge pclk);
+    apb_acquire();
+    apb_access(1'b0, ADDR_STATUS, 32'h0, read_data, refused);
+    if (refused !== 1'b0 || read_data[1] !== 1'b1)
+      fail($sformatf("STATUS during the core reset reads %h (refused %b), core_reset not set", read_data, refused));
+    apb_access(1'b1, ADDR_COMMIT, 32'h1, read_data, refused);
+    if (refused !== 1'b1) fail("commit accepted while the core is in reset");
+    apb_release();
+  endtask
+
+  task automatic core_reset(int cycles, int line);
+    int track;
+    offer_t probe;
+    expect_t entry;
+    bit probe_done;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    drop_records();
+    track = probe_track(line + 1);
+    if (track >= 0) begin
+      probe.word = '0;
+      probe.word[31:0] = 32'h447A0000;                 // 1000 m
+      probe.word[100:96] = 5'(track);
+      probe.probe = 1'b1;
+      probe.record = -1;
+      offer_queue.push_back(probe);
+      entry.line = -1;
+      entry.data = '0;
+      entry.mask = '1;
+      expected.push_back(entry);
+      entry.data[127:96] = {8'h00, 8'h00, 16'h0020} | 32'(track);
+      entry.mask[119:112] = 8'h00;                      // generation is checked against the commits
+      expected.push_back(entry);
+      entry.data = '0;
+      entry.mask = '1;
+      expected.push_back(entry);
+      core_probe_seen = 1'b1;
+    end
+    probe_done = 1'b0;
+    fork
+      begin
+        probe_during_core_reset();
+        probe_done = 1'b1;
+      end
+    join_none
+    repeat (cycles) @(negedge clk);
+    while (!probe_done) @(negedge clk);
+    commits_since_core_reset = 0;
+    rst_n = 1'b1;
+    fork
+      first_cycle_read();
+    join_none
+    progress();
+  endtask
+
+  task automatic first_cycle_read();
+    logic [31:0] read_data;
+    logic refused;
+    apb_acquire();
+    apb_access(1'b0, ADDR_ID, 32'h0, read_data, refused, 1'b1);
+    if (refused !== 1'b0 || read_data !== ID_VALUE)
+      fail($sformatf("first APB read after the core reset gives %h (refused %b)", read_data, refused));
+    apb_release();
+  endtask
+
+  // Runs beside the stream steps, which go on during the APB reset. Later
+  // APB steps wait for it.
+  task automatic apb_reset(int cycles);
+    logic [31:0] read_data;
+    logic refused;
+    apb_acquire();
+    @(posedge pclk);
+    #(pclk_period_ns * 0.35);
+    presetn = 1'b0;
+    generation_mirror = 0;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_paddr = ADDR_ID;
+    apb_pwrite = 1'b0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    repeat (3) @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+    watch_apb_release = 1'b1;
+    apb_access(1'b0, ADDR_ID, 32'h0, read_data, refused, 1'b1);
+    if (refused !== 1'b0 || read_data !== ID_VALUE)
+      fail($sformatf("first APB read after the APB reset gives %h (refused %b)", read_data, refused));
+    apb_access(1'b0, ADDR_STATUS, 32'h0, read_data, refused);
+    if (refused !== 1'b0 || read_data[0] !== 1'b0 || read_data[15:8] !== 8'h00)
+      fail($sformatf("STATUS after the APB reset reads %h, pending or generation not cleared", read_data));
+    apb_release();
+    apb_probe_seen = 1'b1;
+    progress();
+  endtask
+
+  // CASE PLAYER
+  int case_records = 0;
+
+  task automatic wait_expected(int limit, int line);
+    int waited = 0;
+    while (expected.size() != 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (expected.size() != 0)
+      fail($sformatf("step %0d: %0d expected beats missing after %0d cycles", line, expected.size(), limit));
+  endtask
+
+  task automatic play_case();
+    logic [7:0] kind;
+    logic [31:0] argument;
+    logic [127:0] data;
+    offer_t word;
+    expect_t entry;
+    int unsigned ticket;
+    for (int line = 0; line < step_count; line++) begin
+      kind = step[line][167:160];
+      argument = step[line][159:128];
+      data = step[line][127:0];
+      case (kind)
+        KIND_WRITE: apb_write(argument[11:0], data[31:0], data[32], line);
+        KIND_READ: apb_read(argument[11:0], data[31:0], data[32], line);
+        KIND_DETECTION: begin
+          word.word = data;
+          word.probe = 1'b0;
+          word.record = case_records++;
+          ticket = offered_count + offer_queue.size();
+          offer_queue.push_back(word);
+          while (taken_count <= ticket) @(negedge clk);
+        end
+        KIND_BEAT: begin
+          entry.data = data;
+          entry.mask = '1;
+          entry.line = line;
+          expected.push_back(entry);
+        end
+        KIND_CYCLES: begin
+          expected_cycles[int'(argument)] = int'(data[31:0]);
+          compare_cycles(int'(argument));
+        end
+        KIND_WAIT: wait_expected(int'(argument), line);
+        KIND_IDLE: repeat (argument) @(negedge clk);
+        KIND_CORE_RESET: core_reset(int'(argument), line);
+        KIND_APB_RESET: begin
+          fork
+            apb_reset(int'(argument));
+          join_none
+          @(negedge pclk);
+        end
+        default: fail($sformatf("step %0d: unknown kind %h", line, kind));
+      endcase
+      progress();
+    end
+  endtask
+
+  // RUN CHECKS
+  task automatic commit_while_pending();
+    logic [31:0] read_data;
+    logic refused;
+    int polls;
+    int previous;
+    previous = generation_mirror;
+    apb_acquire();
+    apb_access(1'b1, ADDR_COMMIT, 32'h1, read_data, refused);
+    if (refused !== 1'b0) fail("commit on an idle core refused");
+    apb_access(1'b1, ADDR_COMMIT, 32'h1, read_data, refused);
+    if (refused !== 1'b1) fail("second commit while the first is pending accepted");
+    polls = 0;
+    read_data = 32'h1;
+    while (read_data[0] !== 1'b0 && polls < 100) begin
+      apb_access(1'b0, ADDR_STATUS, 32'h0, read_data, refused);
+      polls++;
+    end
+    if (read_data[0] !== 1'b0) fail("pending never falls");
+    if (int'(read_data[15:8]) != (previous + 1) % 256)
+      fail($sformatf("STATUS generation %0d after one accepted commit from %0d", read_data[15:8], previous));
+    apb_access(1'b0, ADDR_GENERATION, 32'h0, read_data, refused);
+    if (int'(read_data) != (previous + 1) % 256)
+      fail($sformatf("GENERATION reads %0d after one accepted commit from %0d", read_data, previous));
+    apb_release();
+  endtask
+
+  task automatic final_checks();
+    int compared = 0;
+    bit low_half = 1'b0;
+    bit high_half = 1'b0;
+    if (!back_to_back) begin
+      foreach (expected_cycles[record_number]) begin
+        if (measured_cycles.exists(record_number)) begin
+          compared++;
+          if (measured_tracks[record_number] < 16) low_half = 1'b1;
+          else high_half = 1'b1;
+        end
+      end
+      $display("update cycles compared for %0d of %0d records", compared, expected_cycles.num());
+    end
+    if (test_name == "cycles" && !(low_half && high_half))
+      fail("no compared update of a track in each half (0-15 and 16-31)");
+    if (test_name == "commit") commit_while_pending();
+    if (test_name == "reset_core" && !core_probe_seen) fail("the case has no core reset to probe");
+    if (test_name == "reset_apb" && !apb_probe_seen) fail("the case has no APB reset to probe");
+    if (test_name == "reset_apb" && !detection_at_apb_release)
+      fail("no detection offered in the first cycle after the APB reset");
+    if (test_name == "workload") begin
+      if (first_take < 0 || last_beat < 0) begin
+        fail("the workload gave no track beats");
+      end else begin
+        $display("FIGURE scan_cycles %0d", last_beat - first_take);
+        $display("FIGURE scan_start_ns %0d", longint'(first_take_time));
+        $display("FIGURE scan_end_ns %0d", longint'(last_beat_time));
+      end
+    end
+  endtask
+
+  // WATCHDOG
+  longint unsigned max_cycles = 1500000;
+
+  always @(posedge clk) begin
+    if (cycle - last_progress > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no progress for %0d cycles", WATCHDOG_CYCLES));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "apb_map";
+    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+    back_to_back = test_name inside {"workload", "backpressure", "reset_core", "reset_apb"};
+    stall_plan = test_name == "backpressure";
+    $display("run %s, case %s, clk %.3f ns, pclk %.3f ns", test_name, case_name, period_ns, pclk_period_ns);
+
+    load_case(case_name);
+
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    started = 1'b1;
+    apb_x_armed = 1'b1;
+    repeat (8) @(negedge pclk);
+    progress();
+
+    if (error_count == 0) play_case();
+    wait_expected(200000, step_count);
+    while (apb_busy || outstanding != 0) @(negedge clk);
+    repeat (1000) @(negedge clk);
+    final_checks();
+
+    $display("%0d records, %0d beats, %0d cycles", records_received, beats_received, cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,76 @@
+source flow/settings.tcl
+source flow/load.tcl
+source flow/density.tcl
+set_thread_count $threads
+
+read_db $flow_dir/3_scan.odb
+read_libs
+read_constraints
+check_constraints
+set_wire_values
+set block [ord::get_db_block]
+
+# CHANNEL BLOCKAGES
+# The channels beside the columns are kept for wires. Soft blockages keep the placer's
+# spreading out of them, and repair may still put buffers there.
+set macro_top [expr {$macro_north_y + $macro_height}]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_right [expr {[$core xMax] / double($dbu)}]
+for {set column 0} {$column < $macro_columns} {incr column} {
+    set east [expr {$macro_west + $column * $macro_column_pitch + $macro_width + $macro_halo}]
+    set west_next [expr {$column + 1 < $macro_columns ? $macro_west + ($column + 1) * $macro_column_pitch - $macro_halo : $core_right}]
+    create_blockage -region [list $east $macro_south_y $west_next $macro_top] -soft
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+proc write_density {stage} {
+    global block flow_dir density_bin density_limit band_bottom strip_east
+    set regions [density_map $block $flow_dir/${stage}_density.txt $density_bin $density_limit $band_bottom $strip_east]
+    dict for {region values} $regions {
+        lassign $values mean worst over count
+        puts [format "FLOW-DENSITY %s %s mean %.1f%% worst bin %.1f%% bins over %.0f%%: %d of %d" \
+                  $stage $region [expr {100 * $mean}] [expr {100 * $worst}] [expr {100 * $density_limit}] $over $count]
+    }
+}
+
+proc write_reports {stage} {
+    global flow_dir
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 3 > $flow_dir/${stage}_paths.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 3 > $flow_dir/${stage}_hold.rpt
+    set summary [open $flow_dir/${stage}_summary.rpt w]
+    puts $summary "wns [sta::worst_slack -max] tns [sta::total_negative_slack -max]"
+    close $summary
+    report_wns -digits 3
+    report_tns -digits 3
+    report_design_area
+}
+
+proc write_views {stage} {
+    global flow_dir tap_master
+    write_db $flow_dir/$stage.odb
+    write_def $flow_dir/$stage.def
+    write_verilog -remove_cells [list $tap_master] $flow_dir/$stage.v
+}
+
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
+    write_density 4_gpl
+    write_reports 4_gpl
+    write_views 4_gpl
+    exit 0
+}
+
+# REPAIR AND LEGALIZATION
+repair_design
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+if {[catch {check_placement -verbose} message]} { stage_fail "the placement is not legal: $message" }
+estimate_parasitics -placement
+
+write_density 4_place
+write_reports 4_place
+write_views 4_place

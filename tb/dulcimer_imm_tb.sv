@@ -164,6 +164,7 @@ module dulcimer_imm_tb;
   int unsigned taken_count = 0;
   int outstanding = 0;            // taken words whose records have not fully left
   bit offer_counted = 1'b0;
+  int last_track_cmd = 0;
   int commits_since_core_reset = 0;   // COMMIT writes started, since a slave may act on the setup phase
   longint first_take = -1;
   realtime first_take_time = 0.0;
@@ -474,10 +475,13 @@ module dulcimer_imm_tb;
   endfunction
 
   // A track the case does not initialise before its next core reset, so the
-  // probe word is sure to meet an uninitialised track.
+  // probe word is sure to meet an uninitialised track. TRACK_CMD may still
+  // hold a track from before the reset, or 0 after an APB reset.
   function automatic int probe_track(int from);
     bit named [32];
     for (int track = 0; track < 32; track++) named[track] = 1'b0;
+    named[last_track_cmd] = 1'b1;
+    named[0] = 1'b1;
     for (int index = from; index < step_count; index++) begin
       if (step[index][167:160] == KIND_CORE_RESET) break;
       if (step[index][167:160] == KIND_WRITE && step[index][139:128] == ADDR_TRACK_CMD)
@@ -614,7 +618,10 @@ module dulcimer_imm_tb;
       argument = step[line][159:128];
       data = step[line][127:0];
       case (kind)
-        KIND_WRITE: apb_write(argument[11:0], data[31:0], data[32], line);
+        KIND_WRITE: begin
+          apb_write(argument[11:0], data[31:0], data[32], line);
+          if (argument[11:2] == ADDR_TRACK_CMD[11:2]) last_track_cmd = int'(data[4:0]);
+        end
         KIND_READ: apb_read(argument[11:0], data[31:0], data[32], line);
         KIND_DETECTION: begin
           word.word = data;
@@ -750,7 +757,9 @@ module dulcimer_imm_tb;
 
     if (error_count == 0) play_case();
     wait_expected(200000, step_count);
-    while (apb_busy || outstanding != 0) @(negedge clk);
+    for (int waited = 0; outstanding != 0 && waited < 20000; waited++) @(negedge clk);
+    if (outstanding != 0) fail($sformatf("%0d taken detection words never gave a record", outstanding));
+    while (apb_busy) @(negedge clk);
     repeat (1000) @(negedge clk);
     final_checks();
 

@@ -1,0 +1,188 @@
+Verification plan
+=================
+
+The top-level testbench (``dulcimer_imm_tb``) drives the block only through
+its ports and judges it only by what the interface specification says. It was
+written from that specification and the block plan, not from the RTL. Each run
+plays one case file from ``tests/cases``. The reference model writes those
+files: it runs the same steps in order and records every beat the block must
+return, bit for bit, and the update cycles of every record. A second, smaller
+testbench (``reset_x_tb``) checks in four-state simulation that no control
+output is unknown after reset.
+
+Case files
+----------
+
+A case is a list of steps, one 168-bit word a line (kind, 32-bit argument,
+128-bit data). The testbench steps through it in order:
+
+======  =================  =====================================================
+Kind    Step               What the testbench does
+======  =================  =====================================================
+01      APB write          one transfer; the refusal flag must match
+02      APB read           one transfer; data and refusal must match
+03      detection          offers the word and waits until it is taken
+04      expected beat      queues the beat for the track monitor
+05      update cycles      reference cycles of one record
+06      wait               all queued beats must arrive within the argument
+07      idle               argument cycles with nothing offered
+08      core reset         ``rst_n`` low for the argument, in mid-traffic
+09      APB reset          ``presetn`` low for the argument, stream steps go on
+00      end                all queued beats must arrive, then the run ends
+======  =================  =====================================================
+
+Records are numbered by their detection steps, from 0. A core reset loses
+every record not yet fully out, so the testbench drops the beats it still
+waits for when ``rst_n`` falls.
+
+The reference model is timing-free. It applies a commit before the next
+detection in step order, so a case puts a wait for all beats ahead of a
+commit wherever a buffered detection could otherwise be taken first.
+
+Checks in every run
+-------------------
+
+These hold for the whole of every run, whatever the case:
+
+- every beat equals the next expected beat in all 128 bits, with no beat
+  missing, extra, repeated or out of order;
+- the status word of each record names the track and scan tag of the
+  detection it answers, and its reserved bits are 0;
+- the generation in the status words changes only to that of a later
+  accepted commit and never goes back (an APB reset restarts the count);
+- ``track_valid`` stays high with ``track_data`` unchanged until the beat is
+  taken;
+- no detection is taken, and neither ``detection_ready`` nor ``track_valid``
+  is high, while ``rst_n`` is low, and ``apb_pready`` stays low while
+  ``presetn`` is low;
+- every APB transfer ends in its first access cycle;
+- no control output is unknown after reset (this one acts only in the
+  four-state simulator);
+- a watchdog ends the run after 60,000 cycles without a transfer on any port.
+
+Runs
+----
+
+Detections are offered one at a time (after the previous record has left)
+unless the table says back to back. In one-at-a-time runs every record with
+a kind 05 step has its update cycles compared with the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 50 24
+
+   * - Run
+     - Offering
+     - What it checks
+     - Covers
+   * - ``workload``
+     - back to back
+     - A whole 32-track scan, with coast words, against the reference. Prints
+       ``FIGURE scan_cycles`` (first detection taken to last beat of the
+       scan) and the scan's start and end times for the power window.
+     - R1, S1, scan budget, power activity
+   * - ``init``
+     - one at a time
+     - Track initialisation and release through the carried track command,
+       and the first updates of new tracks.
+     - commit with track command
+   * - ``backpressure``
+     - back to back
+     - ``track_ready`` low for 1, 2, 3, 4 and 10,000 cycles at each of the
+       three beat positions (records 0 to 14), then low one cycle in four at
+       random. No beat is lost, repeated or reordered.
+     - R4, valid/ready rule
+   * - ``commit``
+     - one at a time
+     - Commits between the records of a scan, each record carrying one
+       generation. At the end two commits back to back: the second is
+       refused, ``pending`` falls and the generation has moved by one.
+     - R5, commit while pending
+   * - ``turn_gate``
+     - one at a time
+     - A turn that leaves the CV gate only, and a detection outside all
+       three gates.
+     - R7, S3
+   * - ``ct_zero``
+     - one at a time
+     - CT at w = 0, +-1e-7 rad/s and at the series switch point +-1 ulp.
+     - R6
+   * - ``errors``
+     - one at a time
+     - Uninitialised track, NaN and infinity in each field, unmapped APB
+       addresses.
+     - error handling
+   * - ``azimuth_wrap``
+     - one at a time
+     - Detections across +-pi and azimuths far outside (-pi, pi].
+     - azimuth wrap
+   * - ``reset_core``
+     - back to back
+     - ``rst_n`` alone in mid-traffic (see below).
+     - R5, S2, reset rules
+   * - ``reset_apb``
+     - back to back
+     - ``presetn`` alone in mid-traffic (see below).
+     - R5, S2, reset rules
+   * - ``cycles``
+     - one at a time
+     - Every record's update cycles equal the reference, with compared
+       records for tracks in both halves (0 to 15 and 16 to 31).
+     - R3, R8, S5
+   * - ``apb_map``
+     - one at a time
+     - Every register's reset value, refused accesses (unmapped, read-only),
+       ignored address bits, read-back of every working register, the first
+       commit and a refused second one, and records of uninitialised tracks
+       in both halves. This case is written from the interface alone by
+       ``tb/apb_map.py``.
+     - APB map, core_ready
+
+Update cycles are counted from the clock edge that takes the detection word
+to the edge after which the record's first beat is valid at the port.
+
+Resets
+~~~~~~
+
+In ``reset_core`` the testbench adds its own probes around every core reset:
+
+- during the reset, a STATUS read must show ``core_reset`` and a COMMIT write
+  must be refused (the reset is held until these are done);
+- a detection for a track that the case leaves uninitialised is offered
+  during the reset and held, so it is also offered in the first cycle after
+  the reset ends. It must not be taken before the first commit after the
+  reset, and it must return an uninitialised record;
+- an ID read starts in the first ``pclk`` cycle after the reset ends.
+
+In ``reset_apb`` the stream steps go on while ``presetn`` is low. An APB
+access attempted during the reset must not end. The ID read starts in the
+first ``pclk`` cycle after the reset and must end normally, STATUS then shows
+no pending commit and generation 0, and a detection must be on offer in the
+first ``clk`` cycle after the reset.
+
+Four-state reset check
+----------------------
+
+``reset_x_tb`` holds every input at a known value, runs both clocks, applies
+and releases both resets, and then samples ``detection_ready``,
+``track_valid``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` at every
+edge of either clock for 64 ``pclk`` cycles. Any X or Z fails the run.
+
+Running
+-------
+
+===================  ==========================================================
+Target               Runs
+===================  ==========================================================
+``make bench``       every run in the four-state simulator, one log a run
+``make bench-NAME``  one run
+``make bench-fast``  every run from one two-state build, with the total time
+``make reset-x``     the four-state reset check
+===================  ==========================================================
+
+Plusargs: ``+test=NAME`` selects the run and its case, ``+case=NAME`` plays
+another case under the same run, ``+seed=N`` seeds the random ready pattern,
+``+verbose`` prints every beat and transfer. The clock period comes from
+``+period_ns`` (12.5 by default). ``pclk`` runs at 40 ns, starting 7.3 ns
+after ``clk``. All twelve runs must stay under 40 seconds together in the
+two-state build.

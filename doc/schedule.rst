@@ -191,7 +191,8 @@ Code  Operation   Operands               Results                         Unit
 1     ``HOLD``    ring(x)                U = ring(x), no result
 2     ``VECTOR``  x = U, y = ring(x)     0: hypot(x, y), 1: atan2(y, x)  cordic
 3     ``ROTATE``  theta = ring(x)        0: cos theta, 1: sin theta      cordic
-4     ``WRAP``    ring(x)                0: angle wrapped to (-pi, pi]   cordic
+4     ``WRAP``    ring(x)                0: angle wrapped to (-pi, pi],  cordic
+                                         1: +0.0
 5     ``RECIP``   ring(x)                0: seed of 1/x                  rsqrt_seed
 6     ``RSQRT``   ring(x)                0: seed of 1/sqrt(x)            rsqrt_seed
 7     ``LN``      ring(x)                0: ln x                         mixing_unit
@@ -199,7 +200,9 @@ Code  Operation   Operands               Results                         Unit
 9     ``MAX``     U, ring(x)             0: max(U, ring(x))              mixing_unit
 ====  ==========  =====================  ==============================  =======
 
-The cordic accepts an operation only every CORDIC_INTERVAL slots. The
+Every cordic operation delivers both results, so its result 1 slot is taken
+even for ``WRAP``. The cordic accepts an operation only every CORDIC_INTERVAL
+slots. The
 latencies and the interval are the arithmetic note's figures.
 
 Flags

@@ -3,12 +3,9 @@ package isa_pkg;
 
   // SIZES
   localparam int REGISTERS       = 16;
-  localparam int CONSTANTS       = 64;
-  localparam int LITERALS        = 16;
   localparam int FLAGS           = 16;
   localparam int RECORD_FIELDS   = 12;
   localparam int FWD_DISTANCE    = 6;
-  localparam int LOOP_DISTANCE   = 14;
   localparam int ISSUE_LEAD      = 6;    // descriptor stage to lane 0 execute
   localparam int RING_DELAY      = 19;   // descriptor stage to the west end of the ring
 

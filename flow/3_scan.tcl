@@ -160,15 +160,22 @@ foreach {clock_port chain_count} $scan_clocks {
                 [$inst findITerm Q] connect $previous
             }
         }
-        set out_net [$scan_out_port getNet]
-        foreach iterm [$out_net getITerms] {
-            set tie [$iterm getInst]
-            $iterm disconnect
-            set used 0
-            foreach other [$tie getITerms] {
-                if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} { set used 1 }
+        # The port leaves the tied net of the RTL, which may also hold other scan outputs.
+        set tied_net [$scan_out_port getNet]
+        $scan_out_port disconnect
+        set out_net [odb::dbNet_create $block "scan_out_net_$chain_index"]
+        $scan_out_port connect $out_net
+        if {![llength [$tied_net getBTerms]]} {
+            foreach iterm [$tied_net getITerms] {
+                set tie [$iterm getInst]
+                $iterm disconnect
+                set used 0
+                foreach other [$tie getITerms] {
+                    if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} { set used 1 }
+                }
+                if {!$used} { odb::dbInst_destroy $tie }
             }
-            if {!$used} { odb::dbInst_destroy $tie }
+            odb::dbNet_destroy $tied_net
         }
         set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain_index"]
         [$buffer findITerm A] connect $previous

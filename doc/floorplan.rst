@@ -1,0 +1,347 @@
+Dulcimer-IMM floorplan
+======================
+
+Dulcimer-IMM is laid out flat on a die of 2,320 x 1,160 um, long edge east-west.
+The eight operand SRAMs stand in two rows of four across the south of the die,
+column p under PE p, and the logic runs in a band along the north edge and a
+narrow strip along the west edge. The figures below are those of
+``flow/settings.tcl``. The stage scripts find the macros, ports and supply pins
+by query, so the settings hold only sizes and positions.
+
+Outline
+-------
+
+We size the die from the macro area and the cell area, then add what the
+channels between the macros need.
+
+- Macro area: eight macros of 479.78 x 397.5 um, 1,525,700 um2.
+- Cell area: the budget of the plan, 41,900 cells at about 10.5 um2 with scan
+  flops, gives about 440,000 um2. The run record of the first placement gives
+  the area of the synthesized netlist.
+- At 46% starting utilization and 2:1, the height is
+  H = sqrt((1,525,700 + 440,000 / 0.46) / 2) = 1,114 um, a die of
+  2,228 x 1,114 um.
+
+That figure spreads the cells evenly over all free area. In this floorplan
+the street, the south channel and the channels between the columns hold only
+the bank pipelines (about 2,400 cells), so nearly all logic must fit in the
+band and the strip at the density limit of 56%. We place at a target of 52%
+to keep some margin, so band and strip need about 400,000 / 0.52, or
+780,000 um2 of rows. The stacks that follow from the data flow are:
+
+.. list-table:: Vertical stack, south to north
+   :header-rows: 1
+
+   * - Part
+     - Height (um)
+     - Reason
+   * - core margin
+     - 5.44
+     - two rows, room for the west pins' wires
+   * - south channel
+     - 32.56
+     - last writeback stage of the south row, with rows and taps
+   * - south row
+     - 397.5
+     - macros R0, read port north
+   * - street
+     - 57.9
+     - capture flops, bank select, read-address registers
+   * - north row
+     - 397.5
+     - macros MX, read port south
+   * - band
+     - 262.38
+     - PEs, shared units, sequencer, track buffer
+   * - core margin
+     - 6.72
+     - rest of the die above 422 rows
+
+.. list-table:: Horizontal stack, west to east
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+     - Reason
+   * - core margin
+     - 4.6
+     - ten sites
+   * - strip
+     - 241.5
+     - APB, crossing, reset synchronizers, detection buffer, column 0 writeback
+   * - column 0 to 3
+     - 4 x 479.78
+     - macros
+   * - column channels
+     - 3 x 40.02
+     - read address and data east of a column, writeback west of the next
+   * - east channel
+     - 29.9
+     - read address and data of column 3 (at least 20 um)
+   * - core margin
+     - 4.82
+     - rest of the die
+
+With H = 1,160 um the band and the strip give 606,000 and 214,000 um2 of
+rows, 820,000 um2 in all, against the 780,000 needed. At 1,140 um they give
+729,000 um2, which would put them at 55% before any repair. So the outline is
+2,320 x 1,160 um, and its starting utilization (cell area at floorplan with
+scan flops and without taps, over the core less the macros) is about 39%. It
+stays under the 46% of the formula because the channels take area that holds
+few cells. The outline is derived again from the frozen netlist.
+
+Macros
+------
+
+The macros are found by master name and placed by the numbers in their
+instance names: the lane gives the column and ``north`` or ``south`` the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Lower edge (um)
+     - Top edge (um)
+     - Pins facing the street
+   * - north (tracks 0 to 15)
+     - MX
+     - 493.4
+     - 890.9
+     - dout1, clk1, addr1[0]
+   * - south (tracks 16 to 31)
+     - R0
+     - 38.0
+     - 435.5
+     - dout1, clk1, addr1[0]
+
+Column p has its west edge at 246.1 + 519.8 p um, on the site grid. Both top
+edges lie 0.8 um above a multiple of 6.9 um, an offset at which SRAM columns
+routed on this kit and others overflowed. No macro edge is nearer than 14 um
+to the core edge, so no row beside a macro is too short for a tap, and none
+needs to be flush. Each macro has a halo of 2 um, and the tap step cuts the
+rows at the halo.
+
+The RW port's din0, wmask0, addr0[0] and clk0 sit on the macro's outer face,
+so the north row's writeback enters from the band and the south row's from
+the south channel. addr0[1:7], csb0 and web0 sit on the west face and csb1
+and addr1[1:3] on the east face, with addr1[4:7] on the outer face.
+
+Channels
+--------
+
+Every column has a channel on both sides. The read address of column p and
+its read data run in the channel east of it, and the writeback of column p in
+the channel west of it, so each column channel carries one column's reads and
+the next column's writes.
+
+.. list-table:: Vertical nets in a column channel beside the north row
+   :header-rows: 1
+
+   * - Traffic
+     - Nets
+   * - writeback of the south macro (din0, wmask0, addr0, csb0, web0)
+     - 46
+   * - west-face RW pins of the north macro
+     - 9
+   * - read address from the band to the street
+     - 9
+   * - read data from the street to the band, after the bank select
+     - 32
+   * - total
+     - 96
+
+A channel of 40 um has 87 met2 and 43 met4 tracks, of which the met4 straps
+take about 9, so the demand uses about 80% of the vertical tracks. The east
+channel carries only the reads of column 3 (45 nets) in 29.9 um. The strip
+takes the writeback of column 0 along its east side.
+
+The street holds the capture flops of both rows (64 a column), the bank
+select and the read-address registers, so far-row read data crosses only the
+street and one channel within the 4-cycle read. The south channel holds the
+last writeback stage of the south row. Soft blockages cover the column
+channels and the east channel during placement, so the placer spreads no
+logic into them, while repair may still place buffers there.
+
+Logic regions
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - band
+     - y 890.9 to 1,153.28, full width
+     - PE p above column p; sequencer, cordic, rsqrt_seed and mixing_unit
+       above column 0; track_buffer in the north-east corner
+   * - strip
+     - x 4.6 to 246.1, y 5.44 to 890.9
+     - apb_registers, config_crossing, the reset synchronizers,
+       detection_buffer
+
+Band and strip must stay at or below 56% density before the clock tree,
+because taps, repair and the tree add 7 to 10 points and about 68% is what
+routes on four layers. The placement stage computes a density map over bins
+of 50 um (cell area, taps included, over the row area of each bin) and
+reports the mean and the worst bin of each region. The global placement
+target is 52%.
+
+Pins
+----
+
+Signal pins sit on met2 and met3 only, on the north and west edges. The east
+and south edges carry no signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, west to east or north to south
+     - Start (um)
+     - Pitch (um)
+   * - north
+     - met2
+     - ``detection_data[0]`` to ``[127]``, ``detection_valid``,
+       ``detection_ready``
+     - x 20.0
+     - 2.76
+   * - north
+     - met2
+     - ``track_data[0]`` to ``[127]``, ``track_valid``, ``track_ready``
+     - ends at x 2,300
+     - 2.76
+   * - west
+     - met3
+     - ``clk``, ``rst_n``
+     - y 1,040
+     - 5.44
+   * - west
+     - met3
+     - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - y 1,000
+     - 5.44
+   * - west
+     - met3
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``
+     - y 840
+     - 5.44
+
+Each stream has bit 0 at its west end, matching the detection engine to the
+north. The detection pins span x 20 to 376 um, over the strip and the west
+end of the band where detection_buffer and the sequencer sit. The track pins
+span x 1,944 to 2,300 um, over track_buffer. The core clock and reset enter
+level with the band, and the APB pins level with the strip. ``flow/pins.tcl``
+puts every pin on a routing track.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Extent
+   * - met1
+     - rails on the rows
+     - 0.48
+     - 2.72
+     - rows
+   * - met4
+     - vertical straps
+     - 1.6
+     - 27.14
+     - core, cut at the macros
+   * - met5
+     - horizontal straps
+     - 3.2
+     - 27.2
+     - die edge to die edge, also over the macros
+
+The nets are VDD and VSS. Every met5 strap ends in a supply pin 4 um long at
+the west and at the east die edge, where the parent's ring meets it, and the
+drop analysis feeds only those pins. The met5 straps cross the macros'
+vccd1 and vssd1 pins on met4 and join them through a macro grid. Signals never
+use met5. The grid stage fails on a supply pin without a net, on a net that
+the grid check finds broken, and on a macro without met5 vias to both nets,
+which the grid check does not look for.
+
+A met5 strap of 3.2 um fed from both ends over 2,320 um has about 21 ohm
+end to end. With 64 mW of SRAMs and an estimated 80 mW of logic spread over
+the 42 straps of each net, a strap carries about 2 mA and drops about 5 mV at
+its middle, a small share of the 3% limit. This is an estimate and the drop
+analysis of the routed block is the figure that counts.
+
+Clocks
+------
+
+``clk`` and ``pclk`` enter on the west edge. The tree of ``clk`` is built
+after placement and balances the registers, the clock gates and the macros'
+clk0 and clk1 pins together, and ``pclk`` has its own tree for the APB side in
+the strip. The clock wires are estimated on met3 and routed on met3 and met4.
+
+Scan
+----
+
+After the floorplan every flop is swapped for the scan flop of the same
+function and drive (``dfrtp_1`` becomes ``sdfrtp_1``), keeping its
+instance name, and the list of swaps is written next to the checkpoint. A
+first global placement without timing then gives each flop a place, and the
+chains are stitched by place:
+
+- each flop's clock port is found by the timer, and each clock gets its own
+  chains, 7 on ``clk`` and 1 on ``pclk``;
+- the flops of one clock are ordered along vertical stripes of 60 um, up one
+  stripe and down the next, and the order is cut into chains of equal length,
+  chain i running from ``scan_in[i]`` to ``scan_out[i]``;
+- each synchronizer first stage (``stage1_q`` of ``sync_2ff`` and
+  ``reset_sync``) is followed in its chain by its own second stage, so its
+  output reaches no other flop and no chain ends on it;
+- the last flop of a chain drives its ``scan_out`` port through a buffer,
+  which replaces the tie cell of the RTL.
+
+``scan_en`` reaches every SCE pin, the clock gates' included, through a buffer
+tree built by place: groups of 40 pins get a ``buf_4`` at their centre, and
+groups of 12 buffers get another level until the port drives 12 or fewer.
+The tree is marked so that placement keeps it.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` runs in CI on the design after global
+placement, and by hand on any later database or DEF. It fails when any of
+these does not hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - utilization
+     - starting utilization at or below 46% (reported)
+   * - keep-outs
+     - every macro has its halo and no row enters it
+   * - pins
+     - stream ports on the north edge in their halves, bit 0 at the west end,
+       all others on the west edge, none on east or south, met2 to met4
+   * - orientation
+     - north row MX, south row R0, four in each
+   * - channels
+     - every gap beside a column at least 20 um, street 50 to 70 um, south
+       channel none or at least 14 um
+   * - scan
+     - chains traced from ``scan_out`` to ``scan_in``: 7 on ``clk`` and 1 on
+       ``pclk``, one clock each, no chain ending on a first stage, every scan
+       flop on a chain
+   * - layers
+     - signals on met1 to met4 in the settings, the database and the wiring,
+       met5 for supply only
+   * - density
+     - no 50 um bin of the band or the strip above 56%

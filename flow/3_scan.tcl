@@ -171,7 +171,10 @@ foreach {clock_port chain_count} $scan_clocks {
                 $iterm disconnect
                 set used 0
                 foreach other [$tie getITerms] {
-                    if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} { set used 1 }
+                    set net [$other getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+                        set used 1
+                    }
                 }
                 if {!$used} { odb::dbInst_destroy $tie }
             }

@@ -227,7 +227,8 @@ Bit   Name            Set by
 ====  ==============  ==========================================================
 
 Models are numbered CV 0, CT 1 and CA 2. A test takes ``test`` (0 none,
-1 ``GATE``, 2 ``PIVOT``, 3 ``SMALL``) and ``test_select`` (m or s).
+1 ``GATE``, 2 ``PIVOT``, 3 ``SMALL``) and ``test_select`` (m or s, 0 to 2;
+3 makes the test do nothing).
 Comparisons read an operand with a zero exponent field as a zero of its
 sign, treat -0 and +0 as equal and are false when either operand is a NaN.
 

@@ -89,13 +89,15 @@ module pe
   end
 
   // OPERAND SELECT
-  function automatic logic [31:0] operand(input logic [2:0] source, input logic [31:0] register_value);
+  function automatic logic [31:0] operand(input logic [2:0] source, input logic [31:0] register_value,
+                                          input logic [31:0] bank_value, input logic [31:0] west_value,
+                                          input logic [31:0] forward_value, input logic [31:0] constant_value);
     case (source)
       SRC_RF:    return register_value;
-      SRC_BANK:  return bank_q;
-      SRC_WEST:  return west_i;
-      SRC_FWD:   return result;
-      SRC_CONST: return op_q.constant;
+      SRC_BANK:  return bank_value;
+      SRC_WEST:  return west_value;
+      SRC_FWD:   return forward_value;
+      SRC_CONST: return constant_value;
       SRC_ONE:   return 32'h3F80_0000;
       default:   return 32'h0000_0000;
     endcase
@@ -103,9 +105,9 @@ module pe
 
   logic [31:0] a, b, c;
 
-  assign a = operand(op_q.a_source, registers_q[op_q.ra]);
-  assign b = operand(op_q.b_source, registers_q[op_q.rb]);
-  assign c = operand(op_q.c_source, registers_q[op_q.rc]);
+  assign a = operand(op_q.a_source, registers_q[op_q.ra], bank_q, west_i, result, op_q.constant);
+  assign b = operand(op_q.b_source, registers_q[op_q.rb], bank_q, west_i, result, op_q.constant);
+  assign c = operand(op_q.c_source, registers_q[op_q.rc], bank_q, west_i, result, op_q.constant);
 
   // MULTIPLY-ADD
   logic result_valid;

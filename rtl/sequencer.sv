@@ -324,12 +324,22 @@ module sequencer
     endcase
   endfunction
 
-  function automatic logic [31:0] mixing_value(input logic [3:0] entry, input logic identity);
-    logic [1:0] from, to;
-    from = entry < 4'd3 ? 2'd0 : entry < 4'd6 ? 2'd1 : 2'd2;
-    to   = 2'(entry - 4'(3 * from));
-    if (identity) return from == to ? 32'h3F80_0000 : 32'h0000_0000;
-    return cfg_i.tpm[from][to];
+  // Entry n of a transition matrix is row n / 3, column n % 3; the mixing matrix is the identity when k = 0.
+  function automatic logic [31:0] matrix_value(input logic [0:2][0:2][31:0] tpm, input logic [3:0] entry,
+                                               input logic identity);
+    logic [31:0] value;
+    case (entry)
+      4'd0:    value = identity ? 32'h3F80_0000 : tpm[0][0];
+      4'd1:    value = identity ? 32'h0000_0000 : tpm[0][1];
+      4'd2:    value = identity ? 32'h0000_0000 : tpm[0][2];
+      4'd3:    value = identity ? 32'h0000_0000 : tpm[1][0];
+      4'd4:    value = identity ? 32'h3F80_0000 : tpm[1][1];
+      4'd5:    value = identity ? 32'h0000_0000 : tpm[1][2];
+      4'd6:    value = identity ? 32'h0000_0000 : tpm[2][0];
+      4'd7:    value = identity ? 32'h0000_0000 : tpm[2][1];
+      default: value = identity ? 32'h3F80_0000 : tpm[2][2];
+    endcase
+    return value;
   endfunction
 
   logic [31:0] constant_value;
@@ -358,9 +368,9 @@ module sequencer
       6'd32:   constant_value = cfg_i.likelihood_floor;
       6'd33:   constant_value = cfg_i.mode_floor;
       6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39, 6'd40, 6'd41, 6'd42:
-               constant_value = mixing_value(4'(constant_select - CONST_TPM), 1'b0);
+               constant_value = matrix_value(cfg_i.tpm, 4'(constant_select - CONST_TPM), 1'b0);
       6'd43, 6'd44, 6'd45, 6'd46, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51:
-               constant_value = mixing_value(4'(constant_select - CONST_MIXING), flags_q[FLAG_KZERO]);
+               constant_value = matrix_value(cfg_i.tpm, 4'(constant_select - CONST_MIXING), flags_q[FLAG_KZERO]);
       6'd52:   constant_value = cfg_i.init_x;
       6'd53:   constant_value = cfg_i.init_y;
       6'd54:   constant_value = cfg_i.init_vx;
@@ -442,7 +452,8 @@ module sequencer
       TEST_GATE:  threshold_q <= threshold_op.test_select == 2'd0 ? cfg_i.gate_cv :
                                  threshold_op.test_select == 2'd1 ? cfg_i.gate_ct : cfg_i.gate_ca;
       TEST_PIVOT: threshold_q <= cfg_i.pivot_min;
-      default:    threshold_q <= TEST_THRESHOLD[threshold_op.test_select == 2'd3 ? 2'd0 : threshold_op.test_select];
+      default:    threshold_q <= threshold_op.test_select == 2'd0 ? TEST_THRESHOLD[0] :
+                                 threshold_op.test_select == 2'd1 ? TEST_THRESHOLD[1] : TEST_THRESHOLD[2];
     endcase
   end
 
@@ -574,7 +585,7 @@ module sequencer
       if (west_op.out && west_op.out_field < 4'(RECORD_FIELDS) && west_op.out_field != 4'd7)
         fields_q[west_op.out_field] <= ring_i;
 
-      case (west_op.test)
+      if (west_op.test_select != 2'd3) case (west_op.test)
         TEST_GATE:  flags_q[FLAG_GATED + int'(west_op.test_select)] <=
                       ring_below & ~flags_q[FLAG_COAST] & ~flags_q[FLAG_PIVOT_FAIL + int'(west_op.test_select)];
         TEST_PIVOT: if (!ring_above) flags_q[FLAG_PIVOT_FAIL + int'(west_op.test_select)] <= 1'b1;

@@ -167,6 +167,7 @@ module core_smoke_tb;
       return;
     end
     for (int beat = 0; beat < 3; beat++) record[beat] = beats[beat];
+    $display("RECORD %032h %032h %032h", record[0], record[1], record[2]);
 
     expected_cycles = uninitialised ? 3 : program_slots() + 26;
     if (first_beat_cycle - take_cycle != expected_cycles) begin

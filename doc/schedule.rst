@@ -201,9 +201,17 @@ Code  Operation   Operands               Results                         Unit
 ====  ==========  =====================  ==============================  =======
 
 Every cordic operation delivers both results, so its result 1 slot is taken
-even for ``WRAP``. The cordic accepts an operation only every CORDIC_INTERVAL
-slots. The
-latencies and the interval are the arithmetic note's figures.
+even for ``WRAP``. The latencies and the cordic's interval are those of the
+arithmetic note:
+
+===============  ==  ========================================
+Unit             L   Result 0 and result 1 at slot
+===============  ==  ========================================
+``cordic``       42  x + 57 and x + 58, one operation per 40
+                     slots
+``rsqrt_seed``   2   x + 17
+``mixing_unit``  8   x + 23
+===============  ==  ========================================
 
 Flags
 -----

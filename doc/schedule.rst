@@ -46,17 +46,17 @@ Instruction
 An instruction computes ``(-1)^np * a * b + (-1)^nc * c`` with one rounding
 in every active lane. Each of a, b and c selects one source:
 
-====  ========  ============================================================
-Code  Source    Value in lane p for instruction x
-====  ========  ============================================================
-0     ``RF``    register ``ra``, ``rb`` or ``rc`` of the lane
-1     ``BANK``  word ``read_word`` of the current track in bank p
-2     ``WEST``  the lane's west input (see Ring values)
-3     ``FWD``   the lane's own result of instruction x - 6
-4     ``CONST`` constant ``constant`` (see Constants), the same in every lane
-5     ``ONE``   +1.0
-6     ``ZERO``  +0.0
-====  ========  ============================================================
+=====  =========  ============================================================
+Code   Source     Value in lane p for instruction x
+=====  =========  ============================================================
+0      ``RF``     register ``ra``, ``rb`` or ``rc`` of the lane
+1      ``BANK``   word ``read_word`` of the current track in bank p
+2      ``WEST``   the lane's west input (see Ring values)
+3      ``FWD``    the lane's own result of instruction x - 6
+4      ``CONST``  constant ``constant`` (see Constants), the same in every lane
+5      ``ONE``    +1.0
+6      ``ZERO``   +0.0
+=====  =========  ============================================================
 
 The result of an active lane goes to any of:
 
@@ -219,20 +219,20 @@ Flags
 The sequencer keeps 16 flags per record. They are cleared when the record
 starts, and bits 6, 7 and 9 are then set from the detection word.
 
-====  ==============  ==========================================================
-Bit   Name            Set by
-====  ==============  ==========================================================
-0-2   ``GATED_m``     test ``GATE`` m: ``ring(x) <= GATE_m``, not ``COAST`` and
-                      not ``PIVOT_FAIL_m``
-3-5   ``PIVOT_FAIL_m``  test ``PIVOT`` m: set when ``ring(x) > PIVOT_MIN`` is
-                      false (sticky)
-6     ``COAST``       the coast bit, or ``BAD``
-7     ``BAD``         range, azimuth or range rate is a NaN or an infinity
-8     ``COASTED``     read only: ``COAST`` or no ``GATED_m`` set
-9     ``KZERO``       k = 0
-10-12 ``SMALL_s``     test ``SMALL`` s: ``abs(ring(x)) < TEST_THRESHOLD[s]``
-13-15                 always 0
-====  ==============  ==========================================================
+======  ================  ==========================================================
+Bit     Name              Set by
+======  ================  ==========================================================
+0-2     ``GATED_m``       test ``GATE`` m: ``ring(x) <= GATE_m``, not ``COAST`` and
+                          not ``PIVOT_FAIL_m``
+3-5     ``PIVOT_FAIL_m``  test ``PIVOT`` m: set when ``ring(x) > PIVOT_MIN`` is
+                          false (sticky)
+6       ``COAST``         the coast bit, or ``BAD``
+7       ``BAD``           range, azimuth or range rate is a NaN or an infinity
+8       ``COASTED``       read only: ``COAST`` or no ``GATED_m`` set
+9       ``KZERO``         k = 0
+10-12   ``SMALL_s``       test ``SMALL`` s: ``abs(ring(x)) < TEST_THRESHOLD[s]``
+13-15                     always 0
+======  ================  ==========================================================
 
 Models are numbered CV 0, CT 1 and CA 2. A test takes ``test`` (0 none,
 1 ``GATE``, 2 ``PIVOT``, 3 ``SMALL``) and ``test_select`` (m or s, 0 to 2;

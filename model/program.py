@@ -228,14 +228,14 @@ class Execution:
                 self.error(slot, f"lane {lane} reads bank word {word} at the edge of its write")
             if forbidden < slot:
                 value = written
-        self.reads.append((slot, lane, word))
+        self.reads.append((slot, lane, word, value))
         return value
 
-    def bank_write(self, lane, word, forbidden, value, slot):
+    def bank_write(self, lane, word, forbidden, value, slot, ring=False):
         history = self.bank_history[lane][word]
         history.append((forbidden, value))
         history.sort(key=lambda item: item[0])
-        self.writes.append((slot, lane, word, forbidden))
+        self.writes.append((slot, lane, word, value, ring))
 
     # RING
 
@@ -363,7 +363,7 @@ class Execution:
         if kernel["ring_write"]:
             bank = kernel["ring_bank"]
             word = field(kernel["ring_word"], i, j, k)
-            self.bank_write(bank, word, slot + 20 - 2 * bank, ring, slot)
+            self.bank_write(bank, word, slot + 20 - 2 * bank, ring, slot, ring=True)
             self.check_writeback(bank, slot + 14 - bank, slot)
 
     def unit(self, slot, code, ring):

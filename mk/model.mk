@@ -1,0 +1,31 @@
+MODEL_DIR := build/model
+MODEL_CASES := workload init backpressure commit turn_gate ct_zero errors azimuth_wrap reset_core \
+               reset_apb cycles
+
+.PHONY: model-test cases schedule cases-check schedule-check
+
+# REFERENCE MODEL TESTS
+model-test: schedule-check cases-check
+	cd model && $(PYTHON) test_float.py
+	cd model && $(PYTHON) test_program.py
+	cd model && $(PYTHON) banks.py
+
+# GENERATED FILES
+schedule:
+	cd model && $(PYTHON) write_schedule.py
+
+cases:
+	cd model && $(PYTHON) gen_cases.py
+
+# The committed program and cases must equal what the model writes now.
+schedule-check:
+	@mkdir -p $(MODEL_DIR)
+	cd model && $(PYTHON) write_schedule.py $(abspath $(MODEL_DIR))/schedule_pkg.sv
+	cmp $(MODEL_DIR)/schedule_pkg.sv rtl/schedule_pkg.sv && echo "PASS schedule_pkg.sv is current"
+
+cases-check:
+	@rm -rf $(MODEL_DIR)/cases
+	cd model && $(PYTHON) gen_cases.py $(abspath $(MODEL_DIR))/cases
+	@for name in $(MODEL_CASES); do cmp $(MODEL_DIR)/cases/$$name.mem tests/cases/$$name.mem || exit 1; done
+	@test "$$(ls $(MODEL_DIR)/cases | wc -l)" -eq "$(words $(MODEL_CASES))"
+	@echo "PASS tests/cases are current"

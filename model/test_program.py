@@ -1,0 +1,119 @@
+import math
+import sys
+
+import scenarios
+from imm_float import bits_to_float, detection_word, fp32
+from program import Program, ProgramError, ProgramTracker
+
+# Largest accepted difference of the program from the float64 model, relative to the quantity's scale
+POSITION_TOLERANCE = 1e-3     # m
+VELOCITY_TOLERANCE = 1e-3     # m/s
+PROBABILITY_TOLERANCE = 1e-4
+
+failures = []
+program = Program()
+
+
+def check(name, condition, detail=""):
+    print(f"{'PASS' if condition else 'FAIL'} {name} {detail}".rstrip())
+    if not condition:
+        failures.append(name)
+
+
+class Tracker:
+    """The program tracker with the float tracker's record interface."""
+
+    def __init__(self):
+        self.inner = ProgramTracker(program)
+
+    def initialise(self, track, config):
+        self.inner.initialise(track, config)
+
+    def update(self, word, config, generation=0):
+        beats, cycles = self.inner.beats(word, config, generation)
+        return BeatRecord(beats)
+
+
+class BeatRecord:
+    def __init__(self, beats):
+        words = [(beats[b] >> (32 * f)) & 0xFFFFFFFF for b in range(3) for f in range(4)]
+        self.words = words
+        self.x = [bits_to_float(value) for value in words[0:4]]
+        self.mu = [bits_to_float(value) for value in words[4:7]]
+        self.P = [bits_to_float(value) for value in words[8:12]]
+        status = words[7]
+        self.status_word = status
+        self.uninitialised = bool(status >> 5 & 1)
+        self.coasted = bool(status >> 6 & 1)
+        self.bad_measurement = bool(status >> 7 & 1)
+        self.gated_in = [bool(status >> (8 + j) & 1) for j in range(3)]
+        self.pivot_fail = [bool(status >> (11 + j) & 1) for j in range(3)]
+
+
+def largest_difference(first, second, pick):
+    return max(abs(a - b) for one, two in zip(first, second) for a, b in zip(pick(one), pick(two)))
+
+
+# TIMING RULES AND AGREEMENT ON THE SCENARIOS
+
+print(f"program: {len(program.kernels)} kernels, {program.length} slots, "
+      f"{program.length + 26} cycles per update")
+for name in scenarios.TARGETS:
+    try:
+        truth, records = scenarios.run_target(name, Tracker())
+    except ProgramError as error:
+        check(f"program {name} keeps the timing rules", False, str(error)[:300])
+        continue
+    check(f"program {name} keeps the timing rules", True)
+    float_truth, reference = scenarios.run_target(name, scenarios.FloatTracker())
+    position = largest_difference(records, reference, lambda r: r.x[:2])
+    velocity = largest_difference(records, reference, lambda r: r.x[2:])
+    probability = largest_difference(records, reference, lambda r: r.mu)
+    flags = sum(a.gated_in != b.gated_in or a.coasted != b.coasted for a, b in zip(records, reference))
+    check(f"program {name} agrees with the float model",
+          position < POSITION_TOLERANCE and velocity < VELOCITY_TOLERANCE and probability < PROBABILITY_TOLERANCE
+          and flags == 0,
+          f"position {position:.2e} m velocity {velocity:.2e} m/s probability {probability:.2e} "
+          f"flag differences {flags}")
+    position_error, velocity_error = scenarios.errors(truth, records)
+    print(f"     {name} tracking error: position {position_error:.3f} m, velocity {velocity_error:.3f} m/s")
+
+# RECORD FORMAT
+
+truth, config, words = scenarios.target_run("straight")
+tracker = ProgramTracker(program)
+beats, cycles = tracker.beats(detection_word(9, 50.0, 0.1, 1.0, scan_tag=3), config, generation=7)
+check("uninitialised record", beats == [0, (9 | 1 << 5 | 7 << 16 | 3 << 24) << 96, 0] and cycles == 3)
+
+tracker.initialise(0, config)
+record = BeatRecord(tracker.beats(detection_word(0, 0x7FC00000, 0.4, 1.0, scan_tag=1), config)[0])
+check("NaN range gives a bad, coasted record", record.bad_measurement and record.coasted
+      and not any(record.gated_in) and all(math.isfinite(value) for value in record.x))
+
+huge, not_a_number = scenarios.pivot_failure_config(config)
+for label, bad_config in (("huge p_min", huge), ("NaN R_RATE", not_a_number)):
+    tracker = ProgramTracker(program)
+    tracker.initialise(0, bad_config)
+    record = BeatRecord(tracker.beats(words[0], bad_config)[0])
+    check(f"pivot failure, {label}", record.pivot_fail == [True] * 3 and record.coasted
+          and all(math.isfinite(value) for value in record.x))
+
+# HAZARD CHECKS CATCH A BROKEN PROGRAM
+
+broken = Program()
+first_read = next(index for index, kernel in enumerate(broken.kernels) if kernel["rf_write"])
+broken.kernels.insert(first_read + 1, dict(broken.kernels[first_read], rf_write=0, a_source=0,
+                                           ra=broken.kernels[first_read]["rd"], outer=1, middle=1, inner=1,
+                                           pad=0, cond_mask=0))
+broken.slots = broken.expand()
+tracker = ProgramTracker(broken)
+tracker.initialise(0, config)
+try:
+    tracker.beats(words[0], config)
+    caught = False
+except ProgramError as error:
+    caught = "before its write lands" in str(error) or "before any write" in str(error)
+check("a read of a register before its write lands is refused", caught)
+
+print(f"{len(failures)} failed")
+sys.exit(1 if failures else 0)

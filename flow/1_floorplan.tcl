@@ -11,8 +11,6 @@ read_constraints
 check_constraints
 
 # OUTLINE
-set core_right [expr {$core_left + $core_sites * $site_width}]
-set core_top [expr {$core_bottom + $core_rows * $row_height}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]

@@ -99,6 +99,34 @@ foreach inst $first_stages {
 }
 puts "FLOW-INFO [dict size $follower] synchronizer first stages"
 
+# A tie cell, or a buffer after it, that no longer drives anything is removed, and so on back.
+proc remove_unloaded {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$iterm isOutputSignal]} {
+            if {[$net getITermCount] + [$net getBTermCount] > 1} return
+            lappend outputs $net
+        } else {
+            lappend inputs $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs { odb::dbNet_destroy $net }
+    foreach net $inputs {
+        if {[$net getBTermCount]} continue
+        if {![$net getITermCount]} {
+            odb::dbNet_destroy $net
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { remove_unloaded [$iterm getInst] }
+        }
+    }
+}
+
 # CHAIN ORDER
 # Flops of one clock are ordered along vertical stripes, up one stripe and down the next,
 # and the order is cut into equal chains. A first stage and its second stage stay together.
@@ -166,19 +194,9 @@ foreach {clock_port chain_count} $scan_clocks {
         set out_net [odb::dbNet_create $block "scan_out_net_$chain_index"]
         $scan_out_port connect $out_net
         if {![llength [$tied_net getBTerms]]} {
-            foreach iterm [$tied_net getITerms] {
-                set tie [$iterm getInst]
-                $iterm disconnect
-                set used 0
-                foreach other [$tie getITerms] {
-                    set net [$other getNet]
-                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] > 1} {
-                        set used 1
-                    }
-                }
-                if {!$used} { odb::dbInst_destroy $tie }
-            }
+            set drivers [lmap iterm [$tied_net getITerms] {$iterm getInst}]
             odb::dbNet_destroy $tied_net
+            foreach driver $drivers { remove_unloaded $driver }
         }
         set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain_index"]
         [$buffer findITerm A] connect $previous

@@ -14,26 +14,40 @@ set threads 8
 set corner slow
 
 # FLOORPLAN
-# Outline and channel widths are derived in the floorplan note.
-set die_width 2320.0
+# The die height and the channel widths are derived in the floorplan note. Everything else
+# follows from them: a 2:1 die, rows and sites that fill the core, macro rows whose top
+# edges lie 0.8 um above a multiple of 6.9 um, and columns on the site grid.
 set die_height 1160.0
-set core_left 4.6
-set core_bottom 5.44
-set core_rows 422
-set core_sites 5023
+set die_width [expr {2 * $die_height}]
+set south_channel 30.0
+set street 60.0
+set column_channel 40.0
+set east_channel 30.0
+
+proc on_grid {value} { expr {round($value * 200) / 200.0} }
 set site unithd
 set row_height 2.72
 set site_width 0.46
+set core_left [on_grid [expr {10 * $site_width}]]
+set core_bottom [on_grid [expr {2 * $row_height}]]
+set core_sites [expr {int(($die_width - 2 * $core_left) / $site_width)}]
+set core_rows [expr {int(($die_height - 2 * $core_bottom) / $row_height)}]
+set core_right [on_grid [expr {$core_left + $core_sites * $site_width}]]
+set core_top [on_grid [expr {$core_bottom + $core_rows * $row_height}]]
 
 set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
 set macro_width 479.78
 set macro_height 397.5
 set macro_columns 4
-set macro_west 246.1                ;# west edge of column 0
-set macro_column_pitch 519.8        ;# macro width plus one channel
-set macro_south_y 38.0              ;# south row, R0
-set macro_north_y 493.4             ;# north row, MX
 set macro_halo 2.0
+proc top_edge_at {y} { on_grid [expr {6.9 * round(($y - 0.8) / 6.9) + 0.8}] }
+set macro_south_y [on_grid [expr {[top_edge_at [expr {$core_bottom + $south_channel + $macro_height}]] - $macro_height}]]
+set macro_north_y [on_grid [expr {[top_edge_at [expr {$macro_south_y + $street + 2 * $macro_height}]] - $macro_height}]]
+set macro_column_pitch [on_grid [expr {$site_width * round(($macro_width + $column_channel) / $site_width)}]]
+set macro_west [on_grid [expr {$core_left + $site_width * round(($core_right - $east_channel - $macro_width
+    - ($macro_columns - 1) * $macro_column_pitch - $core_left) / $site_width)}]]
+
+# Limits held by the floorplan check
 set channel_min_east 20.0
 set tap_row_min 14.0
 set utilization_target 0.46

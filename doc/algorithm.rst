@@ -39,10 +39,42 @@ row (for CV: xx, xy, xvx, xvy, yy, yvx, yvy, vxvx, vxvy, vyvy).
    * - 61 to 63
      - mode probabilities ``mu_cv, mu_ct, mu_ca``
 
-The placement of these words in the four banks is given in the schedule
-note with the program. Two more items per track live in the sequencer and
-not in the banks: an ``initialised`` flag and ``last_tag``, the 4-bit scan
-tag of the track's previous update or of its initialisation.
+Two more items per track live in the sequencer and not in the banks: an
+``initialised`` flag and ``last_tag``, the 4-bit scan tag of the track's
+previous update or of its initialisation.
+
+Bank p holds component p (x, y, vx, vy) of every model in its words 0 to 5,
+so that the combined estimate and the per-component steps run on all four
+lanes at once. The other 40 words fill words 6 to 15 of the four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank word
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+   * - 0, 1, 2
+     - CV, CT, CA x
+     - CV, CT, CA y
+     - CV, CT, CA vx
+     - CV, CT, CA vy
+   * - 3, 4, 5
+     - CV, CT, CA P_xx
+     - CV, CT, CA P_yy
+     - CV, CT, CA P_vxvx
+     - CV, CT, CA P_vyvy
+   * - 6 to 9
+     - mu_cv, mu_ct, mu_ca, CT w
+     - CV P_xy, P_xvx, P_xvy, P_yvx
+     - CT P_yvy, P_vxvy, P_xw, P_yw
+     - CA P_yvy, P_vxvy, P_xax, P_xay
+   * - 10 to 15
+     - CA ax, ay, CT P_ww, CA P_axax, P_axay, P_ayay
+     - CV P_yvy, P_vxvy, CT P_xy, P_xvx, P_xvy, P_yvx
+     - CT P_vxw, P_vyw, CA P_xy, P_xvx, P_xvy, P_yvx
+     - CA P_yax, P_yay, P_vxax, P_vxay, P_vyax, P_vyay
 
 Symbols
 -------
@@ -68,6 +100,9 @@ Symbols
      - 1.0, the CT series switch on abs(w dt)
    * - ``r_min``
      - 1.0 m, the range clamp before 1/r
+   * - Newton steps
+     - two after every reciprocal or inverse-square-root seed (the seeds
+       are good to about 9 bits, two steps give full FP32)
 
 Models
 ------
@@ -224,7 +259,18 @@ The innovation is
    nu = ( r_m - r,  wrap(wrap(az_m) - az),  rr_m - rr )
 
 where ``wrap`` maps an angle to (-pi, pi]. The measured azimuth is wrapped
-first because the port allows any value.
+first, once per record, by the CORDIC, because the port allows any value.
+The difference then lies in (-2 pi, 2 pi), and the outer wrap is done on the
+PEs to save CORDIC operations (one may start only every 40 cycles):
+
+.. code-block:: text
+
+   n   = (dz / (2 pi) + 1.5 * 2^23) - 1.5 * 2^23     (nearest integer, -1, 0 or 1)
+   nu1 = (dz - n * twopi_hi) - n * twopi_lo
+
+with ``twopi_hi`` the FP32 value nearest 2 pi and ``twopi_lo`` the FP32 value
+nearest the remainder. An update therefore takes five CORDIC operations: the
+wrap of ``az_m``, the rotation for CT and one vectoring per model.
 
 5. Innovation covariance and factors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -479,6 +479,27 @@ module sequencer
   assign ring_above     = !unordered && ring_key > threshold_key;
   assign ring_abs_below = !unordered && ring_abs_key < threshold_key;
 
+  // The comparison takes a cycle of its own, and the flags change one cycle later.
+  logic [1:0] test_q;
+  logic [1:0] test_select_q;
+  logic       below_q, above_q, abs_below_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_q        <= TEST_NONE;
+      test_select_q <= 2'd0;
+      below_q       <= 1'b0;
+      above_q       <= 1'b0;
+      abs_below_q   <= 1'b0;
+    end else begin
+      test_q        <= west_op.test_select == 2'd3 ? TEST_NONE : west_op.test;
+      test_select_q <= west_op.test_select;
+      below_q       <= ring_below;
+      above_q       <= ring_above;
+      abs_below_q   <= ring_abs_below;
+    end
+  end
+
   // RECORD FIELDS
   logic [31:0] fields_q [RECORD_FIELDS];
 
@@ -585,11 +606,11 @@ module sequencer
       if (west_op.out && west_op.out_field < 4'(RECORD_FIELDS) && west_op.out_field != 4'd7)
         fields_q[west_op.out_field] <= ring_i;
 
-      if (west_op.test_select != 2'd3) case (west_op.test)
-        TEST_GATE:  flags_q[FLAG_GATED + int'(west_op.test_select)] <=
-                      ring_below & ~flags_q[FLAG_COAST] & ~flags_q[FLAG_PIVOT_FAIL + int'(west_op.test_select)];
-        TEST_PIVOT: if (!ring_above) flags_q[FLAG_PIVOT_FAIL + int'(west_op.test_select)] <= 1'b1;
-        TEST_SMALL: flags_q[FLAG_SMALL + int'(west_op.test_select)] <= ring_abs_below;
+      case (test_q)
+        TEST_GATE:  flags_q[FLAG_GATED + int'(test_select_q)] <=
+                      below_q & ~flags_q[FLAG_COAST] & ~flags_q[FLAG_PIVOT_FAIL + int'(test_select_q)];
+        TEST_PIVOT: if (!above_q) flags_q[FLAG_PIVOT_FAIL + int'(test_select_q)] <= 1'b1;
+        TEST_SMALL: flags_q[FLAG_SMALL + int'(test_select_q)] <= abs_below_q;
         default: ;
       endcase
     end

@@ -325,19 +325,19 @@ module sequencer
   endfunction
 
   // Entry n of a transition matrix is row n / 3, column n % 3; the mixing matrix is the identity when k = 0.
-  function automatic logic [31:0] matrix_value(input logic [0:2][0:2][31:0] tpm, input logic [3:0] entry,
+  function automatic logic [31:0] matrix_value(input core_config_t settings, input logic [3:0] entry,
                                                input logic identity);
     logic [31:0] value;
     case (entry)
-      4'd0:    value = identity ? 32'h3F80_0000 : tpm[0][0];
-      4'd1:    value = identity ? 32'h0000_0000 : tpm[0][1];
-      4'd2:    value = identity ? 32'h0000_0000 : tpm[0][2];
-      4'd3:    value = identity ? 32'h0000_0000 : tpm[1][0];
-      4'd4:    value = identity ? 32'h3F80_0000 : tpm[1][1];
-      4'd5:    value = identity ? 32'h0000_0000 : tpm[1][2];
-      4'd6:    value = identity ? 32'h0000_0000 : tpm[2][0];
-      4'd7:    value = identity ? 32'h0000_0000 : tpm[2][1];
-      default: value = identity ? 32'h3F80_0000 : tpm[2][2];
+      4'd0:    value = identity ? 32'h3F80_0000 : settings.tpm[0][0];
+      4'd1:    value = identity ? 32'h0000_0000 : settings.tpm[0][1];
+      4'd2:    value = identity ? 32'h0000_0000 : settings.tpm[0][2];
+      4'd3:    value = identity ? 32'h0000_0000 : settings.tpm[1][0];
+      4'd4:    value = identity ? 32'h3F80_0000 : settings.tpm[1][1];
+      4'd5:    value = identity ? 32'h0000_0000 : settings.tpm[1][2];
+      4'd6:    value = identity ? 32'h0000_0000 : settings.tpm[2][0];
+      4'd7:    value = identity ? 32'h0000_0000 : settings.tpm[2][1];
+      default: value = identity ? 32'h3F80_0000 : settings.tpm[2][2];
     endcase
     return value;
   endfunction
@@ -368,9 +368,9 @@ module sequencer
       6'd32:   constant_value = cfg_i.likelihood_floor;
       6'd33:   constant_value = cfg_i.mode_floor;
       6'd34, 6'd35, 6'd36, 6'd37, 6'd38, 6'd39, 6'd40, 6'd41, 6'd42:
-               constant_value = matrix_value(cfg_i.tpm, 4'(constant_select - CONST_TPM), 1'b0);
+               constant_value = matrix_value(cfg_i, 4'(constant_select - CONST_TPM), 1'b0);
       6'd43, 6'd44, 6'd45, 6'd46, 6'd47, 6'd48, 6'd49, 6'd50, 6'd51:
-               constant_value = matrix_value(cfg_i.tpm, 4'(constant_select - CONST_MIXING), flags_q[FLAG_KZERO]);
+               constant_value = matrix_value(cfg_i, 4'(constant_select - CONST_MIXING), flags_q[FLAG_KZERO]);
       6'd52:   constant_value = cfg_i.init_x;
       6'd53:   constant_value = cfg_i.init_y;
       6'd54:   constant_value = cfg_i.init_vx;

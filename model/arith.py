@@ -311,20 +311,20 @@ def _recip_entry(index):
     return (2 * numerator + denominator) // (2 * denominator)
 
 
-def _isqrt_round(numerator, denominator):
-    # round(sqrt(numerator / denominator)) for values far from a tie
-    wide = (numerator << 64) // denominator
-    from math import isqrt
-    return (isqrt(wide) + (1 << 31)) >> 32
-
-
 def _rsqrt_entry(index):
-    # index = {odd unbiased exponent, top 7 fraction bits}
-    odd = index >> 7
+    """Nearest integer k to 2**15 / sqrt(n): (2k-1)**2 n <= 2**32 < (2k+1)**2 n.
+
+    The index is {odd unbiased exponent, top 7 fraction bits}; n is the
+    middle of the fraction interval times 2**8, doubled for an odd exponent.
+    """
     step = index & 0x7F
-    if odd:
-        return _isqrt_round(2 ** 30, 514 + 4 * step)
-    return _isqrt_round(2 ** 30, 257 + 2 * step)
+    n = 514 + 4 * step if index >> 7 else 257 + 2 * step
+    k = 1024
+    for bit in range(9, -1, -1):
+        trial = k | (1 << bit)
+        if (2 * trial - 1) ** 2 * n <= 2 ** 32:
+            k = trial
+    return k
 
 
 RECIP_TABLE = [_recip_entry(i) for i in range(256)]

@@ -68,7 +68,8 @@ class Config:
 
     def set(self, name, value):
         if name == "tpm":
-            self.tpm_words = [list(row) for row in value]
+            self.tpm_words = [[entry if isinstance(entry, int) else float_to_bits(entry) for entry in row]
+                              for row in value]
         elif name == "init_tag":
             self.init_tag = value
         else:

@@ -98,6 +98,20 @@ for label, bad_config in (("huge p_min", huge), ("NaN R_RATE", not_a_number)):
     check(f"pivot failure, {label}", record.pivot_fail == [True] * 3 and record.coasted
           and all(math.isfinite(value) for value in record.x))
 
+# MODE PROBABILITIES OF COAST WORDS
+
+coast_config = config.copy()
+coast_config.set("tpm", [[0.8, 0.15, 0.05], [0.1, 0.9, 0.0], [0.0, 0.001, 0.999]])
+program_tracker, float_tracker = Tracker(), scenarios.FloatTracker()
+for each in (program_tracker, float_tracker):
+    each.initialise(0, coast_config)
+coast_words = [word | 1 << 101 for word in words[:12]]
+difference = largest_difference([program_tracker.update(word, coast_config) for word in coast_words],
+                                [float_tracker.update(word, coast_config) for word in coast_words],
+                                lambda r: r.mu)
+check("program coast mode probabilities agree with the float model", difference < 1e-5,
+      f"largest difference {difference:.2e}")
+
 # HAZARD CHECKS CATCH A BROKEN PROGRAM
 
 broken = Program()

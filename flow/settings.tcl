@@ -97,7 +97,7 @@ set scan_stripe_width 60.0
 set sync_first_stages {*stage1_q*}
 
 # PLACEMENT
-set place_density 0.52
+set place_density 0.50
 set density_limit 0.56
 set density_bin 50.0
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}

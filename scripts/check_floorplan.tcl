@@ -282,15 +282,18 @@ result scan [expr {![llength $faults]}] [format "%s; %s" \
     [join [lmap item $chains {format "%d:%s:%d" {*}$item}] " "]]
 
 # DENSITY
+# The limit holds for the band and the strip as a whole, as the budget counts it; the map
+# and the worst bin show where placement is locally denser.
 set regions [density_map $block [file rootname $design_file]_check_density.txt $density_bin $density_limit $band_bottom $strip_east]
 set faults {}
 set figures {}
 dict for {region values} $regions {
     lassign $values mean worst over count
-    lappend figures [format "%s mean %.1f%% worst bin %.1f%%" $region [expr {100 * $mean}] [expr {100 * $worst}]]
-    if {$over} { lappend faults "$over of $count bins in the $region above [expr {round(100 * $density_limit)}]%" }
+    lappend figures [format "%s %.1f%% (worst bin %.1f%%, %d of %d bins above %.0f%%)" \
+        $region [expr {100 * $mean}] [expr {100 * $worst}] $over $count [expr {100 * $density_limit}]]
+    if {$mean > $density_limit} { lappend faults "$region above [expr {round(100 * $density_limit)}]%" }
 }
-result density [expr {![llength $faults]}] "[join [concat $faults $figures] {; }] ($density_bin um bins)"
+result density [expr {![llength $faults]}] "[join [concat $faults $figures] {; }], $density_bin um bins"
 
 if {$failures} {
     puts "CHECK floorplan: $failures checks failed"

@@ -60,7 +60,9 @@ result utilization [expr {$utilization <= $utilization_target}] \
 set north {}
 set south {}
 set faults {}
-set street_y [expr {($macro_south_y + $macro_height + $macro_north_y) / 2.0}]
+set lowest [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set highest [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set street_y [um [expr {($lowest + $highest) / 2}]]
 foreach inst $macros {
     set box [$inst getBBox]
     if {[um [$box yMin]] > $street_y} {
@@ -284,7 +286,10 @@ result scan [expr {![llength $faults]}] [format "%s; %s" \
 # DENSITY
 # The limit holds for the band and the strip as a whole, as the budget counts it; the map
 # and the worst bin show where placement is locally denser.
-set regions [density_map $block [file rootname $design_file]_check_density.txt $density_bin $density_limit $band_bottom $strip_east]
+set placed_band_bottom [um [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]]
+set placed_strip_east [um [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]]
+set regions [density_map $block [file rootname $design_file]_check_density.txt $density_bin $density_limit \
+    $placed_band_bottom $placed_strip_east]
 set faults {}
 set figures {}
 dict for {region values} $regions {

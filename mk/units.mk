@@ -1,6 +1,6 @@
 UNITS_DIR := build/units
 UNITS_SEED ?= 1
-ARITH_UNITS := fp32_fma cordic rsqrt_seed
+ARITH_UNITS := fp32_fma cordic rsqrt_seed mixing_unit
 
 ARITH_VECTORS_fp32_fma    := tests/cases/arith_fma.mem
 ARITH_VECTORS_cordic      := tests/cases/arith_cordic.mem

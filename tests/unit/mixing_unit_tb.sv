@@ -1,0 +1,109 @@
+// Unit bench of mixing_unit against the model's vectors, one operation per cycle with random gaps.
+module mixing_unit_tb;
+
+  localparam int LATENCY = 8;
+  localparam int MAX_VECTORS = 65536;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        valid_i = 1'b0;
+  logic [1:0]  op_i;
+  logic [31:0] a_i;
+  logic [31:0] b_i;
+  logic        valid_o;
+  logic [31:0] result_o;
+
+  mixing_unit dut (.*);
+
+  always #5 clk = ~clk;
+
+  logic [103:0] vectors [MAX_VECTORS];
+  int           issued [$];
+  longint       issue_cycle [$];
+  longint       cycle = 0;
+  int           checked = 0;
+  int           errors = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // CHECK
+  always @(posedge clk) begin
+    if (valid_i === 1'b1) issue_cycle.push_back(cycle);
+    if (rst_n && valid_o) begin
+      int     index;
+      longint start;
+      if (issued.size() == 0) begin
+        $error("result without an operation");
+        errors++;
+      end else begin
+        index = issued.pop_front();
+        start = issue_cycle.pop_front();
+        if (cycle - start != LATENCY + 1) begin
+          $error("vector %0d: latency %0d", index, cycle - start);
+          errors++;
+        end
+        if (result_o !== vectors[index][31:0]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("MISMATCH %0d: op=%0d a=%08h b=%08h got %08h expected %08h", index,
+                     vectors[index][97:96], vectors[index][95:64], vectors[index][63:32], result_o,
+                     vectors[index][31:0]);
+          end
+        end
+        checked++;
+      end
+    end
+    if (rst_n && $isunknown(valid_o)) begin
+      $error("valid_o unknown");
+      errors++;
+    end
+  end
+
+  // STIMULUS
+  initial begin
+    string path;
+    int    count;
+    int    seed;
+    if (!$value$plusargs("vectors=%s", path)) path = "tests/cases/arith_mixing.mem";
+    if (!$value$plusargs("gap_seed=%d", seed)) seed = 1;
+    for (int i = 0; i < MAX_VECTORS; i++) vectors[i] = '1;
+    $readmemh(path, vectors);
+    count = 0;
+    while (count < MAX_VECTORS && vectors[count][$high(vectors[0]) -: 8] != 8'hFF) count++;
+    if (count == 0) $fatal(1, "no vectors in %s", path);
+    {op_i, a_i, b_i} = 'x;
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    for (int i = 0; i < count; i++) begin
+      while ($urandom(seed) % 8 == 0) begin
+        seed++;
+        valid_i <= 1'b0;
+        {op_i, a_i, b_i} <= 'x;
+        @(posedge clk);
+      end
+      seed++;
+      valid_i <= 1'b1;
+      op_i <= vectors[i][97:96];
+      a_i <= vectors[i][95:64];
+      b_i <= vectors[i][63:32];
+      issued.push_back(i);
+      @(posedge clk);
+    end
+    valid_i <= 1'b0;
+    {op_i, a_i, b_i} <= 'x;
+    repeat (LATENCY + 3) @(posedge clk);
+    if (issued.size() != 0) begin
+      $error("%0d results missing", issued.size());
+      errors++;
+    end
+    $display("mixing_unit: %0d vectors checked, %0d errors", checked, errors);
+    if (errors != 0 || checked != count) begin
+      $error("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

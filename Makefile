@@ -11,8 +11,12 @@ SIGNOFF ?= signoff
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
-RTL_PACKAGES = $(sort $(wildcard rtl/*_pkg.sv))
-RTL_FILES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+# The RTL is the file list of design.json, in its order, so that synthesis, the equivalence
+# reference and sign-off read the same sources.
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
 
 TECH_DIR := build/tech
 SYNTH_DIR := build/synth

@@ -33,12 +33,17 @@ foreach lef [concat $cell_lefs [lmap name $memories { set memory_lef($name) }]] 
 }
 
 # INSTANCES BY UNIT
-# A unit is the top-level instance that a cell's path begins with.
+# A unit is the path of a cell down to its first instance (u_*), so that the processing element and
+# the bank of one lane count apart although both stand in the same generate block.
 set keys {cells registers buffers logic macros area}
 set text [regsub -all {//[^\n]*|/\*.*?\*/} [read_file $netlist] " "]
 foreach {- master name} [regexp -all -inline {(?:^|;)\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $text] {
     set path [split [string trimleft $name \\] .]
-    set unit [expr {[llength $path] > 1 ? [lindex $path 0] : "(top)"}]
+    set unit "(top)"
+    for {set level 0} {$level < [llength $path] - 1} {incr level} {
+        set unit [join [lrange $path 0 $level] .]
+        if {[string match u_* [lindex $path $level]]} break
+    }
     set kind logic
     if {[regexp {__(s?e?df|dl)} $master]} { set kind registers }
     if {[regexp {__(buf|clkbuf|inv|clkinv)_} $master]} { set kind buffers }

@@ -31,19 +31,22 @@ is in the output register after edge e + L, where L is the unit's latency,
 with ``valid_o`` high for that one cycle. The result stays in the output
 register until the next result replaces it.
 
-=============  =======  ========  ===========================================
+=============  =======  ========  ============================================
 Unit           Latency  Interval  Accuracy
-=============  =======  ========  ===========================================
+=============  =======  ========  ============================================
 fp32_fma       5        1         correctly rounded
-cordic         42       40        r: 1e-7 relative, angles: 2e-7 rad absolute
-rsqrt_seed     2        1         relative error below 2^-8.8
-mixing_unit    8        1         ln: 1.3e-6 absolute for x in [0.5, 2] and
-                                  1.1e-6 relative beyond, exp: 7e-7 relative
-=============  =======  ========  ===========================================
+cordic         42       40        r: 1e-7 relative, angles, cos and sin:
+                                  2e-7 absolute
+rsqrt_seed     2        1         2^-8.8 relative
+mixing_unit    8        1         ln: 1.5e-6 absolute for x in [0.5, 2] and
+                                  1.5e-6 relative elsewhere, exp: 1e-6
+                                  relative
+=============  =======  ========  ============================================
 
 The interval is the least number of cycles between two ``valid_i`` pulses.
-The figures of accuracy are the largest errors seen against double precision
-over random operands, and include the final FP32 rounding.
+The accuracy figures are bounds that ``model/check_arith.py`` holds the model
+to, against exact rational arithmetic for the multiply-add and against double
+precision for the rest, and they include the final FP32 rounding.
 
 Fused multiply-add
 ------------------
@@ -66,8 +69,9 @@ The unit is fully pipelined. The register stages are:
    Bits shifted out of the window leave a sticky bit.
 4. A carry-propagate adder forms the sum and its negation, and the one that
    is not negative is kept.
-5. A leading-zero count normalizes the sum.
-6. The sum is rounded and packed, and special results are selected.
+5. A leading-zero count in groups of eight shifts the sum by whole groups.
+6. A last shift of up to seven places normalizes the sum, which is then
+   rounded and packed, and special results are selected.
 
 When the addend exceeds the product by more than 2^27 the product cannot
 change the rounded result, so it is dropped and the addend is placed at the
@@ -241,8 +245,54 @@ Port           Dir   Width  Function
 ``result_o``   out   32     result
 =============  ====  =====  ===================================================
 
-Each module also has the parameter ``LATENCY`` (``cordic`` also
-``INTERVAL``), fixed to the figures above, for the schedule to refer to.
-``cordic`` and ``mixing_unit`` assert that ``op_i`` is known when
-``valid_i`` is high, and ``cordic`` asserts that no operation arrives within
-``INTERVAL`` cycles of the previous one.
+``cordic`` and ``mixing_unit`` flag an unknown ``op_i`` with ``valid_i``
+high, and ``cordic`` flags an operation offered within 40 cycles of the
+previous one.
+
+Verification
+------------
+
+Each unit has a self-checking bench in ``tests/unit`` that reads vectors
+written by ``model/gen_arith_vectors.py`` into ``tests/cases/arith_*.mem``
+and compares every result bit for bit, together with the latency. The
+vectors hold the special values of every operand, ties, massive
+cancellation, results at the underflow and overflow thresholds, angles near
+odd multiples of pi, vectoring with x <= 0 and y near zero, every table
+segment, and random operands. The benches drive unknown values on the
+operands between operations, and ``cordic`` is offered operations at its
+shortest interval.
+
+================================  ================================================
+Target                            Runs
+================================  ================================================
+``make units-arith``              the accuracy check, a check that the committed
+                                  vectors equal what the model writes, and the
+                                  four benches in the four-state simulator
+``make units-arith-verilate``     the four benches built two-state by Verilator
+``make arith-vectors``            rewrites the vectors from the model
+================================  ================================================
+
+Trial synthesis
+---------------
+
+Each unit was synthesized alone with the slow Liberty (ss, 1.60 V, 100 C),
+the wire estimate from the technology LEF, a 0.4 ns clock uncertainty and no
+I/O delay. At the project clock of 12.5 ns the tool trades spare time for
+area, so we also built each unit for 11.0 ns with a 5% late derate to see
+how much logic a stage needs when it is pressed. The stage delay is the
+worst register-to-register path of that build at the slow corner with the
+5% derate and without wires.
+
+=============  ============  ============  ======================
+Unit           Cells 12.5    Cells 11.0    Worst stage (11.0 ns)
+=============  ============  ============  ======================
+fp32_fma       4,460         4,555         8.4 ns
+cordic         3,641         3,909         8.8 ns
+rsqrt_seed     674           683           7.4 ns
+mixing_unit    4,954         5,179         9.2 ns
+=============  ============  ============  ======================
+
+Registers are 682, 355, 77 and 609 of these cells. ``cordic`` and
+``mixing_unit`` are above their planned 3,000 cells. In ``mixing_unit`` the
+product with log2(e) for exp, the two coefficient tables and the slope
+product take about 800, 830 and 650 cells.

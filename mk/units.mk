@@ -7,7 +7,7 @@ ARITH_VECTORS_cordic      := tests/cases/arith_cordic.mem
 ARITH_VECTORS_rsqrt_seed  := tests/cases/arith_seed.mem
 ARITH_VECTORS_mixing_unit := tests/cases/arith_mixing.mem
 
-.PHONY: units units-arith units-arith-verilate arith-vectors arith-vectors-check \
+.PHONY: units units-arith units-arith-verilate arith-vectors arith-vectors-check arith-accuracy \
         $(addprefix unit-,$(ARITH_UNITS)) $(addprefix unit-verilate-,$(ARITH_UNITS))
 
 units: units-arith
@@ -26,9 +26,16 @@ arith-vectors-check:
 	done
 	@echo "PASS arith vectors"
 
+# MODEL ACCURACY
+arith-accuracy:
+	@mkdir -p $(UNITS_DIR)
+	@$(PYTHON) model/check_arith.py > $(UNITS_DIR)/accuracy.log 2>&1 \
+	    && echo "PASS arith accuracy" \
+	    || { cat $(UNITS_DIR)/accuracy.log; echo "FAIL arith accuracy"; exit 1; }
+
 # FOUR-STATE BENCHES
 # A bench passes only when the simulator exits cleanly and its last line is BENCH PASS.
-units-arith: arith-vectors-check $(addprefix unit-,$(ARITH_UNITS))
+units-arith: arith-accuracy arith-vectors-check $(addprefix unit-,$(ARITH_UNITS))
 
 $(addprefix unit-,$(ARITH_UNITS)): unit-%:
 	@mkdir -p $(UNITS_DIR)

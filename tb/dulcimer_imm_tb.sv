@@ -596,13 +596,21 @@ module dulcimer_imm_tb;
   // CASE PLAYER
   int case_records = 0;
 
-  task automatic wait_expected(int limit, int line);
+  // A wait step covers the case's own beats. The probe record after a core
+  // reset may still be queued, because its word waits for a later commit.
+  function automatic int case_beats_pending();
+    int count = 0;
+    foreach (expected[index]) if (expected[index].line >= 0) count++;
+    return count;
+  endfunction
+
+  task automatic wait_expected(int limit, int line, bit with_probes);
     int waited = 0;
-    while (expected.size() != 0 && waited < limit) begin
+    while ((with_probes ? expected.size() : case_beats_pending()) != 0 && waited < limit) begin
       @(negedge clk);
       waited++;
     end
-    if (expected.size() != 0)
+    if ((with_probes ? expected.size() : case_beats_pending()) != 0)
       fail($sformatf("step %0d: %0d expected beats missing after %0d cycles", line, expected.size(), limit));
   endtask
 
@@ -641,7 +649,7 @@ module dulcimer_imm_tb;
           expected_cycles[int'(argument)] = int'(data[31:0]);
           compare_cycles(int'(argument));
         end
-        KIND_WAIT: wait_expected(int'(argument), line);
+        KIND_WAIT: wait_expected(int'(argument), line, 1'b0);
         KIND_IDLE: repeat (argument) @(negedge clk);
         KIND_CORE_RESET: core_reset(int'(argument), line);
         KIND_APB_RESET: begin
@@ -756,7 +764,7 @@ module dulcimer_imm_tb;
     progress();
 
     if (error_count == 0) play_case();
-    wait_expected(200000, step_count);
+    wait_expected(200000, step_count, 1'b1);
     for (int waited = 0; outstanding != 0 && waited < 20000; waited++) @(negedge clk);
     if (outstanding != 0) fail($sformatf("%0d taken detection words never gave a record", outstanding));
     while (apb_busy) @(negedge clk);

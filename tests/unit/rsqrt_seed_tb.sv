@@ -18,8 +18,8 @@ module rsqrt_seed_tb;
 
   logic [71:0]  vectors [MAX_VECTORS];
   int           issued [$];
-  longint       issue_cycle [$];
-  longint       cycle = 0;
+  int           issue_cycle [$];
+  int           cycle = 0;
   int           checked = 0;
   int           errors = 0;
 
@@ -30,7 +30,7 @@ module rsqrt_seed_tb;
     if (valid_i === 1'b1) issue_cycle.push_back(cycle);
     if (rst_n && valid_o) begin
       int     index;
-      longint start;
+      int     start;
       if (issued.size() == 0) begin
         $error("result without an operation");
         errors++;
@@ -70,26 +70,26 @@ module rsqrt_seed_tb;
     while (count < MAX_VECTORS && vectors[count][$high(vectors[0]) -: 8] != 8'hFF) count++;
     if (count == 0) $fatal(1, "no vectors in %s", path);
     {op_i, x_i} = 'x;
-    repeat (3) @(posedge clk);
-    rst_n <= 1'b1;
-    @(posedge clk);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
     for (int i = 0; i < count; i++) begin
       while ($urandom(seed) % 8 == 0) begin
         seed++;
-        valid_i <= 1'b0;
-        {op_i, x_i} <= 'x;
-        @(posedge clk);
+        valid_i = 1'b0;
+        {op_i, x_i} = 'x;
+        @(negedge clk);
       end
       seed++;
-      valid_i <= 1'b1;
-      op_i <= vectors[i][64];
-      x_i <= vectors[i][63:32];
+      valid_i = 1'b1;
+      op_i = vectors[i][64];
+      x_i = vectors[i][63:32];
       issued.push_back(i);
-      @(posedge clk);
+      @(negedge clk);
     end
-    valid_i <= 1'b0;
-    {op_i, x_i} <= 'x;
-    repeat (LATENCY + 3) @(posedge clk);
+    valid_i = 1'b0;
+    {op_i, x_i} = 'x;
+    repeat (LATENCY + 3) @(negedge clk);
     if (issued.size() != 0) begin
       $error("%0d results missing", issued.size());
       errors++;

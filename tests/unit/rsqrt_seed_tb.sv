@@ -38,7 +38,7 @@ module rsqrt_seed_tb;
         index = issued.pop_front();
         start = issue_cycle.pop_front();
         if (cycle - start != LATENCY + 1) begin
-          $error("vector %0d: latency %0d", index, cycle - start);
+          $error("vector %0d: latency %0d", index, cycle - start - 1);
           errors++;
         end
         if (result_o !== vectors[index][31:0]) begin

@@ -24,7 +24,8 @@ We use FP32 with one rounding mode and no exception flags.
 * An exact zero sum is +0, unless both terms are -0.
 
 All units are synchronous to ``clk``. Only the valid flops and the control
-state are reset by ``rst_n``; data registers hold whatever they last took.
+state are reset by ``rst_n``, and the data registers hold whatever they last
+took.
 An operation is offered by holding ``valid_i`` high for one cycle with its
 operands. The inputs are sampled at that rising edge (edge e) and the result
 is in the output register after edge e + L, where L is the unit's latency,
@@ -35,8 +36,8 @@ register until the next result replaces it.
 Unit           Latency  Interval  Accuracy
 =============  =======  ========  ============================================
 fp32_fma       5        1         correctly rounded
-cordic         42       40        r: 1e-7 relative, angles, cos and sin:
-                                  2e-7 absolute
+cordic         42       40        r: 1e-7 relative, angles: 2e-7 absolute,
+                                  cos and sin: 1e-7 absolute
 rsqrt_seed     2        1         2^-8.8 relative
 mixing_unit    8        1         ln: 1.5e-6 absolute for x in [0.5, 2] and
                                   1.5e-6 relative elsewhere, exp: 1e-6
@@ -73,9 +74,9 @@ The unit is fully pipelined. The register stages are:
 6. A last shift of up to seven places normalizes the sum, which is then
    rounded and packed, and special results are selected.
 
-When the addend exceeds the product by more than 2^27 the product cannot
-change the rounded result, so it is dropped and the addend is placed at the
-top of the window.
+When the exponent of the addend exceeds that of the product by more than 27,
+the product cannot change the rounded result. It is then dropped and the
+addend is placed at the top of the window.
 
 CORDIC
 ------
@@ -156,7 +157,7 @@ Mixing unit
 
 ``mixing_unit`` works in the log domain for the mode probabilities. Both
 transcendental operations evaluate a second-order polynomial on one of 64
-segments of [0, 1), with a 24-bit fraction f:
+segments of [0, 1), with a 24-bit fraction f::
 
   P(f) = A_i + ((B_i * (d >> 2)) >> 11) + ((C_i * (((d >> 9)^2) >> 8)) >> 6)
 

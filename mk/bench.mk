@@ -31,6 +31,7 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 	    || { tail -n 20 $(BENCH_DIR)/$*.log; echo "FAIL $* (see $(BENCH_DIR)/$*.log)"; exit 1; }
 
 # Two-state build of the same runs, to hold their total time to the sign-off budget.
+# Its binary prints a summary after the last line of the testbench, which is skipped.
 .PHONY: bench-fast
 bench-fast: $(BENCH_DIR)/files.f
 	@rm -rf $(BENCH_DIR)/fast
@@ -42,7 +43,7 @@ bench-fast: $(BENCH_DIR)/files.f
 	    set -- $$entry; run=$$1; shift; \
 	    if $(BENCH_DIR)/fast/bench +test=$$run "$$@" +period_ns=$(BENCH_PERIOD_NS) \
 	            > $(BENCH_DIR)/fast_$$run.log 2>&1 \
-	        && tail -n 1 $(BENCH_DIR)/fast_$$run.log | grep -qx 'BENCH PASS'; then echo "PASS $$run"; \
+	        && grep -v '^- ' $(BENCH_DIR)/fast_$$run.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "PASS $$run"; \
 	    else echo "FAIL $$run (see $(BENCH_DIR)/fast_$$run.log)"; status=1; fi; \
 	done; \
 	echo "all runs: $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \

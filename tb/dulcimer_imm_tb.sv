@@ -180,15 +180,20 @@ module dulcimer_imm_tb;
     return outstanding == 0 && track_ready && !stall_active;
   endfunction
 
+  // Port inputs change by nonblocking assignment on the falling edge, so no
+  // block on either edge can see them half updated.
   always @(negedge clk) begin
-    if (detection_valid && taken_count == offered_count) detection_valid = 1'b0;
-    if (!detection_valid && offer_queue.size() != 0 && may_offer()) begin
+    logic valid;
+    valid = detection_valid;
+    if (valid && taken_count == offered_count) valid = 1'b0;
+    if (!valid && offer_queue.size() != 0 && may_offer()) begin
       offer_current = offer_queue.pop_front();
       offer_counted = !back_to_back;
-      detection_data = offer_current.word;
-      detection_valid = 1'b1;
+      detection_data <= offer_current.word;
+      valid = 1'b1;
       offered_count++;
     end
+    detection_valid <= valid;
   end
 
   always @(posedge clk) begin
@@ -348,17 +353,17 @@ module dulcimer_imm_tb;
   always @(negedge clk) begin
     if (stall_plan) begin
       if (stall_active && stall_count >= stall_length) begin
-        stall_active = 1'b0;
-        stall_done = records_received;
-        track_ready = 1'b1;
+        stall_active <= 1'b0;
+        stall_done <= records_received;
+        track_ready <= 1'b1;
       end else if (!stall_active && records_received < STALL_PLANS && stall_done != records_received
                    && beat_position == records_received % BEATS) begin
-        stall_active = 1'b1;
-        stall_length = plan_length(records_received);
+        stall_active <= 1'b1;
+        stall_length <= plan_length(records_received);
         stall_count = 0;
-        track_ready = 1'b0;
+        track_ready <= 1'b0;
       end else if (!stall_active && records_received >= STALL_PLANS) begin
-        track_ready = ($urandom % 4) != 0;
+        track_ready <= ($urandom % 4) != 0;
       end
     end
   end
@@ -398,15 +403,15 @@ module dulcimer_imm_tb;
     string direction;
     direction = write ? "write" : "read";
     if (!now && $realtime != apb_end_time) @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = write_data;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write_data;
     if (write && address[11:2] == ADDR_COMMIT[11:2] && write_data[0]) commits_since_core_reset++;
     @(posedge pclk);
     @(negedge pclk);
-    apb_penable = 1'b1;
+    apb_penable <= 1'b1;
     waits = 0;
     do begin
       @(negedge pclk);
@@ -416,8 +421,8 @@ module dulcimer_imm_tb;
     else if (waits != 1) fail($sformatf("APB %s of %h ends after %0d access cycles", direction, address, waits));
     read_data = sampled_prdata;
     refused = sampled_pslverr;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
     apb_end_time = $realtime;
     if (verbose) $display("%0t APB %s %h data %h%s", $realtime, direction, address,
                           write ? write_data : read_data, refused ? " refused" : "");
@@ -543,7 +548,7 @@ module dulcimer_imm_tb;
     repeat (cycles) @(negedge clk);
     while (!probe_done) @(negedge clk);
     commits_since_core_reset = 0;
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     fork
       first_cycle_read();
     join_none
@@ -571,16 +576,16 @@ module dulcimer_imm_tb;
     presetn = 1'b0;
     generation_mirror = 0;
     @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_paddr = ADDR_ID;
-    apb_pwrite = 1'b0;
+    apb_psel <= 1'b1;
+    apb_paddr <= ADDR_ID;
+    apb_pwrite <= 1'b0;
     @(negedge pclk);
-    apb_penable = 1'b1;
+    apb_penable <= 1'b1;
     repeat (3) @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
     repeat (cycles) @(negedge pclk);
-    presetn = 1'b1;
+    presetn <= 1'b1;
     watch_apb_release = 1'b1;
     apb_access(1'b0, ADDR_ID, 32'h0, read_data, refused, 1'b1);
     if (refused !== 1'b0 || read_data !== ID_VALUE)
@@ -755,9 +760,9 @@ module dulcimer_imm_tb;
 
     repeat (4) @(posedge pclk);
     @(negedge pclk);
-    presetn = 1'b1;
+    presetn <= 1'b1;
     @(negedge clk);
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     started = 1'b1;
     apb_x_armed = 1'b1;
     repeat (8) @(negedge pclk);

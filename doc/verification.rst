@@ -65,7 +65,9 @@ Runs
 
 Detections are offered one at a time (after the previous record has left)
 unless the table says back to back. In one-at-a-time runs every record with
-a kind 05 step has its update cycles compared with the reference.
+a kind 05 step has its update cycles compared with the reference, counted
+from the clock edge that takes the detection word to the edge after which
+the record's first beat is valid at the port.
 
 .. list-table::
    :header-rows: 1
@@ -77,48 +79,53 @@ a kind 05 step has its update cycles compared with the reference.
      - Covers
    * - ``workload``
      - back to back
-     - A whole 32-track scan, with coast words, against the reference. Prints
+     - Initialisation of all 32 tracks, then one scan of 32 words (three of
+       them coast words) against the reference. Prints
        ``FIGURE scan_cycles`` (first detection taken to last beat of the
-       scan) and the scan's start and end times for the power window.
+       scan) and ``scan_start_ns`` and ``scan_end_ns`` for the power window.
      - R1, S1, scan budget, power activity
    * - ``init``
      - one at a time
-     - Track initialisation and release through the carried track command,
-       and the first updates of new tracks.
+     - Register reset values, INIT and TRACK_CMD read-back, initialisation
+       and release by the carried track command, a second word in one scan
+       (k = 0), a word for a track never initialised.
      - commit with track command
    * - ``backpressure``
      - back to back
-     - ``track_ready`` low for 1, 2, 3, 4 and 10,000 cycles at each of the
-       three beat positions (records 0 to 14), then low one cycle in four at
-       random. No beat is lost, repeated or reordered.
+     - Three tracks for six scans. ``track_ready`` is held low for 1, 2, 3,
+       4 and 10,000 cycles at each of the three beat positions (records 0 to
+       14), then low one cycle in four at random. No beat is lost, repeated
+       or reordered, and a waiting beat never changes.
      - R4, valid/ready rule
    * - ``commit``
      - one at a time
-     - Commits between the records of a scan, each record carrying one
-       generation. At the end two commits back to back: the second is
-       refused, ``pending`` falls and the generation has moved by one.
-     - R5, commit while pending
+     - A commit during a scan, a commit while one is pending (refused), a
+       commit with new noise values between detections. The testbench adds
+       two commits back to back at the end: the second is refused,
+       ``pending`` falls and the generation has moved by one.
+     - R5, commit rules
    * - ``turn_gate``
      - one at a time
-     - A turn that leaves the CV gate only, and a detection outside all
-       three gates.
+     - A 0.4 rad/s turn in which CV leaves its gate while CT and CA stay
+       inside, then a word outside all three gates.
      - R7, S3
    * - ``ct_zero``
      - one at a time
-     - CT at w = 0, +-1e-7 rad/s and at the series switch point +-1 ulp.
+     - CT at zero turn rate with k = 0 and k = 1, and scan intervals that make
+       dt tiny and large.
      - R6
    * - ``errors``
      - one at a time
-     - Uninitialised track, NaN and infinity in each field, unmapped APB
-       addresses.
+     - Uninitialised track, NaN and infinity, a coast word, unmapped and
+       read-only APB accesses, pivot failures.
      - error handling
    * - ``azimuth_wrap``
      - one at a time
-     - Detections across +-pi and azimuths far outside (-pi, pi].
+     - A target crossing +-pi, with azimuths offset by up to two turns.
      - azimuth wrap
    * - ``reset_core``
      - back to back
-     - ``rst_n`` alone in mid-traffic (see below).
+     - ``rst_n`` alone in mid-traffic and right after a commit (see below).
      - R5, S2, reset rules
    * - ``reset_apb``
      - back to back
@@ -138,9 +145,6 @@ a kind 05 step has its update cycles compared with the reference.
        ``tb/apb_map.py``.
      - APB map, core_ready
 
-Update cycles are counted from the clock edge that takes the detection word
-to the edge after which the record's first beat is valid at the port.
-
 Resets
 ~~~~~~
 
@@ -150,15 +154,15 @@ In ``reset_core`` the testbench adds its own probes around every core reset:
   must be refused (the reset is held until these are done);
 - a detection for a track that the case leaves uninitialised is offered
   during the reset and held, so it is also offered in the first cycle after
-  the reset ends. It must not be taken before the first commit after the
-  reset, and it must return an uninitialised record;
+  the reset ends. It must not be taken before the next COMMIT write, and it
+  must return an uninitialised record;
 - an ID read starts in the first ``pclk`` cycle after the reset ends.
 
 In ``reset_apb`` the stream steps go on while ``presetn`` is low. An APB
 access attempted during the reset must not end. The ID read starts in the
-first ``pclk`` cycle after the reset and must end normally, STATUS then shows
-no pending commit and generation 0, and a detection must be on offer in the
-first ``clk`` cycle after the reset.
+first ``pclk`` cycle after the reset and must end in its first access cycle,
+STATUS then shows no pending commit and generation 0, and a detection must be
+on offer in the first ``clk`` cycle after the reset.
 
 Four-state reset check
 ----------------------
@@ -181,8 +185,47 @@ Target               Runs
 ===================  ==========================================================
 
 Plusargs: ``+test=NAME`` selects the run and its case, ``+case=NAME`` plays
-another case under the same run, ``+seed=N`` seeds the random ready pattern,
-``+verbose`` prints every beat and transfer. The clock period comes from
+another case under the same run, ``+case_file=PATH`` plays a file from
+elsewhere, ``+seed=N`` seeds the random ready pattern, and ``+verbose``
+prints every beat and transfer. The clock period comes from
 ``+period_ns`` (12.5 by default). ``pclk`` runs at 40 ns, starting 7.3 ns
 after ``clk``. All twelve runs must stay under 40 seconds together in the
 two-state build.
+
+Status
+------
+
+All twelve runs were played against the RTL in the four-state simulator and
+in the two-state build. The two-state build takes about 2.3 s for all runs
+together.
+
+==============  =======  ======  =================================================
+Run             Records  Result  Note
+==============  =======  ======  =================================================
+workload        32       pass    scan_cycles 12,769 (goal 80,000)
+init            5        pass
+backpressure    18       pass
+commit          5        pass
+turn_gate       71       pass
+ct_zero         8        pass
+errors          8        pass
+azimuth_wrap    60       pass
+reset_core      14       pass
+reset_apb       9        fail    the ID read in the first ``pclk`` cycle after
+                                 ``presetn`` rises ends after 3 access cycles
+cycles          12       pass    12 of 12 update counts equal the reference
+apb_map         4        pass
+==============  =======  ======  =================================================
+
+The ``reset_apb`` failure comes from the APB reset reaching the registers
+through a two-stage synchronizer, so a transfer that starts in the first
+cycle after ``presetn`` rises waits two extra cycles. The interface requires
+that transfer to end in its first access cycle.
+
+Each check was seen to fail on a deliberately broken input: a flipped bit in
+an expected beat, an update count one off, a track buffer that drops beats
+under back-pressure, a sequencer that starts a record with room for one
+beat, a crossing that accepts a commit while pending, a detection buffer
+that accepts before the first commit, APB registers left out of reset, and
+a track buffer whose ``track_valid`` has no reset (caught by both
+testbenches as an unknown control output).

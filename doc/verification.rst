@@ -56,6 +56,13 @@ These hold for the whole of every run, whatever the case:
   is high, while ``rst_n`` is low, and ``apb_pready`` stays low while
   ``presetn`` is low;
 - every APB transfer ends in its first access cycle;
+- outputs change only on a rising edge of their own clock (or in a reset).
+  The testbench changes inputs only on falling edges, so a path from an
+  input to an output shows as a change between rising edges;
+- while idle, the detection driver offers decoy words for one cycle, but
+  only when ``detection_ready`` is already low, and then withdraws them. A
+  decoy must never be taken (not in ``workload`` and ``cycles``, whose
+  timing it would blur);
 - no control output is unknown after reset (this one acts only in the
   four-state simulator);
 - a watchdog ends the run after 60,000 cycles without a transfer on any port.
@@ -226,6 +233,8 @@ Each check was seen to fail on a deliberately broken input: a flipped bit in
 an expected beat, an update count one off, a track buffer that drops beats
 under back-pressure, a sequencer that starts a record with room for one
 beat, a crossing that accepts a commit while pending, a detection buffer
-that accepts before the first commit, APB registers left out of reset, and
+that accepts before the first commit, a detection buffer that takes words
+without raising ready, a ``detection_ready`` with a path from the detection
+inputs, APB registers left out of reset, and
 a track buffer whose ``track_valid`` has no reset (caught by both
 testbenches as an unknown control output).

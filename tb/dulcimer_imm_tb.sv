@@ -164,6 +164,9 @@ module dulcimer_imm_tb;
   int unsigned taken_count = 0;
   int outstanding = 0;            // taken words whose records have not fully left
   bit offer_counted = 1'b0;
+  bit decoys = 1'b0;              // offer withdrawn decoy words while idle
+  bit decoy_on = 1'b0;
+  int decoy_count = 0;
   int last_track_cmd = 0;
   int commits_since_core_reset = 0;   // COMMIT writes started, since a slave may act on the setup phase
   longint first_take = -1;
@@ -182,22 +185,37 @@ module dulcimer_imm_tb;
 
   // Port inputs change by nonblocking assignment on the falling edge, so no
   // block on either edge can see them half updated.
+  //
+  // While idle, the driver may offer a decoy word for one cycle and then
+  // withdraw it. It does so only when detection_ready is already low, and
+  // since that output is registered, the decoy can never be taken legally.
   always @(negedge clk) begin
     logic valid;
     valid = detection_valid;
-    if (valid && taken_count == offered_count) valid = 1'b0;
-    if (!valid && offer_queue.size() != 0 && may_offer()) begin
-      offer_current = offer_queue.pop_front();
-      offer_counted = !back_to_back;
-      detection_data <= offer_current.word;
-      valid = 1'b1;
-      offered_count++;
+    if (decoy_on) begin
+      valid = 1'b0;
+      decoy_on = 1'b0;
+    end else begin
+      if (valid && taken_count == offered_count) valid = 1'b0;
+      if (!valid && offer_queue.size() != 0 && may_offer()) begin
+        offer_current = offer_queue.pop_front();
+        offer_counted = !back_to_back;
+        detection_data <= offer_current.word;
+        valid = 1'b1;
+        offered_count++;
+      end else if (!valid && decoys && rst_n && detection_ready === 1'b0 && $urandom % 2 == 0) begin
+        detection_data <= {$urandom, $urandom, $urandom, $urandom};
+        valid = 1'b1;
+        decoy_on = 1'b1;
+        decoy_count++;
+      end
     end
     detection_valid <= valid;
   end
 
   always @(posedge clk) begin
-    if (detection_valid && detection_ready) begin
+    if (detection_valid && detection_ready && decoy_on) fail("withdrawn decoy word taken while detection_ready was low");
+    if (detection_valid && detection_ready && !decoy_on) begin
       taken_t taken;
       if (!rst_n) fail("detection word taken while rst_n is low");
       if (offer_current.probe && commits_since_core_reset == 0)
@@ -216,6 +234,23 @@ module dulcimer_imm_tb;
       end
       progress();
     end
+  end
+
+  // REGISTERED OUTPUTS
+  // Inputs change only on falling edges, so an output that moves away from
+  // its own rising edge, outside a reset, reveals a path from an input.
+  realtime clk_edge_time = -1.0;
+  realtime pclk_edge_time = -1.0;
+
+  always @(posedge clk) clk_edge_time = $realtime;
+  always @(posedge pclk) pclk_edge_time = $realtime;
+
+  always @(detection_ready, track_valid, track_data, scan_out) begin
+    if (started && rst_n && $realtime != clk_edge_time) fail("a clk-side output changed between clock edges");
+  end
+
+  always @(apb_pready, apb_pslverr, apb_prdata) begin
+    if (apb_x_armed && presetn && $realtime != pclk_edge_time) fail("an APB output changed between clock edges");
   end
 
   // TRACK MONITOR
@@ -754,6 +789,7 @@ module dulcimer_imm_tb;
     void'($urandom(seed));
     back_to_back = test_name inside {"workload", "backpressure", "reset_core", "reset_apb"};
     stall_plan = test_name == "backpressure";
+    decoys = !(test_name inside {"workload", "cycles"});
     $display("run %s, case %s, clk %.3f ns, pclk %.3f ns", test_name, case_name, period_ns, pclk_period_ns);
 
     load_case(case_name);
@@ -776,7 +812,8 @@ module dulcimer_imm_tb;
     repeat (1000) @(negedge clk);
     final_checks();
 
-    $display("%0d records, %0d beats, %0d cycles", records_received, beats_received, cycle);
+    $display("%0d records, %0d beats, %0d decoy words, %0d cycles", records_received, beats_received,
+             decoy_count, cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;

@@ -224,6 +224,12 @@ cycles          12       pass    12 of 12 update counts equal the reference
 apb_map         4        pass
 ==============  =======  ======  =================================================
 
+The runs give the same results from all-ones and from random starting
+states (two-state build with RTL assertions left out), as the netlist
+simulations will start. With the RTL assertions in, those in the processing
+element and the return path fire on the first clock edge, before the reset
+synchronizer has acted.
+
 The ``reset_apb`` failure comes from the APB reset reaching the registers
 through a two-stage synchronizer, so a transfer that starts in the first
 cycle after ``presetn`` rises waits two extra cycles. The interface requires

@@ -7,6 +7,7 @@ module dulcimer_imm_tb;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int APB_WAIT_LIMIT = 16;
+  localparam int SETTLE_EDGES = 3;     // a netlist starts from random state until its resets have acted
 
   localparam logic [7:0] KIND_END = 8'h00;
   localparam logic [7:0] KIND_WRITE = 8'h01;
@@ -351,8 +352,8 @@ module dulcimer_imm_tb;
         fail("control output unknown after reset");
     end
     if (!rst_n) begin
-      if (detection_ready === 1'b1) fail("detection_ready high while rst_n is low");
-      if (track_valid === 1'b1) fail("track_valid high while rst_n is low");
+      if (cycle >= SETTLE_EDGES && detection_ready === 1'b1) fail("detection_ready high while rst_n is low");
+      if (cycle >= SETTLE_EDGES && track_valid === 1'b1) fail("track_valid high while rst_n is low");
       held = 1'b0;
     end else begin
       if (held && (track_valid !== 1'b1 || track_data !== held_data))
@@ -410,12 +411,14 @@ module dulcimer_imm_tb;
   bit apb_busy = 1'b0;
   realtime apb_end_time = -1.0;
   bit apb_x_armed = 1'b0;
+  int pclk_edges = 0;
 
   always @(posedge pclk) begin
     sampled_pready = apb_pready;
     sampled_pslverr = apb_pslverr;
     sampled_prdata = apb_prdata;
-    if (!presetn && apb_pready === 1'b1) fail("apb_pready high while presetn is low");
+    if (pclk_edges >= SETTLE_EDGES && !presetn && apb_pready === 1'b1) fail("apb_pready high while presetn is low");
+    pclk_edges++;
     if (apb_x_armed && presetn && ($isunknown(apb_pready) || (apb_pready && $isunknown(apb_pslverr))))
       fail("APB control output unknown after reset");
   end

@@ -3,6 +3,7 @@ BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 12.5
 BENCH_RUNS := workload init backpressure commit turn_gate ct_zero errors azimuth_wrap \
               reset_core reset_apb cycles apb_map
+# The RTL list is the top Makefile's, or every file in rtl/ with the packages first.
 BENCH_RTL = $(or $(RTL_FILES),$(sort $(wildcard rtl/*_pkg.sv)) \
             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BENCH_MODELS = $(sort $(wildcard tb/models/*.sv))
@@ -25,7 +26,7 @@ bench: $(addprefix bench-,$(BENCH_RUNS))
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/files.f
 	@$(SIMULATE) -f $(BENCH_DIR)/files.f --top dulcimer_imm_tb --seed $(BENCH_SEED) \
-	    +test=$* $(BENCH_ARGS_$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1 \
+	    +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1 \
 	    && tail -n 1 $(BENCH_DIR)/$*.log | grep -qx 'BENCH PASS' \
 	    && echo "PASS $*" \
 	    || { tail -n 20 $(BENCH_DIR)/$*.log; echo "FAIL $* (see $(BENCH_DIR)/$*.log)"; exit 1; }
@@ -39,9 +40,8 @@ bench-fast: $(BENCH_DIR)/files.f
 	    -Mdir $(BENCH_DIR)/fast -o bench -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/fast.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/fast.log; exit 1; }
 	@start=$$(date +%s%N); status=0; \
-	for entry in $(foreach run,$(BENCH_RUNS),"$(run) $(BENCH_ARGS_$(run))"); do \
-	    set -- $$entry; run=$$1; shift; \
-	    if $(BENCH_DIR)/fast/bench +test=$$run "$$@" +period_ns=$(BENCH_PERIOD_NS) \
+	for run in $(BENCH_RUNS); do \
+	    if $(BENCH_DIR)/fast/bench +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
 	            > $(BENCH_DIR)/fast_$$run.log 2>&1 \
 	        && grep -v '^- ' $(BENCH_DIR)/fast_$$run.log | tail -n 1 | grep -qx 'BENCH PASS'; then echo "PASS $$run"; \
 	    else echo "FAIL $$run (see $(BENCH_DIR)/fast_$$run.log)"; status=1; fi; \

@@ -7,6 +7,8 @@ module dulcimer_imm_tb;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int APB_WAIT_LIMIT = 16;
+  localparam int PROBE_RECORD = -1;    // record number of the testbench's own words
+  localparam int NO_RECORD = -2;       // a beat with no word taken for it
   localparam int SETTLE_EDGES = 3;     // a netlist starts from random state until its resets have acted
 
   localparam logic [7:0] KIND_END = 8'h00;
@@ -147,7 +149,7 @@ module dulcimer_imm_tb;
   typedef struct packed {
     logic [127:0] word;
     logic probe;                  // the bench's own word, not a step of the case
-    int record;                   // record number in the case, -1 for a probe
+    int record;                   // record number in the case, or PROBE_RECORD
   } offer_t;
 
   typedef struct packed {
@@ -305,7 +307,7 @@ module dulcimer_imm_tb;
       if (taken_fifo.size() == 0) begin
         fail($sformatf("beat %0d leaves with no detection word taken for it", beats_received));
         record_source = '0;
-        record_source.record = -2;
+        record_source.record = NO_RECORD;
       end else begin
         record_source = taken_fifo.pop_front();
       end
@@ -325,7 +327,7 @@ module dulcimer_imm_tb;
         fail($sformatf("record %0d beat %0d (step %0d): expected %h seen %h",
                        record_number, beat_position, entry.line, entry.data, beat));
     end
-    if (beat_position == 1 && record_source.record != -2) check_status(beat[127:96], record_source, record_number);
+    if (beat_position == 1 && record_source.record != NO_RECORD) check_status(beat[127:96], record_source, record_number);
     beats_received++;
     last_beat = longint'(cycle);
     last_beat_time = $realtime;
@@ -562,7 +564,7 @@ module dulcimer_imm_tb;
       probe.word[31:0] = 32'h447A0000;                 // 1000 m
       probe.word[100:96] = 5'(track);
       probe.probe = 1'b1;
-      probe.record = -1;
+      probe.record = PROBE_RECORD;
       offer_queue.push_back(probe);
       entry.line = -1;
       entry.data = '0;

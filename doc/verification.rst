@@ -19,8 +19,8 @@ A case is a list of steps, one 168-bit word a line (kind, 32-bit argument,
 ======  =================  =====================================================
 Kind    Step               What the testbench does
 ======  =================  =====================================================
-01      APB write          one transfer; the refusal flag must match
-02      APB read           one transfer; data and refusal must match
+01      APB write          one transfer, whose refusal flag must match
+02      APB read           one transfer, whose data and refusal must match
 03      detection          offers the word and waits until it is taken
 04      expected beat      queues the beat for the track monitor
 05      update cycles      reference cycles of one record

@@ -240,8 +240,8 @@ an expected beat, an update count one off, a track buffer that drops beats
 under back-pressure, a sequencer that starts a record with room for one
 beat, a crossing that accepts a commit while pending, a detection buffer
 that accepts before the first commit, a detection buffer that takes words
-without raising ready, a ``detection_ready`` or ``apb_pready`` with a path from an input, a
-crossing that accepts a commit while the core is in reset, a generation
-that survives the APB reset, APB registers left out of reset, and
-a track buffer whose ``track_valid`` has no reset (caught by both
+without raising ready, a ``detection_ready`` or ``apb_pready`` with a path
+from an input, a crossing that accepts a commit while the core is in reset,
+a generation that survives the APB reset, APB registers left out of reset,
+and a track buffer whose ``track_valid`` has no reset (caught by both
 testbenches as an unknown control output).

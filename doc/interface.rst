@@ -126,8 +126,11 @@ All registers are 32 bits wide. FP32 registers hold IEEE single precision
 values. Working registers can be read back. A write to a read-only register,
 or any access to an address not in the table, ends with ``apb_pslverr`` high,
 reads return 0 and nothing changes. Every transfer ends in its first access
-cycle (``apb_pready`` high with ``apb_penable``), except while ``presetn`` is
-low, when ``apb_pready`` stays low.
+cycle (``apb_pready`` high with ``apb_penable``), except while the APB side is
+in reset, when ``apb_pready`` stays low. The APB side leaves reset two
+``pclk`` cycles after ``presetn`` rises, because the release goes through a
+synchronizer, so a transfer started right after ``presetn`` rises is held by
+at most two wait states and then served normally.
 
 =======  =================  ====  ===========  ==========================================
 Offset   Name               Kind  Reset        Function
@@ -250,7 +253,8 @@ reset values, ``pending`` and the generation clear, and ``apb_pready`` stays
 low. The snapshot has no reset, so a core that is capturing it at that moment
 captures a stable, complete configuration. The core goes on updating tracks
 with the configuration it holds. A commit that the core had not yet seen is
-lost. The first APB transfer after ``presetn`` rises is served normally.
+lost. The first APB transfer after ``presetn`` rises is served normally,
+after at most two wait states (APB registers above).
 
 The first cycle after either reset ends is a normal cycle: a detection offered
 then waits only for ``core_ready``, and an APB access then completes.

@@ -7,6 +7,7 @@ module dulcimer_imm_tb;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int APB_WAIT_LIMIT = 16;
+  localparam int APB_RELEASE_WAITS = 2;  // wait states while the APB reset release is synchronized
   localparam int PROBE_RECORD = -1;    // record number of the testbench's own words
   localparam int NO_RECORD = -2;       // a beat with no word taken for it
   localparam int SETTLE_EDGES = 3;     // a netlist starts from random state until its resets have acted
@@ -430,6 +431,8 @@ module dulcimer_imm_tb;
     apb_busy = 1'b1;
   endtask
 
+  bit apb_after_release = 1'b0;
+
   task automatic apb_release();
     apb_busy = 1'b0;
   endtask
@@ -458,7 +461,9 @@ module dulcimer_imm_tb;
       waits++;
     end while (sampled_pready !== 1'b1 && waits < APB_WAIT_LIMIT);
     if (sampled_pready !== 1'b1) fail($sformatf("APB %s of %h never ends", direction, address));
-    else if (waits != 1) fail($sformatf("APB %s of %h ends after %0d access cycles", direction, address, waits));
+    else if (waits != 1 && !(apb_after_release && waits <= 1 + APB_RELEASE_WAITS))
+      fail($sformatf("APB %s of %h ends after %0d access cycles", direction, address, waits));
+    apb_after_release = 1'b0;
     read_data = sampled_prdata;
     refused = sampled_pslverr;
     apb_psel <= 1'b0;
@@ -627,6 +632,7 @@ module dulcimer_imm_tb;
     repeat (cycles) @(negedge pclk);
     presetn <= 1'b1;
     watch_apb_release = 1'b1;
+    apb_after_release = 1'b1;
     apb_access(1'b0, ADDR_ID, 32'h0, read_data, refused, 1'b1);
     if (refused !== 1'b0 || read_data !== ID_VALUE)
       fail($sformatf("first APB read after the APB reset gives %h (refused %b)", read_data, refused));

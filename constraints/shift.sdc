@@ -29,11 +29,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so its own delays and checks take twice the cell derate.
+# The SRAM has a typical view only, so its delays take twice the cell derate and its setup
+# checks grow by the same 10%. An early check derate would shrink its hold checks, so none is set.
 set sram_cells [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # PORT BUDGETS

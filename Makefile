@@ -96,7 +96,7 @@ ci-flow: | mk/flow.mk
 
 # SIGN-OFF
 .PHONY: early signoff
-early: ci-flow
+early: $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 
 signoff: all

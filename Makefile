@@ -81,8 +81,9 @@ check-memories: $(SYNTH_DIR)/check_memories.pass
 -include mk/*.mk
 include tools/equiv.mk
 
-# The placed database that the early sign-off reads, and the final one for a whole run.
+# The placed layout that CI stops at, and the layout's hand-off views, as mk/flow.mk names them.
 FLOW_PLACED_DEF ?= build/flow/4_place.def
+FLOW_RESULTS ?=
 
 # VERIFICATION
 .PHONY: bench units model-test
@@ -91,8 +92,9 @@ units: | mk/units.mk
 model-test: | mk/model.mk
 
 # LAYOUT
-.PHONY: ci-flow
+.PHONY: ci-flow placed
 ci-flow: | mk/flow.mk
+placed: $(FLOW_PLACED_DEF)
 
 # SIGN-OFF
 .PHONY: early signoff
@@ -103,4 +105,4 @@ signoff: all
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
 .PHONY: all
-all: tech synth check-memories units model-test bench ci-flow equiv early
+all: tech synth check-memories units model-test bench ci-flow equiv early $(FLOW_RESULTS)

@@ -1,33 +1,33 @@
 Dulcimer-IMM floorplan
 ======================
 
-Dulcimer-IMM is laid out flat on a die of 2,320 x 1,160 um, long edge east-west.
+Dulcimer-IMM is laid out flat on a die of 2,580 x 1,290 um, long edge east-west.
 The eight operand SRAMs stand in two rows of four across the south of the die,
-column p under PE p, and the logic runs in a band along the north edge and a
-narrow strip along the west edge. The figures below are those of
-``flow/settings.tcl``. The stage scripts find the macros, ports and supply pins
-by query, so the settings hold only sizes and positions.
+column p under PE p. The logic runs in a band along the north edge and in a
+west region beside the macro field. The figures below are those of
+``flow/settings.tcl``, which holds the die height and the channel widths and
+derives the rest. The stage scripts find the macros, ports and supply pins by
+query.
 
 Outline
 -------
 
-We size the die from the macro area and the cell area, then add what the
-channels between the macros need.
+We size the die from the macro area and the cell area of the first
+synthesis, then add what the channels between the macros need.
 
 - Macro area: eight macros of 479.78 x 397.5 um, 1,525,700 um2.
-- Cell area: the budget of the plan, 41,900 cells at about 10.5 um2 with scan
-  flops, gives about 440,000 um2. The run record of the first placement gives
-  the area of the synthesized netlist.
+- Cell area: 53,774 cells (15,024 registers) and 641,900 um2 as synthesized,
+  and 736,000 um2 once every flop is a scan flop. This is about 1.7 times the
+  plan's budget of 440,000 um2.
 - At 46% starting utilization and 2:1, the height is
-  H = sqrt((1,525,700 + 440,000 / 0.46) / 2) = 1,114 um, a die of
-  2,228 x 1,114 um.
+  H = sqrt((1,525,700 + 736,000 / 0.46) / 2) = 1,250 um.
 
 That figure spreads the cells evenly over all free area. In this floorplan
-the street, the south channel and the channels between the columns hold only
-the bank pipelines (about 2,400 cells), so nearly all logic must fit in the
-band and the strip at the density limit of 56%. We place at a target of 52%
-to keep some margin, so band and strip need about 400,000 / 0.52, or
-780,000 um2 of rows. The stacks that follow from the data flow are:
+the street, the south channel and the column channels hold only the bank
+pipelines (about 30,000 um2), so the rest, about 706,000 um2, must fit in the
+band and the west region under the density limit of 56%. We place at a
+target of 50% to keep some margin, so band and west region need about
+1,412,000 um2 of rows. The stacks that follow from the data flow are:
 
 .. list-table:: Vertical stack, south to north
    :header-rows: 1
@@ -51,11 +51,11 @@ to keep some margin, so band and strip need about 400,000 / 0.52, or
      - 397.5
      - macros MX, read port south
    * - band
-     - 262.38
+     - 392.94
      - PEs, shared units, sequencer, track buffer
    * - core margin
-     - 6.72
-     - rest of the die above 422 rows
+     - 6.16
+     - rest of the die above 470 rows
 
 .. list-table:: Horizontal stack, west to east
    :header-rows: 1
@@ -66,9 +66,10 @@ to keep some margin, so band and strip need about 400,000 / 0.52, or
    * - core margin
      - 4.6
      - ten sites
-   * - strip
-     - 241.5
-     - APB, crossing, reset synchronizers, detection buffer, column 0 writeback
+   * - west region
+     - 501.4
+     - sequencer and shared units under the band's west end, then APB,
+       crossing, reset synchronizers, detection buffer, column 0 writeback
    * - column 0 to 3
      - 4 x 479.78
      - macros
@@ -79,16 +80,51 @@ to keep some margin, so band and strip need about 400,000 / 0.52, or
      - 29.9
      - read address and data of column 3 (at least 20 um)
    * - core margin
-     - 4.82
+     - 4.92
      - rest of the die
 
-With H = 1,160 um the band and the strip give 606,000 and 214,000 um2 of
-rows, 820,000 um2 in all, against the 780,000 needed. At 1,140 um they give
-729,000 um2, which would put them at 55% before any repair. So the outline is
-2,320 x 1,160 um, and its starting utilization (cell area at floorplan with
-scan flops and without taps, over the core less the macros) is about 39%. It
-stays under the 46% of the formula because the channels take area that holds
-few cells. The outline is derived again from the frozen netlist.
+The stacks are those of H = 1,290 um. The macro field fixes the height of
+everything but the band and the width of everything but the west region, so
+a 2:1 die gives each extra micron of height one micron of band and two of
+west region. The rows of band and west region come to:
+
+.. list-table::
+   :header-rows: 1
+
+   * - H (um)
+     - Band (um2)
+     - West region (um2)
+     - Total (um2)
+     - Density at 706,000 um2
+   * - 1,250
+     - 877,000
+     - 373,100
+     - 1,250,100
+     - 56.5%
+   * - 1,270
+     - 939,300
+     - 408,500
+     - 1,347,800
+     - 52.4%
+   * - 1,290
+     - 1,010,000
+     - 444,000
+     - 1,454,000
+     - 48.6%
+
+We take H = 1,290 um, the first height on a 10 um step that holds the
+target, so the outline is 2,580 x 1,290 um. Its starting utilization (cell
+area at floorplan with scan flops and without taps, over the core less the
+macros) is about 42%, under the 46% of the formula because the channels take
+area that holds few cells. The outline is derived again from the frozen
+netlist.
+
+The west region is no longer the narrow strip of the plan. At this cell area
+the sequencer and the shared units (about 175,000 um2 with scan) do not fit
+in the band above column 0, next to PE 0, and the aspect ratio puts the
+extra width there anyway. They take the band's west end and the top of the
+west region, close to both the detection pins and PE 0, and the APB side sits
+below them.
 
 Macros
 ------
@@ -115,7 +151,7 @@ instance names: the lane gives the column and ``north`` or ``south`` the row.
      - 435.5
      - dout1, clk1, addr1[0]
 
-Column p has its west edge at 246.1 + 519.8 p um, on the site grid. Both top
+Column p has its west edge at 506.0 + 519.8 p um, on the site grid. Both top
 edges lie 0.8 um above a multiple of 6.9 um, an offset at which SRAM columns
 routed on this kit and others overflowed. No macro edge is nearer than 14 um
 to the core edge, so no row beside a macro is too short for a tap, and none
@@ -153,8 +189,8 @@ the next column's writes.
 
 A channel of 40 um has 87 met2 and 43 met4 tracks, of which the met4 straps
 take about 9, so the demand uses about 80% of the vertical tracks. The east
-channel carries only the reads of column 3 (45 nets) in 29.9 um. The strip
-takes the writeback of column 0 along its east side.
+channel carries only the reads of column 3 (45 nets) in 29.9 um. The west
+region takes the writeback of column 0 along its east side.
 
 The street holds the capture flops of both rows (64 a column), the bank
 select and the read-address registers, so far-row read data crosses only the
@@ -173,20 +209,24 @@ Logic regions
      - Extent (um)
      - Contents
    * - band
-     - y 890.9 to 1,153.28, full width
-     - PE p above column p; sequencer, cordic, rsqrt_seed and mixing_unit
-       above column 0; track_buffer in the north-east corner
-   * - strip
-     - x 4.6 to 246.1, y 5.44 to 890.9
-     - apb_registers, config_crossing, the reset synchronizers,
+     - y 890.9 to 1,283.84, full width
+     - PE p above column p, track_buffer in the north-east corner, the
+       sequencer and shared units at the west end
+   * - west region
+     - x 4.6 to 506.0, y 5.44 to 890.9
+     - the rest of the sequencer and shared units at the top, then
+       apb_registers, config_crossing, the reset synchronizers and
        detection_buffer
 
-Band and strip must stay at or below 56% density before the clock tree,
+Band and west region must stay at or below 56% density before the clock
+tree,
 because taps, repair and the tree add 7 to 10 points and about 68% is what
 routes on four layers. The placement stage computes a density map over bins
 of 50 um (cell area, taps included, over the row area of each bin) and
-reports the mean and the worst bin of each region. The global placement
-target is 52%.
+reports the density of each region as a whole, its worst bin and the bins
+above 56%. The limit holds for each region as a whole, as the budget counts
+it. The global placement target is 50%, which keeps nearly every bin under
+the limit as well.
 
 Pins
 ----
@@ -211,31 +251,32 @@ and south edges carry no signal pins.
    * - north
      - met2
      - ``track_data[0]`` to ``[127]``, ``track_valid``, ``track_ready``
-     - ends at x 2,300
+     - ends at x 2,560
      - 2.76
    * - west
      - met3
      - ``clk``, ``rst_n``
-     - y 1,040
+     - y 1,107
      - 5.44
    * - west
      - met3
      - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
-     - y 1,000
+     - y 1,067
      - 5.44
    * - west
      - met3
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
        ``apb_pslverr``
-     - y 840
+     - y 841
      - 5.44
 
 Each stream has bit 0 at its west end, matching the detection engine to the
-north. The detection pins span x 20 to 376 um, over the strip and the west
-end of the band where detection_buffer and the sequencer sit. The track pins
-span x 1,944 to 2,300 um, over track_buffer. The core clock and reset enter
-level with the band, and the APB pins level with the strip. ``flow/pins.tcl``
+north. The detection pins span x 20 to 376 um, over the west region where
+detection_buffer and the sequencer sit. The track pins span x 2,204 to
+2,560 um, over track_buffer. The core clock and reset enter level with the
+middle of the band, the test pins just below, and the APB pins from 50 um
+under the band downwards. ``flow/pins.tcl``
 puts every pin on a routing track.
 
 Power grid
@@ -273,10 +314,10 @@ use met5. The grid stage fails on a supply pin without a net, on a net that
 the grid check finds broken, and on a macro without met5 vias to both nets,
 which the grid check does not look for.
 
-A met5 strap of 3.2 um fed from both ends over 2,320 um has about 21 ohm
+A met5 strap of 3.2 um fed from both ends over 2,580 um has about 23 ohm
 end to end. With 64 mW of SRAMs and an estimated 80 mW of logic spread over
-the 42 straps of each net, a strap carries about 2 mA and drops about 5 mV at
-its middle, a small share of the 3% limit. This is an estimate and the drop
+the 47 straps of each net, a strap carries about 1.7 mA and drops about 5 mV
+at its middle, a small share of the 3% limit. This is an estimate and the drop
 analysis of the routed block is the figure that counts.
 
 Clocks
@@ -285,7 +326,7 @@ Clocks
 ``clk`` and ``pclk`` enter on the west edge. The tree of ``clk`` is built
 after placement and balances the registers, the clock gates and the macros'
 clk0 and clk1 pins together, and ``pclk`` has its own tree for the APB side in
-the strip. The clock wires are estimated on met3 and routed on met3 and met4.
+the west region. The clock wires are estimated on met3 and routed on met3 and met4.
 
 Scan
 ----
@@ -344,4 +385,4 @@ these does not hold:
      - signals on met1 to met4 in the settings, the database and the wiring,
        met5 for supply only
    * - density
-     - no 50 um bin of the band or the strip above 56%
+     - band and west region each at or below 56% (worst 50 um bin reported)

@@ -28,8 +28,8 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
 proc write_density {stage} {
-    global block flow_dir density_bin density_limit band_bottom strip_east
-    set regions [density_map $block $flow_dir/${stage}_density.txt $density_bin $density_limit $band_bottom $strip_east]
+    global block flow_dir density_bin density_limit band_bottom west_region_east
+    set regions [density_map $block $flow_dir/${stage}_density.txt $density_bin $density_limit $band_bottom $west_region_east]
     dict for {region values} $regions {
         lassign $values mean worst over count
         puts [format "FLOW-DENSITY %s %s mean %.1f%% worst bin %.1f%% bins over %.0f%%: %d of %d" \
@@ -39,7 +39,7 @@ proc write_density {stage} {
 
 proc write_reports {stage} {
     global flow_dir
-    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew capacitance fanout} -digits 3 > $flow_dir/${stage}_paths.rpt
     report_checks -path_delay min -group_path_count 5 -digits 3 > $flow_dir/${stage}_hold.rpt
     set summary [open $flow_dir/${stage}_summary.rpt w]

@@ -1,8 +1,8 @@
 # Cell density over square bins of the core: standard-cell area (taps included) over the
-# row area of the bin. A bin counts for the band or the strip when its centre lies there.
+# row area of the bin. A bin counts for the band or the west region when its centre lies there.
 # Writes the map as rows of percentages, north row first, and returns per region
 # {mean worst bins_over_limit bins}.
-proc density_map {block map_file bin_um limit band_bottom_um strip_east_um} {
+proc density_map {block map_file bin_um limit band_bottom_um west_region_east_um} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set bin [expr {round($bin_um * $dbu)}]
@@ -27,8 +27,8 @@ proc density_map {block map_file bin_um limit band_bottom_um strip_east_um} {
     }
 
     set band_bottom [expr {$band_bottom_um * $dbu}]
-    set strip_east [expr {$strip_east_um * $dbu}]
-    set stats [dict create band {0 0 0.0 0 0} strip {0 0 0.0 0 0}]
+    set west_region_east [expr {$west_region_east_um * $dbu}]
+    set stats [dict create band {0 0 0.0 0 0} west {0 0 0.0 0 0}]
     set map [open $map_file w]
     puts $map "# density in percent, bins of $bin_um um, north row first; . is a bin without rows"
     for {set j [expr {$rows - 1}]} {$j >= 0} {incr j -1} {
@@ -47,8 +47,8 @@ proc density_map {block map_file bin_um limit band_bottom_um strip_east_um} {
             set cy [expr {$y0 + ($j + 0.5) * $bin}]
             if {$cy >= $band_bottom} {
                 set region band
-            } elseif {$cx < $strip_east} {
-                set region strip
+            } elseif {$cx < $west_region_east} {
+                set region west
             } else {
                 continue
             }

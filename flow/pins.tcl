@@ -50,7 +50,7 @@ set track_start [expr {$die_width - 20.0 - ([llength $track_pins] - 1) * $stream
 place_row_north $track_pins $track_start $stream_pin_pitch
 
 # WEST EDGE
-# Core clock and reset level with the band, test pins below them, APB level with the strip.
+# Core clock and reset level with the band, test pins below them, APB beside the west region.
 set clock_y [expr {($band_bottom + $core_top) / 2 + 20.0}]
 place_column_west {clk rst_n} $clock_y $west_pin_pitch
 place_column_west [concat test_mode scan_en [bus_bits scan_in 8] [bus_bits scan_out 8]] \

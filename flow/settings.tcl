@@ -17,7 +17,7 @@ set corner slow
 # The die height and the channel widths are derived in the floorplan note. Everything else
 # follows from them: a 2:1 die, rows and sites that fill the core, macro rows whose top
 # edges lie 0.8 um above a multiple of 6.9 um, and columns on the site grid.
-set die_height 1160.0
+set die_height 1290.0
 set die_width [expr {2 * $die_height}]
 set south_channel 30.0
 set street 60.0
@@ -54,9 +54,9 @@ set utilization_target 0.46
 set street_min 50.0
 set street_max 70.0
 
-# Logic regions, from the macro rows: band above the north row, strip west of column 0.
+# Logic regions, from the macro rows: band above the north row, west region beside column 0.
 set band_bottom [expr {$macro_north_y + $macro_height}]
-set strip_east $macro_west
+set west_region_east $macro_west
 
 set pin_layers {met2 met3 met4}
 set north_pin_layer met2

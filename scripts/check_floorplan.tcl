@@ -284,12 +284,12 @@ result scan [expr {![llength $faults]}] [format "%s; %s" \
     [join [lmap item $chains {format "%d:%s:%d" {*}$item}] " "]]
 
 # DENSITY
-# The limit holds for the band and the strip as a whole, as the budget counts it; the map
+# The limit holds for the band and the west region as a whole, as the budget counts it; the map
 # and the worst bin show where placement is locally denser.
 set placed_band_bottom [um [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]]
-set placed_strip_east [um [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]]
+set placed_west_region_east [um [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]]
 set regions [density_map $block [file rootname $design_file]_check_density.txt $density_bin $density_limit \
-    $placed_band_bottom $placed_strip_east]
+    $placed_band_bottom $placed_west_region_east]
 set faults {}
 set figures {}
 dict for {region values} $regions {

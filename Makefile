@@ -8,6 +8,7 @@ SHELL := bash
 TOP := dulcimer_imm
 TCLSH ?= tclsh
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
@@ -99,10 +100,10 @@ placed: $(FLOW_PLACED_DEF)
 # SIGN-OFF
 .PHONY: early signoff
 early: $(FLOW_PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 
 signoff: all
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG)
 
 .PHONY: all
 all: tech synth check-memories units model-test bench ci-flow equiv early $(FLOW_RESULTS)

@@ -1,6 +1,3 @@
-# Equivalence of the last netlist of the CI flow with the RTL. eqcheck refuses paths through a
-# symbolic link and inputs in its working folder, so each job runs in the real folder of its
-# directory with every input copied one folder below.
 EQUIV_DIR := build/equiv
 EQUIV_NETLIST ?= build/flow/4_place.v
 EQUIV_CELL_LIB ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -18,6 +15,8 @@ $(EQUIV_DIR)/reference/ref.v: $(EQUIV_DIR)/inputs.sha256
 	    > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
 
 # $(call equiv_job,NAME,NETLIST): proves NETLIST against the reference in $(EQUIV_DIR)/NAME.
+# eqcheck refuses a path through a symbolic link and inputs in its working folder, so the job
+# runs in the real folder of its directory with every input copied one folder below.
 define equiv_job
 $(EQUIV_DIR)/$1.sha256: $(EQUIV_DIR)/reference/ref.v $2 $(SYNTH_DIR)/$(TOP).v FORCE
 	$$(call stamp,$$@,$(EQUIV_DIR)/reference/ref.v $2 tools/equiv.yaml flow/strip_ports.tcl,$(EQUIV_CHECK) $$$$($(EQUIV_CHECK) --version 2>&1 | head -1))

@@ -58,6 +58,25 @@ and south channel hold the bank datapath and some spill from the band. The
 picture, without the supply straps, is ``runs/place_first.png`` (taken from
 ``build/flow/4_place.png`` at 1,000 pixels in eight colours).
 
+Channel blockages
+-----------------
+
+Without the soft blockages the placer spreads logic into the column channels
+and the east channel, which must carry the bank traffic on met2 and met4. We
+placed once without them to see it:
+
+=========================  ========================  ========================
+Figure                     Without blockages         With soft blockages
+=========================  ========================  ========================
+Cells in the channels      3,763 (31 to 37% dense)   320 (0.8 to 2.5% dense)
+Band, west region          47.6%, 47.8%              50.1%, 50.9%
+Bins above 56%             18                        1
+Worst setup slack          +0.457 ns                 +0.899 ns
+=========================  ========================  ========================
+
+The cells that stay in the channels are repair buffers and bank stages. The
+blockages stay in the placement stage.
+
 Worst paths
 -----------
 

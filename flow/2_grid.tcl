@@ -64,17 +64,7 @@ foreach net_name [list $power_net $ground_net] {
 }
 
 # SUPPLY CHECKS
-set open_pins 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-        if {[$iterm getNet] eq "NULL"} {
-            puts "FLOW-OPEN [$inst getName]/[[$iterm getMTerm] getName]"
-            incr open_pins
-        }
-    }
-}
-if {$open_pins} { stage_fail "$open_pins supply pins are on no net" }
+check_supply_pins
 
 # The grid check does not look into macros, so each one must show met4 to met5 vias of
 # both nets within its outline.

@@ -248,5 +248,5 @@ while {[llength $loads] > $scan_top_fanout} {
 set_dont_touch $tree
 puts "FLOW-INFO scan enable tree of $level levels, [llength $loads] buffers on the port"
 
-global_connect
+check_supply_pins
 write_db $flow_dir/3_scan.odb

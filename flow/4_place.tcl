@@ -52,6 +52,7 @@ proc write_reports {stage} {
 
 proc write_views {stage} {
     global flow_dir tap_master
+    check_supply_pins
     write_db $flow_dir/$stage.odb
     write_def $flow_dir/$stage.def
     write_verilog -remove_cells [list $tap_master] $flow_dir/$stage.v

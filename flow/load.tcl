@@ -60,3 +60,19 @@ proc check_constraints {} {
         stage_fail "the constraints leave endpoints or registers untimed"
     }
 }
+
+# Every cell's supply pins must sit on a net; cells that a step adds get them from global_connect.
+proc check_supply_pins {} {
+    global_connect
+    set open_pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                puts "FLOW-OPEN [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open_pins
+            }
+        }
+    }
+    if {$open_pins} { stage_fail "$open_pins supply pins are on no net" }
+}

@@ -312,7 +312,8 @@ drop analysis feeds only those pins. The met5 straps cross the macros'
 vccd1 and vssd1 pins on met4 and join them through a macro grid. Signals never
 use met5. The grid stage fails on a supply pin without a net, on a net that
 the grid check finds broken, and on a macro without met5 vias to both nets,
-which the grid check does not look for.
+which the grid check does not look for. The scan and placement stages connect
+the cells they add and stop on any supply pin left without a net.
 
 A met5 strap of 3.2 um fed from both ends over 2,580 um has about 23 ohm
 end to end. With 64 mW of SRAMs and an estimated 80 mW of logic spread over

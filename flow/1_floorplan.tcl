@@ -58,8 +58,9 @@ foreach inst $macros {
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# Macro legality: inside the core, on the manufacturing grid, apart, and top edges
-# 0.8 um above a multiple of 6.9 um, which routed where other offsets overflowed.
+# Macro legality: inside the core, on the manufacturing grid, apart, flush with the core
+# edge or far enough from it for a tapped row, and top edges 0.8 um above a multiple of
+# 6.9 um, which routed where other offsets overflowed.
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 foreach inst $macros {
@@ -70,6 +71,12 @@ foreach inst $macros {
     }
     foreach coordinate [list [$box xMin] [$box yMin]] {
         if {$coordinate % $grid} { stage_fail "$name is off the manufacturing grid" }
+    }
+    foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+                     [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+        if {$gap > 0 && $gap < $tap_row_min * $dbu} {
+            stage_fail "$name leaves [expr {$gap / double($dbu)}] um to the core edge, too little for a tap"
+        }
     }
     set offset [expr {fmod([$box yMax] / double($dbu), 6.9)}]
     if {abs($offset - 0.8) > 0.05} {

@@ -58,8 +58,10 @@ module detection_buffer (
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && spare_valid_q && !pop))
-    else $error("detection_buffer %m: word pushed into a full buffer");
+  always_ff @(posedge clk) begin
+    if (rst_n) no_overflow: assert (!(push && spare_valid_q && !pop))
+      else $error("detection_buffer %m: word pushed into a full buffer");
+  end
 `endif
 
 endmodule

@@ -122,13 +122,14 @@ module operand_bank
   // ASSERTIONS
 
   // Both ports sampling one word at one edge leave the read undefined.
-  north_collision: assert property (@(posedge clk) disable iff (!rst_n)
-    !(north_read && north_pad_en_q && rd_addr_q[7:0] == north_pad_addr_q))
-    else $error("operand_bank %m: north word %0d read at its write edge", rd_addr_q[7:0]);
-
-  south_collision: assert property (@(posedge clk) disable iff (!rst_n)
-    !(south_read && south_channel_en_q && rd_addr_q[7:0] == south_channel_addr_q))
-    else $error("operand_bank %m: south word %0d read at its write edge", rd_addr_q[7:0]);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      north_collision: assert (!(north_read && north_pad_en_q && rd_addr_q[7:0] == north_pad_addr_q))
+        else $error("operand_bank %m: north word %0d read at its write edge", rd_addr_q[7:0]);
+      south_collision: assert (!(south_read && south_channel_en_q && rd_addr_q[7:0] == south_channel_addr_q))
+        else $error("operand_bank %m: south word %0d read at its write edge", rd_addr_q[7:0]);
+    end
+  end
 
   // Shadow of every read: the word the macro drove after edge e+1 is on rd_data before edge e+4.
   logic [READ_CYCLES:1] check_en_q;
@@ -146,14 +147,17 @@ module operand_bank
     check_word_q[READ_CYCLES]   <= check_word_q[READ_CYCLES-1];
   end
 
-  read_latency: assert property (@(posedge clk) disable iff (!rst_n)
-    rd_valid == check_en_q[READ_CYCLES])
-    else $error("operand_bank %m: rd_valid does not follow rd_en by %0d cycles", READ_CYCLES);
-
-  read_data: assert property (@(posedge clk) disable iff (!rst_n)
-    check_en_q[READ_CYCLES] |-> rd_data === check_word_q[READ_CYCLES])
-    else $error("operand_bank %m: %s read not delivered after %0d cycles",
-                check_row_q[READ_CYCLES] ? "south" : "north", READ_CYCLES);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      read_latency: assert (rd_valid == check_en_q[READ_CYCLES])
+        else $error("operand_bank %m: rd_valid does not follow rd_en by %0d cycles", READ_CYCLES);
+      if (check_en_q[READ_CYCLES]) begin
+        read_data: assert (rd_data === check_word_q[READ_CYCLES])
+          else $error("operand_bank %m: %s read not delivered after %0d cycles",
+                      check_row_q[READ_CYCLES] ? "south" : "north", READ_CYCLES);
+      end
+    end
+  end
 `endif
 
 endmodule

@@ -73,8 +73,10 @@ module track_buffer #(
   end
 
 `ifndef SYNTHESIS
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push_i && free_o == '0))
-    else $error("track_buffer %m: beat pushed into a full buffer");
+  always_ff @(posedge clk) begin
+    if (rst_n) no_overflow: assert (!(push_i && free_o == '0))
+      else $error("track_buffer %m: beat pushed into a full buffer");
+  end
 `endif
 
 endmodule

@@ -161,8 +161,10 @@ module crossing_tb;
   end
 
   // Between edges the core configuration must equal the last applied commit, bit for bit.
+  logic checking;
+
   always @(negedge clk) begin
-    if (rst_n_pin && rst_n) begin
+    if (checking && rst_n_pin && rst_n) begin
       if (cfg !== expected_cfg)
         fail($sformatf("core configuration of generation %0d differs from the committed snapshot of generation %0d",
                        cfg.generation, expected_cfg.generation));
@@ -362,6 +364,7 @@ module crossing_tb;
     pclk_phase = real'($urandom_range(0, 39999)) / 1000.0;
     $display("clock phases: clk %.3f ns, pclk %.3f ns", clk_phase, pclk_phase);
 
+    checking    = 1'b0;
     test_mode   = 1'b0;
     scan_en     = 1'b0;
     psel        = 1'b0;
@@ -369,11 +372,16 @@ module crossing_tb;
     pwrite      = 1'b0;
     paddr       = '0;
     pwdata      = '0;
-    rst_n_pin   = 1'b0;
-    presetn_pin = 1'b0;
-    #200;
+    // Both resets start high and fall once the clocks run, so every asynchronous reset sees an edge.
     rst_n_pin   = 1'b1;
     presetn_pin = 1'b1;
+    #100;
+    rst_n_pin   = 1'b0;
+    presetn_pin = 1'b0;
+    #100;
+    rst_n_pin   = 1'b1;
+    presetn_pin = 1'b1;
+    checking    = 1'b1;
     repeat (4) @(negedge pclk);
 
     // COMMIT PROTOCOL
@@ -414,7 +422,7 @@ module crossing_tb;
 
       // Half of the APB resets aim at the core's copy of the snapshot.
       if (kind == 1 && $urandom_range(0, 1) == 1) begin
-        wait (cfg_request);
+        wait (cfg_request || !candidate_open);
         delay_ns = real'($urandom_range(0, 150000)) / 1000.0;
       end
       #(delay_ns);

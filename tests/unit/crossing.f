@@ -1,0 +1,9 @@
+--timescale 1ns/1ps
+rtl/dulcimer_pkg.sv
+rtl/sync_2ff.sv
+rtl/reset_sync.sv
+rtl/clock_gate.sv
+rtl/apb_registers.sv
+rtl/config_crossing.sv
+tb/models/sky130_fd_sc_hd__sdlclkp_4.sv
+tests/unit/crossing_tb.sv

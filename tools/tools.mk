@@ -6,3 +6,6 @@ EQUIV_CHECK ?= eqcheck
 OPENROAD    ?= openroad
 PYTHON      ?= python3
 THREADS     ?= 4
+
+# Synthesis log lines worth showing after every run: a relaxed clock and an unproved step.
+SYNTH_LOG_NOTES := FLOW-04[0-2]|PROOF-001

@@ -61,7 +61,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTHESIZE) tools/synth.tcl $(TECH_DIR)/tech.tcl constraints/func.sdc $(SYNTH_DIR) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	grep -E '$(SYNTH_LOG_NOTES)' $(SYNTH_DIR)/synth.log || true
 	cp constraints/func.sdc $(SYNTH_DIR)/$(TOP).sdc
 	$(TCLSH) flow/count_cells.tcl $(TECH_DIR)/tech.tcl $@ > $(SYNTH_DIR)/cells_by_unit.rpt
 	cat $(SYNTH_DIR)/cells_by_unit.rpt

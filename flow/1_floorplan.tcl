@@ -91,6 +91,35 @@ foreach inst $macros {
     }
 }
 
+# UNIT REGIONS
+set groups {}
+foreach unit $unit_regions {
+    lassign $unit name type pattern boxes
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+    lappend groups [list $pattern [odb::dbGroup_create $region $name]]
+}
+foreach inst [$block getInsts] {
+    foreach item $groups {
+        lassign $item pattern group
+        if {[regexp $pattern [$inst getName]]} {
+            $group addInst $inst
+            break
+        }
+    }
+}
+foreach item $groups {
+    lassign $item pattern group
+    set count [llength [$group getInsts]]
+    if {!$count} { stage_fail "no cell matches the region [$group getName]" }
+    puts "FLOW-INFO region [$group getName]: $count cells"
+}
+
 # PINS
 source flow/pins.tcl
 foreach bterm [$block getBTerms] {

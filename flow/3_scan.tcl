@@ -20,8 +20,9 @@ foreach inst [$block getInsts] {
     set twin [$db findMaster ${prefix}s$base]
     if {$twin eq "NULL"} { stage_fail "$master_name has no scan flop" }
     set name [$inst getName]
-    set location [$inst getLocation]
+    set group [$inst getGroup]
     set scan_inst [odb::dbInst_create $block $twin "${name}_scan"]
+    if {$group ne "NULL"} { $group addInst $scan_inst }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue

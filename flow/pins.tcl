@@ -50,11 +50,12 @@ set track_start [expr {$die_width - 20.0 - ([llength $track_pins] - 1) * $stream
 place_row_north $track_pins $track_start $stream_pin_pitch
 
 # WEST EDGE
-# Core clock and reset level with the band, test pins below them, APB beside the west region.
+# Core clock and reset level with the band, test pins below them, APB beside the APB side
+# of the west region.
 set clock_y [expr {($band_bottom + $core_top) / 2 + 20.0}]
 place_column_west {clk rst_n} $clock_y $west_pin_pitch
 place_column_west [concat test_mode scan_en [bus_bits scan_in 8] [bus_bits scan_out 8]] \
     [expr {$clock_y - 40.0}] $west_pin_pitch
 set apb_pins [concat pclk presetn apb_psel apb_penable apb_pwrite [bus_bits apb_paddr 12] \
                   [bus_bits apb_pwdata 32] [bus_bits apb_prdata 32] apb_pready apb_pslverr]
-place_column_west $apb_pins [expr {$band_bottom - 50.0}] $west_pin_pitch
+place_column_west $apb_pins [expr {$west_split - 20.0}] $west_pin_pitch

@@ -58,6 +58,25 @@ set street_max 70.0
 set band_bottom [expr {$macro_north_y + $macro_height}]
 set west_region_east $macro_west
 
+# Unit regions {name type pattern boxes}. Each PE stays in the band above its own column,
+# between the middles of the channels beside it. The sequencer and shared units take the
+# west region from west_split up, next to the detection pins and PE 0, and the APB side the
+# rest below. The placer keeps cells of no region out of every region.
+set west_split 500.0
+set west_region_x2 [expr {$macro_west - $column_channel / 2}]
+set unit_regions {}
+for {set column 0} {$column < $macro_columns} {incr column} {
+    lappend unit_regions [list pe_$column INCLUSIVE "^g_lane\\\\?\\\[$column\\\\?\\\]\\.u_(pe|lane_gate)\\." [list [list \
+        [expr {max($core_left, $macro_west + $column * $macro_column_pitch - $column_channel / 2)}] \
+        [expr {$band_bottom + $macro_halo}] \
+        [expr {min($core_right, $macro_west + $column * $macro_column_pitch + $macro_width + $column_channel / 2)}] \
+        $core_top]]]
+}
+lappend unit_regions [list shared INCLUSIVE {^u_(sequencer|cordic|rsqrt_seed|mixing_unit|detection_buffer)(_gate)?\.} \
+    [list [list $core_left $west_split $west_region_x2 $core_top]]]
+lappend unit_regions [list apb INCLUSIVE {^u_(apb_registers|config_crossing)\.} \
+    [list [list $core_left $core_bottom $west_region_x2 $west_split]]]
+
 set pin_layers {met2 met3 met4}
 set north_pin_layer met2
 set west_pin_layer met3

@@ -202,21 +202,38 @@ logic into them, while repair may still place buffers there.
 Logic regions
 -------------
 
+The placement follows the data flow through regions. The placer keeps the
+cells of each region inside it and keeps all other cells out, so every unit
+that the plan places is given one, and what is left goes to the street and
+the south channel.
+
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Extent (um)
      - Contents
-   * - band
-     - y 890.9 to 1,283.84, full width
-     - PE p above column p, track_buffer in the north-east corner, the
-       sequencer and shared units at the west end
-   * - west region
-     - x 4.6 to 506.0, y 5.44 to 890.9
-     - the rest of the sequencer and shared units at the top, then
-       apb_registers, config_crossing, the reset synchronizers and
-       detection_buffer
+   * - ``pe_0`` to ``pe_3``
+     - band (y 892.9 to 1,283.84), x from the middle of the channel west of
+       column p to the middle of the channel east of it
+     - PE p and its clock gate
+   * - ``shared``
+     - x 4.6 to 486.0, y 500 to 1,283.84
+     - sequencer, cordic, rsqrt_seed, mixing_unit, detection_buffer and their
+       clock gates, under the detection pins and next to PE 0
+   * - ``apb``
+     - x 4.6 to 486.0, y 5.44 to 500
+     - apb_registers, config_crossing
+   * - none
+     - street, south channel, the gaps beside the regions
+     - the banks' datapath, track_buffer, the return path, the reset
+       synchronizers, scan and repair buffers
+
+The track buffer belongs in the north-east corner under its pins, but a PE
+fills about 46% of its slice of the band, so the 45,000 um2 of the track
+buffer would take the slices of PE 2 and PE 3 past the limit. For now it
+sits in the street and the south channel, and its output stage reaches the
+pins within the port budget.
 
 Band and west region must stay at or below 56% density before the clock
 tree,
@@ -268,15 +285,15 @@ and south edges carry no signal pins.
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
        ``apb_pslverr``
-     - y 841
+     - y 480
      - 5.44
 
 Each stream has bit 0 at its west end, matching the detection engine to the
 north. The detection pins span x 20 to 376 um, over the west region where
 detection_buffer and the sequencer sit. The track pins span x 2,204 to
-2,560 um, over track_buffer. The core clock and reset enter level with the
-middle of the band, the test pins just below, and the APB pins from 50 um
-under the band downwards. ``flow/pins.tcl``
+2,560 um, in the north-east corner, where the track buffer belongs. The core clock and reset enter level with the
+middle of the band, the test pins just below, and the APB pins from 20 um
+under the top of the APB region downwards. ``flow/pins.tcl``
 puts every pin on a routing track.
 
 Power grid

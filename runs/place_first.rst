@@ -3,8 +3,10 @@ First placement of the full block
 
 We placed the netlist of the first synthesis (53,774 cells, 15,024
 registers, 641,900 um2 of standard cells) with ``make place gpl
-check-floorplan picture``. The four layout stages, the CI stop after global
-placement and the floorplan check took 56 s of wall time on 8 threads. The
+check-floorplan picture`` to fix the outline, and then a newer netlist to
+fix where the units go. The four layout stages, the CI stop after global
+placement and the floorplan check take about 50 s of wall time on 8
+threads. The
 timer read the slow corner (ss_100C_1v60) with the slow estimates of the SRAM
 views, ideal clocks, the functional SDC's 5% derate on cells and wires, 10%
 on the SRAM and 0.4 ns of setup uncertainty. Every flop is a scan flop and
@@ -34,30 +36,6 @@ regions sit at the placement target. The floorplan note derives 1,290 um from
 the cell area, and the settings now hold it. The macro field keeps its
 channels, so the extra width went to the west region (501.4 um).
 
-Results at 2,580 x 1,290 um
----------------------------
-
-==================================  ====================================
-Figure                              Value
-==================================  ====================================
-Worst setup slack                   +0.899 ns (target at placement: -0.625 ns or better)
-Total negative slack                0
-Worst setup slack, CI stop (gpl)    +0.370 ns
-Worst hold slack, ideal clocks      0.00 ns (no violation)
-Starting utilization                41.8% (736,000 um2 over 1,760,400 um2)
-Cells after placement               60,250 plus 23,033 taps, 768,300 um2
-Band density                        50.1%, worst bin 56.5%, 1 of 415 bins above 56%
-West region density                 50.9%, worst bin 55.1%, none above 56%
-Scan chains                         7 of 1,851 or 1,852 flops on clk, 2,066 on pclk
-Repair after global placement       362 buffers, 145 cells resized (199 slew, 149 load faults)
-==================================  ====================================
-
-The density map is ``build/flow/4_place_density.txt``. The column channels
-and the east channel stay empty under their soft blockages, and the street
-and south channel hold the bank datapath and some spill from the band. The
-picture, without the supply straps, is ``runs/place_first.png`` (taken from
-``build/flow/4_place.png`` at 1,000 pixels in eight colours).
-
 Channel blockages
 -----------------
 
@@ -77,48 +55,94 @@ Worst setup slack          +0.457 ns                 +0.899 ns
 The cells that stay in the channels are repair buffers and bank stages. The
 blockages stay in the placement stage.
 
+Unit regions
+------------
+
+At 1,290 um the placer met timing but ignored the data flow: PE 0 and PE 1
+went to the west region (PE 1 into its south-west corner, about 800 um from
+its bank), PE 2 spread across the street and the south channel, and PE 3
+took the band above column 1. We then gave each PE the band above its own
+column, and the sequencer and shared units and the APB side their parts of
+the west region, as the floorplan note describes. A region for the track
+buffer in the north-east corner packed PE 2 and PE 3 below it to 100% in
+one row of bins, so it was dropped again, and the track buffer sits in the
+street and the south channel.
+
+These runs took the netlist that synthesis rebuilt when the RTL moved on
+(55,086 cells, 15,026 registers), which make synthesized from the checkout
+at commit ``25db164`` with the schedule package as it stood, not yet
+committed, in the work tree.
+
+=====================  ============================  ================================
+Figure                 Without regions               With regions
+=====================  ============================  ================================
+PE 1 cells (10-90%)    x 77 to 453, y 27 to 381      x 1,079 to 1,454, y 949 to 1,243
+PE 2 cells (10-90%)    x 803 to 2,290, y 16 to 982   x 1,597 to 1,972, y 949 to 1,240
+cordic (10-90%)        x 357 to 482, y 35 to 332     x 264 to 451, y 903 to 1,110
+Band, west region      47.6%, 52.6%                  48.0%, 50.9%
+Worst bin              58.3%                         64.2% (west region)
+Worst setup slack      +0.898 ns                     +0.930 ns
+=====================  ============================  ================================
+
+Results with regions
+--------------------
+
+==================================  ====================================================
+Figure                              Value
+==================================  ====================================================
+Worst setup slack                   +0.930 ns (target at placement: -0.625 ns or better)
+Total negative slack                0
+Worst setup slack, CI stop (gpl)    +0.931 ns
+Worst hold slack, ideal clocks      0.00 ns (no violation)
+Starting utilization                42.3% (scan flops in, taps out)
+Cells after placement               60,774 plus 23,033 taps, 773,300 um2
+Band density                        48.0%, worst bin 56.6%, 1 of 415 bins above 56%
+West region density                 50.9%, worst bin 64.2%, 7 of 180 bins above 56%
+Scan chains                         7 of 1,851 or 1,852 flops on clk, 2,066 on pclk
+Repair after global placement       194 buffers, 115 cells resized (114 slew, 66 load)
+==================================  ====================================================
+
+The density map is ``build/flow/4_place_density.txt``. The column channels
+and the east channel stay nearly empty under their soft blockages (0.9 to
+3.0% of their area), and the street and south channel hold the bank datapath,
+the track buffer and the return path. The picture, without the supply
+straps, is ``runs/place_first.png`` (taken from ``build/flow/4_place.png`` at
+1,000 pixels in eight colours).
+
 Worst paths
 -----------
 
-The worst 20 setup paths all lie in the FMA of the PEs, the CORDIC, the
-mixing unit and the track buffer, between +0.899 and +1.215 ns:
+The worst 20 setup paths lie in the FMA of the PEs, the CORDIC, the mixing
+unit, the return path and the track buffer's input, between +0.930 and
++1.086 ns:
 
-=========================================================  ===============================================  =========
-Start                                                      End                                              Slack (ns)
-=========================================================  ===============================================  =========
-``g_lane[2].u_pe.u_fma.a_q[23]``                           ``rows_q[2][46]``                                +0.899
-``track_ready``                                            ``u_track_buffer.track_data_o[90]``              +0.908
-``g_lane[2].u_pe.u_fma.magnitude_q[10]``                   ``exponent_5_q[8]``                              +0.924
-``u_cordic.count_q[0]``                                    ``u_cordic.y_reg[30]``                           +1.041
-``u_mixing_unit.fraction_3_q[12]``                         ``u_mixing_unit.square_4_q[9]``                  +1.058
-``g_lane[0].u_pe.u_fma.magnitude_q[42]``                   ``exponent_5_q[10]``                             +1.106
-=========================================================  ===============================================  =========
+=================================================  ===========================================  ==========
+Start                                              End                                          Slack (ns)
+=================================================  ===========================================  ==========
+``g_lane[1].u_pe.u_fma.magnitude_q[49]``           ``exponent_5_q[9]``                          +0.930
+``u_mixing_unit.offset_5_q[0]``                    ``u_mixing_unit.total_6_q[36]``              +0.950
+``u_cordic.count_q[2]``                            ``u_cordic.y_reg[35]``                       +0.957
+``u_return_path.stage_q[3][28]``                   ``u_sequencer.above_q``                      +0.966
+``g_lane[1].u_pe.u_fma.carry_q[0]``                ``magnitude_q[74]``                          +1.008
+``track_ready``                                    ``u_track_buffer.track_data_o[45]``          +1.086
+=================================================  ===========================================  ==========
 
-The worst path is the FMA's partial-product stage: a chain of eight full
-adders (0.71 to 1.16 ns each at the slow corner) into the row select, which
-a 26-load buffer tree spreads over the next rows::
-
-    0.636   0.636 v  g_lane[2].u_pe.u_fma.a_q[23]$_DFF_P_/Q (sdfxtp_2)
-    1.161   5.716 ^  g_lane[2].u_pe.u_fma._06402_/SUM (fa_2)
-    0.498   9.368 v  load_slew7768/X (buf_6), 26 loads
-            10.731   arrival at rows_q[2][46]/D
-            11.630   required (0.4 ns uncertainty, 0.470 ns setup)
-             0.899   slack
-
-The ``track_ready`` path starts 5.6 ns into the cycle by its port budget and
-fans out to the 128 data registers of the output stage. The SRAM read into
-the capture flops in the street has 3.34 ns of slack (estimated, since the
-slow SRAM view is the typical one scaled).
+The FMA paths are its normalisation and exponent stages, and the mixing and
+CORDIC paths their adders and the CORDIC's step decode. The ``track_ready``
+path starts 5.6 ns into the cycle by its port budget and fans out to the 128
+data registers of the output stage. The SRAM read into the capture flops in
+the street has 3.57 ns of slack and the macros' writeback inputs 9.47 ns
+(estimates, since the slow SRAM view is the typical one scaled).
 
 Checks
 ------
 
 The floorplan check passed all eight items on the CI stop and on the placed
-database. The equivalence checker proved the netlist of the CI stop
-(``build/flow/4_gpl.v``, scan stitched) equal to the RTL with ``scan_en``
-held at 0 and the scan outputs left out, in 37 s. The early sign-off on
-``build/flow/4_gpl.def`` passed lock, placement (taps), constrained,
-exceptions and sdc.
+database, without and with the regions. For both layouts the equivalence
+checker proved the netlist of the CI stop (``build/flow/4_gpl.v``, scan
+stitched) equal to the RTL with ``scan_en`` held at 0 and the scan outputs
+left out, in under 40 s, and the early sign-off on ``build/flow/4_gpl.def``
+passed lock, placement (taps), constrained, exceptions and sdc.
 
 What was not checked
 --------------------

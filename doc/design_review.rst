@@ -118,7 +118,9 @@ Findings
      - serious
      - The size is eight macros and about 40,000 cells together. N_PE stays 4
        unless its count falls outside 30,000 to 50,000 cells.
-     - First synthesis, cell count by unit (synthesis record in runs/).
+     - First synthesis, cell count by unit (synthesis record in runs/). It
+       gave 53,766 cells; N_PE stays 4 because 3 and 5 need nine and ten
+       macros (specification, Units).
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

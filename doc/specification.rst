@@ -98,8 +98,16 @@ Units
      - pclk, clk
      - in the line above
 
-The budget adds up to about 41,900 cells. The first synthesis counts cells by
-unit and the figures are kept in the synthesis record in runs/.
+The budget adds up to about 41,900 cells. The first synthesis counted 53,766
+cells (synthesis record in runs/), above the band of 30,000 to 50,000 cells
+in which the plan keeps N_PE at 4. The overrun lies in the PEs' local
+registers and FMA (7,050 cells each against 6,500), the three copies of the
+configuration that the commit rules need (working registers, snapshot and
+applied copy, about 3,000 flops), the sequencer's program table and the
+mixing unit's tables. We keep N_PE at 4 all the same. The plan's size is
+eight macros and about 40,000 cells together, and N_PE = 3 would need nine
+macros and N_PE = 5 ten, so no other value comes nearer to it. The locked
+ceiling of 80,000 cells holds.
 
 Memories and sizing
 -------------------
@@ -199,14 +207,21 @@ their wrappers.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long edge east-west. The macros stand in two
+The outline is a 2:1 rectangle, long edge east-west, now 2,580 x 1,290 um
+(floorplan note, Outline). The plan's trial outline of 2,320 x 1,160 um was
+sized for 440,000 um2 of cells, and the first netlist brings 736,000 um2 with
+scan flops. The outline is fixed again at RTL freeze. The macros stand in two
 rows of four, column p under PE p. The north row is mirrored (MX) and the
 south row is R0, so the read ports of both rows face a street between them.
 Every column has a channel on both sides, at least 20 um east of column 3.
 The logic band runs the full width along the north edge, with the shared
 units and the sequencer at the west end above column 0 and the track buffer at
-the north-east corner. A narrow west strip holds the APB registers, the
-crossing, the reset synchronizers and the detection buffer. Both streams
+the north-east corner. The extra width of the larger outline went to the
+west, so the plan's narrow west strip is now a west region of about 500 um.
+It holds the sequencer and the shared units under the band's west end, then
+the APB registers, the crossing, the reset synchronizers and the detection
+buffer. The track buffer sits in the street near the east end, because the
+band above PE 2 and PE 3 is too full for it. Both streams
 leave on the north edge, detections on the west half and tracks on the east
 half, each with bit 0 at its west end. APB, clocks, resets and scan pins sit
 on the west edge. The derivation of the outline, the channels and the grid is

@@ -52,7 +52,7 @@ Units
      - clk
      - 1,000
    * - ``track_buffer``
-     - 8-beat output buffer; a record starts only with three free beats
+     - 5-beat output buffer; a record starts only with three free beats
      - clk
      - 1,000
    * - ``sequencer``

@@ -108,7 +108,8 @@ module dulcimer_imm
   logic [127:0] det_data;
   logic         push;
   logic [127:0] beat;
-  logic [3:0]   free;
+  localparam int TRACK_DEPTH = 5;                // one record and two beats
+  logic [$clog2(TRACK_DEPTH+1)-1:0] free;
 
   detection_buffer u_detection_buffer (
     .clk         (clk),
@@ -122,7 +123,7 @@ module dulcimer_imm
     .accept_i    (cfg_ready)
   );
 
-  track_buffer #(.DEPTH(8)) u_track_buffer (
+  track_buffer #(.DEPTH(TRACK_DEPTH)) u_track_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .push_i        (push),
@@ -151,7 +152,7 @@ module dulcimer_imm
     .det_valid_i       (det_valid),
     .det_data_i        (det_data),
     .det_take_o        (det_take),
-    .free_i            (free),
+    .free_i            (4'(free)),
     .push_o            (push),
     .beat_o            (beat),
     .cfg_i             (cfg),

@@ -1,6 +1,6 @@
 // Beat buffer between the core and the track port.
 module track_buffer #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 5
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -12,7 +12,8 @@ module track_buffer #(
   input  logic                       track_ready_i
 );
 
-  // The output register holds one beat and the store the other DEPTH-1.
+  // The output register holds one beat and the store the other DEPTH-1. Keep DEPTH-1 a power
+  // of two, so that every pointer value names a store entry.
   localparam int STORE = DEPTH - 1;
   localparam int PTR_BITS = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);

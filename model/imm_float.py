@@ -6,11 +6,8 @@ SIZES = {"cv": 4, "ct": 5, "ca": 6}
 THETA_SWITCH = 1.0
 RANGE_MIN = 1.0
 
-# Series coefficients in u = theta^2, constant term first
-SERIES_A = (1.0, -1 / 6, 1 / 120, -1 / 5040, 1 / 362880, -1 / 39916800)
-SERIES_B = (1 / 2, -1 / 24, 1 / 720, -1 / 40320, 1 / 3628800, -1 / 479001600)
-SERIES_AW = (-1 / 3, 1 / 30, -1 / 840, 1 / 45360, -1 / 3991680, 1 / 518918400)
-SERIES_BW = (1 / 2, -1 / 8, 1 / 144, -1 / 5760, 1 / 403200, -1 / 43545600)
+# Terms a_0 to a_6 of sin(theta) / theta in u = theta^2
+SINE_TERMS = tuple((-1) ** k / math.factorial(2 * k + 1) for k in range(7))
 
 
 def bits_to_float(word):
@@ -155,10 +152,13 @@ def ct_terms(w, dt):
     theta = w * dt
     if abs(theta) < THETA_SWITCH:
         u = theta * theta
-        a = dt * horner(SERIES_A, u)
-        b = dt * theta * horner(SERIES_B, u)
-        aw = dt * dt * theta * horner(SERIES_AW, u)
-        bw = dt * dt * horner(SERIES_BW, u)
+        sine = horner(SINE_TERMS[:6], u)
+        rest = horner(SINE_TERMS[1:], u)
+        half = horner(SINE_TERMS[:6], u / 4) ** 2 / 2
+        a = dt * sine
+        b = dt * theta * half
+        aw = -dt * dt * theta * (rest + half)
+        bw = dt * dt * (sine - half)
         return a, b, aw, bw, w * a, 1.0 - w * b
     s = math.sin(theta)
     c = math.cos(theta)
@@ -323,7 +323,7 @@ def update_model(x, P, z, config, gate, measured):
     y2 = nu[2] - l20 * y0 - l21 * y1
     pivots = (p0, p1, p2)
     d2 = y0 * y0 / p0 + y1 * y1 / p1 + y2 * y2 / p2
-    log_det = math.log(p0) + math.log(p1) + math.log(p2)
+    log_det = math.log(p0 * p1 * p2)
     if not d2 <= gate:
         return x, P, False, False, d2, log_det
     U = []

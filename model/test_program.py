@@ -116,9 +116,10 @@ check("program coast mode probabilities agree with the float model", difference 
 
 broken = Program()
 first_read = next(index for index, kernel in enumerate(broken.kernels) if kernel["rf_write"])
-broken.kernels.insert(first_read + 1, dict(broken.kernels[first_read], rf_write=0, a_source=0,
-                                           ra=broken.kernels[first_read]["rd"], outer=1, middle=1, inner=1,
-                                           pad=0, cond_mask=0))
+writer = broken.kernels[first_read]
+broken.kernels.insert(first_read + 1, dict(writer, rf_write=0, a_source=0, ra=writer["rd"], outer=1, middle=1,
+                                           inner=1, pad=writer["pad"], cond_mask=0))
+writer["pad"] = 0
 broken.slots = broken.expand()
 tracker = ProgramTracker(broken)
 tracker.initialise(0, config)

@@ -101,7 +101,13 @@ Netlist                  Result     Figures
 =======================  =========  ======================================
 ``4_place.v``, seed 1    pass       8 of 8 chains, 0 bits wrong, 6.9 s
 ``4_place.v``, seed 2    pass       8 of 8 chains, 0 bits wrong
+``5_cts.v``, seed 1      pass       8 of 8 chains, 0 bits wrong, 6.0 s
 =======================  =========  ======================================
+
+``5_cts.v`` was written with ``write_verilog`` from the clock tree checkpoint
+of the same flow run (sha256 ``0aa34110c749d661``). The chain check traces
+every flop's clock back to ``clk`` or ``pclk`` through the tree's 968 clock
+buffers and the 9 clock gates.
 
 The 6.9 s cover the chain check, the build and the 207 us of simulated
 shift, at 380 MB. On the previous placement, a build with plain Verilator
@@ -144,4 +150,6 @@ Not covered
   ``scan_en`` tree's delay, are left to the timing of the shift mode.
 - Two states only. An unknown value on a chain shows as a wrong bit at best.
 - The SRAM macros are not in the chains, so the flush does not test them.
-- The routed netlist has not been run yet.
+- The routed netlist has not been run yet. It runs with
+  ``make scan-flush SCAN_NETLIST=build/flow/6_final.v`` once the flow writes
+  it.

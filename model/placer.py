@@ -10,6 +10,7 @@ TEST_DISTANCE = 24
 CORDIC_INTERVAL = 40
 UNIT_LATENCY = {"vector": 42, "rotate": 42, "wrap": 42, "recip": 2, "rsqrt": 2, "ln": 8, "exp": 8, "max": 8}
 RING_FIELDS = ("east", "loop", "unit", "test", "out", "ring_bank")
+ADDRESS_FIELDS = ("ra", "rb", "rc", "read_word", "rd", "write_word", "out_field", "ring_word")
 
 
 def value_at(field, i, j, k, modulus=16):
@@ -162,6 +163,8 @@ class Placer(Assembler):
         slots = set(range(at, at + count[0] * count[1] * count[2]))
         if slots & (self.busy | self.reserved):
             raise ValueError(f"deferred kernel at slot {at} overlaps another")
+        if not self.ordered(at, kw):
+            raise ValueError(f"deferred kernel at slot {at} writes out of order")
         self.reserved |= slots
         self.deferred.append((at, kw))
         self.deferred.sort(key=lambda item: item[0])
@@ -206,9 +209,31 @@ class Placer(Assembler):
             self.deferred.remove(due[0])
             self.emit(slot, deferred, recorded=True)
             start = max(start, self.slot)
+        while self.colliding(start, kw):
+            if at is not None:
+                raise ValueError(f"kernel {len(self.items)} at slot {at} brings a value to lane 0 at a taken slot")
+            start += 1
         if not self.ordered(start, kw):
             raise ValueError(f"kernel {len(self.items)} at slot {start} writes out of order")
         return self.emit(start, kw)
+
+    def arrivals(self, start, kw):
+        """Slots at which the kernel's loop values and shared-unit results enter lane 0."""
+        count = kw.get("count", (1, 1, 1))
+        slots = []
+        for t in range(count[0] * count[1] * count[2]):
+            if kw.get("loop"):
+                slots.append(start + t + 14)
+            unit = kw.get("unit")
+            if unit and unit != "hold":
+                latency = UNIT_LATENCY[unit]
+                slots.append(start + t + 15 + latency)
+                if latency == 42:
+                    slots.append(start + t + 16 + latency)
+        return slots
+
+    def colliding(self, start, kw):
+        return any(slot in self.entries for slot in self.arrivals(start, kw))
 
     def group(self, items, after=None):
         """Kernels fixed relative to each other as (offset, arguments), all computing in their own
@@ -279,15 +304,7 @@ class Placer(Assembler):
         self.busy.update(range(start, start + size))
         if kw.get("unit") in ("vector", "rotate", "wrap"):
             self.last_cordic = max(self.last_cordic, start + size - 1)
-        for t in range(size):
-            if kw.get("loop"):
-                self.entries.add(start + t + 14)
-            unit = kw.get("unit")
-            if unit and unit != "hold":
-                latency = UNIT_LATENCY[unit]
-                self.entries.add(start + t + 15 + latency)
-                if latency == 42:
-                    self.entries.add(start + t + 16 + latency)
+        self.entries.update(self.arrivals(start, kw))
         if not recorded:
             self.record(start, kw)
         return start
@@ -309,5 +326,38 @@ class Placer(Assembler):
                     self.idle(start - self.slot)
             entry = dict(entry, pad=0)
             size = entry["outer"] * entry["middle"] * entry["inner"]
-            self.kernels.append(entry)
+            if not (start == self.slot and self.kernels and self.extend(self.kernels[-1], entry)):
+                self.kernels.append(entry)
             self.slot = start + size
+
+    @staticmethod
+    def extend(kernel, following):
+        """Takes a one-slot unconditional kernel into the one before it when every address field
+        goes on with one stride. Each slot issues the same instruction as before."""
+        inner = kernel["inner"]
+        if kernel["pad"] or kernel["outer"] != 1 or kernel["middle"] != 1 or kernel["cond_mask"]:
+            return False
+        if following["outer"] * following["middle"] * following["inner"] != 1 or following["cond_mask"]:
+            return False
+        fields = {}
+        for name, value in kernel.items():
+            if name in ("inner", "pad"):
+                continue
+            modulus, shift = (64, 12) if name == "constant" else (16, 12)
+            if name in ADDRESS_FIELDS or name == "constant":
+                base, stride = (value >> shift) % modulus, value & 15
+                target = (following[name] >> shift) % modulus
+                if following[name] & 0xFFF:
+                    return False
+                if inner == 1:
+                    stride = (target - base) % modulus
+                    if stride > 15:
+                        return False
+                elif (base + inner * stride) % modulus != target:
+                    return False
+                fields[name] = (value & ~0xFFF) | stride if name != "constant" else (base << 12) | stride
+            elif following[name] != value:
+                return False
+        kernel.update(fields)
+        kernel["inner"] = inner + 1
+        return True

@@ -384,7 +384,7 @@ class Execution:
         elif code == 3:
             results = arith.cordic_rotate(ring)
         elif code == 4:
-            results = (arith.wrap_angle(ring),)
+            results = (arith.wrap_angle(ring), 0)
         elif code == 5:
             results = (arith.recip_seed(ring),)
         elif code == 6:

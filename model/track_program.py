@@ -7,8 +7,9 @@ ONE_THIRD = 0x3EAAAAAB
 HALF = 0x3F000000
 ONE_TWENTIETH = 0x3D4CCCCD
 # Terms a_0 to a_6 of sin(theta) / theta in u = theta^2, FP32 nearest
-SERIES_A = (0x3F800000, 0xBE2AAAAB, 0x3C088889, 0xB9500D01, 0x3638EF1D, 0xB2D7322B, 0x2F309231)
+SINE_TERMS = (0x3F800000, 0xBE2AAAAB, 0x3C088889, 0xB9500D01, 0x3638EF1D, 0xB2D7322B, 0x2F309231)
 THETA_SWITCH = 0x3F800000
+RANGE_MIN_SQUARED = 0x3F800000
 
 # BANK LAYOUT
 # Word 3m + j of bank a holds item m of model j (CV 0, CT 1, CA 2) for component a: m = 0 the state,
@@ -19,6 +20,7 @@ MISC = {"mu_cv": (3, 12), "mu_ct": (0, 9), "mu_ca": (2, 12), "ct_ww": (0, 10), "
         "ca_ax": (0, 11), "ca_ay": (1, 11), "ca_axax": (0, 12), "ca_ayay": (1, 12), "ca_axay": (1, 9)}
 MU = ("mu_cv", "mu_ct", "mu_ca")
 SMALL_TURN = 10
+SMALL_RANGE = 11
 
 
 def word(item, model):
@@ -48,16 +50,16 @@ def send(p, lane, **kw):
     return copy(p, "rf" if "ra" in kw else "bank", lanes=1 << lane, east=1, loop=1, **kw)
 
 
-def newton_reciprocal(p, value, seed, scratch, result, n):
-    """Two Newton steps on n interleaved reciprocal seeds, from register bases."""
+def newton_reciprocal(p, value, seed, scratch, result, n, lanes=0b1111):
+    """Third-order refinement of n interleaved reciprocal seeds s of v, from register bases:
+    e = 1 - v s, s' = s + s (e + e^2)."""
     count = (1, 1, n)
-    p.group([(0, dict(a="rf", ra=(value, 0, 0, 1), b="rf", rb=(seed, 0, 0, 1), c="one", negate_product=1,
+    items = [(0, dict(a="rf", ra=(value, 0, 0, 1), b="rf", rb=(seed, 0, 0, 1), c="one", negate_product=1,
                       count=count)),
-             (6, dict(a="rf", ra=(seed, 0, 0, 1), b="fwd", c="rf", rc=(seed, 0, 0, 1), rd=(scratch, 0, 0, 1),
-                      count=count)),
-             (12, dict(a="rf", ra=(value, 0, 0, 1), b="fwd", c="one", negate_product=1, count=count)),
-             (18, dict(a="rf", ra=(scratch, 0, 0, 1), b="fwd", c="rf", rc=(scratch, 0, 0, 1),
-                       rd=(result, 0, 0, 1), count=count))])
+             (6, dict(a="fwd", b="fwd", c="fwd", count=count)),
+             (12, dict(a="rf", ra=(seed, 0, 0, 1), b="fwd", c="rf", rc=(seed, 0, 0, 1), rd=(result, 0, 0, 1),
+                       count=count))]
+    p.group([(offset, dict(kw, lanes=lanes)) for offset, kw in items])
 
 
 # START OF A RECORD
@@ -162,20 +164,17 @@ def finish(p):
     p.op(at=again + 1, lanes=0b0001, a="rf", ra=8, b="one", negate_addend=1, east=1, unit="max")
     copy(p, "west", rd=9, at=again + 1 + 23)
 
-    # log-sum-exp
-    shifted = p.op(a="rf", ra=(6, 0, 0, 1), b="one", c="rf", rc=9, negate_addend=1, rd=(6, 0, 0, 1),
-                   east=1, unit="exp", count=(1, 1, 3))
+    # e_j = exp(a_j - m) and their sum s in r13
+    shifted = p.op(a="rf", ra=(6, 0, 0, 1), b="one", c="rf", rc=9, negate_addend=1, east=1, unit="exp",
+                   count=(1, 1, 3))
     copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=shifted + 23)
     total = p.op(a="rf", ra=10, b="one", c="rf", rc=11, pad=5)
-    p.op(at=total + 6, a="rf", ra=12, b="one", c="fwd", east=1, unit="ln")
-    copy(p, "west", rd=9, at=total + 6 + 23)
-    scaled = p.op(a="rf", ra=(6, 0, 0, 1), b="one", c="rf", rc=9, negate_addend=1, east=1, unit="exp",
-                  count=(1, 1, 3))
+    p.op(at=total + 6, a="rf", ra=12, b="one", c="fwd", rd=13)
 
-    # mode floor
-    copy(p, "const", lanes=0b0001, constant=MODE_FLOOR, east=1, unit="hold", at=scaled + 22)
-    copy(p, "west", lanes=0b0001, east=1, unit="max", count=(1, 1, 3), at=scaled + 23)
-    copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=scaled + 46)
+    # mode floor: max(e_j / s, floor) = max(e_j, floor s) / s
+    p.op(lanes=0b0001, a="rf", ra=13, b="const", constant=MODE_FLOOR, east=1, unit="hold", span=2)
+    floored = copy(p, "rf", ra=(10, 0, 0, 1), east=1, unit="max", count=(1, 1, 3))
+    copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=floored + 23)
 
     # normalisation
     total = p.op(a="rf", ra=10, b="one", c="rf", rc=11, pad=5)
@@ -332,7 +331,7 @@ def predict_ca(p):
     p.op(a="rf", ra=12, b="rf", rb=15, rd=11)
     p.op(a="rf", ra=11, b="rf", rb=15, rd=8)
     p.op(a="rf", ra=13, b="const", constant=half, rd=13)
-    p.op(a="rf", ra=12, b="const", constant=p.literal(SERIES_A[1]), negate_product=1, rd=10)
+    p.op(a="rf", ra=12, b="const", constant=p.literal(SINE_TERMS[1]), negate_product=1, rd=10)
     p.op(a="rf", ra=12, b="const", constant=p.literal(ONE_THIRD), rd=12)
     for _ in range(3):
         p.op(a="rf", ra=11, b="const", constant=half, rd=11)
@@ -359,21 +358,22 @@ def turn_terms(p):
     p.op(a="rf", ra=15, b="rf", rb=15, rd=14)
     angle = p.op(a="rf", ra=0, b="rf", rb=15, rd=3, east=1, unit="rotate", test="small", select=0)
     recip = p.op(at=angle + 1, lanes=0b0001, a="rf", ra=0, b="one", negate_addend=1, east=1, unit="recip")
-    copy(p, "west", rd=13, at=recip + 17)
+    p.defer(recip + 17, a="west", b="one", negate_addend=1, rd=13)
     newton_reciprocal(p, value=0, seed=13, scratch=13, result=13, n=1)
-    copy(p, "west", rd=4, at=angle + 57)
-    copy(p, "west", rd=5, at=angle + 58)
+    p.defer(angle + 57, a="west", b="one", negate_addend=1, rd=4)
+    p.defer(angle + 58, a="west", b="one", negate_addend=1, rd=5)
 
     # series in u = theta^2 (r6) and v = (theta / 2)^2 (r8)
-    half, base = p.literal(HALF), p.literal(SERIES_A[0])
+    half, base = p.literal(HALF), p.literal(SINE_TERMS[0])
     p.op(a="rf", ra=3, b="rf", rb=3, rd=6)
     p.op(a="rf", ra=3, b="const", constant=half, rd=7)
     p.op(a="rf", ra=7, b="rf", rb=7, rd=8)
-    horner = p.op(a="const", constant=(base + 5, 0, 0, 1), b="one", negate_addend=1, count=(1, 2, 2), pad=2)
+    items = [(0, dict(a="const", constant=(base + 5, 0, 0, 1), b="one", negate_addend=1, count=(1, 2, 2)))]
     for step, power in enumerate(range(4, -1, -1)):
-        p.op(at=horner + 6 * (step + 1), a="fwd", b="rf", rb=(6, 0, 2, 0), c="const",
-             constant=(base + power, 0, 0, 1), count=(1, 2, 2), pad=2,
-             rd=(9, 0, 2, 1) if power == 0 else None)
+        items.append((6 * (step + 1), dict(a="fwd", b="rf", rb=(6, 0, 2, 0), c="const",
+                                           constant=(base + power, 0, 0, 1), count=(1, 2, 2),
+                                           rd=(9, 0, 2, 1) if power == 0 else None)))
+    p.group(items)
     # r9 sin t/t, r10 (sin t/t - 1)/u, r11 sin(t/2)/(t/2)
     p.op(a="rf", ra=11, b="rf", rb=11, rd=11)
     p.op(a="rf", ra=11, b="const", constant=half, rd=11)
@@ -501,7 +501,7 @@ def rotate_words(p):
               ((7, 2, 0), (6, 3, 0), (11, 4, 0), (None, 1, 0)),
               ((8, 2, 0), (9, 3, 1), (12, 4, 0)),
               ((9, 2, 0), (8, 3, 0), (13, 4, 0)))
-    base = max(p.words_ready([(lane, position) for lane in range(4) for position in e]), p.slot)
+    items = []
     for step in range(4):
         for column, steps in enumerate(chains):
             if step >= len(steps):
@@ -509,8 +509,9 @@ def rotate_words(p):
             coefficient, item, negate = steps[step]
             a = dict(a="one") if coefficient is None else dict(a="rf", ra=coefficient)
             last = dict(write=e[column]) if step == len(steps) - 1 else {}
-            p.op(at=base + 6 * step + column, b="bank", read=e[item], c="zero" if step == 0 else "fwd",
-                 negate_product=negate, **a, **last)
+            items.append((6 * step + column, dict(b="bank", read=e[item], c="zero" if step == 0 else "fwd",
+                                                  negate_product=negate, **a, **last)))
+    p.group(items)
 
 
 def shear(p, base):
@@ -559,13 +560,6 @@ def lane_sum(p, a, b, count):
     return p.op(at=first + 18, loop=1, **dict(body, count=(1,) + count[1:]))
 
 
-def reciprocal_of(p, register, seed, model):
-    """Pivot test and reciprocal of a replicated register into seed."""
-    sent = copy(p, "rf", ra=register, east=1, unit="recip", test="pivot", select=model)
-    p.defer(sent + 17, a="west", b="one", negate_addend=1, rd=seed)
-    newton_reciprocal(p, value=register, seed=seed, scratch=seed, result=seed, n=1)
-
-
 def eliminate(p, left, right, targets):
     """l = left * right, subtracted as l * b from a for each (a, b) of targets."""
     p.group([(0, dict(a="rf", ra=left, b="rf", rb=right, count=(1, 1, len(targets))))]
@@ -576,20 +570,22 @@ def eliminate(p, left, right, targets):
 def update(p, model, size):
     rows = EXTRA_ROWS[model]
 
-    # predicted x, y, vx, vy to every lane, r7-r10
+    # measured azimuth wrapped by the cordic into r5, predicted x, y, vx, vy to every lane (r7-r10),
+    # then the vectoring: r4 r_m - r, r5 wrap(az_m) - az. The wrapped azimuth waits in a register
+    # that holds no part of the model's row or state.
+    wrapped = 6 if size == 5 else 5
+    wrap = copy(p, "const", lanes=0b0001, constant=AZIMUTH, east=1, unit="wrap")
+    p.defer(wrap + 57, a="west", b="one", negate_addend=1, rd=wrapped)
     shared_column(p, [(lane, ("rf", size)) for lane in range(4)], [(0b1111, 7, 4)])
     held = copy(p, "rf", ra=7, east=1, unit="hold", after=p.last_cordic + 39, span=2)
     vector = copy(p, "rf", ra=8, east=1, unit="vector", at=held + 1)
     p.defer(vector + 57, a="west", b="one", c="const", constant=RANGE, negate_product=1, rd=4)
-    p.defer(vector + 58, a="west", b="one", negate_addend=1, rd=5)
+    p.defer(vector + 58, a="rf", ra=wrapped, b="one", c="west", negate_addend=1, rd=5)
 
     # 1 / sqrt(max(x^2 + y^2, 1)) in r12
     p.op(a="rf", ra=7, b="rf", rb=7, rd=11)
     p.op(a="rf", ra=8, b="rf", rb=8, c="rf", rc=11, rd=11)
-    copy(p, "one", lanes=0b0001, east=1, unit="hold", span=2)
-    top = copy(p, "rf", ra=11, east=1, unit="max")
-    p.defer(top + 23, a="west", b="one", negate_addend=1, rd=11)
-    seed = copy(p, "rf", ra=11, east=1, unit="rsqrt")
+    seed = copy(p, "rf", ra=11, east=1, unit="rsqrt", test="small", select=SMALL_RANGE - SMALL_TURN)
     p.defer(seed + 17, a="west", b="one", negate_addend=1, rd=12)
     half = p.literal(HALF)
     for _ in range(2):
@@ -597,6 +593,7 @@ def update(p, model, size):
         p.group([(0, dict(a="rf", ra=11, b="rf", rb=12)),
                  (6, dict(a="fwd", b="rf", rb=12, c="one", negate_product=1)),
                  (12, dict(a="rf", ra=13, b="fwd", c="rf", rc=12, rd=12))])
+    copy(p, "one", rd=12, when={SMALL_RANGE: 1})
 
     # H: r7 cx, r8 -sy ir, r9 h20, r10 sy, r11 cx ir, r12 h21; r15 predicted range rate
     p.op(a="rf", ra=7, b="rf", rb=12, rd=13)
@@ -613,15 +610,14 @@ def update(p, model, size):
     copy(p, "rf", ra=13, rd=7)
     p.op(a="rf", ra=15, b="one", c="const", constant=RANGE_RATE, negate_product=1, rd=6)
 
-    # azimuth innovation, wrapped on the PEs: r5
-    wrap = copy(p, "const", lanes=0b0001, constant=AZIMUTH, east=1, unit="wrap")
-    p.defer(wrap + 57, a="west", b="one", c="rf", rc=5, negate_addend=1, rd=5)
 
     # row of P H^T, r13-r15, and its first term again in r0
-    p.op(a="rf", ra=(7, 0, 0, 1), b="rf", rb=0, rd=(13, 0, 0, 1), count=(1, 1, 3))
-    p.op(a="rf", ra=(10, 0, 0, 1), b="rf", rb=1, c="rf", rc=(13, 0, 0, 1), rd=(13, 0, 0, 1), count=(1, 1, 3))
-    p.op(a="rf", ra=7, b="rf", rb=2, c="rf", rc=15, rd=15)
+    p.op(a="rf", ra=(7, 0, 0, 1), b="rf", rb=0, rd=(13, 0, 0, 1), count=(1, 1, 2))
+    p.op(a="rf", ra=(10, 0, 0, 1), b="rf", rb=1, c="rf", rc=(13, 0, 0, 1), rd=(13, 0, 0, 1), count=(1, 1, 2))
+    p.op(a="rf", ra=7, b="rf", rb=2, rd=15)
     p.op(a="rf", ra=10, b="rf", rb=3, c="rf", rc=15, rd=15)
+    p.op(a="rf", ra=9, b="rf", rb=0, c="rf", rc=15, rd=15)
+    p.op(a="rf", ra=12, b="rf", rb=1, c="rf", rc=15, rd=15)
     copy(p, "rf", ra=13, rd=0)
 
     # the lane's column of H, r7-r9
@@ -646,59 +642,84 @@ def update(p, model, size):
     p.op(a="rf", ra=0, b="const", constant=p.literal(TWO_PI_HI), c="rf", rc=5, negate_product=1, rd=5)
     p.op(a="rf", ra=0, b="const", constant=p.literal(TWO_PI_LO), c="rf", rc=5, negate_product=1, rd=5)
 
-    # L D L^T with the pivots tested; y = L^-1 nu in r4-r6, U = L^-1 PH in r13-r15 and r1-r3
+    # Pivots from the leading minors: p0 = S00, p1 = D2 / S00, p2 = det S / D2. The minors and the
+    # three reciprocals take r0-r3 and r9 at once; with extra rows in r1-r3 of lanes 0 and 1, lanes 2
+    # and 3 form them and send 1/p0, 1/p1, 1/p2 to r7, r9, r11 of every lane.
     for register, constant in ((7, R_RANGE), (9, R_AZIMUTH), (11, R_RATE)):
         p.op(a="rf", ra=register, b="one", c="const", constant=constant, rd=register)
-    reciprocal_of(p, 7, 0, model)
-    extra = lambda targets: targets if rows else targets[:-1]
-    eliminate(p, 8, 0, extra([(9, 8), (5, 4), (14, 13), (2, 1)]))
-    eliminate(p, 12, 0, extra([(10, 8), (11, 12), (6, 4), (15, 13), (3, 1)]))
-    reciprocal_of(p, 9, 8, model)
-    eliminate(p, 10, 8, extra([(11, 10), (6, 5), (15, 14), (3, 2)]))
-    reciprocal_of(p, 11, 12, model)
+    low = 0b1100 if rows else 0b1111
+    for target, first, second, third, fourth in ((0, 7, 9, 8, 8), (1, 8, 11, 10, 12), (2, 8, 10, 9, 12),
+                                                 (3, 9, 11, 10, 10)):
+        p.op(lanes=low, a="rf", ra=first, b="rf", rb=second, rd=target)
+        p.op(lanes=low, a="rf", ra=third, b="rf", rb=fourth, c="rf", rc=target, negate_product=1, rd=target)
+    p.op(lanes=low, a="rf", ra=7, b="rf", rb=3, rd=3)
+    p.op(lanes=low, a="rf", ra=8, b="rf", rb=1, c="rf", rc=3, negate_product=1, rd=3)
+    p.op(lanes=low, a="rf", ra=12, b="rf", rb=2, c="rf", rc=3, rd=3)
+    for value, seed, test in ((7, 1, True), (0, 2, False), (3, 9, False)):
+        sent = copy(p, "rf", lanes=0b1000, ra=value, east=1, unit="recip",
+                    **(dict(test="pivot", select=model) if test else {}))
+        p.defer(sent + 17, lanes=low, a="west", b="one", negate_addend=1, rd=seed)
+    for value, seed in ((7, 1), (0, 2), (3, 9)):
+        newton_reciprocal(p, value=value, seed=seed, scratch=seed, result=seed, n=1, lanes=low)
+    for first, second in ((0, 1), (3, 2)):
+        p.op(lanes=0b1000, a="rf", ra=first, b="rf", rb=second, east=1, test="pivot", select=model)
+    logdet = copy(p, "rf", lanes=0b1000, ra=3, east=1, unit="ln")
+    p.op(lanes=low, a="rf", ra=7, b="rf", rb=2, rd=2)
+    p.op(lanes=low, a="rf", ra=0, b="rf", rb=9, rd=3)
+    p.defer(logdet + 23, a="west", b="one", negate_addend=1, rd=0)
+    if rows:
+        sent = copy(p, "rf", lanes=0b1000, ra=(1, 0, 0, 1), east=1, loop=1, count=(1, 1, 3), span=17)
+        copy(p, "west", rd=(7, 0, 0, 2), count=(1, 1, 3), at=sent + 14)
+    else:
+        copy(p, "rf", ra=(1, 0, 0, 1), rd=(7, 0, 0, 2), count=(1, 1, 3))
 
-    # log det S, distance and gate
-    p.op(a="rf", ra=7, b="rf", rb=9, rd=7)
-    logdet = p.op(a="rf", ra=7, b="rf", rb=11, rd=7, east=1, unit="ln")
-    p.defer(logdet + 23, a="west", b="one", negate_addend=1, rd=9)
-    p.op(a="rf", ra=4, b="rf", rb=4, rd=10)
-    p.op(a="rf", ra=10, b="rf", rb=0, rd=10)
-    p.op(a="rf", ra=5, b="rf", rb=5, rd=11)
-    p.op(a="rf", ra=11, b="rf", rb=8, c="rf", rc=10, rd=10)
-    p.op(a="rf", ra=6, b="rf", rb=6, rd=11)
-    p.op(a="rf", ra=11, b="rf", rb=12, c="rf", rc=10, rd=10, east=1, test="gate", select=model)
+    # y = L^-1 nu in r4-r6, U = L^-1 PH in r13-r15 and r1-r3
+    extra = lambda targets: targets if rows else targets[:-1]
+    eliminate(p, 8, 7, extra([(5, 4), (14, 13), (2, 1)]))
+    eliminate(p, 12, 7, extra([(10, 8), (6, 4), (15, 13), (3, 1)]))
+    eliminate(p, 10, 9, extra([(6, 5), (15, 14), (3, 2)]))
+
+    # distance and gate
+    p.op(a="rf", ra=4, b="rf", rb=4, rd=8)
+    p.op(a="rf", ra=8, b="rf", rb=7, rd=8)
+    p.op(a="rf", ra=5, b="rf", rb=5, rd=10)
+    p.op(a="rf", ra=10, b="rf", rb=9, c="rf", rc=8, rd=8)
+    p.op(a="rf", ra=6, b="rf", rb=6, rd=10)
+    p.op(a="rf", ra=10, b="rf", rb=11, c="rf", rc=8, rd=8, east=1, test="gate", select=model)
 
     # log-likelihood with its floor, added to ln c_j in the model's probability word
-    p.op(a="rf", ra=10, b="one", c="rf", rc=9, rd=11)
+    p.op(a="rf", ra=8, b="one", c="rf", rc=0, rd=10)
     copy(p, "const", lanes=0b0001, constant=LIKELIHOOD_FLOOR, east=1, unit="hold", span=2)
-    top = p.op(a="rf", ra=11, b="const", constant=half, negate_product=1, east=1, unit="max")
-    p.defer(top + 23, a="west", b="one", negate_addend=1, rd=11)
+    top = p.op(a="rf", ra=10, b="const", constant=half, negate_product=1, east=1, unit="max")
+    p.defer(top + 23, a="west", b="one", negate_addend=1, rd=10)
     bank, position = MISC[MU[model]]
     gated, outside = dict(when={GATED + model: 1}), dict(unless={GATED + model: 1})
-    p.op(lanes=1 << bank, a="rf", ra=11, b="one", c="bank", read=position, write=position, **gated)
+    p.op(lanes=1 << bank, a="rf", ra=10, b="one", c="bank", read=position, write=position, **gated)
     p.op(lanes=1 << bank, a="const", constant=LIKELIHOOD_FLOOR, b="one", c="bank", read=position,
          write=position, **outside)
 
-    # extra rows: V[e] = U[e] D^-1 to every lane (r9-r11), then their columns, states and block
-    inverses = (0, 8, 12)
+    # extra rows: V[e] = U[e] D^-1 to every lane (r8, r10, r12), then their columns, states and block
+    inverses = (7, 9, 11)
     for number, (lane, column) in enumerate(rows):
         first = None
         for i in range(3):
             slot = p.op(lanes=1 << lane, a="rf", ra=1 + i, b="rf", rb=inverses[i], east=1, loop=1,
                         at=None if first is None else first + i, span=17)
             first = slot if first is None else first
-        copy(p, "west", rd=(9, 0, 0, 1), count=(1, 1, 3), at=first + 14)
-        chain(p, 0b1111, [(13, 9), (14, 10), (15, 11)], column, negate=1, **gated)
+        copy(p, "west", rd=(8, 0, 0, 2), count=(1, 1, 3), at=first + 14)
+        received = [8, 10, 12]
+        chain(p, 0b1111, list(zip((13, 14, 15), received)), column, negate=1, **gated)
         state, block = EXTRA_STATE[model][number]
-        for name, pairs, negate in ((state, [(9, 4), (10, 5), (11, 6)], 0), (block, [(1, 9), (2, 10), (3, 11)], 1)):
+        for name, pairs, negate in ((state, list(zip(received, (4, 5, 6))), 0),
+                                    (block, list(zip((1, 2, 3), received)), 1)):
             owner, position = MISC[name]
             chain(p, 1 << owner, pairs, position, negate=negate, **gated)
         if model == 2 and number == 0:
             owner, position = MISC["ca_axay"]
-            chain(p, 1 << owner, [(1, 9), (2, 10), (3, 11)], position, negate=1, **gated)
+            chain(p, 1 << owner, list(zip((1, 2, 3), received)), position, negate=1, **gated)
 
     # V own in r10-r12, then state and variance
-    for i in range(3):
+    for i in (2, 1, 0):
         p.op(a="rf", ra=13 + i, b="rf", rb=inverses[i], rd=10 + i)
     chain(p, 0b1111, [(10, 4), (11, 5), (12, 6)], word(0, model), negate=0, **gated)
     chain(p, 0b1111, [(13, 10), (14, 11), (15, 12)], word(1, model), negate=1, **gated)
@@ -725,7 +746,7 @@ def chain(p, lanes, pairs, position, negate, **condition):
 
 def build():
     p = Placer()
-    for value in SERIES_A:
+    for value in SINE_TERMS:
         p.literal(value)
     init = init_constants(p.literal)
     start(p)
@@ -739,5 +760,5 @@ def build():
     likelihoods(p)
     finish(p)
     p.finalize()
-    thresholds = [THETA_SWITCH, 0, 0]
+    thresholds = [THETA_SWITCH, RANGE_MIN_SQUARED, 0]
     return render(p, init, thresholds)

@@ -10,8 +10,9 @@ measurement inside its own gate, forms new mode probabilities in the log
 domain and sends the combined estimate. All arithmetic is FP32 as defined by
 the arithmetic note (fused multiply-add with one rounding, subnormals flushed
 to zero). The steps below are given in the order in which the program
-computes them. The exact order of the roundings is the program itself, and
-the reference model executes it bit for bit.
+computes them, except that steps 3 to 6 and the log-likelihood of step 7 run
+model by model (CV, CA, CT). The exact order of the roundings is the program
+itself, and the reference model executes it bit for bit.
 
 Track state
 -----------
@@ -43,9 +44,14 @@ Two more items per track live in the sequencer and not in the banks: an
 ``initialised`` flag and ``last_tag``, the 4-bit scan tag of the track's
 previous update or of its initialisation.
 
-Bank p holds component p (x, y, vx, vy) of every model in its words 0 to 5,
-so that the combined estimate and the per-component steps run on all four
-lanes at once. The other 40 words fill words 6 to 15 of the four banks.
+Bank a holds component a (x, y, vx, vy) of every model, and word 3m + j holds
+item m of model j (CV 0, CT 1, CA 2): m = 0 the state, m = 1 the variance,
+m = 2 the covariance with component a - 1 (mod 4) and, in banks 2 and 3, m = 3
+the covariance with component a - 2. Lane a therefore owns its variance and
+the covariances with its one or two western neighbours, which the ring can
+pass east in one step. Item 4 is the covariance with the model's first extra
+state (CT w, CA ax), and word 15 is CA's covariance with ay. The ten remaining
+words hold the mode probabilities and the extra states with their block.
 
 .. list-table::
    :header-rows: 1
@@ -65,16 +71,31 @@ lanes at once. The other 40 words fill words 6 to 15 of the four banks.
      - CV, CT, CA P_yy
      - CV, CT, CA P_vxvx
      - CV, CT, CA P_vyvy
-   * - 6 to 9
-     - mu_cv, mu_ct, mu_ca, CT w
-     - CV P_xy, P_xvx, P_xvy, P_yvx
-     - CT P_yvy, P_vxvy, P_xw, P_yw
-     - CA P_yvy, P_vxvy, P_xax, P_xay
-   * - 10 to 15
-     - CA ax, ay, CT P_ww, CA P_axax, P_axay, P_ayay
-     - CV P_yvy, P_vxvy, CT P_xy, P_xvx, P_xvy, P_yvx
-     - CT P_vxw, P_vyw, CA P_xy, P_xvx, P_xvy, P_yvx
-     - CA P_yax, P_yay, P_vxax, P_vxay, P_vyax, P_vyay
+   * - 6, 7, 8
+     - CV, CT, CA P_xvy
+     - CV, CT, CA P_xy
+     - CV, CT, CA P_yvx
+     - CV, CT, CA P_vxvy
+   * - 9, 10, 11
+     - mu_ct, CT P_ww, CA ax
+     - CA P_axay, CT w, CA ay
+     - CV, CT, CA P_xvx
+     - CV, CT, CA P_yvy
+   * - 12
+     - CA P_axax
+     - CA P_ayay
+     - mu_ca
+     - mu_cv
+   * - 13
+     - CT P_xw
+     - CT P_yw
+     - CT P_vxw
+     - CT P_vyw
+   * - 14, 15
+     - CA P_xax, P_xay
+     - CA P_yax, P_yay
+     - CA P_vxax, P_vxay
+     - CA P_vyax, P_vyay
 
 Symbols
 -------
@@ -100,9 +121,11 @@ Symbols
      - 1.0, the CT series switch on abs(w dt)
    * - ``r_min``
      - 1.0 m, the range clamp before 1/r
-   * - Newton steps
-     - two after every reciprocal or inverse-square-root seed (the seeds
-       are good to about 9 bits, two steps give full FP32)
+   * - Refinement of seeds
+     - the seeds are good to about 9 bits. A reciprocal seed s of x takes one
+       third-order step, ``e = 1 - x s``, ``s' = s + s (e + e^2)``, and an
+       inverse-square-root seed y of x two Newton steps,
+       ``y' = y + (y/2)(1 - x y^2)``. Either gives full FP32.
 
 Models
 ------
@@ -171,7 +194,7 @@ The predicted mode probabilities and the mixing weights are:
    c_j  = sum_i p_ij mu_i
    w_ij = p_ij mu_i / c_j
 
-``1/c_j`` is a reciprocal seed refined by Newton steps, and ``ln c_j`` is
+``1/c_j`` is a refined reciprocal seed, and ``ln c_j`` is
 taken now for step 7. When ``k = 0`` the transition matrix is replaced by the
 identity, so a second word in one scan does not mix again.
 
@@ -182,6 +205,16 @@ are mixed in the usual way, for each destination model j:
 
    m_j        = sum_i w_ij x_i                            (common components)
    P0_j[a,b]  = sum_i w_ij (P_i[a,b] + d_ij[a] d_ij[b])   d_ij = x_i - m_j
+
+Because the weights of a destination sum to one, the spread term equals a
+sum over the three pairs of models, which the program uses:
+
+.. code-block:: text
+
+   sum_i w_ij d_ij[a] d_ij[b] = sum_(i<k) w_ij w_kj (x_i[a] - x_k[a]) (x_i[b] - x_k[b])
+
+The differences do not depend on j, so a lane needs only the three pairwise
+differences of the lane that shares the covariance word.
 
 A component that only model j has (w of CT, ax and ay of CA) is missing in
 both other models. For those, mixing uses model j's own mean and covariance
@@ -201,29 +234,35 @@ the form ``I + dt E`` costs one fused multiply-add.
 For CT the program forms ``theta = w dt`` and both ways of computing
 ``A, B, A_w, B_w, s, c``, and keeps one by the test ``abs(theta) < theta_s``:
 
-- Series, below ``theta_s``. With ``u = theta^2``, six terms of each series
+- Series, below ``theta_s``. With ``u = theta^2`` and the terms
+  ``a_k = (-1)^k / (2k + 1)!`` of ``sin(theta) / theta``, three polynomials
   in Horner form:
 
   .. code-block:: text
 
-     A   = dt        (1 - u/6 + u^2/120 - u^3/5040 + u^4/362880 - u^5/39916800)
-     B   = dt theta  (1/2 - u/24 + u^2/720 - u^3/40320 + u^4/3628800 - u^5/479001600)
-     A_w = dt^2 theta (-1/3 + u/30 - u^2/840 + u^3/45360 - u^4/3991680 + u^5/518918400)
-     B_w = dt^2      (1/2 - u/8 + u^2/144 - u^3/5760 + u^4/403200 - u^5/43545600)
-     s   = w A
-     c   = 1 - w B
+     S(u) = a_0 + a_1 u + ... + a_5 u^5             sin(theta) / theta
+     R(u) = a_1 + a_2 u + ... + a_6 u^5             (S(u) - 1) / u
+     C(u) = S(u / 4)^2 / 2                          (1 - cos theta) / theta^2
+
+     A   = dt S(u)            B   = dt theta C(u)
+     A_w = -dt^2 theta (R(u) + C(u))
+     B_w = dt^2 (S(u) - C(u))
+     s   = w A                c   = 1 - w B
+
+  C(u) follows from the half-angle identity, so ``a_0`` to ``a_6`` are the
+  only series literals.
 
 - Closed form, at or above ``theta_s``. ``s`` and ``c`` come from the CORDIC
   rotation of ``theta`` wrapped to (-pi, pi], ``1/w`` is a reciprocal seed
-  refined by Newton steps, and ``A, B, A_w, B_w`` follow from the model
+  refined on the PEs, and ``A, B, A_w, B_w`` follow from the model
   section.
 
 The switch point follows from two errors. The closed form loses accuracy as
 theta falls, because ``1 - c`` and ``dt c - A`` cancel. At theta = 1 its
 terms are still within 2 ulp of the exact values (worst is ``B_w``, then
 ``A_w``), while below 0.75 ``A_w`` is 7 ulp out and growing as 1/theta^2.
-The series, cut after six terms, is short of the exact value by at most
-0.007 ulp at theta = 1 (the first term left out is ``u^6/13!`` for A, and
+The series, cut after six terms, are short of the exact values by at most
+0.01 ulp at theta = 1 (the first term left out is ``u^6/13!`` for A, and
 ``B_w`` has the largest remainder). So at the switch both forms agree to FP32
 precision, and the series is used wherever the closed form would cancel. At
 ``w = 0`` the series gives ``A = dt``, ``B = A_w = 0``, ``B_w = dt^2/2``,
@@ -240,9 +279,12 @@ For each model, from its predicted ``x, y, vx, vy``:
 .. code-block:: text
 
    r, az  = CORDIC vectoring of (x, y)         az in (-pi, pi]
-   ir     = 1 / sqrt(max(x^2 + y^2, r_min^2))  (inverse-square-root seed and Newton steps)
+   ir     = 1 / sqrt(max(x^2 + y^2, r_min^2))  (refined inverse-square-root seed)
    cx     = x ir,   sy = y ir
    rr     = vx cx + vy sy
+
+The clamp is a SMALL test of ``x^2 + y^2`` against ``r_min^2`` (threshold 1
+of the program): below it, ``ir`` is 1.0 exactly.
 
 The Jacobian has non-zero columns only for ``x, y, vx, vy``:
 
@@ -259,9 +301,11 @@ The innovation is
    nu = ( r_m - r,  wrap(wrap(az_m) - az),  rr_m - rr )
 
 where ``wrap`` maps an angle to (-pi, pi]. The measured azimuth is wrapped
-first, once per record, by the CORDIC, because the port allows any value.
-The difference then lies in (-2 pi, 2 pi), and the outer wrap is done on the
-PEs to save CORDIC operations (one may start only every 40 cycles):
+first by the CORDIC, because the port allows any value. The core has no
+register to keep it through a record, so this wrap is repeated at the start
+of every model's update. The difference then lies in (-2 pi, 2 pi), and the
+outer wrap is done on the PEs to save CORDIC operations (one may start only
+every 40 cycles):
 
 .. code-block:: text
 
@@ -269,32 +313,33 @@ PEs to save CORDIC operations (one may start only every 40 cycles):
    nu1 = (dz - n * twopi_hi) - n * twopi_lo
 
 with ``twopi_hi`` the FP32 value nearest 2 pi and ``twopi_lo`` the FP32 value
-nearest the remainder. An update therefore takes five CORDIC operations: the
-wrap of ``az_m``, the rotation for CT and one vectoring per model.
+nearest the remainder. An update therefore takes seven CORDIC operations: a
+wrap of ``az_m`` and a vectoring per model, and the rotation for CT.
 
 5. Innovation covariance and factors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``PH = P H^T`` (n x 3, n = 4, 5 or 6), ``S = H PH + R`` is 3x3. S is
-factorised as ``L D L^T`` with unit lower L:
+factorised as ``L D L^T`` with unit lower L. The program takes the pivots
+from the leading minors of S, so that the three reciprocals are independent:
 
 .. code-block:: text
 
+   D2  = S00 S11 - S01^2              det = det S (cofactors of the first row)
    p0  = S00                          i0 = 1/p0
+   p1  = D2 i0                        i1 = p0 (1/D2)
+   p2  = det (1/D2)                   i2 = D2 (1/det)
    l10 = S01 i0                       l20 = S02 i0
-   p1  = S11 - l10 S01                i1 = 1/p1
    e12 = S12 - l20 S01                l21 = e12 i1
-   p2  = S22 - l20 S02 - l21 e12      i2 = 1/p2
 
-Each pivot is tested as ``p > p_min`` before its reciprocal is used. The
-comparison is false for a NaN, so a NaN anywhere in S fails it. Reciprocals
-are seeds refined by Newton steps on the PEs. Then
+Each pivot is tested as ``p > p_min``. The comparison is false for a NaN, so
+a NaN anywhere in S fails it. Reciprocals are seeds refined on the PEs. Then
 
 .. code-block:: text
 
    y   = L^-1 nu                 (forward substitution)
    d2  = y0^2 i0 + y1^2 i1 + y2^2 i2
-   lds = ln p0 + ln p1 + ln p2   (log det S)
+   lds = ln det                  (log det S = ln p0 + ln p1 + ln p2)
 
 6. Gate and update
 ~~~~~~~~~~~~~~~~~~
@@ -322,17 +367,19 @@ in the normalisation:
    L_j = max(-(d2 + lds) / 2, L_floor)   inside the gate
    L_j = L_floor                         outside the gate
 
-The mixing unit normalises by log-sum-exp and applies the floor:
+The mixing unit normalises by log-sum-exp and applies the floor. With
+``g = ln(sum_j exp(a_j - m))``, ``max(exp(a_j - m - g), mu_floor)`` equals
+``max(e_j, mu_floor s) / s``, and the program uses that form:
 
 .. code-block:: text
 
    a_j  = ln c_j + L_j
    m    = max_j a_j
-   g    = ln(sum_j exp(a_j - m))
-   mu_j = max(exp(a_j - m - g), mu_floor)
-   mu_j = mu_j / sum_k mu_k
+   e_j  = exp(a_j - m)           s = sum_j e_j
+   f_j  = max(e_j, mu_floor s)
+   mu_j = f_j / sum_k f_k
 
-The last division is a reciprocal seed and Newton steps on the PEs. When all
+The last division is a reciprocal seed refined on the PEs. When all
 three models are outside, every ``L_j`` is the floor and the new mode
 probabilities are the predicted ones, ``c_j``, with the floor applied.
 

@@ -337,11 +337,12 @@ the record (mode probabilities, ``c_j``, ``ln c_j``, mixing weights), mixes
 in place, then gathers, predicts, writes back and updates CV, CA and CT in
 turn, and ends with the mode probabilities and the combined estimate.
 
-- A sum over the four lanes is one kernel that repeats its iterations four
-  times, six slots apart, with ``c`` from ``WEST`` and every lane sending
-  east. Lane 3 holds the sums in the fourth pass, and they go round the
-  ring to every lane. Lane 0 must see +0.0 at its west input throughout, so
-  no loop or unit value may enter during those slots.
+- A sum over the four lanes runs the same six iterations four times in a
+  row, with ``c`` from ``WEST`` and every lane sending east, so that each
+  lane adds its term to its west neighbour's sum of six slots before. Lane 3
+  holds the sums in the fourth pass, which loops them to every lane. Lane 0
+  must see +0.0 at its west input throughout, so no loop or unit value may
+  enter during those 24 slots.
 - A value goes to every lane by ``loop``. A neighbour's value goes east by
   one lane in six slots, and lane 0 takes lane 3's value from the ring.
 - Each kernel is placed at the first slot at which its register and bank

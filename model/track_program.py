@@ -1,7 +1,7 @@
 from placer import Placer
-from write_schedule import (render, AZIMUTH, GATE, R_AZIMUTH, R_RANGE, R_RATE, RANGE, RANGE_RATE, INIT_X, INIT_POS_VAR, INIT_VEL_VAR, INIT_TURN_VAR, INIT_ACC_VAR,
-                            LIKELIHOOD_FLOOR, MIXING, MODE_FLOOR, Q_CA, Q_CT, Q_CV, Q_TURN, SCAN_INTERVAL,
-                            STEPS, ZERO_CONST)
+from write_schedule import (render, AZIMUTH, R_AZIMUTH, R_RANGE, R_RATE, RANGE, RANGE_RATE, INIT_X,
+                            INIT_POS_VAR, INIT_VEL_VAR, INIT_TURN_VAR, INIT_ACC_VAR, LIKELIHOOD_FLOOR,
+                            MIXING, MODE_FLOOR, Q_CA, Q_CT, Q_CV, Q_TURN, SCAN_INTERVAL, STEPS, ZERO_CONST)
 
 ONE_THIRD = 0x3EAAAAAB
 HALF = 0x3F000000
@@ -277,7 +277,7 @@ def shared_column(p, sources, receivers):
     batch, taken = [], 0
     for lanes, rd, count in receivers:
         if sum(c for _, _, c in batch) + count > 8:
-            ready = shared_batch(p, sources[taken:taken + sum(c for _, _, c in batch)], batch, ready)
+            shared_batch(p, sources[taken:taken + sum(c for _, _, c in batch)], batch, ready)
             taken += sum(c for _, _, c in batch)
             batch = []
         batch.append((lanes, rd, count))
@@ -295,7 +295,6 @@ def shared_batch(p, sources, receivers, ready):
     for lanes, rd, count in receivers:
         copy(p, "west", lanes=lanes, rd=(rd, 0, 0, 1), count=(1, 1, count), at=first + offset)
         offset += count
-    return 0
 
 
 def predict_ca(p):
@@ -351,7 +350,7 @@ def predict_ca(p):
 # r10 dx/dw, r11 dy/dw, r12 dvx/dw, r13 dvy/dw, r14 w, r15 dt.
 
 def turn_terms(p):
-    w, ww = MISC["ct_w"], MISC["ct_ww"]
+    w = MISC["ct_w"]
     time_step(p)
     shared_column(p, [(w[0], ("bank", w[1])), (2, ("bank", word(0, 1))), (3, ("bank", word(0, 1)))],
                   [(0b1111, 0, 3)])
@@ -540,16 +539,15 @@ def likelihoods(p):
 
 
 # MEASUREMENT UPDATE
-# Registers: r0 PH[a][0] again and then 1/p0, r1-r3 the extra row of lanes 0 and 1 (CT w in lane 0,
-# CA ax in lane 0 and ay in lane 1), r4-r6 the innovation and then y = L^-1 nu, r7-r9 the lane's
-# column of H, r7-r12 S (00, 01, 11, 12, 22, 02) and the factors, r13-r15 the lane's row of P H^T
-# and then of U.
+# Registers: r0 PH[a][0] again and then ln det S, r1-r3 the extra row of lanes 0 and 1 (CT w in
+# lane 0, CA ax in lane 0 and ay in lane 1), r4-r6 the innovation and then y = L^-1 nu, r7-r9 the
+# lane's column of H, then r7-r12 S (00, 01, 11, 12, 22, 02) with the pivot reciprocals taking the
+# places of S00, S11 and S22, r13-r15 the lane's row of P H^T and then of U.
 
 TWO_PI_HI, TWO_PI_LO, INVERSE_TWO_PI, ROUNDING = 0x40C90FDB, 0xB43BBD2E, 0x3E22F983, 0x4B400000
 EXTRA_ROWS = {0: (), 1: ((0, word(4, 1)),), 2: ((0, word(4, 2)), (1, 15))}
 EXTRA_STATE = {1: (("ct_w", "ct_ww"),), 2: (("ca_ax", "ca_axax"), ("ca_ay", "ca_ayay"))}
 GATED = 0
-PIVOT_FAIL = 3
 
 
 def lane_sum(p, a, b, count):

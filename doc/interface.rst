@@ -54,7 +54,7 @@ Detection word
 Bits        Field       Meaning
 ==========  ==========  ================================================================
 [31:0]      range       measured range in metres, FP32
-[63:32]     azimuth     measured azimuth in radians, FP32, any value (wrapped inside)
+[63:32]     azimuth     measured azimuth in radians, FP32, magnitude below 256 (wrapped inside)
 [95:64]     range_rate  measured range rate in metres per second, FP32
 [100:96]    track_id    track 0 to 31
 [101]       coast       1: no measurement in this scan, predict and output only
@@ -73,8 +73,9 @@ one track in one scan therefore has ``k = 0``. It does not advance the
 prediction in time and only applies its measurement. A track may go at most
 15 scans without a word.
 
-A word whose range, azimuth or range rate is a NaN or an infinity is taken as a
-coast, and the record says so. A word for a track that is not initialised
+A word whose range, azimuth or range rate is a NaN or an infinity, or whose
+azimuth has a magnitude of 256 rad or more, is taken as a coast, and the
+record says so (``bad_measurement``). A word for a track that is not initialised
 leaves all state untouched and returns a record with the ``uninitialised``
 flag and zeros in all FP32 fields.
 
@@ -106,7 +107,7 @@ Bits     Field            Meaning
 [4:0]    track_id         the track of this record
 [5]      uninitialised    the track was not initialised; nothing was updated
 [6]      coasted          no model took the measurement
-[7]      bad_measurement  the word held a NaN or an infinity
+[7]      bad_measurement  the word held a NaN, an infinity or an azimuth out of range
 [10:8]   gated_in         per model (CV, CT, CA): innovation inside its gate
 [13:11]  pivot_fail       per model: a pivot of S failed ``p > p_min``
 [15:14]  reserved         0

@@ -157,7 +157,14 @@ module pe
 
 `ifndef SYNTHESIS
   // ASSERTIONS
+  // The checks start once rst_n has been seen asserted and released, because the flops hold random
+  // values at power-up until the reset synchronizer acts.
+  logic       reset_seen_q = 1'b0;
   logic [5:1] read_issued_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen_q <= 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) read_issued_q <= '0;
@@ -166,7 +173,7 @@ module pe
 
   // The request register adds one cycle to the bank's 4, so data meets the lane 5 cycles after the request.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen_q) begin
       assert (read_issued_q[5] == bank_valid_q)
         else $error("pe %0d: bank data not at the input register exactly %0d cycles after its address register",
                     LANE, 4);

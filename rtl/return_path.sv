@@ -76,8 +76,16 @@ module return_path (
 
 `ifndef SYNTHESIS
   // ASSERTIONS
+  // The check starts once rst_n has been seen asserted and released, because the unit valid flags
+  // hold random values at power-up until the reset synchronizer acts.
+  logic reset_seen_q = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_seen_q <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen_q) begin
       assert ($countones({cordic_valid_i, rsqrt_valid_i, mixing_valid_i, second_valid_q, loop_i}) <= 1)
         else $error("return_path: two values due at the entry in one slot");
     end

@@ -11,8 +11,8 @@ domain and sends the combined estimate. All arithmetic is FP32 as defined by
 the arithmetic note (fused multiply-add with one rounding, subnormals flushed
 to zero). The steps below are given in the order in which the program
 computes them, except that steps 3 to 6 and the log-likelihood of step 7 run
-model by model (CV, CA, CT). The exact order of the roundings is the program
-itself, and the reference model executes it bit for bit.
+model by model, CA and then CV alongside CT. The exact order of the roundings
+is the program itself, and the reference model executes it bit for bit.
 
 Track state
 -----------

@@ -15,8 +15,8 @@ Array
 Each PE (lane p) contains:
 
 - an ``fp32_fma`` with a latency of 5 cycles;
-- 16 local registers of 32 bits (``r0`` to ``r15``), one write port and three
-  read ports;
+- 32 local registers of 32 bits (``r0`` to ``r31``) in two windows of 16, one
+  write port and three read ports;
 - an input register for its own bank's read data;
 - a west input, which is the east output register of lane p-1 (for lane 0,
   the entry register at the west end of the ring);
@@ -287,12 +287,12 @@ Field                Bits   Meaning
 ``c_source``         3      source of c
 ``negate_product``   1      np
 ``negate_addend``    1      nc
-``ra``, ``rb``,      16     address fields, see below
+``ra``, ``rb``,      17     register fields, see below
 ``rc``
 ``constant``         20     constant field, see below
 ``read_word``        16     address field
 ``rf_write``         1      write the result to ``rd``
-``rd``               16     address field
+``rd``               17     register field
 ``bank_write``       1      write the result to ``write_word`` of the own bank
 ``write_word``       16     address field
 ``east``             1      send the result east
@@ -310,9 +310,11 @@ Field                Bits   Meaning
 An address field is four hexadecimal digits ``{base, outer stride, middle
 stride, inner stride}``, for example ``16'h3104``. Its value in iteration
 (i, j, k) is ``(base + i*so + j*sm + k*sk) mod 16``, so a stride of F steps
-down by one. The constant field has a base of two digits (0 to 63) and three
-one-digit strides, for example ``20'h22_300``, and its value is taken
-modulo 64. Iterations run with k innermost, one per slot. A kernel takes
+down by one. A register field has the window w (0 or 1) as a fifth digit in
+front, for example ``17'h1_3104``, and names register ``16*w`` plus the
+address, so a kernel stays inside one window. The constant field has a base
+of two digits (0 to 63) and three one-digit strides, for example
+``20'h22_300``, and its value is taken modulo 64. Iterations run with k innermost, one per slot. A kernel takes
 ``outer * middle * inner + pad`` slots, and the next kernel starts in the
 following slot.
 
@@ -333,10 +335,19 @@ descriptions of ``model/track_program.py``. Lane a works on component a: while
 a model is processed, its registers hold row a of that model's covariance in
 column order and the state component, and the scalar terms of the
 measurement update are the same in every lane. The program runs the start of
-the record (mode probabilities, ``c_j``, ``ln c_j``, mixing weights), mixes
-in place, then gathers, predicts, writes back and updates CV, CA and CT in
-turn, and ends with the mode probabilities and the combined estimate.
+the record (mode probabilities, ``c_j``, ``ln c_j``, mixing weights) and mixes
+in place. It then gathers, predicts, writes back and updates CA and then CV in
+window 0 while CT does the same in window 1, and ends with the mode
+probabilities and the combined estimate in window 0.
 
+- The two windows run at once. Every phase of a model uses nearly all 16
+  registers of its window, and the models share nothing but the ring, the
+  shared units and the banks' writeback ports, so two models' dependency
+  chains fill each other's idle slots. The generator takes the next step from
+  the window that has placed least far.
+- Each window has its own ``SMALL`` flag for the range clamp (1 in window 0,
+  2 in window 1), so that one window's test cannot change a flag that the
+  other still reads.
 - A sum over the four lanes runs the same six iterations four times in a
   row, with ``c`` from ``WEST`` and every lane sending east, so that each
   lane adds its term to its west neighbour's sum of six slots before. Lane 3
@@ -345,17 +356,23 @@ turn, and ends with the mode probabilities and the combined estimate.
   enter during those 24 slots.
 - A value goes to every lane by ``loop``. A neighbour's value goes east by
   one lane in six slots, and lane 0 takes lane 3's value from the ring.
-- Each kernel is placed at the first slot at which its register and bank
-  operands have landed and, if it only computes in its lanes, into idle
-  slots before the end of the program when no earlier read or write of its
-  destinations falls after it. One-slot kernels that continue the previous
-  kernel's strides are merged into it.
+- Kernels tied to each other by a ring value, a unit result, ``FWD`` or the
+  unit register form a bundle with fixed distances. A bundle is placed at the
+  first slot from which every kernel finds its register and bank operands
+  landed, its slots idle and its writes in order behind every read and write
+  placed before it. The placer also keeps the values that placed kernels
+  take from the ring intact: no other bundle's east output may reach their
+  ``WEST`` inputs, no value may enter lane 0 where they expect the entry, no
+  ``HOLD`` may come between a bundle's ``HOLD`` and its use, cordic
+  operations keep their interval, and a flag is not tested again before its
+  readers. One-slot kernels that continue the previous kernel's strides are
+  merged into it.
 
 The program uses 14 of the 16 literals. ``TEST_THRESHOLD`` is 1.0 for
 ``SMALL`` 0 (the CT series switch on ``abs(w dt)``) and 1.0 for ``SMALL`` 1
-(the range clamp on ``x^2 + y^2``). It has 736 kernels and 2,884 slots, so a
-record takes 2,910 cycles. That is above the 2,400 cycles per record that a
-32-track scan within 80,000 cycles allows.
+and 2 (the range clamp on ``x^2 + y^2``). It has 741 kernels and 2,158 slots,
+so a record takes 2,184 cycles and a 32-track scan fits within the
+80,000 cycles that allow 2,400 per record.
 
 Sequencing
 ----------

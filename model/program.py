@@ -7,7 +7,8 @@ import arith
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 ONE = 0x3F800000
 LANES = 4
-REGISTERS = 16
+REGISTERS = 32
+WINDOW = 16
 BANK_WORDS = 16
 FWD_DISTANCE = 6
 WEST_DISTANCE = 6
@@ -150,6 +151,12 @@ def field(value, i, j, k, modulus=16):
     """Address field {base, outer stride, middle stride, inner stride}; the constant field has a wider base."""
     base, so, sm, sk = value >> 12, (value >> 8) & 15, (value >> 4) & 15, value & 15
     return (base + i * so + j * sm + k * sk) % modulus
+
+
+def register_field(value, i, j, k):
+    """Register field {window, base, outer stride, middle stride, inner stride}: the window picks r0-r15 or
+    r16-r31, and the address inside it wraps at 16."""
+    return WINDOW * (value >> 16) + field(value & 0xFFFF, i, j, k)
 
 
 def order(bits):
@@ -303,9 +310,9 @@ class Execution:
         raise ProgramError(f"source {source}")
 
     def execute(self, slot, kernel, i, j, k):
-        ra, rb, rc = (field(kernel[name], i, j, k) for name in ("ra", "rb", "rc"))
+        ra, rb, rc = (register_field(kernel[name], i, j, k) for name in ("ra", "rb", "rc"))
         read_word = field(kernel["read_word"], i, j, k)
-        rd = field(kernel["rd"], i, j, k)
+        rd = register_field(kernel["rd"], i, j, k)
         write_word = field(kernel["write_word"], i, j, k)
         constant = self.constants[field(kernel["constant"], i, j, k, 64)]
         lanes_done = {}

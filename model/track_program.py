@@ -20,7 +20,6 @@ MISC = {"mu_cv": (3, 12), "mu_ct": (0, 9), "mu_ca": (2, 12), "ct_ww": (0, 10), "
         "ca_ax": (0, 11), "ca_ay": (1, 11), "ca_axax": (0, 12), "ca_ayay": (1, 12), "ca_axay": (1, 9)}
 MU = ("mu_cv", "mu_ct", "mu_ca")
 SMALL_TURN = 10
-SMALL_RANGE = 11
 
 
 def word(item, model):
@@ -63,32 +62,37 @@ def newton_reciprocal(p, value, seed, scratch, result, n, lanes=0b1111):
 
 
 # START OF A RECORD
-# Registers: r0-r2 mu, r3-r5 c and then 1/c, r6-r14 mixing weights w_ij at 6 + 3i + j, r15 dt.
+# Registers: r0-r2 mu, r3-r5 c and then 1/c, r6-r14 mixing weights w_ij at 6 + 3i + j.
 
 def start(p):
-    first = None
-    for name in MU:
-        bank, position = MISC[name]
-        slot = send(p, bank, read=position, at=None if first is None else first + MU.index(name))
-        first = slot if first is None else first
-    copy(p, "west", rd=(0, 0, 0, 1), count=(1, 1, 3), at=first + 14)
+    def probabilities():
+        first = None
+        for name in MU:
+            bank, position = MISC[name]
+            slot = send(p, bank, read=position, at=None if first is None else first + MU.index(name))
+            first = slot if first is None else first
+        copy(p, "west", rd=(0, 0, 0, 1), count=(1, 1, 3), at=first + 14)
+
+    p.bundle(probabilities)
 
     # predicted mode probabilities c_j and ln c_j
-    chain = p.op(a="rf", ra=0, b="const", constant=(MIXING, 0, 0, 1), count=(1, 1, 3), pad=3)
-    p.op(at=chain + 6, a="rf", ra=1, b="const", constant=(MIXING + 3, 0, 0, 1), c="fwd", count=(1, 1, 3), pad=3)
-    p.op(at=chain + 12, a="rf", ra=2, b="const", constant=(MIXING + 6, 0, 0, 1), c="fwd", rd=(3, 0, 0, 1),
-         east=1, unit="ln", count=(1, 1, 3))
-    recip = copy(p, "rf", ra=(3, 0, 0, 1), east=1, unit="recip", count=(1, 1, 3), at=chain + 21)
-    for model, name in enumerate(MU):
-        bank, position = MISC[name]
-        p.op(at=chain + 12 + model + 23 - 6, lanes=0, ring_bank=bank, ring_word=position)
-    copy(p, "west", rd=(6, 0, 0, 1), count=(1, 1, 3), at=recip + 17)
+    def predicted():
+        chain = p.op(a="rf", ra=0, b="const", constant=(MIXING, 0, 0, 1), count=(1, 1, 3))
+        p.op(at=chain + 6, a="rf", ra=1, b="const", constant=(MIXING + 3, 0, 0, 1), c="fwd", count=(1, 1, 3))
+        p.op(at=chain + 12, a="rf", ra=2, b="const", constant=(MIXING + 6, 0, 0, 1), c="fwd", rd=(3, 0, 0, 1),
+             east=1, unit="ln", count=(1, 1, 3))
+        recip = copy(p, "rf", ra=(3, 0, 0, 1), east=1, unit="recip", count=(1, 1, 3), at=chain + 21)
+        for model, name in enumerate(MU):
+            bank, position = MISC[name]
+            p.op(at=chain + 12 + model + 23 - 6, lanes=0, ring_bank=bank, ring_word=position)
+        copy(p, "west", rd=(6, 0, 0, 1), count=(1, 1, 3), at=recip + 17)
+
+    p.bundle(predicted)
     newton_reciprocal(p, value=3, seed=6, scratch=9, result=3, n=3)
 
-    # mixing weights and the time step
+    # mixing weights
     p.op(a="const", constant=(MIXING, 0, 3, 1), b="rf", rb=(0, 0, 1, 0), rd=(6, 0, 3, 1), count=(1, 3, 3))
     p.op(a="rf", ra=(6, 0, 3, 1), b="rf", rb=(3, 0, 0, 1), rd=(6, 0, 3, 1), count=(1, 3, 3))
-    time_step(p)
 
 
 def time_step(p):
@@ -132,16 +136,22 @@ def mixing(p):
     spread_first(p, 0b1111, word(1, 0))
 
     # covariance with component a - 1: lane 0 hears lane 3 around the ring
-    sent = copy(p, "rf", ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 3))
-    p.op(at=sent + 6, lanes=0b1110, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
-    p.op(at=sent + 14, lanes=0b0001, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
+    def previous():
+        sent = copy(p, "rf", ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 3))
+        p.op(at=sent + 6, lanes=0b1110, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
+        p.op(at=sent + 14, lanes=0b0001, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
+
+    p.bundle(previous)
     spread_first(p, 0b1111, word(2, 0))
 
     # covariance with component a - 2 in lanes 2 and 3
-    sent = copy(p, "rf", lanes=0b0001, ra=(0, 0, 0, 1), east=1, count=(1, 1, 3))
-    copy(p, "rf", lanes=0b0010, ra=(0, 0, 0, 1), east=1, count=(1, 1, 3), at=sent + 3)
-    p.op(at=sent + 6, lanes=0b0100, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
-    p.op(at=sent + 9, lanes=0b1000, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
+    def second():
+        sent = copy(p, "rf", lanes=0b0001, ra=(0, 0, 0, 1), east=1, count=(1, 1, 3))
+        copy(p, "rf", lanes=0b0010, ra=(0, 0, 0, 1), east=1, count=(1, 1, 3), at=sent + 3)
+        p.op(at=sent + 6, lanes=0b0100, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
+        p.op(at=sent + 9, lanes=0b1000, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
+
+    p.bundle(second)
     spread_first(p, 0b1100, word(3, 0))
 
 
@@ -158,28 +168,40 @@ def spread_first(p, lanes, base):
 
 def finish(p):
     # maximum of a_j
-    held = p.op(a="rf", ra=6, b="one", negate_addend=1, east=1, unit="hold")
-    p.op(at=held + 1, a="rf", ra=7, b="one", negate_addend=1, east=1, unit="max")
-    again = copy(p, "west", lanes=0b0001, east=1, unit="hold", at=held + 1 + 23)
-    p.op(at=again + 1, lanes=0b0001, a="rf", ra=8, b="one", negate_addend=1, east=1, unit="max")
-    copy(p, "west", rd=9, at=again + 1 + 23)
+    def maximum():
+        held = p.op(a="rf", ra=6, b="one", negate_addend=1, east=1, unit="hold")
+        p.op(at=held + 1, a="rf", ra=7, b="one", negate_addend=1, east=1, unit="max")
+        again = copy(p, "west", lanes=0b0001, east=1, unit="hold", at=held + 1 + 23)
+        p.op(at=again + 1, lanes=0b0001, a="rf", ra=8, b="one", negate_addend=1, east=1, unit="max")
+        copy(p, "west", rd=9, at=again + 1 + 23)
+
+    p.bundle(maximum)
 
     # e_j = exp(a_j - m) and their sum s in r13
-    shifted = p.op(a="rf", ra=(6, 0, 0, 1), b="one", c="rf", rc=9, negate_addend=1, east=1, unit="exp",
-                   count=(1, 1, 3))
-    copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=shifted + 23)
-    total = p.op(a="rf", ra=10, b="one", c="rf", rc=11, pad=5)
-    p.op(at=total + 6, a="rf", ra=12, b="one", c="fwd", rd=13)
+    def exponentials():
+        shifted = p.op(a="rf", ra=(6, 0, 0, 1), b="one", c="rf", rc=9, negate_addend=1, east=1, unit="exp",
+                       count=(1, 1, 3))
+        copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=shifted + 23)
+
+    p.bundle(exponentials)
+    p.group([(0, dict(a="rf", ra=10, b="one", c="rf", rc=11)),
+             (6, dict(a="rf", ra=12, b="one", c="fwd", rd=13))])
 
     # mode floor: max(e_j / s, floor) = max(e_j, floor s) / s
-    p.op(lanes=0b0001, a="rf", ra=13, b="const", constant=MODE_FLOOR, east=1, unit="hold", span=2)
-    floored = copy(p, "rf", ra=(10, 0, 0, 1), east=1, unit="max", count=(1, 1, 3))
-    copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=floored + 23)
+    def floor():
+        held = p.op(lanes=0b0001, a="rf", ra=13, b="const", constant=MODE_FLOOR, east=1, unit="hold")
+        floored = copy(p, "rf", ra=(10, 0, 0, 1), east=1, unit="max", count=(1, 1, 3), at=held + 1)
+        copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=floored + 23)
+
+    p.bundle(floor, after=p.registers_ready([10, 11, 12]) - 1)
 
     # normalisation
-    total = p.op(a="rf", ra=10, b="one", c="rf", rc=11, pad=5)
-    p.op(at=total + 6, a="rf", ra=12, b="one", c="fwd", rd=13, east=1, unit="recip")
-    copy(p, "west", rd=14, at=total + 6 + 17)
+    def normalisation():
+        total = p.op(a="rf", ra=10, b="one", c="rf", rc=11)
+        p.op(at=total + 6, a="rf", ra=12, b="one", c="fwd", rd=13, east=1, unit="recip")
+        copy(p, "west", rd=14, at=total + 6 + 17)
+
+    p.bundle(normalisation)
     newton_reciprocal(p, value=13, seed=14, scratch=14, result=15, n=1)
     for model, name in enumerate(MU):
         bank, position = MISC[name]
@@ -187,9 +209,9 @@ def finish(p):
     p.op(a="rf", ra=(10, 0, 0, 1), b="rf", rb=15, rd=(0, 0, 0, 1), count=(1, 1, 3))
 
     # combined mean
-    chain = p.op(a="rf", ra=0, b="bank", read=word(0, 0), pad=5)
-    p.op(at=chain + 6, a="rf", ra=1, b="bank", read=word(0, 1), c="fwd", pad=5)
-    p.op(at=chain + 12, a="rf", ra=2, b="bank", read=word(0, 2), c="fwd", rd=3)
+    p.group([(0, dict(a="rf", ra=0, b="bank", read=word(0, 0))),
+             (6, dict(a="rf", ra=1, b="bank", read=word(0, 1), c="fwd")),
+             (12, dict(a="rf", ra=2, b="bank", read=word(0, 2), c="fwd", rd=3))])
     for lane in range(4):
         copy(p, "rf", lanes=1 << lane, ra=3, east=1, out=lane)
 
@@ -198,9 +220,9 @@ def finish(p):
          count=(1, 1, 3))
     p.op(a="rf", ra=(4, 0, 0, 1), b="rf", rb=(4, 0, 0, 1), c="bank", read=(word(1, 0), 0, 0, 1),
          rd=(7, 0, 0, 1), count=(1, 1, 3))
-    chain = p.op(a="rf", ra=0, b="rf", rb=7, pad=5)
-    p.op(at=chain + 6, a="rf", ra=1, b="rf", rb=8, c="fwd", pad=5)
-    p.op(at=chain + 12, a="rf", ra=2, b="rf", rb=9, c="fwd", rd=10)
+    p.group([(0, dict(a="rf", ra=0, b="rf", rb=7)),
+             (6, dict(a="rf", ra=1, b="rf", rb=8, c="fwd")),
+             (12, dict(a="rf", ra=2, b="rf", rb=9, c="fwd", rd=10))])
     for lane in range(4):
         copy(p, "rf", lanes=1 << lane, ra=10, east=1, out=8 + lane)
 
@@ -216,15 +238,19 @@ RECEIVE = ((3, 0, 1), (0, 1, 3), (1, 2, 5), (0, 2, 6), (2, 3, 8), (1, 3, 9))   #
 
 def gather(p, model, columns):
     ready = p.words_ready([(lane, word(item, model)) for lane in range(4) for item in (1, 2, 3)])
-    first = None
-    for lane in range(4):
-        (base, stride), count = OWN_ROW[lane]
-        slot = p.op(lanes=1 << lane, a="bank", read=(word(1, model), 0, 0, 3), b="one", negate_addend=1,
-                    rd=(base, 0, 0, stride), east=1, loop=1, count=(1, 1, count),
-                    at=None if first is None else first + 2 * lane + (lane == 3), after=ready, span=24)
-        first = slot if first is None else first
-    for lane, column, sent in RECEIVE:
-        copy(p, "west", lanes=1 << lane, rd=column, at=first + sent + 14)
+
+    def rows():
+        first = None
+        for lane in range(4):
+            (base, stride), count = OWN_ROW[lane]
+            slot = p.op(lanes=1 << lane, a="bank", read=(word(1, model), 0, 0, 3), b="one", negate_addend=1,
+                        rd=(base, 0, 0, stride), east=1, loop=1, count=(1, 1, count),
+                        at=None if first is None else first + 2 * lane + (lane == 3))
+            first = slot if first is None else first
+        for lane, column, sent in RECEIVE:
+            copy(p, "west", lanes=1 << lane, rd=column, at=first + sent + 14)
+
+    p.bundle(rows, after=ready)
     copy(p, "bank", read=word(0, model), rd=columns)
     extra = {1: (word(4, 1), 1), 2: (word(4, 2), 2)}.get(model)
     if extra:
@@ -244,21 +270,28 @@ def scatter(p, model, columns):
 
 def stream_rows(p, senders, receivers, size, coefficient):
     """Lanes in senders send r0 up (size words) in turn, and the lanes of receivers add coefficient times them."""
-    first = None
-    for number, lane in enumerate(senders):
-        slot = copy(p, "rf", lanes=1 << lane, ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, size),
-                    at=None if first is None else first + number * size)
-        first = slot if first is None else first
-    for number, lanes in enumerate(receivers):
-        p.op(at=first + number * size + 14, lanes=lanes, a="rf", ra=coefficient, b="west", c="rf",
-             rc=(0, 0, 0, 1), rd=(0, 0, 0, 1), count=(1, 1, size))
+    def rows():
+        first = None
+        for number, lane in enumerate(senders):
+            slot = copy(p, "rf", lanes=1 << lane, ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, size),
+                        at=None if first is None else first + number * size)
+            first = slot if first is None else first
+        for number, lanes in enumerate(receivers):
+            p.op(at=first + number * size + 14, lanes=lanes, a="rf", ra=coefficient, b="west", c="rf",
+                 rc=(0, 0, 0, 1), rd=(0, 0, 0, 1), count=(1, 1, size))
+
+    p.bundle(rows)
 
 
 # PREDICTION
 
 def predict_cv(p):
     """CV: registers r0-r3 the row, r4 the state, r7-r9 q dt, q dt^2/2, q dt^3/3, r15 dt."""
+    time_step(p)
     gather(p, 0, 4)
+
+    yield
+
     noise_terms(p, Q_CV)
     p.op(a="rf", ra=(2, 0, 0, 1), b="rf", rb=15, c="rf", rc=(0, 0, 0, 1), rd=(0, 0, 0, 1), count=(1, 1, 2))
     stream_rows(p, (2, 3), (0b0001, 0b0010), 5, 15)
@@ -285,16 +318,19 @@ def shared_column(p, sources, receivers):
 
 
 def shared_batch(p, sources, receivers, ready):
-    first = None
-    for number, (lane, (kind, value)) in enumerate(sources):
-        kw = {"ra": value} if kind == "rf" else {"read": value}
-        slot = copy(p, kind, lanes=1 << lane, east=1, loop=1, at=None if first is None else first + number,
-                    after=ready, span=14 + len(sources) + sum(c for _, _, c in receivers), **kw)
-        first = slot if first is None else first
-    offset = 14
-    for lanes, rd, count in receivers:
-        copy(p, "west", lanes=lanes, rd=(rd, 0, 0, 1), count=(1, 1, count), at=first + offset)
-        offset += count
+    def batch():
+        first = None
+        for number, (lane, (kind, value)) in enumerate(sources):
+            kw = {"ra": value} if kind == "rf" else {"read": value}
+            slot = copy(p, kind, lanes=1 << lane, east=1, loop=1, at=None if first is None else first + number,
+                        **kw)
+            first = slot if first is None else first
+        offset = 14
+        for lanes, rd, count in receivers:
+            copy(p, "west", lanes=lanes, rd=(rd, 0, 0, 1), count=(1, 1, count), at=first + offset)
+            offset += count
+
+    p.bundle(batch, after=ready)
 
 
 def predict_ca(p):
@@ -306,6 +342,8 @@ def predict_ca(p):
     p.op(a="rf", ra=14, b="const", constant=p.literal(HALF), rd=14)
     shear(p, 0)
 
+    yield
+
     # acceleration rows: ax to lanes 0 and 2, ay to lanes 1 and 3
     ax, ay, axax, ayay, axay = (MISC[name] for name in ("ca_ax", "ca_ay", "ca_axax", "ca_ayay", "ca_axay"))
     sources = [(lane, ("rf", 4)) for lane in range(4)] + [(lane, ("rf", 5)) for lane in range(4)]
@@ -314,12 +352,16 @@ def predict_ca(p):
     shared_column(p, sources, [(0b0101, 7, 4), (0b1010, 7, 4), (0b0101, 11, 3), (0b1010, 11, 3)])
     shear(p, 7)
 
+    yield
+
     # rows of F M
     stream_rows(p, (2, 3), (0b0001, 0b0010), 7, 15)
     p.op(lanes=0b0011, a="rf", ra=(7, 0, 0, 1), b="rf", rb=14, c="rf", rc=(0, 0, 0, 1), rd=(0, 0, 0, 1),
          count=(1, 1, 7))
     p.op(lanes=0b1100, a="rf", ra=(7, 0, 0, 1), b="rf", rb=15, c="rf", rc=(0, 0, 0, 1), rd=(0, 0, 0, 1),
          count=(1, 1, 7))
+
+    yield
 
     # white-jerk noise: r7 q dt, r8 q dt^5/20, r9 q dt^4/8, r10 q dt^3/6, r11 q dt^4/8, r12 q dt^3/3,
     # r13 q dt^2/2
@@ -355,12 +397,18 @@ def turn_terms(p):
     shared_column(p, [(w[0], ("bank", w[1])), (2, ("bank", word(0, 1))), (3, ("bank", word(0, 1)))],
                   [(0b1111, 0, 3)])
     p.op(a="rf", ra=15, b="rf", rb=15, rd=14)
-    angle = p.op(a="rf", ra=0, b="rf", rb=15, rd=3, east=1, unit="rotate", test="small", select=0)
-    recip = p.op(at=angle + 1, lanes=0b0001, a="rf", ra=0, b="one", negate_addend=1, east=1, unit="recip")
-    p.defer(recip + 17, a="west", b="one", negate_addend=1, rd=13)
+
+    def rotation():
+        angle = p.op(a="rf", ra=0, b="rf", rb=15, rd=3, east=1, unit="rotate", test="small", select=0)
+        recip = p.op(at=angle + 1, lanes=0b0001, a="rf", ra=0, b="one", negate_addend=1, east=1, unit="recip")
+        p.defer(recip + 17, a="west", b="one", negate_addend=1, rd=13)
+        p.defer(angle + 57, a="west", b="one", negate_addend=1, rd=4)
+        p.defer(angle + 58, a="west", b="one", negate_addend=1, rd=5)
+
+    p.bundle(rotation)
     newton_reciprocal(p, value=0, seed=13, scratch=13, result=13, n=1)
-    p.defer(angle + 57, a="west", b="one", negate_addend=1, rd=4)
-    p.defer(angle + 58, a="west", b="one", negate_addend=1, rd=5)
+
+    yield
 
     # series in u = theta^2 (r6) and v = (theta / 2)^2 (r8)
     half, base = p.literal(HALF), p.literal(SINE_TERMS[0])
@@ -373,6 +421,10 @@ def turn_terms(p):
                                            constant=(base + power, 0, 0, 1), count=(1, 2, 2),
                                            rd=(9, 0, 2, 1) if power == 0 else None)))
     p.group(items)
+
+    yield
+
+
     # r9 sin t/t, r10 (sin t/t - 1)/u, r11 sin(t/2)/(t/2)
     p.op(a="rf", ra=11, b="rf", rb=11, rd=11)
     p.op(a="rf", ra=11, b="const", constant=half, rd=11)
@@ -386,6 +438,10 @@ def turn_terms(p):
     p.op(a="rf", ra=11, b="rf", rb=15, rd=11)
     p.op(a="rf", ra=0, b="rf", rb=11, c="one", negate_product=1, rd=6)
     p.op(a="rf", ra=0, b="rf", rb=9, rd=7)
+
+    yield
+
+
     # series: r9 A, r11 B, r6 c, r7 s, r10 A_w, r12 B_w; the closed form replaces them
 
     large = dict(unless=SMALL_TURN)
@@ -397,6 +453,8 @@ def turn_terms(p):
     p.op(a="rf", ra=15, b="rf", rb=5, c="rf", rc=11, negate_addend=1, rd=12, **large)
     p.op(a="rf", ra=12, b="rf", rb=13, rd=12, **large)
     copy(p, "rf", ra=(4, 0, 0, 1), rd=(6, 0, 0, 1), count=(1, 1, 2), **large)
+
+    yield
 
     # columns of w: r3 dx/dw, r4 dy/dw, r13 dvx/dw, r5 dvy/dw
     p.op(a="rf", ra=1, b="rf", rb=10, rd=3)
@@ -415,9 +473,11 @@ def turn_terms(p):
 
 def predict_ct(p):
     """CT: r0-r4 the row, r5 the state, r6-r13 the turn terms, r14 w, r15 dt."""
-    turn_terms(p)
+    yield from turn_terms(p)
     gather(p, 1, 5)
     scratch = word(1, 1)
+
+    yield
 
     # row times F^T: x and y in place, vx through the bank, vy in place
     p.op(a="rf", ra=(6, 0, 0, 1), b="rf", rb=2, c="rf", rc=(0, 0, 0, 1), rd=(0, 0, 0, 1), count=(1, 1, 2))
@@ -426,11 +486,15 @@ def predict_ct(p):
     p.op(a="rf", ra=(10, 0, 0, 1), b="rf", rb=4, c="rf", rc=(0, 0, 0, 1), rd=(0, 0, 0, 1), count=(1, 1, 2))
     rotate_columns(p, scratch)
 
+    yield
+
     # row w of P to every lane, into the words of items 0 to 4 of CT, and its product with F^T
     pww = MISC["ct_ww"]
     shared_words(p, [(lane, ("rf", 4)) for lane in range(4)] + [(pww[0], ("bank", pww[1]))],
                  [word(item, 1) for item in range(5)])
     rotate_words(p)
+
+    yield
 
     # lane coefficients r11-r13 for the vx, vy and w rows. Lanes 2 and 3 keep their own row and take
     # it again with F[a][a] - 1, which is exact, so the sum rounds as F[a][a] times the row would.
@@ -439,14 +503,20 @@ def predict_ct(p):
             p.op(lanes=1 << lane, a="rf", ra=source, b="one", c="one" if less_one else "zero",
                  negate_product=negate, negate_addend=1, rd=target)
 
+    yield
+
     # rows of F M
-    first = copy(p, "rf", lanes=0b0100, ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 6),
-                 after=p.registers_ready(range(16)) - 14)
-    copy(p, "rf", lanes=0b1000, ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 6), at=first + 6)
-    p.op(at=first + 14, a="rf", ra=11, b="west", c="rf", rc=(0, 0, 0, 1), count=(1, 1, 6))
-    p.op(at=first + 20, a="rf", ra=12, b="west", c="fwd", rd=(0, 0, 0, 1), count=(1, 1, 6))
+    def rows():
+        first = copy(p, "rf", lanes=0b0100, ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 6))
+        copy(p, "rf", lanes=0b1000, ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 6), at=first + 6)
+        p.op(at=first + 14, a="rf", ra=11, b="west", c="rf", rc=(0, 0, 0, 1), count=(1, 1, 6))
+        p.op(at=first + 20, a="rf", ra=12, b="west", c="fwd", rd=(0, 0, 0, 1), count=(1, 1, 6))
+
+    p.bundle(rows, after=p.registers_ready(range(16)) - 14)
     p.op(a="rf", ra=13, b="bank", read=(word(0, 1), 0, 0, 3), c="rf", rc=(0, 0, 0, 1), rd=(0, 0, 0, 1),
          count=(1, 1, 5))
+
+    yield
 
     # white-acceleration noise on x, y and turn-rate noise on w
     noise_terms(p, Q_CT, first=10)
@@ -471,9 +541,9 @@ COEFFICIENTS = {
 
 def rotate_columns(p, scratch):
     """Velocity columns of a row times F^T: vx through a bank word, vy in place."""
-    chain = p.op(a="rf", ra=8, b="rf", rb=2, pad=5)
-    p.op(at=chain + 6, a="rf", ra=9, b="rf", rb=3, c="fwd", negate_product=1, pad=5)
-    p.op(at=chain + 12, a="rf", ra=12, b="rf", rb=4, c="fwd", write=scratch)
+    p.group([(0, dict(a="rf", ra=8, b="rf", rb=2)),
+             (6, dict(a="rf", ra=9, b="rf", rb=3, c="fwd", negate_product=1)),
+             (12, dict(a="rf", ra=12, b="rf", rb=4, c="fwd", write=scratch))])
     p.op(a="rf", ra=8, b="rf", rb=3, rd=3)
     p.op(a="rf", ra=9, b="rf", rb=2, c="rf", rc=3, rd=3)
     p.op(a="rf", ra=13, b="rf", rb=4, c="rf", rc=3, rd=3)
@@ -483,14 +553,17 @@ def rotate_columns(p, scratch):
 def shared_words(p, sources, words):
     """Like shared_column, into the same bank words of every lane."""
     ready = max([p.words_ready([(lane, value)]) for lane, (kind, value) in sources if kind == "bank"] + [0])
-    first = None
-    for number, (lane, (kind, value)) in enumerate(sources):
-        kw = {"ra": value} if kind == "rf" else {"read": value}
-        slot = copy(p, kind, lanes=1 << lane, east=1, loop=1, at=None if first is None else first + number,
-                    after=ready, **kw)
-        first = slot if first is None else first
-    for number, position in enumerate(words):
-        copy(p, "west", write=position, at=first + 14 + number)
+    def batch():
+        first = None
+        for number, (lane, (kind, value)) in enumerate(sources):
+            kw = {"ra": value} if kind == "rf" else {"read": value}
+            slot = copy(p, kind, lanes=1 << lane, east=1, loop=1, at=None if first is None else first + number,
+                        **kw)
+            first = slot if first is None else first
+        for number, position in enumerate(words):
+            copy(p, "west", write=position, at=first + 14 + number)
+
+    p.bundle(batch, after=ready)
 
 
 def rotate_words(p):
@@ -554,7 +627,7 @@ def lane_sum(p, a, b, count):
     """Sum over the four lanes of a * b for six pairs; the sums reach lane 0 as ring values
     from slot + 14 on, where slot is returned. Lane 0 must see +0.0 at its west input."""
     body = dict(a="rf", ra=a, c="west", east=1, count=count, **b)
-    first = p.op(quiet=24, span=44, **dict(body, count=(3,) + count[1:]))
+    first = p.op(quiet=24, **dict(body, count=(3,) + count[1:]))
     return p.op(at=first + 18, loop=1, **dict(body, count=(1,) + count[1:]))
 
 
@@ -565,33 +638,49 @@ def eliminate(p, left, right, targets):
                for number, (target, factor) in enumerate(targets)])
 
 
-def update(p, model, size):
+def update(p, model, size, range_flag):
     rows = EXTRA_ROWS[model]
 
     # measured azimuth wrapped by the cordic into r5, predicted x, y, vx, vy to every lane (r7-r10),
     # then the vectoring: r4 r_m - r, r5 wrap(az_m) - az. The wrapped azimuth waits in a register
     # that holds no part of the model's row or state.
     wrapped = 6 if size == 5 else 5
-    wrap = copy(p, "const", lanes=0b0001, constant=AZIMUTH, east=1, unit="wrap")
-    p.defer(wrap + 57, a="west", b="one", negate_addend=1, rd=wrapped)
+
+    def wrap():
+        slot = copy(p, "const", lanes=0b0001, constant=AZIMUTH, east=1, unit="wrap")
+        p.defer(slot + 57, a="west", b="one", negate_addend=1, rd=wrapped)
+
+    p.bundle(wrap, after=p.registers_ready([wrapped]) - 57)
     shared_column(p, [(lane, ("rf", size)) for lane in range(4)], [(0b1111, 7, 4)])
-    held = copy(p, "rf", ra=7, east=1, unit="hold", after=p.last_cordic + 39, span=2)
-    vector = copy(p, "rf", ra=8, east=1, unit="vector", at=held + 1)
-    p.defer(vector + 57, a="west", b="one", c="const", constant=RANGE, negate_product=1, rd=4)
-    p.defer(vector + 58, a="rf", ra=wrapped, b="one", c="west", negate_addend=1, rd=5)
+
+    def vectoring():
+        held = copy(p, "rf", ra=7, east=1, unit="hold")
+        vector = copy(p, "rf", ra=8, east=1, unit="vector", at=held + 1)
+        p.defer(vector + 57, a="west", b="one", c="const", constant=RANGE, negate_product=1, rd=4)
+        p.defer(vector + 58, a="rf", ra=wrapped, b="one", c="west", negate_addend=1, rd=5)
+
+    p.bundle(vectoring)
+
+    yield
 
     # 1 / sqrt(max(x^2 + y^2, 1)) in r12
     p.op(a="rf", ra=7, b="rf", rb=7, rd=11)
     p.op(a="rf", ra=8, b="rf", rb=8, c="rf", rc=11, rd=11)
-    seed = copy(p, "rf", ra=11, east=1, unit="rsqrt", test="small", select=SMALL_RANGE - SMALL_TURN)
-    p.defer(seed + 17, a="west", b="one", negate_addend=1, rd=12)
+
+    def seed():
+        slot = copy(p, "rf", ra=11, east=1, unit="rsqrt", test="small", select=range_flag)
+        p.defer(slot + 17, a="west", b="one", negate_addend=1, rd=12)
+
+    p.bundle(seed)
     half = p.literal(HALF)
     for _ in range(2):
         p.op(a="rf", ra=12, b="const", constant=half, rd=13)
         p.group([(0, dict(a="rf", ra=11, b="rf", rb=12)),
                  (6, dict(a="fwd", b="rf", rb=12, c="one", negate_product=1)),
                  (12, dict(a="rf", ra=13, b="fwd", c="rf", rc=12, rd=12))])
-    copy(p, "one", rd=12, when={SMALL_RANGE: 1})
+    copy(p, "one", rd=12, when={SMALL_TURN + range_flag: 1})
+
+    yield
 
     # H: r7 cx, r8 -sy ir, r9 h20, r10 sy, r11 cx ir, r12 h21; r15 predicted range rate
     p.op(a="rf", ra=7, b="rf", rb=12, rd=13)
@@ -608,6 +697,7 @@ def update(p, model, size):
     copy(p, "rf", ra=13, rd=7)
     p.op(a="rf", ra=15, b="one", c="const", constant=RANGE_RATE, negate_product=1, rd=6)
 
+    yield
 
     # row of P H^T, r13-r15, and its first term again in r0
     p.op(a="rf", ra=(7, 0, 0, 1), b="rf", rb=0, rd=(13, 0, 0, 1), count=(1, 1, 2))
@@ -618,27 +708,41 @@ def update(p, model, size):
     p.op(a="rf", ra=12, b="rf", rb=1, c="rf", rc=15, rd=15)
     copy(p, "rf", ra=13, rd=0)
 
+    yield
+
     # the lane's column of H, r7-r9
     copy(p, "rf", lanes=0b0010, ra=(10, 0, 0, 1), rd=(7, 0, 0, 1), count=(1, 1, 3))
     copy(p, "rf", lanes=0b0100, ra=7, rd=9)
     copy(p, "rf", lanes=0b1000, ra=10, rd=9)
     copy(p, "zero", lanes=0b1100, rd=(7, 0, 0, 1), count=(1, 1, 2))
 
+    yield
+
     # extra rows of P H^T to their lanes, r1-r3
     if rows:
-        stride = 1 if len(rows) == 2 else 0
-        last = lane_sum(p, (7, 0, 0, 1), dict(b="bank", read=(rows[0][1], 0, stride, 0)), (4, 2, 3))
-        for number, (lane, _) in enumerate(rows):
-            copy(p, "west", lanes=1 << lane, rd=(1, 0, 0, 1), count=(1, 1, 3), at=last + 14 + 3 * number)
+        def extra_rows():
+            stride = 1 if len(rows) == 2 else 0
+            last = lane_sum(p, (7, 0, 0, 1), dict(b="bank", read=(rows[0][1], 0, stride, 0)), (4, 2, 3))
+            for number, (lane, _) in enumerate(rows):
+                copy(p, "west", lanes=1 << lane, rd=(1, 0, 0, 1), count=(1, 1, 3), at=last + 14 + 3 * number)
+
+        p.bundle(extra_rows)
+
+    yield
 
     # S = H P H^T as (l, l + d mod 3) for d = 0, 1: r7-r12 S00, S01, S11, S12, S22, S02
-    last = lane_sum(p, (7, 0, 1, 0), dict(b="rf", rb=(13, 0, 1, 1)), (4, 3, 2))
-    copy(p, "west", rd=(7, 0, 0, 1), count=(1, 1, 6), at=last + 14)
+    def innovation():
+        last = lane_sum(p, (7, 0, 1, 0), dict(b="rf", rb=(13, 0, 1, 1)), (4, 3, 2))
+        copy(p, "west", rd=(7, 0, 0, 1), count=(1, 1, 6), at=last + 14)
+
+    p.bundle(innovation)
     p.op(a="rf", ra=5, b="const", constant=p.literal(INVERSE_TWO_PI), rd=0)
     p.op(a="rf", ra=0, b="one", c="const", constant=p.literal(ROUNDING), rd=0)
     p.op(a="rf", ra=0, b="one", c="const", constant=p.literal(ROUNDING), negate_addend=1, rd=0)
     p.op(a="rf", ra=0, b="const", constant=p.literal(TWO_PI_HI), c="rf", rc=5, negate_product=1, rd=5)
     p.op(a="rf", ra=0, b="const", constant=p.literal(TWO_PI_LO), c="rf", rc=5, negate_product=1, rd=5)
+
+    yield
 
     # Pivots from the leading minors: p0 = S00, p1 = D2 / S00, p2 = det S / D2. The minors and the
     # three reciprocals take r0-r3 and r9 at once; with extra rows in r1-r3 of lanes 0 and 1, lanes 2
@@ -653,29 +757,43 @@ def update(p, model, size):
     p.op(lanes=low, a="rf", ra=7, b="rf", rb=3, rd=3)
     p.op(lanes=low, a="rf", ra=8, b="rf", rb=1, c="rf", rc=3, negate_product=1, rd=3)
     p.op(lanes=low, a="rf", ra=12, b="rf", rb=2, c="rf", rc=3, rd=3)
-    for value, seed, test in ((7, 1, True), (0, 2, False), (3, 9, False)):
-        sent = copy(p, "rf", lanes=0b1000, ra=value, east=1, unit="recip",
-                    **(dict(test="pivot", select=model) if test else {}))
-        p.defer(sent + 17, lanes=low, a="west", b="one", negate_addend=1, rd=seed)
+    for value, target, test in ((7, 1, True), (0, 2, False), (3, 9, False)):
+        def reciprocal():
+            sent = copy(p, "rf", lanes=0b1000, ra=value, east=1, unit="recip",
+                        **(dict(test="pivot", select=model) if test else {}))
+            p.defer(sent + 17, lanes=low, a="west", b="one", negate_addend=1, rd=target)
+
+        p.bundle(reciprocal)
     for value, seed in ((7, 1), (0, 2), (3, 9)):
         newton_reciprocal(p, value=value, seed=seed, scratch=seed, result=seed, n=1, lanes=low)
     for first, second in ((0, 1), (3, 2)):
         p.op(lanes=0b1000, a="rf", ra=first, b="rf", rb=second, east=1, test="pivot", select=model)
-    logdet = copy(p, "rf", lanes=0b1000, ra=3, east=1, unit="ln")
-    p.op(lanes=low, a="rf", ra=7, b="rf", rb=2, rd=2)
-    p.op(lanes=low, a="rf", ra=0, b="rf", rb=9, rd=3)
-    p.defer(logdet + 23, a="west", b="one", negate_addend=1, rd=0)
+    # The pivots 1/p1 and 1/p2 read D2 in r0 before ln det S replaces it.
+    def logarithm():
+        logdet = copy(p, "rf", lanes=0b1000, ra=3, east=1, unit="ln")
+        p.op(lanes=low, a="rf", ra=7, b="rf", rb=2, rd=2)
+        p.op(lanes=low, a="rf", ra=0, b="rf", rb=9, rd=3)
+        p.defer(logdet + 23, a="west", b="one", negate_addend=1, rd=0)
+
+    p.bundle(logarithm)
     if rows:
-        sent = copy(p, "rf", lanes=0b1000, ra=(1, 0, 0, 1), east=1, loop=1, count=(1, 1, 3), span=17)
-        copy(p, "west", rd=(7, 0, 0, 2), count=(1, 1, 3), at=sent + 14)
+        def inverses():
+            sent = copy(p, "rf", lanes=0b1000, ra=(1, 0, 0, 1), east=1, loop=1, count=(1, 1, 3))
+            copy(p, "west", rd=(7, 0, 0, 2), count=(1, 1, 3), at=sent + 14)
+
+        p.bundle(inverses)
     else:
         copy(p, "rf", ra=(1, 0, 0, 1), rd=(7, 0, 0, 2), count=(1, 1, 3))
+
+    yield
 
     # y = L^-1 nu in r4-r6, U = L^-1 PH in r13-r15 and r1-r3
     extra = lambda targets: targets if rows else targets[:-1]
     eliminate(p, 8, 7, extra([(5, 4), (14, 13), (2, 1)]))
     eliminate(p, 12, 7, extra([(10, 8), (6, 4), (15, 13), (3, 1)]))
     eliminate(p, 10, 9, extra([(6, 5), (15, 14), (3, 2)]))
+
+    yield
 
     # distance and gate
     p.op(a="rf", ra=4, b="rf", rb=4, rd=8)
@@ -685,26 +803,37 @@ def update(p, model, size):
     p.op(a="rf", ra=6, b="rf", rb=6, rd=10)
     p.op(a="rf", ra=10, b="rf", rb=11, c="rf", rc=8, rd=8, east=1, test="gate", select=model)
 
+    yield
+
     # log-likelihood with its floor, added to ln c_j in the model's probability word
     p.op(a="rf", ra=8, b="one", c="rf", rc=0, rd=10)
-    copy(p, "const", lanes=0b0001, constant=LIKELIHOOD_FLOOR, east=1, unit="hold", span=2)
-    top = p.op(a="rf", ra=10, b="const", constant=half, negate_product=1, east=1, unit="max")
-    p.defer(top + 23, a="west", b="one", negate_addend=1, rd=10)
+
+    def likelihood():
+        held = copy(p, "const", lanes=0b0001, constant=LIKELIHOOD_FLOOR, east=1, unit="hold")
+        top = p.op(a="rf", ra=10, b="const", constant=half, negate_product=1, east=1, unit="max", at=held + 1)
+        p.defer(top + 23, a="west", b="one", negate_addend=1, rd=10)
+
+    p.bundle(likelihood, after=p.registers_ready([10]) - 1)
     bank, position = MISC[MU[model]]
     gated, outside = dict(when={GATED + model: 1}), dict(unless={GATED + model: 1})
     p.op(lanes=1 << bank, a="rf", ra=10, b="one", c="bank", read=position, write=position, **gated)
     p.op(lanes=1 << bank, a="const", constant=LIKELIHOOD_FLOOR, b="one", c="bank", read=position,
          write=position, **outside)
 
+    yield
+
     # extra rows: V[e] = U[e] D^-1 to every lane (r8, r10, r12), then their columns, states and block
     inverses = (7, 9, 11)
     for number, (lane, column) in enumerate(rows):
-        first = None
-        for i in range(3):
-            slot = p.op(lanes=1 << lane, a="rf", ra=1 + i, b="rf", rb=inverses[i], east=1, loop=1,
-                        at=None if first is None else first + i, span=17)
-            first = slot if first is None else first
-        copy(p, "west", rd=(8, 0, 0, 2), count=(1, 1, 3), at=first + 14)
+        def gains():
+            first = None
+            for i in range(3):
+                slot = p.op(lanes=1 << lane, a="rf", ra=1 + i, b="rf", rb=inverses[i], east=1, loop=1,
+                            at=None if first is None else first + i)
+                first = slot if first is None else first
+            copy(p, "west", rd=(8, 0, 0, 2), count=(1, 1, 3), at=first + 14)
+
+        p.bundle(gains)
         received = [8, 10, 12]
         chain(p, 0b1111, list(zip((13, 14, 15), received)), column, negate=1, **gated)
         state, block = EXTRA_STATE[model][number]
@@ -716,21 +845,32 @@ def update(p, model, size):
             owner, position = MISC["ca_axay"]
             chain(p, 1 << owner, list(zip((1, 2, 3), received)), position, negate=1, **gated)
 
+    yield
+
     # V own in r10-r12, then state and variance
     for i in (2, 1, 0):
         p.op(a="rf", ra=13 + i, b="rf", rb=inverses[i], rd=10 + i)
     chain(p, 0b1111, [(10, 4), (11, 5), (12, 6)], word(0, model), negate=0, **gated)
     chain(p, 0b1111, [(13, 10), (14, 11), (15, 12)], word(1, model), negate=1, **gated)
 
+    yield
+
     # covariances with components a - 1 and a - 2: U rows of the neighbours in r7-r9
-    sent = copy(p, "rf", ra=(13, 0, 0, 1), east=1, loop=1, count=(1, 1, 3), span=17)
-    copy(p, "west", lanes=0b1110, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 6)
-    copy(p, "west", lanes=0b0001, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 14)
+    def previous():
+        sent = copy(p, "rf", ra=(13, 0, 0, 1), east=1, loop=1, count=(1, 1, 3))
+        copy(p, "west", lanes=0b1110, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 6)
+        copy(p, "west", lanes=0b0001, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 14)
+
+    p.bundle(previous)
     chain(p, 0b1111, [(10, 7), (11, 8), (12, 9)], word(2, model), negate=1, **gated)
-    sent = copy(p, "rf", lanes=0b0001, ra=(13, 0, 0, 1), east=1, count=(1, 1, 3), span=12)
-    copy(p, "rf", lanes=0b0010, ra=(13, 0, 0, 1), east=1, count=(1, 1, 3), at=sent + 3)
-    copy(p, "west", lanes=0b0100, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 6)
-    copy(p, "west", lanes=0b1000, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 9)
+
+    def second():
+        sent = copy(p, "rf", lanes=0b0001, ra=(13, 0, 0, 1), east=1, count=(1, 1, 3))
+        copy(p, "rf", lanes=0b0010, ra=(13, 0, 0, 1), east=1, count=(1, 1, 3), at=sent + 3)
+        copy(p, "west", lanes=0b0100, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 6)
+        copy(p, "west", lanes=0b1000, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 9)
+
+    p.bundle(second)
     chain(p, 0b1100, [(10, 7), (11, 8), (12, 9)], word(3, model), negate=1, **gated)
 
 
@@ -742,6 +882,28 @@ def chain(p, lanes, pairs, position, negate, **condition):
              (12, dict(common, ra=pairs[2][0], rb=pairs[2][1], c="fwd", write=position, **condition))])
 
 
+def models(p, steps):
+    for model in steps:
+        yield from model(p)
+
+
+def interleave(p, streams):
+    """Runs the steps of the streams, each in its own register window, and always goes on with the
+    stream whose last kernel starts earliest, so that the windows move through the program together."""
+    reach = {window: 0 for window in streams}
+    running = dict(streams)
+    while running:
+        window = min(running, key=lambda key: (reach[key], key))
+        p.window = window
+        placed = len(p.items)
+        try:
+            next(running[window])
+        except StopIteration:
+            del running[window]
+        reach[window] = max([reach[window]] + [start for start, _ in p.items[placed:]])
+    p.window = 0
+
+
 def build():
     p = Placer()
     for value in SINE_TERMS:
@@ -749,14 +911,13 @@ def build():
     init = init_constants(p.literal)
     start(p)
     mixing(p)
-    predict_cv(p)
-    update(p, 0, 4)
-    predict_ca(p)
-    update(p, 2, 6)
-    predict_ct(p)
-    update(p, 1, 5)
+
+    # CA and then CV in r0-r15, CT in r16-r31, each window with its own SMALL flag for the range clamp
+    interleave(p, {0: models(p, (predict_ca, lambda p: update(p, 2, 6, range_flag=1), predict_cv,
+                                 lambda p: update(p, 0, 4, range_flag=1))),
+                   1: models(p, (predict_ct, lambda p: update(p, 1, 5, range_flag=2)))})
     likelihoods(p)
     finish(p)
     p.finalize()
-    thresholds = [THETA_SWITCH, RANGE_MIN_SQUARED, 0]
+    thresholds = [THETA_SWITCH, RANGE_MIN_SQUARED, RANGE_MIN_SQUARED]
     return render(p, init, thresholds)

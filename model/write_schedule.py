@@ -8,6 +8,7 @@ SOURCE_NAMES = {"rf": "SRC_RF", "bank": "SRC_BANK", "west": "SRC_WEST", "fwd": "
 UNIT_NAMES = {None: "UNIT_NONE", "hold": "UNIT_HOLD", "vector": "UNIT_VECTOR", "rotate": "UNIT_ROTATE",
               "wrap": "UNIT_WRAP", "recip": "UNIT_RECIP", "rsqrt": "UNIT_RSQRT", "ln": "UNIT_LN",
               "exp": "UNIT_EXP", "max": "UNIT_MAX"}
+REGISTER_FIELDS = ("ra", "rb", "rc", "rd")
 TEST_NAMES = {None: "TEST_NONE", "gate": "TEST_GATE", "pivot": "TEST_PIVOT", "small": "TEST_SMALL"}
 
 # Flag bits
@@ -56,10 +57,14 @@ class Assembler:
     def kernel(self, lanes=0b1111, a="zero", b="zero", c="zero", negate_product=0, negate_addend=0,
                ra=0, rb=0, rc=0, constant=0, read=0, rd=None, write=None, east=0, loop=0, unit=None,
                test=None, select=0, out=None, ring_bank=None, ring_word=0, count=(1, 1, 1), pad=0,
-               when=None, unless=None):
-        """One kernel. Address arguments are ints (fixed) or tuples (base, outer, middle, inner)."""
+               when=None, unless=None, window=0):
+        """One kernel. Address arguments are ints (fixed) or tuples (base, outer, middle, inner).
+        Register fields take the window (0 for r0-r15, 1 for r16-r31) in their top digit."""
         def field(value):
             return address(*value) if isinstance(value, tuple) else address(value)
+
+        def register(value):
+            return window << 16 | field(value)
 
         def constant_value(value):
             return constant_field(*value) if isinstance(value, tuple) else constant_field(value)
@@ -82,9 +87,9 @@ class Assembler:
             "cond_mask": mask, "cond_value": value, "cond_invert": invert,
             "lanes": lanes, "a_source": a, "b_source": b, "c_source": c,
             "negate_product": negate_product, "negate_addend": negate_addend,
-            "ra": field(ra), "rb": field(rb), "rc": field(rc),
+            "ra": register(ra), "rb": register(rb), "rc": register(rc),
             "constant": constant_value(constant), "read_word": field(read),
-            "rf_write": int(rd is not None), "rd": field(rd if rd is not None else 0),
+            "rf_write": int(rd is not None), "rd": register(rd if rd is not None else 0),
             "bank_write": int(write is not None), "write_word": field(write if write is not None else 0),
             "east": east, "loop": loop, "unit": unit, "test": test, "test_select": select,
             "out": int(out is not None), "out_field": field(out if out is not None else 0),
@@ -119,13 +124,13 @@ def sv_value(name, value):
               "cond_invert": 1, "lanes": 4, "negate_product": 1, "negate_addend": 1, "constant": 20,
               "rf_write": 1, "bank_write": 1, "east": 1, "loop": 1, "test_select": 2, "out": 1,
               "ring_write": 1, "ring_bank": 2}
-    width = widths.get(name, 16)
+    width = widths.get(name, 17 if name in REGISTER_FIELDS else 16)
     if width == 1:
         return f"1'b{value}"
     if name == "lanes":
         return f"4'b{value:04b}"
-    if width in (16, 20):
-        return f"{width}'h{value:0{width // 4}X}"
+    if width in (16, 17, 20):
+        return f"{width}'h{value:0{(width + 3) // 4}X}"
     return f"{width}'d{value}"
 
 

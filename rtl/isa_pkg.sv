@@ -2,7 +2,7 @@
 package isa_pkg;
 
   // SIZES
-  localparam int REGISTERS       = 16;
+  localparam int REGISTERS       = 32;   // two windows of 16
   localparam int FLAGS           = 16;
   localparam int RECORD_FIELDS   = 12;
   localparam int FWD_DISTANCE    = 6;
@@ -89,13 +89,13 @@ package isa_pkg;
     logic [2:0]  c_source;
     logic        negate_product;
     logic        negate_addend;
-    logic [15:0] ra;            // {base, outer stride, middle stride, inner stride}
-    logic [15:0] rb;
-    logic [15:0] rc;
+    logic [16:0] ra;            // {window, base, outer stride, middle stride, inner stride}
+    logic [16:0] rb;
+    logic [16:0] rc;
     logic [19:0] constant;      // {base[7:0], outer stride, middle stride, inner stride}
     logic [15:0] read_word;
     logic        rf_write;
-    logic [15:0] rd;
+    logic [16:0] rd;
     logic        bank_write;
     logic [15:0] write_word;
     logic        east;
@@ -119,12 +119,12 @@ package isa_pkg;
     logic [2:0]  c_source;
     logic        negate_product;
     logic        negate_addend;
-    logic [3:0]  ra;
-    logic [3:0]  rb;
-    logic [3:0]  rc;
+    logic [4:0]  ra;
+    logic [4:0]  rb;
+    logic [4:0]  rc;
     logic [31:0] constant;
     logic        rf_write;
-    logic [3:0]  rd;
+    logic [4:0]  rd;
     logic        bank_write;
     logic [3:0]  write_word;
     logic        east;

@@ -76,7 +76,7 @@ module pe
 
   typedef struct packed {
     logic       rf_write;
-    logic [3:0] rd;
+    logic [4:0] rd;
     logic       bank_write;
     logic [3:0] word;
     logic       east;

@@ -58,12 +58,12 @@ module sequencer
     logic [2:0] c_source;
     logic       negate_product;
     logic       negate_addend;
-    logic [3:0] ra;
-    logic [3:0] rb;
-    logic [3:0] rc;
+    logic [4:0] ra;
+    logic [4:0] rb;
+    logic [4:0] rc;
     logic [5:0] constant;
     logic       rf_write;
-    logic [3:0] rd;
+    logic [4:0] rd;
     logic       bank_write;
     logic [3:0] write_word;
     logic       east;
@@ -209,6 +209,11 @@ module sequencer
     return sum;
   endfunction
 
+  function automatic logic [4:0] register(input logic [16:0] field, input logic [3:0] i, input logic [3:0] j,
+                                          input logic [3:0] k);
+    return {field[16], address(field[15:0], i, j, k)};
+  endfunction
+
   function automatic logic [5:0] constant_index(input logic [19:0] field, input logic [3:0] i,
                                                 input logic [3:0] j, input logic [3:0] k);
     logic [5:0] sum;
@@ -241,12 +246,12 @@ module sequencer
                   c_source:       kernel_q.c_source,
                   negate_product: kernel_q.negate_product,
                   negate_addend:  kernel_q.negate_addend,
-                  ra:             address(kernel_q.ra, i_q, j_q, k_q),
-                  rb:             address(kernel_q.rb, i_q, j_q, k_q),
-                  rc:             address(kernel_q.rc, i_q, j_q, k_q),
+                  ra:             register(kernel_q.ra, i_q, j_q, k_q),
+                  rb:             register(kernel_q.rb, i_q, j_q, k_q),
+                  rc:             register(kernel_q.rc, i_q, j_q, k_q),
                   constant:       constant_index(kernel_q.constant, i_q, j_q, k_q),
                   rf_write:       kernel_q.rf_write,
-                  rd:             address(kernel_q.rd, i_q, j_q, k_q),
+                  rd:             register(kernel_q.rd, i_q, j_q, k_q),
                   bank_write:     kernel_q.bank_write,
                   write_word:     address(kernel_q.write_word, i_q, j_q, k_q),
                   east:           kernel_q.east};
@@ -268,12 +273,12 @@ module sequencer
                   c_source:       SRC_ZERO,
                   negate_product: 1'b0,
                   negate_addend:  1'b1,
-                  ra:             4'd0,
-                  rb:             4'd0,
-                  rc:             4'd0,
+                  ra:             5'd0,
+                  rb:             5'd0,
+                  rc:             5'd0,
                   constant:       INIT_CONST[init_count_q[1:0]][init_count_q[5:2]],
                   rf_write:       1'b0,
-                  rd:             4'd0,
+                  rd:             5'd0,
                   bank_write:     1'b1,
                   write_word:     init_count_q[5:2],
                   east:           1'b0};

@@ -40,7 +40,7 @@ package schedule_pkg;
     kernel.b_source      = b_source;
     kernel.c_source      = SRC_ZERO;
     kernel.negate_addend = 1'b1;
-    kernel.ra            = {ra, 12'h000};
+    kernel.ra            = {1'b0, ra, 12'h000};
     kernel.constant      = {2'b00, constant, 12'h000};
     return kernel;
   endfunction
@@ -49,7 +49,7 @@ package schedule_pkg;
     kernel_t result;
     result          = kernel;
     result.rf_write = 1'b1;
-    result.rd       = {rd, 12'h000};
+    result.rd       = {1'b0, rd, 12'h000};
     return result;
   endfunction
 
@@ -101,14 +101,21 @@ package schedule_pkg;
     return result;
   endfunction
 
-  // Two iterations that copy registers 0 and 1 to registers 4 and 5 through the strides.
+  // Two iterations that copy registers 0 and 1 to registers 20 and 21 (window 1) through the strides.
   function automatic kernel_t strided_copy();
     kernel_t kernel;
     kernel          = to_register(scale(4'b1111, SRC_RF, 4'd0, SRC_ONE, 6'd0, 0), 4'd4);
     kernel.inner    = 5'd2;
-    kernel.ra       = 16'h0001;
-    kernel.rd       = 16'h4001;
+    kernel.ra       = 17'h0_0001;
+    kernel.rd       = 17'h1_4001;
     return kernel;
+  endfunction
+
+  function automatic kernel_t in_window(input kernel_t kernel);
+    kernel_t result;
+    result        = kernel;
+    result.ra[16] = 1'b1;
+    return result;
   endfunction
 
   // PROGRAM
@@ -136,7 +143,7 @@ package schedule_pkg;
     /* 64 */ with_ring(scale(4'b0001, SRC_CONST, 4'd0, SRC_ONE, 6'd2, 0), 1'b0, UNIT_NONE, TEST_GATE, 1'b0, 2'd0, 4'd0),
     /* 65 */ strided_copy(),
     /* 67 */ idle(21),
-    /* 88 */ to_field(when(scale(4'b0001, SRC_RF, 4'd5, SRC_ONE, 6'd0, 0), FLAG_GATED, 1'b0), 4'd9),
+    /* 88 */ to_field(when(in_window(scale(4'b0001, SRC_RF, 4'd5, SRC_ONE, 6'd0, 0)), FLAG_GATED, 1'b0), 4'd9),
     /* 89 */ to_field(when(scale(4'b0001, SRC_CONST, 4'd0, SRC_ONE, 6'd4, 0), FLAG_GATED, 1'b1), 4'd10),
     /* 90 */ to_field(reading(scale(4'b0001, SRC_BANK, 4'd0, SRC_ONE, 6'd0, 0), 4'd1), 4'd11)
   };

@@ -181,8 +181,10 @@ Update steps
 ~~~~~~~~~~~~~~~~~~~~
 
 The word is a coast when its coast bit is set or when range, azimuth or
-range rate is a NaN or an infinity (``bad_measurement``). A word for a track
-that is not initialised takes the path of the section on special cases.
+range rate is a NaN or an infinity (``bad_measurement``). An azimuth of
+256 rad or more in magnitude is bad as well, because the CORDIC's wrap
+returns a NaN from there on. A word for a track that is not initialised
+takes the path of the section on special cases.
 
 2. Mixing
 ~~~~~~~~~
@@ -412,7 +414,8 @@ Special cases
      - Outcome
    * - Coast bit set
      - Every model predicts and takes ``L_floor``. Status ``coasted``.
-   * - NaN or infinity in range, azimuth or range rate
+   * - NaN or infinity in range, azimuth or range rate, or an azimuth of
+       256 rad or more in magnitude
      - As a coast, with ``bad_measurement`` as well. The measurement never
        reaches the arithmetic, so no NaN enters the state.
    * - Every model outside its gate

@@ -227,7 +227,8 @@ Bit     Name              Set by
 3-5     ``PIVOT_FAIL_m``  test ``PIVOT`` m: set when ``ring(x) > PIVOT_MIN`` is
                           false (sticky)
 6       ``COAST``         the coast bit, or ``BAD``
-7       ``BAD``           range, azimuth or range rate is a NaN or an infinity
+7       ``BAD``           range or range rate is a NaN or an infinity, or the
+                          azimuth has an exponent field of 135 or more
 8       ``COASTED``       read only: ``COAST`` or no ``GATED_m`` set
 9       ``KZERO``         k = 0
 10-12   ``SMALL_s``       test ``SMALL`` s: ``abs(ring(x)) < TEST_THRESHOLD[s]``
@@ -239,6 +240,10 @@ Models are numbered CV 0, CT 1 and CA 2. A test takes ``test`` (0 none,
 3 makes the test do nothing).
 Comparisons read an operand with a zero exponent field as a zero of its
 sign, treat -0 and +0 as equal and are false when either operand is a NaN.
+
+An azimuth of 256 rad or more in magnitude (exponent field 135 and above,
+infinities and NaNs included) counts as bad, because the cordic's wrap returns
+a NaN there.
 
 The status word of the record takes ``gated_in`` from bits 0 to 2,
 ``pivot_fail`` from bits 3 to 5, ``coasted`` from bit 8 and

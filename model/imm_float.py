@@ -148,6 +148,11 @@ def finite(value):
     return not (math.isnan(value) or math.isinf(value))
 
 
+def usable_azimuth(value):
+    """The cordic's wrap returns NaN from 256 rad on, so such an azimuth counts as a bad measurement."""
+    return finite(value) and abs(value) < 256.0
+
+
 def ct_terms(w, dt):
     theta = w * dt
     if abs(theta) < THETA_SWITCH:
@@ -352,7 +357,7 @@ def update(track, word, config, generation=0):
     if not track.initialised:
         record.uninitialised = True
         return record
-    record.bad_measurement = not (finite(rng) and finite(azimuth) and finite(rate))
+    record.bad_measurement = not (finite(rng) and usable_azimuth(azimuth) and finite(rate))
     measured = not coast and not record.bad_measurement
     k = (record.scan_tag - track.last_tag) % 16
     dt = k * config.scan_interval

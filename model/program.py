@@ -452,6 +452,11 @@ def bad_field(bits):
     return arith.is_nan(bits) or arith.is_inf(bits)
 
 
+def bad_azimuth(bits):
+    """An exponent field of 135 or more (256 rad and above, infinities and NaNs included)."""
+    return (bits >> 23 & 0xFF) >= 135
+
+
 class ProgramTracker:
     """The block's tracks as 64 bank words each, updated by executing the program."""
 
@@ -486,7 +491,7 @@ class ProgramTracker:
             return [0, status << 96 | 1 << 101, 0], 3
         k = (tag - self.last_tag[track]) % 16
         detection = [(word >> shift) & 0xFFFFFFFF for shift in (0, 32, 64)]
-        bad = any(bad_field(value) for value in detection)
+        bad = bad_field(detection[0]) or bad_azimuth(detection[1]) or bad_field(detection[2])
         coast = bool(word >> 101 & 1) or bad
         flags = int(coast) << 6 | int(bad) << 7 | int(k == 0) << 9
         constants = constants_for(self.program, config, word, k)

@@ -156,6 +156,7 @@ def bad_measurement_words(truth):
         detection_word(0, 0x7FC00000, az, rr, scan_tag=tag),
         detection_word(0, r, 0x7F800000, rr, scan_tag=tag),
         detection_word(0, r, az, 0xFF800000, scan_tag=tag),
+        detection_word(0, r, 256.0, rr, scan_tag=tag),
         detection_word(0, r, az, rr, scan_tag=tag, coast=True),
     ]
 

@@ -54,7 +54,7 @@ for word in scenarios.bad_measurement_words(truth):
     record = tracker.update(word, config)
     outcomes.append((record, tracker.tracks[0]))
 coast_record, coast_track = outcomes[-1]
-for index, label in enumerate(("NaN range", "inf azimuth", "-inf rate")):
+for index, label in enumerate(("NaN range", "inf azimuth", "-inf rate", "256 rad azimuth")):
     record, track = outcomes[index]
     same = record.x == coast_record.x and track.x == coast_track.x and track.mu == coast_track.mu
     check(f"float {label} coasts", record.bad_measurement and record.coasted and same and finite_record(record))

@@ -90,6 +90,14 @@ record = BeatRecord(tracker.beats(detection_word(0, 0x7FC00000, 0.4, 1.0, scan_t
 check("NaN range gives a bad, coasted record", record.bad_measurement and record.coasted
       and not any(record.gated_in) and all(math.isfinite(value) for value in record.x))
 
+for label, azimuth, bad in (("256 rad", 0x43800000, True), ("-300 rad", 0xC3960000, True),
+                            ("just below 256 rad", 0x437FFFFF, False)):
+    tracker = ProgramTracker(program)
+    tracker.initialise(0, config)
+    record = BeatRecord(tracker.beats(detection_word(0, 50.0, azimuth, 1.0, scan_tag=1), config)[0])
+    check(f"azimuth of {label} {'is' if bad else 'is not'} a bad measurement",
+          record.bad_measurement == bad and (record.coasted or not bad))
+
 huge, not_a_number = scenarios.pivot_failure_config(config)
 for label, bad_config in (("huge p_min", huge), ("NaN R_RATE", not_a_number)):
     tracker = ProgramTracker(program)

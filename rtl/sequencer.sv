@@ -115,10 +115,12 @@ module sequencer
     return value[30:23] == 8'hFF;
   endfunction
 
+  // The cordic's wrap returns NaN from 256 rad on (exponent field 135), so such an azimuth is a bad
+  // measurement like a NaN or an infinity.
   logic       bad;
   logic [3:0] steps;
 
-  assign bad   = not_finite(det_range) | not_finite(det_azimuth) | not_finite(det_rate);
+  assign bad   = not_finite(det_range) | det_azimuth[30:23] >= 8'd135 | not_finite(det_rate);
   assign steps = det_tag - last_tag_q[det_track];
 
   logic [FLAGS-1:0] flags_q;

@@ -62,7 +62,7 @@ Units
      - clk
      - 2,500
    * - ``pe`` (x4)
-     - FP32 fused multiply-add, fully pipelined (5 cycles), local registers,
+     - FP32 fused multiply-add, fully pipelined (5 cycles), 32 local registers,
        west input and east output of the linear array
      - clk, gated
      - 6,500 each
@@ -254,11 +254,17 @@ Budgets
      - data leaves after the falling edge, so the capture flop sees 6.25 ns
        less the macro's clock-to-data, uncertainty and derate
    * - Track update
-     - about 800 cycles
-     - program length at N_PE = 4, identical to the 512-word reference
+     - 2,184 cycles
+     - program length (2,158 slots) plus 26 cycles of intake and record,
+       identical to the 512-word reference. The plan estimated about 800.
+       Each model's update is a chain of dependent multiply-adds of 5
+       cycles each, and two register windows of 16 words per lane let only
+       two of the three models run side by side.
    * - Scan of 32 tracks
      - 80,000 cycles (1 ms)
-     - 32 updates of about 800 cycles take about 25,600 cycles
+     - 32 updates of 2,184 cycles and the record overhead take 69,953
+       cycles in the testbench's workload run, inside the 1 ms that fusion
+       software allows
    * - IR drop
      - 3% per rail at tt_025C_1v80
      - each SRAM at 8 mW, fed at the west and east strap ends. The limit is

@@ -9,3 +9,6 @@ THREADS     ?= 4
 
 # Synthesis log lines worth showing after every run: a relaxed clock and an unproved step.
 SYNTH_LOG_NOTES := FLOW-04[0-2]|PROOF-001
+
+# Hook sourced by the clock tree stage, for options that only laypnr's tree builder takes.
+FLOW_CTS_HOOK := tools/cts_hook.tcl

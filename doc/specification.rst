@@ -277,5 +277,15 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The outline is computed again from the frozen
-netlist at 46% starting utilization and 2:1, and then fixed.
+The RTL is frozen at commit ``b1896b7``. Every later change to rtl/ names,
+in its commit, the report, review finding or failing test that asks for it.
+
+The outline is fixed from the frozen netlist. At the floorplan it holds
+854,432 um2 of standard cells with scan flops and without taps, and the
+eight macros take 1,525,688 um2. At 46% starting utilization the core
+needs 854,432 / 0.46 + 1,525,688 = 3,383,150 um2. With the core margins of
+the floorplan note (4.6 um east and west, 11.6 um in all north and south)
+and a 2:1 die of height D, (2D - 9.2)(D - 11.6) = 3,383,150 gives D = 1,308.7
+um. We round up to the row grid and fix the die at 2,620 x 1,310 um
+(3,432,200 um2), long edge east-west. The placed runs from here on use this
+outline.

@@ -12,3 +12,6 @@ SYNTH_LOG_NOTES := FLOW-04[0-2]|PROOF-001
 
 # Hook sourced by the clock tree stage, for options that only laypnr's tree builder takes.
 FLOW_CTS_HOOK := tools/cts_hook.tcl
+
+# Hook sourced by the ECO stage, for options that only laypnr's repair takes.
+FLOW_ECO_HOOK := tools/eco_hook.tcl

@@ -1,7 +1,7 @@
 Dulcimer-IMM floorplan
 ======================
 
-Dulcimer-IMM is laid out flat on a die of 2,580 x 1,290 um, long edge east-west.
+Dulcimer-IMM is laid out flat on a die of 2,660 x 1,330 um, long edge east-west.
 The eight operand SRAMs stand in two rows of four across the south of the die,
 column p under PE p. The logic runs in a band along the north edge and in a
 west region beside the macro field. The figures below are those of
@@ -51,11 +51,11 @@ target of 50% to keep some margin, so band and west region need about
      - 397.5
      - macros MX, read port south
    * - band
-     - 392.94
+     - 431.02
      - PEs, shared units, sequencer, track buffer
    * - core margin
-     - 6.16
-     - rest of the die above 470 rows
+     - 8.08
+     - rest of the die above 484 rows
 
 .. list-table:: Horizontal stack, west to east
    :header-rows: 1
@@ -67,23 +67,23 @@ target of 50% to keep some margin, so band and west region need about
      - 4.6
      - ten sites
    * - west region
-     - 501.4
+     - 533.14
      - sequencer and shared units under the band's west end, then APB,
        crossing, reset synchronizers, detection buffer, column 0 writeback
    * - column 0 to 3
      - 4 x 479.78
      - macros
    * - column channels
-     - 3 x 40.02
+     - 3 x 56.12
      - read address and data east of a column, writeback west of the next
    * - east channel
      - 29.9
      - read address and data of column 3 (at least 20 um)
    * - core margin
-     - 4.92
+     - 4.88
      - rest of the die
 
-The stacks are those of H = 1,290 um. The macro field fixes the height of
+The stacks are those of H = 1,330 um. The macro field fixes the height of
 everything but the band and the width of everything but the west region, so
 a 2:1 die gives each extra micron of height one micron of band and two of
 west region. The rows of band and west region come to:
@@ -112,8 +112,13 @@ west region. The rows of band and west region come to:
      - 1,454,000
      - 48.6%
 
-We take H = 1,290 um, the first height on a 10 um step that holds the
-target, so the outline is 2,580 x 1,290 um. Its starting utilization (cell
+We took H = 1,290 um at first, the first height on a 10 um step that holds
+the target. The program's growth then moved about 20,000 um2 into the
+sequencer, which left the west region at 70% while the APB side below it
+stood at 52%, and the first global routes showed the column channels full
+(see the record of the first routed layout). We therefore take H = 1,330 um,
+so the outline is 2,660 x 1,330 um, and spend 48 um of the extra width on
+the column channels, which are 56 um wide. Its starting utilization (cell
 area at floorplan with scan flops and without taps, over the core less the
 macros) is about 42%, under the 46% of the formula because the channels take
 area that holds few cells. The outline is derived again from the frozen
@@ -151,7 +156,7 @@ instance names: the lane gives the column and ``north`` or ``south`` the row.
      - 435.5
      - dout1, clk1, addr1[0]
 
-Column p has its west edge at 506.0 + 519.8 p um, on the site grid. Both top
+Column p has its west edge at 537.74 + 535.9 p um, on the site grid. Both top
 edges lie 0.8 um above a multiple of 6.9 um, an offset at which SRAM columns
 routed on this kit and others overflowed. No macro edge is nearer than 14 um
 to the core edge, so no row beside a macro is too short for a tap, and none
@@ -171,7 +176,7 @@ its read data run in the channel east of it, and the writeback of column p in
 the channel west of it, so each column channel carries one column's reads and
 the next column's writes.
 
-.. list-table:: Vertical nets in a column channel beside the north row
+.. list-table:: Vertical nets in a column channel beside the north row, as planned
    :header-rows: 1
 
    * - Traffic
@@ -187,8 +192,12 @@ the next column's writes.
    * - total
      - 96
 
-A channel of 40 um has 87 met2 and 43 met4 tracks, of which the met4 straps
-take about 9, so the demand uses about 80% of the vertical tracks. The east
+A channel of 56 um has 122 met2 and 61 met4 tracks, of which the met4 straps
+take about 9. The routed block carries 60 to 120 nets in each, counted from
+the global route guides at half the height of the north row. Synthesis
+merges the bank select into the PE, so the cells that read the bank's
+transport registers are kept out of the PE regions and are placed in the
+street; otherwise both rows' words would go up the channel. The east
 channel carries only the reads of column 3 (45 nets) in 29.9 um. The west
 region takes the writeback of column 0 along its east side.
 
@@ -205,7 +214,10 @@ Logic regions
 The placement follows the data flow through regions. The placer keeps the
 cells of each region inside it and keeps all other cells out, so every unit
 that the plan places is given one, and what is left goes to the street and
-the south channel.
+the south channel. Glue logic and the scan stage's buffer trees join the
+region that holds most of their nets. The regions are dropped after global
+placement, because the band is all regions and every cell added later (tree,
+repair and hold buffers) would be pushed out of them into the channels.
 
 .. list-table::
    :header-rows: 1
@@ -214,26 +226,29 @@ the south channel.
      - Extent (um)
      - Contents
    * - ``pe_0`` to ``pe_3``
-     - band (y 892.9 to 1,283.84), x from the middle of the channel west of
+     - band (y 892.9 to 1,271.92), x from the middle of the channel west of
        column p to the middle of the channel east of it
-     - PE p and its clock gate
+     - PE p and its clock gate, and the bank's writeback stages up to the
+       north macro's pad registers, which reach its outer face from the band
+   * - ``ring``
+     - x 509.74 to 2,655.12, y 1,271.92 to 1,321.92
+     - track_buffer and return_path, which run east and west along the band
    * - ``shared``
-     - x 4.6 to 486.0, y 500 to 1,283.84
+     - x 4.6 to 509.74, y 480 to 1,321.92
      - sequencer, cordic, rsqrt_seed, mixing_unit, detection_buffer and their
        clock gates, under the detection pins and next to PE 0
    * - ``apb``
-     - x 4.6 to 486.0, y 5.44 to 500
+     - x 4.6 to 509.74, y 5.44 to 480
      - apb_registers, config_crossing
    * - none
      - street, south channel, the gaps beside the regions
-     - the banks' datapath, track_buffer, the return path, the reset
-       synchronizers, scan and repair buffers
+     - the banks' read path and south writeback stage, the bank select, the
+       reset synchronizers
 
-The track buffer belongs in the north-east corner under its pins, but a PE
-fills about 46% of its slice of the band, so the 45,000 um2 of the track
-buffer would take the slices of PE 2 and PE 3 past the limit. For now it
-sits in the street and the south channel, and its output stage reaches the
-pins within the port budget.
+The track buffer takes 128 bits from the sequencer in the west and gives 128
+bits to the pins in the north-east. In the street, where it stood at first,
+both buses crossed the macro field, so it shares a strip along the north edge
+with the return path.
 
 Band and west region must stay at or below 56% density before the clock
 tree,
@@ -268,30 +283,30 @@ and south edges carry no signal pins.
    * - north
      - met2
      - ``track_data[0]`` to ``[127]``, ``track_valid``, ``track_ready``
-     - ends at x 2,560
+     - ends at x 2,640
      - 2.76
    * - west
      - met3
      - ``clk``, ``rst_n``
-     - y 1,107
+     - y 1,126.4
      - 5.44
    * - west
      - met3
      - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
-     - y 1,067
+     - y 1,086.4
      - 5.44
    * - west
      - met3
      - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
        ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
        ``apb_pslverr``
-     - y 480
+     - y 460
      - 5.44
 
 Each stream has bit 0 at its west end, matching the detection engine to the
 north. The detection pins span x 20 to 376 um, over the west region where
-detection_buffer and the sequencer sit. The track pins span x 2,204 to
-2,560 um, in the north-east corner, where the track buffer belongs. The core clock and reset enter level with the
+detection_buffer and the sequencer sit. The track pins span x 2,284 to
+2,640 um, in the north-east corner, where the track buffer belongs. The core clock and reset enter level with the
 middle of the band, the test pins just below, and the APB pins from 20 um
 under the top of the APB region downwards. ``flow/pins.tcl``
 puts every pin on a routing track.
@@ -332,9 +347,9 @@ the grid check finds broken, and on a macro without met5 vias to both nets,
 which the grid check does not look for. The scan and placement stages connect
 the cells they add and stop on any supply pin left without a net.
 
-A met5 strap of 3.2 um fed from both ends over 2,580 um has about 23 ohm
+A met5 strap of 3.2 um fed from both ends over 2,660 um has about 24 ohm
 end to end. With 64 mW of SRAMs and an estimated 80 mW of logic spread over
-the 47 straps of each net, a strap carries about 1.7 mA and drops about 5 mV
+the 48 straps of each net, a strap carries about 1.7 mA and drops about 5 mV
 at its middle, a small share of the 3% limit. This is an estimate and the drop
 analysis of the routed block is the figure that counts.
 
@@ -345,6 +360,10 @@ Clocks
 after placement and balances the registers, the clock gates and the macros'
 clk0 and clk1 pins together, and ``pclk`` has its own tree for the APB side in
 the west region. The clock wires are estimated on met3 and routed on met3 and met4.
+``scripts/clock_report.tcl`` gives the insertion delay and spread of each
+clock's registers at both corners and the offset of every macro clock pin
+from the register mean, and fails on a clock without a tree, a spread over
+0.6 ns or a macro pin more than 0.5 ns from the mean.
 
 Scan
 ----
@@ -367,9 +386,13 @@ chains are stitched by place:
   which replaces the tie cell of the RTL.
 
 ``scan_en`` reaches every SCE pin, the clock gates' included, through a buffer
-tree built by place: groups of 40 pins get a ``buf_4`` at their centre, and
-groups of 12 buffers get another level until the port drives 12 or fewer.
-The tree is marked so that placement keeps it.
+tree built by place, and so does each asynchronous reset net with more than
+200 pins: groups of 40 pins get a ``buf_4`` at their centre, groups of 12
+buffers get another level, and a ``buf_16`` beside the driver drives the top
+level. Groups stay within one part of the floorplan (band, west region,
+street, south channel), so that no group's wires cross a macro row. The
+trees are marked so that placement keeps them, and the clock tree stage
+frees them to be sized.
 
 Floorplan check
 ---------------

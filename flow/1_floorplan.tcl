@@ -113,6 +113,29 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Synthesis merges the bank select into the PE, so both rows' read data would cross the north
+# row of macros. The cells that take the bank's transport registers stay out of the PE regions
+# and are placed in the street, from where only the selected word goes up the channel.
+set street_cells 0
+foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![string match pe_* [$group getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+        }
+        if {[regexp $street_driver_pattern $driver]} {
+            $group removeInst $inst
+            incr street_cells
+            break
+        }
+    }
+}
+puts "FLOW-INFO $street_cells cells of the bank select kept in the street"
+
 foreach item $groups {
     lassign $item pattern group
     set count [llength [$group getInsts]]
@@ -122,9 +145,14 @@ foreach item $groups {
 
 # PINS
 source flow/pins.tcl
+set die [$block getDieArea]
 foreach bterm [$block getBTerms] {
     if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
         stage_fail "port [$bterm getName] has no pin"
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$pin_box yMin] < [$die yMin] || [$pin_box yMax] > [$die yMax] || [$pin_box xMin] < [$die xMin] || [$pin_box xMax] > [$die xMax]} {
+        stage_fail "the pin of port [$bterm getName] lies outside the die"
     }
 }
 

@@ -208,46 +208,111 @@ foreach {clock_port chain_count} $scan_clocks {
 }
 close $chain_report
 
-# SCAN ENABLE TREE
-# Loads are cut into groups by place, each group gets a buffer at its centre, and the
-# buffers are grouped again until the port drives few enough.
-set loads {}
-foreach iterm [$scan_enable getITerms] { lappend loads $iterm }
-set level 0
-set tree {}
-while {[llength $loads] > $scan_top_fanout} {
-    set fanout [expr {$level == 0 ? $scan_leaf_fanout : $scan_top_fanout}]
-    set keyed {}
-    foreach iterm $loads { lappend keyed [list {*}[snake_key [$iterm getInst]] $iterm] }
-    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-    set drivers {}
-    for {set first 0} {$first < [llength $keyed]} {incr first $fanout} {
-        set group [lrange $keyed $first [expr {$first + $fanout - 1}]]
-        set name "scan_en_buffer_${level}_[llength $drivers]"
-        set net [odb::dbNet_create $block "${name}_net"]
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_buffer] $name]
-        set x 0
-        set y 0
-        foreach item $group {
-            set iterm [lindex $item 2]
-            $iterm disconnect
-            $iterm connect $net
-            lassign [[$iterm getInst] getLocation] ix iy
-            incr x $ix
-            incr y $iy
-        }
-        [$buffer findITerm X] connect $net
-        [$buffer findITerm A] connect $scan_enable
-        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        lappend tree $name "${name}_net"
-        lappend drivers [$buffer findITerm A]
-    }
-    set loads $drivers
-    incr level
+# BUFFER TREES
+# The scan enable and the asynchronous resets reach thousands of pins. Loads are cut into
+# groups by place, each group gets a buffer at its centre, and the buffers are grouped again
+# until one root buffer beside the driver drives the top level. Groups are formed within one
+# part of the floorplan (band, west region, street, south channel), so that no group's wires
+# have to cross a macro row. Repair would chain such nets across the die instead.
+set macro_top [expr {round(($macro_north_y + $macro_height) * [$block getDbUnitsPerMicron])}]
+set street_bottom [expr {round(($macro_south_y + $macro_height) * [$block getDbUnitsPerMicron])}]
+set macro_west_edge [expr {round($macro_west * [$block getDbUnitsPerMicron])}]
+proc floorplan_part {inst} {
+    global macro_top street_bottom macro_west_edge
+    lassign [$inst getLocation] x y
+    if {$y >= $macro_top} { return 0 }
+    if {$x < $macro_west_edge} { return 1 }
+    if {$y >= $street_bottom} { return 2 }
+    return 3
 }
-set_dont_touch $tree
-puts "FLOW-INFO scan enable tree of $level levels, [llength $loads] buffers on the port"
+
+proc buffer_tree {net prefix} {
+    global block db scan_leaf_fanout scan_top_fanout scan_buffer tree_root_buffer
+    set loads {}
+    set root_location {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set root_location [[$iterm getInst] getLocation]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set root_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set level 0
+    set tree {}
+    while {[llength $loads] > 1} {
+        set root [expr {[llength $loads] <= $scan_top_fanout}]
+        set fanout [expr {$level == 0 ? $scan_leaf_fanout : $scan_top_fanout}]
+        set keyed {}
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            lappend keyed [list [floorplan_part $inst] {*}[snake_key $inst] $iterm]
+        }
+        set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+        set groups {}
+        if {$root} {
+            set groups [list $keyed]
+        } else {
+            foreach part {0 1 2 3} {
+                set members [lsearch -all -inline -integer -index 0 $keyed $part]
+                for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+                    lappend groups [lrange $members $first [expr {$first + $fanout - 1}]]
+                }
+            }
+        }
+        set drivers {}
+        foreach group $groups {
+            set name "${prefix}_${level}_[llength $drivers]"
+            set master [expr {$level == 0 ? $scan_buffer : $tree_root_buffer}]
+            set branch [odb::dbNet_create $block "${name}_net"]
+            set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+            set x 0
+            set y 0
+            foreach item $group {
+                set iterm [lindex $item 3]
+                $iterm disconnect
+                $iterm connect $branch
+                lassign [[$iterm getInst] getLocation] ix iy
+                incr x $ix
+                incr y $iy
+            }
+            [$buffer findITerm X] connect $branch
+            [$buffer findITerm A] connect $net
+            if {$root && $root_location ne ""} {
+                $buffer setLocation {*}$root_location
+            } else {
+                $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            }
+            $buffer setPlacementStatus PLACED
+            lappend tree $name "${name}_net"
+            lappend drivers [$buffer findITerm A]
+        }
+        set loads $drivers
+        incr level
+    }
+    set_dont_touch $tree
+    puts "FLOW-INFO [$net getName]: buffer tree of $level levels"
+}
+
+buffer_tree $scan_enable scan_en_buffer
+set reset_pins [dict create]
+foreach inst [$block getInsts] {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict incr reset_pins [[$iterm getNet] getName] }
+    }
+}
+set reset_trees 0
+dict for {net_name count} $reset_pins {
+    if {$count > $tree_min_loads} {
+        buffer_tree [$block findNet $net_name] reset_buffer_$reset_trees
+        incr reset_trees
+    }
+}
+join_regions
 
 check_supply_pins
 write_db $flow_dir/3_scan.odb

@@ -27,6 +27,15 @@ for {set column 0} {$column < $macro_columns} {incr column} {
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# The regions have placed the units. They are dropped before legalization: the band is all
+# regions, and the placer would push every cell that a later step adds (tree, repair and hold
+# buffers) out of them into the channels, far from its loads.
+proc drop_regions {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+}
+
 proc write_density {stage} {
     global block flow_dir density_bin density_limit band_bottom west_region_east
     set regions [density_map $block $flow_dir/${stage}_density.txt $density_bin $density_limit $band_bottom $west_region_east]
@@ -66,6 +75,7 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
 }
 
 # REPAIR AND LEGALIZATION
+drop_regions
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

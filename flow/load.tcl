@@ -21,8 +21,9 @@ proc read_libs {} {
 
 # Every object query of the SDC must match. The queries are wrapped while the file is read,
 # because the timer only warns on a pattern that finds nothing.
-proc read_constraints {} {
+proc read_constraints {{file ""} {mode ""}} {
     global sdc_file
+    if {$file eq ""} { set file $sdc_file }
     set ::unmatched {}
     foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         rename ::$query ::flow_$query
@@ -34,20 +35,30 @@ proc read_constraints {} {
             return $found
         }]
     }
-    set failed [catch {read_sdc $sdc_file} message]
+    if {$mode eq ""} {
+        set failed [catch {read_sdc $file} message]
+    } else {
+        set failed [catch {read_sdc -mode $mode $file} message]
+    }
     foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         rename ::$query {}
         rename ::flow_$query ::$query
     }
-    if {$failed} { stage_fail "reading $sdc_file: $message" }
+    if {$failed} { stage_fail "reading $file: $message" }
     foreach item $::unmatched { puts "FLOW-UNMATCHED $item" }
     if {[llength $::unmatched]} {
-        stage_fail "[llength $::unmatched] constraint queries in $sdc_file match nothing"
+        stage_fail "[llength $::unmatched] constraint queries in $file match nothing"
     }
 }
 
+# Wires are estimated with each layer's resistance from the LEF and the capacitance per micron
+# that extraction with the kit's rules gave on the first routed layout, nearly three times the
+# LEF's. Called once the libraries set the units (pF per micron).
 proc set_wire_values {} {
-    global wire_layer_signal wire_layer_clock dont_use
+    global wire_layer_signal wire_layer_clock wire_capacitance dont_use
+    foreach layer {met1 met2 met3 met4} {
+        set_layer_rc -layer $layer -capacitance $wire_capacitance
+    }
     set_wire_rc -signal -layer $wire_layer_signal
     set_wire_rc -clock -layer $wire_layer_clock
     set_dont_use $dont_use
@@ -75,4 +86,105 @@ proc check_supply_pins {} {
         }
     }
     if {$open_pins} { stage_fail "$open_pins supply pins are on no net" }
+}
+
+# Both corners and both modes in one session: a scene for each pair. Setup is repaired at the
+# slow corner and hold at both, in functional mode and in scan shift.
+proc read_scenes {} {
+    global cell_lib memories memory_lib corners mode_constraints
+    foreach corner $corners {
+        read_liberty $cell_lib($corner)
+        foreach name $memories { read_liberty $memory_lib($name,$corner) }
+    }
+    foreach {mode file} $mode_constraints { read_constraints $file $mode }
+    foreach {mode file} $mode_constraints {
+        foreach corner $corners {
+            set libraries [list $cell_lib($corner)]
+            foreach name $memories { lappend libraries $memory_lib($name,$corner) }
+            define_scene ${mode}_$corner -mode $mode -liberty $libraries
+        }
+    }
+}
+
+# Worst setup and hold slack and the setup TNS of every scene, one line each.
+proc report_scenes {stage} {
+    global flow_dir
+    set summary [open $flow_dir/${stage}_scenes.rpt w]
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        set line [list $name]
+        foreach side {max min} {
+            set path [lindex [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+            lappend line $side [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+        }
+        set tns 0.0
+        foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set tns [expr {$tns + [get_property $path slack]}]
+        }
+        lappend line tns [format %.3f $tns]
+        puts "FLOW-SLACK $stage [join $line]"
+        puts $summary [join $line]
+    }
+    close $summary
+}
+
+# Cells of no region are kept out of every region by the placer: the buffer trees that the
+# scan stage builds and glue logic that synthesis leaves outside the units would sit far from
+# their loads. Each net of a cell has one vote, shared among the other pins on it, so that a
+# clock or scan enable net with many loads does not pull a register away from its data. A
+# cell whose votes lie at least half inside regions joins the region with most of them.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set joined 0
+    for {set round 0} {$round < 4} {incr round} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set votes [dict create]
+            set nets 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                set groups {}
+                foreach other [$net getITerms] {
+                    if {[$other getInst] ne $inst} { lappend groups [[$other getInst] getGroup] }
+                }
+                set pins [expr {[llength $groups] + [$net getBTermCount]}]
+                if {!$pins} continue
+                incr nets
+                foreach group $groups {
+                    if {$group eq "NULL"} continue
+                    dict set votes $group [expr {([dict exists $votes $group] ? [dict get $votes $group] : 0.0) + 1.0 / $pins}]
+                }
+            }
+            set best ""
+            set most 0.0
+            set inside 0.0
+            dict for {group weight} $votes {
+                set inside [expr {$inside + $weight}]
+                if {$weight > $most} {
+                    set best $group
+                    set most $weight
+                }
+            }
+            if {$best ne "" && 2 * $inside >= $nets} {
+                $best addInst $inst
+                incr changed
+            }
+        }
+        incr joined $changed
+        if {!$changed} break
+    }
+    puts "FLOW-INFO $joined cells joined a region"
+}
+
+# Extracted parasitics for every scene, with the kit's rules of each corner. The router's
+# patches are dropped by extraction, so the database is written before this is called.
+proc extract_scenes {spef_stem} {
+    global corners extraction_rules mode_constraints
+    foreach corner $corners {
+        extract_parasitics -ext_model_file $extraction_rules($corner)
+        write_spef ${spef_stem}_$corner.spef
+        foreach {mode file} $mode_constraints { read_spef -corner ${mode}_$corner ${spef_stem}_$corner.spef }
+    }
 }

@@ -17,11 +17,11 @@ set corner slow
 # The die height and the channel widths are derived in the floorplan note. Everything else
 # follows from them: a 2:1 die, rows and sites that fill the core, macro rows whose top
 # edges lie 0.8 um above a multiple of 6.9 um, and columns on the site grid.
-set die_height 1290.0
+set die_height 1330.0
 set die_width [expr {2 * $die_height}]
 set south_channel 30.0
 set street 60.0
-set column_channel 40.0
+set column_channel 56.0
 set east_channel 30.0
 
 proc on_grid {value} { expr {round($value * 200) / 200.0} }
@@ -59,19 +59,29 @@ set band_bottom [expr {$macro_north_y + $macro_height}]
 set west_region_east $macro_west
 
 # Unit regions {name type pattern boxes}. Each PE stays in the band above its own column,
-# between the middles of the channels beside it. The sequencer and shared units take the
-# west region from west_split up, next to the detection pins and PE 0, and the APB side the
-# rest below. The placer keeps cells of no region out of every region.
-set west_split 500.0
+# with its bank's writeback stages up to the north macro's pad registers, which reach the
+# macro's outer face from the band. The PE stays between the middles of the channels beside
+# it, and under a strip along the north edge that
+# holds the track buffer and the return path, which run east and west along the band. The
+# sequencer and shared units take the west region from west_split up, next to the detection
+# pins and PE 0, and the APB side the rest below. The placer keeps cells of no region out of
+# every region.
+set west_split 480.0
 set west_region_x2 [expr {$macro_west - $column_channel / 2}]
+set ring_strip 50.0
+set ring_bottom [on_grid [expr {$core_top - $ring_strip}]]
 set unit_regions {}
 for {set column 0} {$column < $macro_columns} {incr column} {
-    lappend unit_regions [list pe_$column INCLUSIVE "^g_lane\\\\?\\\[$column\\\\?\\\]\\.u_(pe|lane_gate)\\." [list [list \
+    lappend unit_regions [list pe_$column INCLUSIVE \
+        "^g_lane\\\\?\\\[$column\\\\?\\\]\\.(u_(pe|lane_gate)\\.|u_bank\\.(wb1|wb2|north_pad)_)" [list [list \
         [expr {max($core_left, $macro_west + $column * $macro_column_pitch - $column_channel / 2)}] \
         [expr {$band_bottom + $macro_halo}] \
         [expr {min($core_right, $macro_west + $column * $macro_column_pitch + $macro_width + $column_channel / 2)}] \
-        $core_top]]]
+        $ring_bottom]]]
 }
+set street_driver_pattern {\.u_bank\.(north|south)_transport_q}
+lappend unit_regions [list ring INCLUSIVE {^u_(track_buffer|return_path)\.} \
+    [list [list $west_region_x2 $ring_bottom $core_right $core_top]]]
 lappend unit_regions [list shared INCLUSIVE {^u_(sequencer|cordic|rsqrt_seed|mixing_unit|detection_buffer)(_gate)?\.} \
     [list [list $core_left $west_split $west_region_x2 $core_top]]]
 lappend unit_regions [list apb INCLUSIVE {^u_(apb_registers|config_crossing)\.} \
@@ -103,6 +113,7 @@ set clock_layers met3-met4
 set supply_layer met5
 set wire_layer_signal met2
 set wire_layer_clock met3
+set wire_capacitance 2.2e-4
 
 # SCAN
 # Chains per clock port, and the synchronizer first stages that no chain may end on.
@@ -112,6 +123,8 @@ set scan_buffer sky130_fd_sc_hd__buf_4
 set scan_out_buffer sky130_fd_sc_hd__buf_2
 set scan_leaf_fanout 40
 set scan_top_fanout 12
+set tree_root_buffer sky130_fd_sc_hd__buf_16
+set tree_min_loads 200
 set scan_stripe_width 60.0
 set sync_first_stages {*stage1_q*}
 
@@ -120,3 +133,29 @@ set place_density 0.50
 set density_limit 0.56
 set density_bin 50.0
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# CLOCK TREE
+set corners {slow fast}
+set mode_constraints [list func $sdc_file shift [flow_input SHIFT_SDC constraints/shift.sdc]]
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.15
+set setup_margin 0.2
+set hold_margin 0.15
+set slew_margin 30
+set cap_margin 30
+set hold_buffer_share 30
+set clock_spread_limit 0.6
+set macro_offset_limit 0.5
+set extraction_rules(slow) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_rules(fast) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# ROUTING
+set route_adjustments {}
+set route_overflow_limit 100
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# FINISH
+set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set physical_masters [concat $tap_master $filler_masters]

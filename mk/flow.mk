@@ -1,9 +1,11 @@
 FLOW_DIR := build/flow
 FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/func.sdc
+FLOW_SHIFT_SDC := constraints/shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC) $(TECH_DIR)/tech.tcl
 FLOW_TOOL = $(PLACE_ROUTE) $$($(PLACE_ROUTE) -version 2>&1 | head -1)
-FLOW_RUN = FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) $(PLACE_ROUTE) -exit
+FLOW_RUN = FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) \
+    CTS_HOOK=$(FLOW_CTS_HOOK) ECO_HOOK=$(FLOW_ECO_HOOK) $(PLACE_ROUTE) -exit
 
 # CI stops after global placement, so the early sign-off and the equivalence check read that stop.
 FLOW_PLACED_DEF := $(FLOW_DIR)/4_gpl.def
@@ -16,8 +18,10 @@ flow_log = { grep -h 'FLOW-FAIL\|FLOW-UNMATCHED\|ERROR' $1 || tail -30 $1; exit 
 $(FLOW_DIR)/1_floorplan.sha256: $(FLOW_NETLIST) $(TECH_DIR)/tech.tcl FORCE
 	$(call stamp,$@,flow/1_floorplan.tcl flow/pins.tcl $(FLOW_COMMON) $(FLOW_NETLIST),$(FLOW_TOOL))
 
+# The netlist that the layout is built from is kept beside it, for sign-off to read with it.
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.sha256
 	$(FLOW_RUN) flow/1_floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 || $(call flow_log,$(FLOW_DIR)/1_floorplan.log)
+	cp $(FLOW_NETLIST) $(FLOW_DIR)/1_synth.v
 
 # POWER GRID
 $(FLOW_DIR)/2_grid.sha256: $(FLOW_DIR)/1_floorplan.odb FORCE
@@ -65,6 +69,109 @@ $(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/check_floorplan.sha256
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 	    > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+
+# CLOCK TREE
+$(FLOW_DIR)/5_cts.sha256: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,$@,flow/5_cts.tcl flow/density.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_CTS_HOOK) $<,$(FLOW_TOOL))
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha256
+	$(FLOW_RUN) flow/5_cts.tcl > $(FLOW_DIR)/5_cts.log 2>&1 || $(call flow_log,$(FLOW_DIR)/5_cts.log)
+	grep -h 'FLOW-SLACK 5_cts\|FLOW-DENSITY' $(FLOW_DIR)/5_cts.log
+
+# CLOCK REPORT
+# Skew and insertion delay of each clock at both corners, macros included, of any database.
+$(FLOW_DIR)/%_clocks.pass: $(FLOW_DIR)/%.odb scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
+	CHECK_INPUT=$< $(FLOW_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/$*_clock_report.log 2>&1 \
+	    && status=0 || status=$$?; grep -h '^CLOCK .*\(PASS\|FAIL\)\|^CLOCK report' $(FLOW_DIR)/$*_clock_report.log \
+	    || tail -20 $(FLOW_DIR)/$*_clock_report.log; exit $$status
+	touch $@
+
+# ROUTING
+$(FLOW_DIR)/6_route.sha256: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,$@,flow/6_route.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $<,$(FLOW_TOOL))
+
+$(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.sha256
+	$(FLOW_RUN) flow/6_route.tcl > $(FLOW_DIR)/6_route.log 2>&1 || $(call flow_log,$(FLOW_DIR)/6_route.log)
+	grep -h 'FLOW-ROUTE\|FLOW-SLACK 6_route' $(FLOW_DIR)/6_route.log
+
+# FINISH
+$(FLOW_DIR)/7_finish.sha256: $(FLOW_DIR)/6_route.odb FORCE
+	$(call stamp,$@,flow/7_finish.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $<,$(FLOW_TOOL))
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_DIR)/7_finish.sha256
+	$(FLOW_RUN) flow/7_finish.tcl > $(FLOW_DIR)/7_finish.log 2>&1 || $(call flow_log,$(FLOW_DIR)/7_finish.log)
+	grep -h 'FLOW-SLACK 6_final' $(FLOW_DIR)/7_finish.log
+
+# ECO
+$(FLOW_DIR)/8_eco.sha256: $(FLOW_DIR)/6_final.odb FORCE
+	$(call stamp,$@,flow/8_eco.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_ECO_HOOK) $<,$(FLOW_TOOL))
+
+$(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(FLOW_DIR)/8_eco.sha256
+	$(FLOW_RUN) flow/8_eco.tcl > $(FLOW_DIR)/8_eco.log 2>&1 || $(call flow_log,$(FLOW_DIR)/8_eco.log)
+	grep -h 'FLOW-ECO\|FLOW-SLACK 8_eco' $(FLOW_DIR)/8_eco.log
+
+# GDS
+# The DEF with the kit's cell and SRAM layouts merged in by KLayout.
+-include $(TECH_DIR)/tech.mk
+FLOW_GDS_INPUTS = --map $(KIT_ROOT)/libs.tech/klayout/tech/sky130A.map \
+    $(addprefix --lef ,$(CELL_TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)) $(addprefix --gds ,$(CELL_GDS) $(MEMORY_GDS))
+
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def flow/stream_gds.py $(TECH_DIR)/tech.mk
+	$(PYTHON) flow/stream_gds.py --def $< --top $(TOP) $(FLOW_GDS_INPUTS) $@ > $(FLOW_DIR)/$*_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$*_gds.log; exit 1; }
+	cat $(FLOW_DIR)/$*_gds.log
+
+# ROUTED PICTURE
+$(FLOW_DIR)/8_eco.png: $(FLOW_DIR)/8_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Timing models are written one corner a session, from the functional SDC without its driving
+# cells, which would count into every arc of the model.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .lef .v) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+    $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/8_eco.v
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/model.sdc: $(FLOW_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/8_eco.odb flow/handoff.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 \
+	    || $(call flow_log,$(HANDOFF_DIR)/lef.log)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/8_eco.odb $(HANDOFF_DIR)/model.sdc flow/handoff.tcl $(FLOW_COMMON)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$* SDC=$(HANDOFF_DIR)/model.sdc $(FLOW_RUN) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/$*.log 2>&1 || $(call flow_log,$(HANDOFF_DIR)/$*.log)
+
+FLOW_RESULTS := $(HANDOFF_VIEWS) $(FLOW_DIR)/5_cts_clocks.pass $(FLOW_DIR)/8_eco_clocks.pass
+
+.PHONY: cts route finish eco gds routed-picture clock-report handoff
+cts: $(FLOW_DIR)/5_cts.odb
+route: $(FLOW_DIR)/6_route.odb
+finish: $(FLOW_DIR)/6_final.odb
+eco: $(FLOW_DIR)/8_eco.odb
+gds: $(FLOW_DIR)/8_eco.gds
+routed-picture: $(FLOW_DIR)/8_eco.png
+clock-report: $(FLOW_DIR)/5_cts_clocks.pass $(FLOW_DIR)/8_eco_clocks.pass
+handoff: $(HANDOFF_VIEWS)
 
 .PHONY: floorplan grid scan place gpl check-floorplan picture ci-flow
 floorplan: $(FLOW_DIR)/1_floorplan.odb

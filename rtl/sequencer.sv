@@ -468,23 +468,33 @@ module sequencer
     return value[30:23] == 8'hFF && value[22:0] != '0;
   endfunction
 
-  // Order key: subnormals and both zeros map to 0, negative values below it.
-  function automatic logic signed [32:0] order_key(input logic [31:0] value);
-    logic [30:0] magnitude;
-    magnitude = value[30:23] == 8'h00 ? 31'd0 : value[30:0];
-    return value[31] ? -$signed({2'b00, magnitude}) : $signed({2'b00, magnitude});
+  // Comparisons in the order of the real numbers, with subnormals and both zeros equal to 0.
+  // Sign and magnitude are compared apart, so the magnitudes need one unsigned comparator and
+  // no negation: a value counts as negative only when its sign is set and its magnitude is not
+  // zero.
+  function automatic logic [30:0] magnitude_of(input logic [31:0] value);
+    return value[30:23] == 8'h00 ? 31'd0 : value[30:0];
   endfunction
 
-  logic signed [32:0] ring_key, ring_abs_key, threshold_key;
-  logic               unordered, ring_below, ring_above, ring_abs_below;
+  logic [30:0] ring_magnitude, threshold_magnitude;
+  logic        ring_negative, threshold_negative, magnitude_less, magnitude_equal;
+  logic        unordered, ring_below, ring_above, ring_abs_below;
 
-  assign ring_key       = order_key(ring_i);
-  assign ring_abs_key   = order_key({1'b0, ring_i[30:0]});
-  assign threshold_key  = order_key(threshold_q);
-  assign unordered      = is_nan(ring_i) | is_nan(threshold_q);
-  assign ring_below     = !unordered && ring_key <= threshold_key;
-  assign ring_above     = !unordered && ring_key > threshold_key;
-  assign ring_abs_below = !unordered && ring_abs_key < threshold_key;
+  assign ring_magnitude      = magnitude_of(ring_i);
+  assign threshold_magnitude = magnitude_of(threshold_q);
+  assign ring_negative       = ring_i[31] && ring_magnitude != '0;
+  assign threshold_negative  = threshold_q[31] && threshold_magnitude != '0;
+  assign magnitude_less      = ring_magnitude < threshold_magnitude;
+  assign magnitude_equal     = ring_magnitude == threshold_magnitude;
+  assign unordered           = is_nan(ring_i) | is_nan(threshold_q);
+
+  // ring <= threshold: a negative ring value lies below any threshold that is not negative, and
+  // of two negative values the larger magnitude is the lower.
+  assign ring_below     = !unordered && (ring_negative ? !threshold_negative || !magnitude_less
+                                                       : !threshold_negative && (magnitude_less || magnitude_equal));
+  assign ring_above     = !unordered && !ring_below;
+  // |ring| < threshold
+  assign ring_abs_below = !unordered && !threshold_negative && magnitude_less;
 
   // The comparison takes a cycle of its own, and the flags change one cycle later.
   logic [1:0] test_q;

@@ -1,7 +1,7 @@
 Dulcimer-IMM floorplan
 ======================
 
-Dulcimer-IMM is laid out flat on a die of 2,660 x 1,330 um, long edge east-west.
+Dulcimer-IMM is laid out flat on a die of 2,760 x 1,380 um, long edge east-west.
 The eight operand SRAMs stand in two rows of four across the south of the die,
 column p under PE p. The logic runs in a band along the north edge and in a
 west region beside the macro field. The figures below are those of
@@ -12,22 +12,68 @@ query.
 Outline
 -------
 
-We size the die from the macro area and the cell area of the first
-synthesis, then add what the channels between the macros need.
+The outline is fixed from the frozen netlist (specification, RTL freeze). We
+size the die from the macro area and the cell area, then add what the
+channels and the band need.
 
-- Macro area: eight macros of 479.78 x 397.5 um, 1,525,700 um2.
-- Cell area: 53,774 cells (15,024 registers) and 641,900 um2 as synthesized,
-  and 736,000 um2 once every flop is a scan flop. This is about 1.7 times the
-  plan's budget of 440,000 um2.
-- At 46% starting utilization and 2:1, the height is
-  H = sqrt((1,525,700 + 736,000 / 0.46) / 2) = 1,250 um.
+- Macro area: eight macros of 479.78 x 397.5 um, 1,525,688 um2.
+- Cell area at the floorplan, scan flops in and taps out: 854,800 um2 (64,454
+  cells as synthesized). This is about 1.9 times the plan's budget of
+  440,000 um2.
+- At 46% starting utilization and 2:1, the core height is
+  H = sqrt((1,525,688 + 854,800 / 0.46) / 2) = 1,300 um.
 
 That figure spreads the cells evenly over all free area. In this floorplan
 the street, the south channel and the column channels hold only the bank
-pipelines (about 30,000 um2), so the rest, about 706,000 um2, must fit in the
-band and the west region under the density limit of 56%. We place at a
-target of 50% to keep some margin, so band and west region need about
-1,412,000 um2 of rows. The stacks that follow from the data flow are:
+pipelines, and every other cell must stay in the band or the west region at
+or below 56% density before the clock tree, taps included. The band's PE
+regions bind: each holds one PE, its clock gate and its bank's writeback
+stages. On the frozen netlist at the earlier outline of 2,660 x 1,330 um
+(column channels of 56 um, a ring strip of 50 um), the placed PE regions
+stood at 63 to 70% per bin and the band at 61.4% as a whole, so each PE
+region's 203,700 um2 held about 133,000 um2 of cells and taps. At a density
+of 54%, which leaves room for the bins that the placer fills above the mean,
+a PE region needs about 246,000 um2.
+
+A PE region is one column pitch wide (a macro and one column channel) and as
+tall as the band less the ring strip along the north edge. The macro field
+fixes every height but the band's, so a 2:1 die gives each extra micron of
+height one micron of band and two of width. We give the width to the three
+column channels, which widens every PE region, and keep the west region and
+the east channel as they were; the ring strip shrinks from 50 to 40 um, since
+the track buffer and the return path used under a third of it.
+
+.. list-table:: PE region against die height (pitch = 479.78 um + channel)
+   :header-rows: 1
+
+   * - Die (um)
+     - Column channel (um)
+     - PE region (um)
+     - Area (um2)
+     - Density at 133,000 um2
+   * - 2,660 x 1,330 (ring 50)
+     - 56.1
+     - 535.9 x 379.0
+     - 203,100
+     - 65.5%
+   * - 2,720 x 1,360
+     - 75.9
+     - 555.7 x 420.7
+     - 233,800
+     - 56.9%
+   * - 2,760 x 1,380
+     - 88.8
+     - 568.6 x 440.7
+     - 250,600
+     - 53.1%
+
+We take H = 1,380 um, the first height on a 10 um step that holds 54%: the
+outline is 2,760 x 1,380 um (3,808,800 um2). Its starting utilization is
+38.2% (854,800 um2 over 2,237,834 um2 of core less macros, floorplan check of
+the placed run in the record of the signed-off layout), below the formula's
+46% because the channels and the street take area that holds few cells, and
+because the PE regions, not the die as a whole, set the height. The placed
+band came to 54.0% and the west region to 49.7%.
 
 .. list-table:: Vertical stack, south to north
    :header-rows: 1
@@ -51,11 +97,12 @@ target of 50% to keep some margin, so band and west region need about
      - 397.5
      - macros MX, read port south
    * - band
-     - 431.02
-     - PEs, shared units, sequencer, track buffer
+     - 482.7
+     - PEs (440.7 um), ring strip (40 um) with the track buffer and the
+       return path; shared units and sequencer at its west end
    * - core margin
-     - 8.08
-     - rest of the die above 484 rows
+     - 6.4
+     - rest of the die above 503 rows
 
 .. list-table:: Horizontal stack, west to east
    :header-rows: 1
@@ -67,69 +114,38 @@ target of 50% to keep some margin, so band and west region need about
      - 4.6
      - ten sites
    * - west region
-     - 533.14
+     - 535.44
      - sequencer and shared units under the band's west end, then APB,
        crossing, reset synchronizers, detection buffer, column 0 writeback
    * - column 0 to 3
      - 4 x 479.78
      - macros
    * - column channels
-     - 3 x 56.12
+     - 3 x 88.78
      - read address and data east of a column, writeback west of the next
    * - east channel
      - 29.9
      - read address and data of column 3 (at least 20 um)
    * - core margin
-     - 4.88
+     - 4.6
      - rest of the die
-
-The stacks are those of H = 1,330 um. The macro field fixes the height of
-everything but the band and the width of everything but the west region, so
-a 2:1 die gives each extra micron of height one micron of band and two of
-west region. The rows of band and west region come to:
-
-.. list-table::
-   :header-rows: 1
-
-   * - H (um)
-     - Band (um2)
-     - West region (um2)
-     - Total (um2)
-     - Density at 706,000 um2
-   * - 1,250
-     - 877,000
-     - 373,100
-     - 1,250,100
-     - 56.5%
-   * - 1,270
-     - 939,300
-     - 408,500
-     - 1,347,800
-     - 52.4%
-   * - 1,290
-     - 1,010,000
-     - 444,000
-     - 1,454,000
-     - 48.6%
-
-We took H = 1,290 um at first, the first height on a 10 um step that holds
-the target. The program's growth then moved about 20,000 um2 into the
-sequencer, which left the west region at 70% while the APB side below it
-stood at 52%, and the first global routes showed the column channels full
-(see the record of the first routed layout). We therefore take H = 1,330 um,
-so the outline is 2,660 x 1,330 um, and spend 48 um of the extra width on
-the column channels, which are 56 um wide. Its starting utilization (cell
-area at floorplan with scan flops and without taps, over the core less the
-macros) is about 42%, under the 46% of the formula because the channels take
-area that holds few cells. The outline is derived again from the frozen
-netlist.
 
 The west region is no longer the narrow strip of the plan. At this cell area
 the sequencer and the shared units (about 175,000 um2 with scan) do not fit
-in the band above column 0, next to PE 0, and the aspect ratio puts the
-extra width there anyway. They take the band's west end and the top of the
-west region, close to both the detection pins and PE 0, and the APB side sits
-below them.
+in the band above column 0, next to PE 0. They take the band's west end and
+the top of the west region, close to both the detection pins and PE 0, and
+the APB side sits below them.
+
+Earlier outlines
+----------------
+
+The first netlist was placed at 2,320 x 1,160, 2,540 x 1,270 and 2,580 x
+1,290 um (record of the first placement), and the growing program moved the
+outline to 2,660 x 1,330 um with 56 um column channels before RTL freeze
+(record of the first routed layout). The freeze first fixed 2,620 x 1,310 um
+from the formula alone, without the channels' and the band's needs; on the
+frozen netlist the CI floorplan check then failed with the band at 61.2%,
+which set the derivation above.
 
 Macros
 ------
@@ -156,7 +172,7 @@ instance names: the lane gives the column and ``north`` or ``south`` the row.
      - 435.5
      - dout1, clk1, addr1[0]
 
-Column p has its west edge at 537.74 + 535.9 p um, on the site grid. Both top
+Column p has its west edge at 540.04 + 568.56 p um, on the site grid. Both top
 edges lie 0.8 um above a multiple of 6.9 um, an offset at which SRAM columns
 routed on this kit and others overflowed. No macro edge is nearer than 14 um
 to the core edge, so no row beside a macro is too short for a tap, and none
@@ -192,9 +208,10 @@ the next column's writes.
    * - total
      - 96
 
-A channel of 56 um has 122 met2 and 61 met4 tracks, of which the met4 straps
-take about 9. The routed block carries 60 to 120 nets in each, counted from
-the global route guides at half the height of the north row. Synthesis
+A channel of 88.8 um has 193 met2 and 96 met4 tracks, of which the met4 straps
+take about 13. At 56 um the routed block of the earlier netlist carried 60 to
+120 nets in each, counted from the global route guides at half the height of
+the north row. Synthesis
 merges the bank select into the PE, so the cells that read the bank's
 transport registers are kept out of the PE regions and are placed in the
 street; otherwise both rows' words would go up the channel. The east
@@ -226,19 +243,19 @@ repair and hold buffers) would be pushed out of them into the channels.
      - Extent (um)
      - Contents
    * - ``pe_0`` to ``pe_3``
-     - band (y 892.9 to 1,271.92), x from the middle of the channel west of
+     - band (y 892.9 to 1,333.6), x from the middle of the channel west of
        column p to the middle of the channel east of it
      - PE p and its clock gate, and the bank's writeback stages up to the
        north macro's pad registers, which reach its outer face from the band
    * - ``ring``
-     - x 509.74 to 2,655.12, y 1,271.92 to 1,321.92
+     - x 495.54 to 2,755.4, y 1,333.6 to 1,373.6
      - track_buffer and return_path, which run east and west along the band
    * - ``shared``
-     - x 4.6 to 509.74, y 480 to 1,321.92
+     - x 4.6 to 495.54, y 480 to 1,373.6
      - sequencer, cordic, rsqrt_seed, mixing_unit, detection_buffer and their
        clock gates, under the detection pins and next to PE 0
    * - ``apb``
-     - x 4.6 to 509.74, y 5.44 to 480
+     - x 4.6 to 495.54, y 5.44 to 480
      - apb_registers, config_crossing
    * - none
      - street, south channel, the gaps beside the regions
@@ -283,17 +300,17 @@ and south edges carry no signal pins.
    * - north
      - met2
      - ``track_data[0]`` to ``[127]``, ``track_valid``, ``track_ready``
-     - ends at x 2,640
+     - ends at x 2,740
      - 2.76
    * - west
      - met3
      - ``clk``, ``rst_n``
-     - y 1,126.4
+     - y 1,152.3
      - 5.44
    * - west
      - met3
      - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
-     - y 1,086.4
+     - y 1,112.1
      - 5.44
    * - west
      - met3
@@ -305,8 +322,8 @@ and south edges carry no signal pins.
 
 Each stream has bit 0 at its west end, matching the detection engine to the
 north. The detection pins span x 20 to 376 um, over the west region where
-detection_buffer and the sequencer sit. The track pins span x 2,284 to
-2,640 um, in the north-east corner, where the track buffer belongs. The core clock and reset enter level with the
+detection_buffer and the sequencer sit. The track pins span x 2,384 to
+2,740 um, in the north-east corner, where the track buffer belongs. The core clock and reset enter level with the
 middle of the band, the test pins just below, and the APB pins from 20 um
 under the top of the APB region downwards. ``flow/pins.tcl``
 puts every pin on a routing track.
@@ -347,9 +364,9 @@ the grid check finds broken, and on a macro without met5 vias to both nets,
 which the grid check does not look for. The scan and placement stages connect
 the cells they add and stop on any supply pin left without a net.
 
-A met5 strap of 3.2 um fed from both ends over 2,660 um has about 24 ohm
+A met5 strap of 3.2 um fed from both ends over 2,760 um has about 25 ohm
 end to end. With 64 mW of SRAMs and an estimated 80 mW of logic spread over
-the 48 straps of each net, a strap carries about 1.7 mA and drops about 5 mV
+the 50 straps of each net, a strap carries about 1.7 mA and drops about 5 mV
 at its middle, a small share of the 3% limit. This is an estimate and the drop
 analysis of the routed block is the figure that counts.
 

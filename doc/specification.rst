@@ -109,6 +109,34 @@ eight macros and about 40,000 cells together, and N_PE = 3 would need nine
 macros and N_PE = 5 ten, so no other value comes nearer to it. The locked
 ceiling of 80,000 cells holds.
 
+The netlist of the frozen RTL with the change after freeze (RTL freeze below)
+counts 64,454 cells, 16,759 of them registers, and 2,274,601 um2 with the
+macros (748,913 um2 of standard cells before the scan flops, with the macros
+taken at their drawn area):
+
+====================  ========  ===========  ==========  ===========
+Unit                  Budget    Cells        Registers   Area (um2)
+====================  ========  ===========  ==========  ===========
+PE (4)                26,000    34,917       8,372       411,955
+cordic                3,000     3,683        405         31,004
+rsqrt_seed            1,000     797          90          5,629
+mixing_unit           3,000     5,898        612         46,641
+sequencer             2,500     9,990        1,909       97,361
+banks (4)             2,400     1,422        1,228       26,266
+stream buffers        2,000     2,173        866         33,780
+APB and crossing      2,000     5,107        3,084       89,421
+return path           (array)   330          193         6,038
+clock gates, top      ..        137          0           818
+total                 41,900    64,454       16,759      748,913
+====================  ========  ===========  ==========  ===========
+
+The figures are those of ``flow/count_cells.tcl`` on the synthesized netlist
+(``build/synth/cells_by_unit.rpt``), for the commit of the signed-off layout.
+The PEs grew from the first synthesis with the second window of 16 lane
+registers, and the sequencer with the program table. The count lies above
+the plan's band; N_PE stays at 4 for the reason above, and the ceiling of
+80,000 holds.
+
 Memories and sizing
 -------------------
 
@@ -207,25 +235,24 @@ their wrappers.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long edge east-west, now 2,580 x 1,290 um
-(floorplan note, Outline). The plan's trial outline of 2,320 x 1,160 um was
-sized for 440,000 um2 of cells, and the first netlist brings 736,000 um2 with
-scan flops. The outline is fixed again at RTL freeze. The macros stand in two
-rows of four, column p under PE p. The north row is mirrored (MX) and the
+The outline is a 2:1 rectangle, long edge east-west, 2,760 x 1,380 um, fixed
+from the frozen netlist (RTL freeze below; floorplan note, Outline). The
+plan's trial outline of 2,320 x 1,160 um was sized for 440,000 um2 of cells,
+and the frozen netlist brings 854,800 um2 with scan flops. The macros stand in
+two rows of four, column p under PE p. The north row is mirrored (MX) and the
 south row is R0, so the read ports of both rows face a street between them.
-Every column has a channel on both sides, at least 20 um east of column 3.
-The logic band runs the full width along the north edge, with the shared
-units and the sequencer at the west end above column 0 and the track buffer at
-the north-east corner. The extra width of the larger outline went to the
-west, so the plan's narrow west strip is now a west region of about 500 um.
-It holds the sequencer and the shared units under the band's west end, then
-the APB registers, the crossing, the reset synchronizers and the detection
-buffer. The track buffer sits in the street near the east end, because the
-band above PE 2 and PE 3 is too full for it. Both streams
-leave on the north edge, detections on the west half and tracks on the east
-half, each with bit 0 at its west end. APB, clocks, resets and scan pins sit
-on the west edge. The derivation of the outline, the channels and the grid is
-in the floorplan note.
+Every column has a channel on both sides, 88.8 um between columns and 29.9 um
+east of column 3. The logic band runs the full width along the north edge:
+PE p above column p, and a strip of 40 um along the north edge that holds the
+track buffer and the return path, which run east and west. The extra width of
+the larger outline went to the west, so the plan's narrow west strip is a west
+region of about 535 um. It holds the sequencer and the shared units under the
+band's west end, then the APB registers, the crossing, the reset
+synchronizers and the detection buffer. Both streams leave on the north edge,
+detections on the west half and tracks on the east half, each with bit 0 at
+its west end. APB, clocks, resets and scan pins sit on the west edge. The
+derivation of the outline, the channels and the grid is in the floorplan
+note.
 
 Signals use met1 to met4. The grid has met1 rails, met4 vertical straps and
 met5 horizontal straps over the whole die, and met5 straps tie the macros'
@@ -281,11 +308,35 @@ The RTL is frozen at commit ``b1896b7``. Every later change to rtl/ names,
 in its commit, the report, review finding or failing test that asks for it.
 
 The outline is fixed from the frozen netlist. At the floorplan it holds
-854,432 um2 of standard cells with scan flops and without taps, and the
-eight macros take 1,525,688 um2. At 46% starting utilization the core
-needs 854,432 / 0.46 + 1,525,688 = 3,383,150 um2. With the core margins of
-the floorplan note (4.6 um east and west, 11.6 um in all north and south)
-and a 2:1 die of height D, (2D - 9.2)(D - 11.6) = 3,383,150 gives D = 1,308.7
-um. We round up to the row grid and fix the die at 2,620 x 1,310 um
-(3,432,200 um2), long edge east-west. The placed runs from here on use this
-outline.
+854,800 um2 of standard cells with scan flops and without taps (64,454 cells
+as synthesized), and the eight macros take 1,525,688 um2. At 46% starting
+utilization the plan's formula gives a core height of
+sqrt((1,525,688 + 854,800 / 0.46) / 2) = 1,300 um, to which the channels'
+and the band's needs are added: the street and the channels hold only the
+bank pipelines, and each PE region must hold its PE at or below 56%. The
+floorplan note derives the height from the PE regions of a placed run. The
+die is 2,760 x 1,380 um (3,808,800 um2), long edge east-west, with column
+channels of 88.8 um. Its starting utilization is 38.2% (854,800 um2 over
+2,237,834 um2 of core less macros), and the placed band and west region stand
+at 54.0% and 49.7%. The figures come from the runs recorded with the
+signed-off layout.
+
+The freeze first fixed 2,620 x 1,310 um from the formula alone. That outline
+was never placed: at 2,660 x 1,330 um the CI floorplan check of the frozen
+netlist failed with the band at 61.2%, which set the larger outline.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Evidence that the function is unchanged
+   * - The sequencer's threshold test compares signs and magnitudes apart,
+       in place of negated 33-bit keys (commit ``29bb89a``)
+     - placed timing report of the frozen netlist: worst setup slack -0.988
+       ns, return path to ``u_sequencer.abs_below_q``, beyond the 5% bound
+     - the placed netlist of the frozen RTL proven equivalent to the changed
+       RTL; bench, coverage and mutant runs pass; placed slack +0.762 ns

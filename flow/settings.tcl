@@ -17,11 +17,11 @@ set corner slow
 # The die height and the channel widths are derived in the floorplan note. Everything else
 # follows from them: a 2:1 die, rows and sites that fill the core, macro rows whose top
 # edges lie 0.8 um above a multiple of 6.9 um, and columns on the site grid.
-set die_height 1330.0
+set die_height 1380.0
 set die_width [expr {2 * $die_height}]
 set south_channel 30.0
 set street 60.0
-set column_channel 56.0
+set column_channel 89.0
 set east_channel 30.0
 
 proc on_grid {value} { expr {round($value * 200) / 200.0} }
@@ -68,7 +68,7 @@ set west_region_east $macro_west
 # every region.
 set west_split 480.0
 set west_region_x2 [expr {$macro_west - $column_channel / 2}]
-set ring_strip 50.0
+set ring_strip 40.0
 set ring_bottom [on_grid [expr {$core_top - $ring_strip}]]
 set unit_regions {}
 for {set column 0} {$column < $macro_columns} {incr column} {

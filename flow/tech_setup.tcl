@@ -208,6 +208,27 @@ proc lef_with_antenna {text} {
     return [join $lines \n]
 }
 
+# Cell LEF copy in which the antenna diodes have no gate area. The kit gives the diode's pin an
+# ANTENNAGATEAREA as large as its diffusion area; the router's antenna check then counts the diode
+# as a gate, divides each ratio by up to 4.5 and passes nets with one diode that the sign-off check
+# (which counts only the diffusion) fails. Returns {text removed}.
+proc lef_without_diode_gate_area {text} {
+    set lines {}
+    set removed 0
+    set macro ""
+    set diode 0
+    foreach line [split $text \n] {
+        if {[regexp {^MACRO\s+(\S+)} $line -> macro]} { set diode 0 }
+        if {[regexp {^\s*CLASS\s+CORE\s+ANTENNACELL\s*;} $line]} { set diode 1 }
+        if {$diode && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+            incr removed
+            continue
+        }
+        lappend lines $line
+    }
+    return [list [join $lines \n] $removed]
+}
+
 # Liberty copy without the bus-level max_transition on address and mask pins; returns {text removed}.
 proc lib_without_pin_limits {text} {
     set lines {}
@@ -281,6 +302,12 @@ proc scale_numbers {text ratio hold} {
 }
 
 file mkdir $out_dir/lef $out_dir/lib
+set cell_lef_copy $out_dir/lef/[file tail [lindex $cell_lefs 0]]
+lassign [lef_without_diode_gate_area [read_file [lindex $cell_lefs 0]]] text removed
+if {!$removed} { fail "[lindex $cell_lefs 0]: no antenna diode with a gate area found" }
+write_file $cell_lef_copy $text
+puts "tech_setup: $removed diode gate areas left out of $cell_lef_copy"
+set cell_lefs [lreplace $cell_lefs 0 0 $cell_lef_copy]
 set pin_limits {}
 foreach name $memories {
     write_file $out_dir/lef/$name.lef [lef_with_antenna [read_file $sram_dir/lef/$name.lef]]

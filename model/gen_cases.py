@@ -285,6 +285,22 @@ def azimuth_wrap():
         turns = (scan % 5) - 2
         case.detection(detection_word(0, r, fp32(az + 2 * math.pi * turns), rr, scan_tag=scan % 16))
     case.wait()
+
+    # azimuths below 2^-31 rad, which the cordic's wrap returns unchanged
+    case.initialise(1, 60.0, 0.0, 0.0, 0.0, tag=3)
+    for tag, azimuth in ((4, 1e-12), (5, -3e-11), (6, 2e-10)):
+        case.detection(detection_word(1, fp32(60.1), fp32(azimuth), fp32(0.0), scan_tag=tag))
+    case.wait()
+
+    # A range of 1.5 * 2^-125 m lies just above the cordic's underflow limit of 2^-126. The tiny range
+    # variance and p_min let its innovation reach the state, and k = 0 keeps mixing from flushing it.
+    near = 0x01400000
+    case.configure(r_range=fp32(1e-36), r_azimuth=fp32(1.0), r_rate=fp32(1.0), pivot_min=fp32(1e-37))
+    case.configure(init_x=near, init_y=0, init_vx=0, init_vy=0, init_tag=7)
+    case.commit(2)
+    for tag in (7, 8):
+        case.detection(detection_word(2, near, 0, 0, scan_tag=tag))
+    case.wait()
     return case
 
 
@@ -369,6 +385,12 @@ def cycles():
                                   scan_tag=scan + 1, coast=track == 14 and scan == 1)
             case.detection(word, cycles=True)
             case.wait()
+
+    # word right after an applied commit
+    case.commit(settle=False)
+    case.idle(2)
+    case.detection(detection_word(16, fp32(52.0), fp32(-0.14), fp32(1.0), scan_tag=3), cycles=True)
+    case.wait()
     return case
 
 

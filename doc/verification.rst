@@ -128,8 +128,12 @@ the record's first beat is valid at the port.
      - error handling
    * - ``azimuth_wrap``
      - one at a time
-     - A target crossing +-pi, with azimuths offset by up to two turns.
-     - azimuth wrap
+     - A target crossing +-pi, with azimuths offset by up to two turns. A
+       target on the x axis measured at azimuths below 2^-31 rad, which the
+       cordic's wrap returns unchanged. A target at 1.5 * 2^-125 m, whose
+       predicted range lies just above the cordic's underflow limit, with
+       variances that let its range innovation reach the state.
+     - azimuth wrap, cordic limits
    * - ``reset_core``
      - back to back
      - ``rst_n`` alone in mid-traffic and right after a commit (see below).
@@ -141,8 +145,10 @@ the record's first beat is valid at the port.
    * - ``cycles``
      - one at a time
      - Every record's update cycles equal the reference, with compared
-       records for tracks in both halves (0 to 15 and 16 to 31).
-     - R3, R8, S5
+       records for tracks in both halves (0 to 15 and 16 to 31). The last
+       word is offered two cycles after a COMMIT write, when the core has
+       applied the commit, so it must not wait for the acknowledge to cross.
+     - R3, R8, S5, commit
    * - ``apb_map``
      - one at a time
      - Every register's reset value, refused accesses (unmapped, read-only),
@@ -202,38 +208,33 @@ two-state build.
 Status
 ------
 
-All twelve runs were played against the RTL in the four-state simulator and
-in the two-state build. The two-state build takes about 2.3 s for all runs
-together.
+The figures below come from the sign-off command's bench and mutation checks,
+``signoff run -j 4 signoff/dulcimer_imm.toml --only
+lock,design,bench,mutants --out build/signoff/mutants_tb``, at commit
+``e5f91c1``. Its bench check builds the testbench two-state and plays every
+run once. The twelve runs simulate in about 3.9 s together. The same
+twelve runs also pass in the four-state simulator (``make bench``) at that
+commit.
 
 ==============  =======  ======  =================================================
 Run             Records  Result  Note
 ==============  =======  ======  =================================================
-workload        32       pass    scan_cycles 12,769 (goal 80,000)
+workload        32       pass    scan_cycles 69,953 (goal 80,000)
 init            5        pass
 backpressure    18       pass
 commit          5        pass
 turn_gate       71       pass
 ct_zero         8        pass
-errors          8        pass
-azimuth_wrap    60       pass
-reset_core      14       pass
-reset_apb       9        fail    the ID read in the first ``pclk`` cycle after
-                                 ``presetn`` rises ends after 3 access cycles
-cycles          12       pass    12 of 12 update counts equal the reference
+errors          12       pass
+azimuth_wrap    65       pass
+reset_core      14       pass    the count includes the testbench's probe record
+reset_apb       9        pass
+cycles          13       pass    13 of 13 update counts equal the reference
 apb_map         4        pass
 ==============  =======  ======  =================================================
 
-The runs give the same results from all-ones and from random starting
-states (two-state build with RTL assertions left out), as the netlist
-simulations will start. With the RTL assertions in, those in the processing
-element and the return path fire on the first clock edge, before the reset
-synchronizer has acted.
-
-The ``reset_apb`` failure comes from the APB reset reaching the registers
-through a two-stage synchronizer, so a transfer that starts in the first
-cycle after ``presetn`` rises waits two extra cycles. The interface requires
-that transfer to end in its first access cycle.
+This run did not include the gate-level runs, the coverage check or the
+four-state reset check, so their earlier results are not restated here.
 
 Each check was seen to fail on a deliberately broken input: a flipped bit in
 an expected beat, an update count one off, a track buffer that drops beats
@@ -244,4 +245,80 @@ without raising ready, a ``detection_ready`` or ``apb_pready`` with a path
 from an input, a crossing that accepts a commit while the core is in reset,
 a generation that survives the APB reset, APB registers left out of reset,
 and a track buffer whose ``track_valid`` has no reset (caught by both
-testbenches as an unknown control output).
+testbenches as an unknown control output). The steps added for the mutants
+below were seen to fail on the three mutants that they catch.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutation check flips or sticks one bit of the RTL at a time
+and counts a mutant as caught when a run fails or hangs. It draws 30 mutants
+over all modules and 20 more in control logic, of which the bench must catch
+26 and 14. A mutant that a proof shows to change no output is replaced by
+another.
+
+In an earlier run of the same command at commit ``ab03be1`` the bench caught
+27 of 30 and 16 of 20, with seven survivors. The steps added to
+``azimuth_wrap`` and ``cycles`` catch three of them, and the run above
+catches 28 of 30 and 18 of 20 (three other mutants were proved equivalent
+and replaced):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Mutant
+     - Now
+     - Reason
+   * - ``cordic.sv:528``, bit 1 of ``exponent_final`` inverted in the
+       underflow test
+     - caught by ``azimuth_wrap``
+     - A predicted range of 1.5 * 2^-125 m (exponent field 2) is flushed to
+       zero, so the range innovation moves x: beat 0 gives 0x0259456C for
+       x, against 0x01400000.
+   * - ``cordic.sv:503``, ``round_zero_q`` loaded only when
+       ``normalize_valid`` is low
+     - caught by ``azimuth_wrap``
+     - The zero flag then comes from the cycle before the conversion, which
+       for the two wraps that follow a vectoring is the angle in z format.
+       An azimuth below 2^-31 rad is 0 there, so the wrap returns +0 in
+       place of the azimuth, and the estimate of the x-axis target changes.
+   * - ``config_crossing.sv:110``, ``~ack_q`` stuck at 1 in
+       ``cfg_request_o``
+     - caught by ``cycles``
+     - The request stays high after the apply, until the APB side has seen
+       the acknowledge and the fall of ``request_q`` has crossed back. The
+       sequencer applies the snapshot again and again and takes no word
+       meanwhile, so the word offered after the commit takes 2,189 cycles
+       against 2,184.
+   * - ``rsqrt_seed.sv:86``, ``exponent == 8'hFF`` stuck at 0 in
+       ``seed_nan``
+     - survives, equivalent
+     - A NaN operand gets a zero seed in place of NaN. Every seed is refined
+       by Newton steps whose first product takes the same operand (1 - v s
+       for the reciprocal, x s for the inverse root), so the refined value
+       is NaN with either seed.
+   * - ``cordic.sv:443``, ``second_angle_q`` stuck at 1
+     - survives, equivalent
+     - The flag only turns a packed -pi into +pi. The second result is the
+       angle of a vectoring (flag already 1), the sine of a rotation, whose
+       magnitude stays near 1 or below, or the +0 of a wrap, which is a
+       special value and bypasses the packing.
+   * - ``cordic.sv:97``, interval count stuck at 1 in ``start``
+     - survives, equivalent
+     - ``start`` differs only when ``valid_i`` comes while ``busy_q`` is high.
+       The program issues its seven cordic operations at slots 279, 492,
+       567, 666, 849, 1,231 and 1,449 of 2,158, at least 75 cycles apart, and
+       the last one is done long before the record ends and the unit's clock
+       gate closes. A core reset clears ``busy_q`` in both.
+   * - ``operand_bank.sv:40``, ``wb2_en_q`` of lane 2 without reset
+     - survives, equivalent
+     - In functional mode the core reset is released through its
+       synchronizer, so it spans a ``clk`` edge at which ``wb2_en_q`` takes
+       the held-low ``wb1_en_q``. Only with ``test_mode`` high and an
+       ``rst_n`` pulse between two edges can a writeback finish, and it then
+       writes a word of a track that the reset has left uninitialised, whose
+       initialisation rewrites all 64 words before any update reads them.
+
+The four survivors stay as listed misses. No test at the ports can catch
+them, because no input sequence that the interface allows changes an output.

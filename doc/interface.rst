@@ -35,7 +35,7 @@ Port                 Dir   Width  Clock     Function
 ``scan_en``          in    1      static    scan shift enable, 0 in functional mode
 ``test_mode``        in    1      static    test mode, 0 in functional mode
 ``scan_in``          in    8      shift     scan chain inputs
-``scan_out``         out   8      shift     scan chain outputs
+``scan_out``         out   8      shift     scan chain outputs, bits 0 to 6 on ``clk``, bit 7 on ``pclk``
 ===================  ====  =====  ========  ===========================================
 
 Both streams follow the usual valid/ready rule. A transfer happens on a rising

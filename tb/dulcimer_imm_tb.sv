@@ -249,11 +249,13 @@ module dulcimer_imm_tb;
   always @(posedge clk) clk_edge_time = $realtime;
   always @(posedge pclk) pclk_edge_time = $realtime;
 
-  always @(detection_ready, track_valid, track_data, scan_out) begin
+  // Chains 0 to 6 end on clk flops and chain 7 on pclk flops, whose last stage shows at its
+  // scan output in functional mode too.
+  always @(detection_ready, track_valid, track_data, scan_out[6:0]) begin
     if (started && rst_n && $realtime != clk_edge_time) fail("a clk-side output changed between clock edges");
   end
 
-  always @(apb_pready, apb_pslverr, apb_prdata) begin
+  always @(apb_pready, apb_pslverr, apb_prdata, scan_out[7]) begin
     if (apb_x_armed && presetn && $realtime != pclk_edge_time) fail("an APB output changed between clock edges");
   end
 

@@ -104,7 +104,7 @@ module sequencer
   end
 
   // PER-TRACK STATE
-  logic       initialised_q [TRACKS];
+  logic [TRACKS-1:0] initialised_q;
   logic [3:0] last_tag_q    [TRACKS];
   logic [4:0] track_q;
 
@@ -538,10 +538,8 @@ module sequencer
       init_count_q    <= '0;
       wait_q          <= '0;
       beat_q          <= '0;
-      for (int track = 0; track < TRACKS; track++) begin
-        initialised_q[track] <= 1'b0;
-        last_tag_q[track]    <= 4'd0;
-      end
+      initialised_q   <= '0;
+      for (int track = 0; track < TRACKS; track++) last_tag_q[track] <= 4'd0;
       for (int field = 0; field < RECORD_FIELDS; field++) fields_q[field] <= '0;
     end else begin
       case (state_q)

@@ -9,7 +9,8 @@ foreach name $memories { read_liberty $memory_lib($name,slow) }
 read_lef $cell_tech_lef
 read_lef {*}$cell_lefs
 foreach name $memories { read_lef $memory_lef($name) }
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+# and2_0 breaks npc.2 against the cells that abut it in the next row.
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 
 # DESIGN RULES

@@ -76,6 +76,11 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
 
 # REPAIR AND LEGALIZATION
 drop_regions
+
+# PORT BUFFERS
+# Every timed port meets a buffer beside its pin. Ports under case analysis and the clocks
+# are left out; the scan enable already meets the root of its own buffer tree.
+buffer_ports -inputs -outputs
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

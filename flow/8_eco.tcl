@@ -19,20 +19,48 @@ proc worst_slack {side} {
     }
     return $worst
 }
+
+# Case analysis holds the scan enable and test mode constant in each mode, and the timer then
+# gives their trees no slew. Their nets switch in some mode, so limits are checked and repaired
+# with the pins free.
+proc free_mode_pins {} {
+    global mode_constraints mode_pins
+    foreach {mode file} $mode_constraints {
+        set_mode $mode
+        unset_case_analysis [get_ports $mode_pins]
+    }
+}
+proc hold_mode_pins {} {
+    global mode_pin_values mode_pins
+    foreach {mode value} $mode_pin_values {
+        set_mode $mode
+        set_case_analysis $value [get_ports $mode_pins]
+    }
+}
 proc limit_violations {} {
+    free_mode_pins
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    hold_mode_pins
     return [regexp -all -line {\(VIOLATED\)} $text]
 }
+set modes [llength [get_modes]]
 set setup [worst_slack max]
 set hold [worst_slack min]
 set limits [limit_violations]
 set antennas [check_antennas]
+if {[llength [get_modes]] != $modes} { stage_fail "the mode pins made a new mode" }
 puts [format "FLOW-ECO before: setup %.3f ns, hold %.3f ns, %d limit violations, %d antenna nets" $setup $hold $limits $antennas]
 
-if {$setup < 0 || $hold < 0 || $limits || $antennas} {
-    # ROUND
-    # Fillers come out, the repairs run on the extracted wires, and only the nets whose pins
-    # changed or moved are routed again.
+# ROUNDS
+# Fillers come out, the repairs run on the extracted wires, and only the nets whose pins
+# changed or moved are routed again. Slew and load are repaired with a margin, since the
+# sign-off extraction gives the vias their resistance and reads a little slower.
+set design_options [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
+set eco_hook [flow_input ECO_HOOK ""]
+if {$eco_hook ne ""} { source $eco_hook }
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    if {!($setup < 0 || $hold < 0 || $limits || $antennas)} break
+
     remove_fillers
     set unchanged [dict create]
     foreach inst [$block getInsts] {
@@ -40,13 +68,14 @@ if {$setup < 0 || $hold < 0 || $limits || $antennas} {
         dict set unchanged [$inst getName] [list [[$inst getMaster] getName] $x $y]
     }
     global_route -start_incremental
-    set design_options {}
-    set eco_hook [flow_input ECO_HOOK ""]
-    if {$eco_hook ne ""} { source $eco_hook }
-    if {$limits} { repair_design {*}$design_options }
+    if {$limits} {
+        free_mode_pins
+        repair_design {*}$design_options
+        hold_mode_pins
+    }
     if {$setup < 0} { repair_timing -setup -skip_pin_swap }
     if {$hold < 0} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share }
-        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     set touched 0
     foreach inst [$block getInsts] {
@@ -61,18 +90,24 @@ if {$setup < 0 || $hold < 0 || $limits || $antennas} {
         }
     }
     global_route -end_incremental
-    puts "FLOW-ECO $touched nets routed again"
+    puts "FLOW-ECO round $round: $touched nets routed again"
 
     repair_antennas $diode_master -ratio_margin $antenna_margin
-        detailed_placement
+    detailed_placement
     detailed_route -output_drc $flow_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
     set markers [detailed_route_num_drvs]
     if {$markers > 0} { stage_fail "the ECO route leaves $markers markers" }
     filler_placement $filler_masters
     check_supply_pins
     if {[catch {check_placement -verbose} message]} { stage_fail "the placement is not legal: $message" }
-} else {
-    puts "FLOW-ECO nothing to repair"
+
+    extract_scenes $flow_dir/8_eco_round$round
+    set setup [worst_slack max]
+    set hold [worst_slack min]
+    set limits [limit_violations]
+    set antennas [check_antennas]
+    puts [format "FLOW-ECO round %d: setup %.3f ns, hold %.3f ns, %d limit violations, %d antenna nets" \
+              $round $setup $hold $limits $antennas]
 }
 
 # VIEWS

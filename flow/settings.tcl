@@ -132,11 +132,14 @@ set sync_first_stages {*stage1_q*}
 set place_density 0.50
 set density_limit 0.56
 set density_bin 50.0
-set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# and2_0 breaks npc.2 against the cells that abut it in the next row.
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # CLOCK TREE
 set corners {slow fast}
 set mode_constraints [list func $sdc_file shift [flow_input SHIFT_SDC constraints/shift.sdc]]
+set mode_pins {scan_en test_mode}                  ;# held by case analysis in each mode
+set mode_pin_values {func 0 shift 1}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.15
@@ -159,3 +162,8 @@ set antenna_margin 30
 # FINISH
 set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set physical_masters [concat $tap_master $filler_masters]
+
+# ECO
+set eco_rounds 3
+set eco_slew_margin 10
+set eco_cap_margin 10

@@ -9,6 +9,27 @@ read_db $flow_dir/8_eco.odb
 # ABSTRACT
 if {$view eq "lef"} {
     write_abstract_lef $handoff_dir/$design.lef
+
+    # PIN FILE
+    # One line a pin: the centre of its shape and the die edge it stands on.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set pins [open $handoff_dir/${design}_pins.csv w]
+    puts $pins "port,direction,layer,edge,x_um,y_um"
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+        foreach bpin [$bterm getBPins] {
+            set box [lindex [$bpin getBoxes] 0]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set gaps [dict create west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                          south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+            set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+            puts $pins [format "%s,%s,%s,%s,%.3f,%.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
+                [[$box getTechLayer] getName] $edge [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+    close $pins
     exit 0
 }
 

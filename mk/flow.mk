@@ -132,7 +132,7 @@ $(FLOW_DIR)/8_eco.png: $(FLOW_DIR)/8_eco.def flow/picture.tcl
 # cells, which would count into every arc of the model.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow fast
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .lef .v) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .lef .v _pins.csv) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
     $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
 
@@ -152,7 +152,7 @@ $(HANDOFF_DIR)/model.sdc: $(FLOW_SDC)
 	@mkdir -p $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/8_eco.odb flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.csv &: $(FLOW_DIR)/8_eco.odb flow/handoff.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 \
 	    || $(call flow_log,$(HANDOFF_DIR)/lef.log)

@@ -1,0 +1,303 @@
+Dulcimer-IMM integration
+========================
+
+Dulcimer-IMM is a flat hard block, ``dulcimer_imm``, of 2,760 x 1,380 um in
+sky130hd, long edge east-west. It holds its eight operand SRAMs, its clock
+trees and its scan chains, and the parent sees only its ports. Signal pins sit
+on the north and west edges, and supply enters at the ends of the met5 straps
+on the west and east edges. The core runs on ``clk`` at 80 MHz and the APB
+registers on ``pclk`` at 25 MHz, asynchronous to each other.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into build/handoff/ from the ECO stage of
+the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``dulcimer_imm.gds``
+     - layout of the routed block, with the kit's standard-cell and SRAM
+       layouts merged in
+   * - ``dulcimer_imm.lef``
+     - abstract: outline, pins and obstructions
+   * - ``dulcimer_imm.v``
+     - routed netlist
+   * - ``dulcimer_imm_slow.lib``
+     - timing model at ss_100C_1v60
+   * - ``dulcimer_imm_fast.lib``
+     - timing model at ff_n40C_1v95
+   * - ``dulcimer_imm_slow.spef``, ``dulcimer_imm_fast.spef``
+     - parasitics of the routed block, extracted with the kit's maximum and
+       minimum rules
+   * - ``func.sdc``, ``shift.sdc``
+     - the block's constraints of the functional and the scan shift mode
+   * - ``dulcimer_imm_pins.csv``
+     - one line a pin: port, direction, layer, edge, x_um, y_um
+
+Each timing model is written in a session of its own, which reads only that
+corner's libraries, so the model holds that corner's delays alone. The models
+are made from the functional constraints with propagated clocks and without
+the driving cells, which would otherwise count into every arc. They cover the
+functional mode only.
+
+The pin file gives the centre of every pin shape in um and the die edge it
+stands on. ``VDD`` and ``VSS`` have one line at each end of every met5 strap.
+
+Outline and pins
+----------------
+
+The die is 2,760 x 1,380 um (floorplan note, Outline). Signal pins are on met2
+along the north edge and on met3 along the west edge, and the east and south
+edges carry none (floorplan note, Pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, west to east or north to south
+     - Start (um)
+     - Pitch (um)
+   * - north
+     - met2
+     - ``detection_data[0]`` to ``[127]``, ``detection_valid``,
+       ``detection_ready``
+     - x 20.0
+     - 2.76
+   * - north
+     - met2
+     - ``track_data[0]`` to ``[127]``, ``track_valid``, ``track_ready``
+     - ends at x 2,740
+     - 2.76
+   * - west
+     - met3
+     - ``clk``, ``rst_n``
+     - y 1,152.3
+     - 5.44
+   * - west
+     - met3
+     - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
+     - y 1,112.1
+     - 5.44
+   * - west
+     - met3
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``,
+       ``apb_pready``, ``apb_pslverr``
+     - y 460
+     - 5.44
+   * - west and east
+     - met5
+     - ``VDD``, ``VSS``
+     - both ends of every met5 strap
+     - 27.2 for each net
+
+The detection pins span x 20 to 376 um and the track pins x 2,384 to
+2,740 um. Each stream has bit 0 at its west end, to match the detection
+engine to the north. The ports and their behaviour are those of the interface
+note, Ports. Every port is registered inside the block, and no combinational
+path runs from an input to an output.
+
+Supply
+------
+
+The supply nets are ``VDD`` and ``VSS``. The grid has met1 rails on the rows,
+met4 vertical straps (1.6 um wide, 27.14 um pitch) and met5 horizontal straps
+(3.2 um wide, 27.2 um pitch) that run from die edge to die edge, over the
+macros too (floorplan note, Power grid). Every met5 strap ends in a supply
+pin 4 um long at the west and at the east die edge. The parent's ring must
+meet the straps there, on both edges, because the drop analysis of this level
+feeds only those pins.
+
+The macros' ``vccd1`` and ``vssd1`` are tied to ``VDD`` and ``VSS`` inside
+the block, where the met5 straps join their met4 pins through a macro grid.
+The block has no supply pins besides the strap ends.
+
+The drop limit of this level is 3% per rail at tt_025C_1v80, with each SRAM
+at 8 mW. The drop in the parent's ring and the package comes on top
+(specification, Budgets). The floorplan note estimates 64 mW for the SRAMs and
+80 mW for the logic.
+
+Layers
+------
+
+The block routes its signals on met1 to met4, and met5 carries supply only
+(floorplan note, Power grid). The parent therefore routes no signal over the
+block on met1 to met4. On met5 the block holds nothing but its supply straps,
+so a parent signal may cross the block on met5 only where it avoids them.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Registers
+   * - ``clk``
+     - 12.5 ns (80 MHz)
+     - 50 ns
+     - core, banks, stream buffers, core side of the crossing
+   * - ``pclk``
+     - 40 ns (25 MHz)
+     - 50 ns
+     - APB registers, APB side of the crossing
+
+``clk`` and ``pclk`` are asynchronous. The only signals between them cross
+inside the block through the configuration crossing and its synchronizers,
+and the constraints bound those paths by a maximum delay of one ``clk`` period
+(crossing note, Design). The parent may treat the two clocks as unrelated. In scan shift both clocks run at 50 ns, and the tester may skew one
+against the other.
+
+Both clocks have their own tree inside the block. The ``clk`` tree balances
+the registers, the clock gates and the macros' clock pins together (floorplan
+note, Clocks). The sign-off uses 0.4 ns of setup uncertainty and 50 ps of hold
+uncertainty on every clock in every mode, with a 5% derate on cells and nets
+and 10% on the macros.
+
+Port budgets
+------------
+
+Each budget is the delay that the parent may spend outside the block,
+counted from the mean arrival of the port's clock at the block's registers
+once the tree is built. The minimum is 0 ns on every port, in both
+directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional (ns)
+     - Shift (ns)
+   * - ``detection_valid``, ``detection_data``, ``detection_ready``
+     - clk
+     - 5.0
+     - 20.0
+   * - ``track_valid``, ``track_data``, ``track_ready``
+     - clk
+     - 5.6
+     - 20.0
+   * - ``apb_*``
+     - pclk
+     - 16.0
+     - 20.0
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - clk
+     - 5.0
+     - 20.0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - pclk
+     - 16.0
+     - 20.0
+   * - ``rst_n``
+     - clk
+     - 5.0, and the block's registers within 12.5
+     - 20.0, and the block's registers within 50
+   * - ``presetn``
+     - pclk
+     - 16.0, and the block's registers within 40
+     - 20.0, and the block's registers within 50
+   * - ``scan_en``, ``test_mode``
+     - static
+     - held at 0
+     - held at 1
+
+The two SDC files take the mean arrival from ``at_mean_arrival``, a procedure
+of the sign-off command that they source, so a parent timer that reads them
+needs that procedure as well.
+
+The block is timed with ``sky130_fd_sc_hd__clkbuf_4`` driving ``clk`` and
+``pclk``, ``sky130_fd_sc_hd__buf_2`` driving every other input, and 20 fF on
+every output. The timing models leave the drivers out, so the parent's timer
+adds the delay of its own drivers.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are active low,
+asserted asynchronously and released through a synchronizer on their own
+clock, and either may be asserted alone at any time. Removal is not checked
+at the pins, because the release is synchronized inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports while in reset
+     - After release
+   * - ``rst_n``
+     - ``detection_ready`` and ``track_valid`` low. Beats held in the track
+       buffer are lost, every track becomes uninitialised and the core
+       configuration returns to its reset values.
+     - No detection is taken until the first commit after the reset has
+       been applied (STATUS.core_ready). The APB side refuses commits while
+       it sees the core in reset.
+   * - ``presetn``
+     - ``apb_pready`` low. The working registers, ``pending`` and the
+       generation clear. The core goes on with the configuration it holds.
+     - The APB side leaves reset two ``pclk`` cycles after ``presetn``
+       rises, so a transfer started at once sees at most two wait states.
+
+The full rules are in the interface note, Resets. With ``test_mode`` high the
+reset pins bypass their synchronizers and drive the clears of their domain
+directly.
+
+Scan
+----
+
+Every flop is a scan flop, stitched into 8 chains: chains 0 to 6 on ``clk``
+and chain 7 on ``pclk``, chain i from ``scan_in[i]`` to ``scan_out[i]``. No
+chain mixes clocks. ``scan_out[7]`` follows a ``pclk`` flop, so it is timed
+against ``pclk`` like the APB outputs. In functional mode ``scan_en`` and
+``test_mode`` are static and 0.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - Port
+     - Value
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``rst_n``, ``presetn``
+     - 1 for the whole shift, or the chains lose their contents
+   * - ``clk``, ``pclk``
+     - 50 ns
+   * - other inputs
+     - 0
+
+The chains are cut by place, so their lengths change with every placement.
+The flow writes the order of every chain, with its clock and length, into
+build/flow/3_scan_chains.txt beside the scan checkpoint, and the lengths of a
+layout are those of the order file of its own flow run. That file is not among
+the views that ``make handoff`` writes. The flush simulation of the placed
+and the clock tree netlists shows that the chains shift (scan note, Results).
+The routed netlist has not been run through it, and capture and ATPG are not
+covered (scan note, Not covered).
+
+SRAM timing views
+-----------------
+
+The ``sky130_sram_1kbyte_1rw1r_32x256_8`` macro has a typical Liberty view
+only. At the slow and fast corners we use views whose timing tables are the
+typical ones scaled by the mean typical-to-corner ratio of the kit's buffer
+and flop arcs, with hold and removal checks kept at no less than their typical
+value. On top of that the macros take a 10% derate. All figures on macro paths
+are therefore estimates (specification, Memories and sizing). On the
+installed kit the technology set-up at commit ``6996163`` logs a ratio of
+1.7879 to the slow and 0.6506 to the fast corner.
+
+The kit's 0.04 ns transition limit on the macro's address and mask pins,
+which no cell meets, is held to the block's 1.0 ns limit instead and is
+listed with its reason in the sign-off configuration.
+
+Open items
+----------
+
+The README lists what is not signed off yet.

@@ -127,12 +127,21 @@ $(FLOW_DIR)/8_eco.png: $(FLOW_DIR)/8_eco.def flow/picture.tcl
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_routed.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/picture_routed.log; exit 1; }
 
+# README PICTURE
+# A small copy of the routed picture for the README, reduced to 64 colours.
+.PHONY: readme-picture
+readme-picture: $(FLOW_DIR)/8_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$(FLOW_DIR)/8_eco_small.png PICTURE_WIDTH=800 FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/picture_small.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/picture_small.log; exit 1; }
+	convert $(FLOW_DIR)/8_eco_small.png -colors 64 PNG8:runs/layout.png
+
 # HAND-OFF VIEWS
 # Timing models are written one corner a session, from the functional SDC without its driving
 # cells, which would count into every arc of the model.
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow fast
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .lef .v _pins.csv) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .lef .v _pins.csv _scan_chains.txt) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
     $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
 
@@ -141,6 +150,10 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.gds
 	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/8_eco.v
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(FLOW_DIR)/3_scan_chains.txt
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 

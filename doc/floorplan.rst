@@ -415,7 +415,8 @@ Floorplan check
 ---------------
 
 ``scripts/check_floorplan.tcl`` runs in CI on the design after global
-placement, and by hand on any later database or DEF. It fails when any of
+placement, in ``make signoff`` on the routed database (``make
+check-routed``), and by hand on any other database or DEF. It fails when any of
 these does not hold:
 
 .. list-table::
@@ -440,7 +441,9 @@ these does not hold:
        ``pclk``, one clock each, no chain ending on a first stage, every scan
        flop on a chain
    * - layers
-     - signals on met1 to met4 in the settings, the database and the wiring,
-       met5 for supply only
+     - signals on met1 to met4 in the settings, the database and every wire
+       and via of a routed database, met5 for supply only
    * - density
-     - band and west region each at or below 56% (worst 50 um bin reported)
+     - band and west region each at or below 56% (worst 50 um bin reported),
+       before the clock tree; a database with a tree is not judged, and the
+       line says so

@@ -65,6 +65,18 @@ $(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/check_floorplan.sha256
 	    exit $$status
 	touch $@
 
+# ROUTED CHECK
+# The floorplan check on the ECO stage's database: pins, macros, channels, wires and chains as
+# routed. Density is judged before the clock tree only.
+$(FLOW_DIR)/check_routed.pass: $(FLOW_DIR)/8_eco.odb scripts/check_floorplan.tcl flow/density.tcl $(FLOW_COMMON)
+	CHECK_INPUT=$< $(FLOW_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_routed.log 2>&1 \
+	    && status=0 || status=$$?; grep -h '^CHECK' $(FLOW_DIR)/check_routed.log || tail -20 $(FLOW_DIR)/check_routed.log; \
+	    exit $$status
+	touch $@
+
+.PHONY: check-routed
+check-routed: $(FLOW_DIR)/check_routed.pass
+
 # PICTURE
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 	FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \

@@ -197,12 +197,23 @@ foreach net [$block getNets] {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
-                lappend faults "[$net getName] above met4"
-                break
-            }
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                            $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            continue
+        }
+        if {[$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
+            lappend faults "[$net getName] on [$layer getName]"
+            break
         }
     }
 }
@@ -285,7 +296,15 @@ result scan [expr {![llength $faults]}] [format "%s; %s" \
 
 # DENSITY
 # The limit holds for the band and the west region as a whole, as the budget counts it; the map
-# and the worst bin show where placement is locally denser.
+# and the worst bin show where placement is locally denser. It holds before the clock tree, so a
+# database with a built tree is not judged, and the line says so.
+set tree_built 0
+foreach inst [$block getInsts] {
+    if {[string match "clkbuf_*" [$inst getName]]} { set tree_built 1; break }
+}
+if {$tree_built} {
+    puts [format "CHECK %-12s %s  %s" density SKIP "not judged: the database has a clock tree, and the limit holds before it"]
+} else {
 set placed_band_bottom [um [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]]
 set placed_west_region_east [um [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]]
 set regions [density_map $block [file rootname $design_file]_check_density.txt $density_bin $density_limit \
@@ -299,6 +318,7 @@ dict for {region values} $regions {
     if {$mean > $density_limit} { lappend faults "$region above [expr {round(100 * $density_limit)}]%" }
 }
 result density [expr {![llength $faults]}] "[join [concat $faults $figures] {; }], $density_bin um bins"
+}
 
 if {$failures} {
     puts "CHECK floorplan: $failures checks failed"

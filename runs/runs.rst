@@ -1,0 +1,117 @@
+Runs
+====
+
+One row a run that decided something. Timing is at ss_100C_1v60 (setup) and
+ff_n40C_1v95 (hold) unless the stage is placement, where the flow reads the
+slow corner with ideal clocks. Overflow counts congested gcells of the global
+route, DRC the sign-off deck's markers (or the router's, where marked). Area
+is standard-cell area as placed, or as sign-off reports it for routed runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 9 6 8 8 10 10 12
+
+   * - Run
+     - Commit
+     - Outline (um)
+     - Stage reached
+     - WNS (ns)
+     - TNS
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first netlist, three heights
+     - ``de81876``
+     - 2,320 x 1,160 to 2,580 x 1,290
+     - global placement
+     - +0.613 to +0.899
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 736,000
+     - first placement
+   * - pre-freeze netlist
+     - ``2765256`` (not clean)
+     - 2,660 x 1,330
+     - ECO, GDS
+     - +1.21
+     - 0
+     - +0.108
+     - 0
+     - 0 (router)
+     - n/a
+     - first routed layout
+   * - frozen netlist, CI
+     - ``f462996``
+     - 2,660 x 1,330
+     - placement
+     - -0.988
+     - -2.68
+     - n/a
+     - n/a
+     - n/a
+     - 854,400
+     - this table; band 61.2%, floorplan check failed
+   * - frozen netlist, new outline
+     - ``82dd2a6``
+     - 2,760 x 1,380
+     - placement
+     - +0.762
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 854,800
+     - band 54.0%, west 49.7%
+   * - first sign-off
+     - ``ab03be1``
+     - 2,760 x 1,380
+     - sign-off, FAIL
+     - +0.814
+     - 0
+     - +0.113
+     - 0
+     - 6
+     - 995,720
+     - first complete sign-off
+   * - antenna fix
+     - ``a4aea0b``
+     - 2,760 x 1,380
+     - ECO, GDS
+     - +0.710 (flow)
+     - 0
+     - +0.120
+     - 0
+     - 0 (router)
+     - n/a
+     - first complete sign-off
+   * - second sign-off
+     - ``6996163``
+     - 2,760 x 1,380
+     - sign-off, PASS
+     - +0.298
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 987,277
+     - first complete sign-off
+
+The placed slack of the layout that passed sign-off was -0.139 ns (TNS -0.139
+ns) before the clock tree, within the bound of -0.625 ns, on the path from
+``u_return_path.stage_q[3]`` to ``u_sequencer.below_q`` (the same path gave
++0.762 ns before ``and2_0`` was left out and the ports were buffered). Repair
+after the tree closed it.
+
+Files
+-----
+
+- ``signoff.csv`` holds the figures of the recorded sign-off run, written by
+  ``signoff run --record``.
+- ``layout.png`` is the routed block of the passing run, made by ``make
+  readme-picture``.
+- ``place_first.png`` and ``route_first.png`` show the layouts of the first
+  placement and the first routed layout.

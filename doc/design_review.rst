@@ -38,8 +38,9 @@ Findings
      - A channel on both sides of every column, at least 20 um east of column
        3. Read-address traffic uses the channel east of its column and
        writeback the channel west of it.
-     - Floorplan check (channel widths) on the placed run. Opens on macro
-       pins are judged by the routed run, which is not made yet.
+     - Floorplan check (channel widths) on the placed and routed runs, and
+       the sign-off of the routed block (no open, every macro pin connected,
+       LVS clean; record of the first complete sign-off).
    * - R3
      - Writeback to the south row travels about 900 um and to the north row a
        few microns, so a layout-driven schedule gives different cycle counts
@@ -104,14 +105,18 @@ Findings
      - The outline is derived from the first synthesis, with the shared units
        at the west end of a full-width band and only the APB, crossing,
        reset and detection buffer logic in a narrow west strip.
-     - Floorplan note (outline derivation) and the placed run.
+     - Floorplan note (outline derivation) and the placed runs (table of
+       runs): west region at 49.5% in the layout that passed sign-off.
    * - R10
      - Street and channels hold few cells, so band and west region end at 62%
        before and 70 to 76% after the tree, where 74% did not route.
      - serious
      - Band and strip at or below 56% before the tree; street and south
        channel used for the bank datapath.
-     - Density map of the placed run, held by the floorplan check.
+     - Density map of the placed run, held by the floorplan check in CI. On
+       the frozen netlist the check failed at 61.2% in the band, which set
+       the outline of 2,760 x 1,380 um; the layout that passed sign-off
+       placed at 54.0% (band) and 49.5% (west region).
    * - R11
      - With a 7,000-cell PE, "nearest 40,000 cells" picks N_PE = 3, which
        gives nine macros and breaks the floorplan and the 800-cycle update.
@@ -119,8 +124,8 @@ Findings
      - The size is eight macros and about 40,000 cells together. N_PE stays 4
        unless its count falls outside 30,000 to 50,000 cells.
      - First synthesis, cell count by unit (synthesis record in runs/). It
-       gave 53,766 cells; N_PE stays 4 because 3 and 5 need nine and ten
-       macros (specification, Units).
+       gave 53,766 cells, and the signed-off netlist has 63,843; N_PE stays
+       4 because 3 and 5 need nine and ten macros (specification, Units).
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

@@ -70,10 +70,11 @@ the track buffer and the return path used under a third of it.
 We take H = 1,380 um, the first height on a 10 um step that holds 54%: the
 outline is 2,760 x 1,380 um (3,808,800 um2). Its starting utilization is
 38.2% (854,800 um2 over 2,237,834 um2 of core less macros, floorplan check of
-the placed run in the record of the signed-off layout), below the formula's
+the placed run of commit ``82dd2a6``), below the formula's
 46% because the channels and the street take area that holds few cells, and
 because the PE regions, not the die as a whole, set the height. The placed
-band came to 54.0% and the west region to 49.7%.
+band came to 54.0% and the west region to 49.7% in that run, and to 54.0%
+and 49.5% in the layout that passed sign-off (table of runs).
 
 .. list-table:: Vertical stack, south to north
    :header-rows: 1

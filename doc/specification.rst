@@ -109,25 +109,24 @@ eight macros and about 40,000 cells together, and N_PE = 3 would need nine
 macros and N_PE = 5 ten, so no other value comes nearer to it. The locked
 ceiling of 80,000 cells holds.
 
-The netlist of the frozen RTL with the change after freeze (RTL freeze below)
-counts 64,454 cells, 16,759 of them registers, and 2,274,601 um2 with the
-macros (748,913 um2 of standard cells before the scan flops, with the macros
-taken at their drawn area):
+The netlist of the frozen RTL with the changes after freeze (RTL freeze
+below) counts 63,843 standard cells and the eight macros, 16,759 of the cells
+registers, and 747,552 um2 of standard cells before the scan flops:
 
 ====================  ========  ===========  ==========  ===========
 Unit                  Budget    Cells        Registers   Area (um2)
 ====================  ========  ===========  ==========  ===========
-PE (4)                26,000    34,917       8,372       411,955
-cordic                3,000     3,683        405         31,004
-rsqrt_seed            1,000     797          90          5,629
-mixing_unit           3,000     5,898        612         46,641
-sequencer             2,500     9,990        1,909       97,361
-banks (4)             2,400     1,422        1,228       26,266
-stream buffers        2,000     2,173        866         33,780
-APB and crossing      2,000     5,107        3,084       89,421
-return path           (array)   330          193         6,038
-clock gates, top      ..        137          0           818
-total                 41,900    64,454       16,759      748,913
+PE (4)                26,000    34,935       8,372       412,882
+cordic                3,000     3,710        405         31,116
+rsqrt_seed            1,000     807          90          5,643
+mixing_unit           3,000     5,390        612         45,668
+sequencer             2,500     9,967        1,909       97,132
+banks (4)             2,400     1,413        1,228       26,235
+stream buffers        2,000     2,160        866         33,675
+APB and crossing      2,000     5,000        3,084       88,400
+return path           (array)   333          193         6,078
+clock gates, top      ..        128          0           723
+total                 41,900    63,843       16,759      747,552
 ====================  ========  ===========  ==========  ===========
 
 The figures are those of ``flow/count_cells.tcl`` on the synthesized netlist
@@ -309,7 +308,8 @@ in its commit, the report, review finding or failing test that asks for it.
 
 The outline is fixed from the frozen netlist. At the floorplan it holds
 854,800 um2 of standard cells with scan flops and without taps (64,454 cells
-as synthesized), and the eight macros take 1,525,688 um2. At 46% starting
+as synthesized before the changes after freeze, 63,843 after them), and the
+eight macros take 1,525,688 um2. At 46% starting
 utilization the plan's formula gives a core height of
 sqrt((1,525,688 + 854,800 / 0.46) / 2) = 1,300 um, to which the channels'
 and the band's needs are added: the street and the channels hold only the
@@ -318,7 +318,7 @@ floorplan note derives the height from the PE regions of a placed run. The
 die is 2,760 x 1,380 um (3,808,800 um2), long edge east-west, with column
 channels of 88.8 um. Its starting utilization is 38.2% (854,800 um2 over
 2,237,834 um2 of core less macros), and the placed band and west region stand
-at 54.0% and 49.7%. The figures come from the runs recorded with the
+at 54.0% and 49.5%. The figures come from the runs recorded with the
 signed-off layout.
 
 The freeze first fixed 2,620 x 1,310 um from the formula alone. That outline
@@ -340,3 +340,10 @@ Changes after freeze
        ns, return path to ``u_sequencer.abs_below_q``, beyond the 5% bound
      - the placed netlist of the frozen RTL proven equivalent to the changed
        RTL; bench, coverage and mutant runs pass; placed slack +0.762 ns
+   * - The sequencer's track-initialised flags are a packed vector in place
+       of an unpacked array (commit ``291c291``)
+     - sign-off rtl check of the routed block: 34 registers' next states
+       reported different from the RTL
+     - the routed netlist of the previous RTL proven equivalent to the
+       changed RTL; bench, coverage and mutant runs pass; the rtl check
+       passes

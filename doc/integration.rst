@@ -37,6 +37,9 @@ the routed block.
      - the block's constraints of the functional and the scan shift mode
    * - ``dulcimer_imm_pins.csv``
      - one line a pin: port, direction, layer, edge, x_um, y_um
+   * - ``dulcimer_imm_scan_chains.txt``
+     - scan order: each chain's clock, length and flops from ``scan_in`` to
+       ``scan_out``
 
 Each timing model is written in a session of its own, which reads only that
 corner's libraries, so the model holds that corner's delays alone. The models
@@ -119,8 +122,10 @@ The block has no supply pins besides the strap ends.
 
 The drop limit of this level is 3% per rail at tt_025C_1v80, with each SRAM
 at 8 mW. The drop in the parent's ring and the package comes on top
-(specification, Budgets). The floorplan note estimates 64 mW for the SRAMs and
-80 mW for the logic.
+(specification, Budgets). The sign-off of the routed block measured 184.9 mW
+on the workload at tt_025C_1v80, with the SRAMs at 8 mW each, and a drop of
+0.363% on VDD and 0.354% on VSS. Both are estimates, since the SRAMs'
+power is assumed.
 
 Layers
 ------
@@ -273,13 +278,13 @@ against ``pclk`` like the APB outputs. In functional mode ``scan_en`` and
      - 0
 
 The chains are cut by place, so their lengths change with every placement.
-The flow writes the order of every chain, with its clock and length, into
-build/flow/3_scan_chains.txt beside the scan checkpoint, and the lengths of a
-layout are those of the order file of its own flow run. That file is not among
-the views that ``make handoff`` writes. The flush simulation of the placed
-and the clock tree netlists shows that the chains shift (scan note, Results).
-The routed netlist has not been run through it, and capture and ATPG are not
-covered (scan note, Not covered).
+The flow writes the order of every chain, with its clock and length, beside
+the scan checkpoint, and ``make handoff`` copies it as
+``dulcimer_imm_scan_chains.txt``. In the layout that passed sign-off the
+chains on ``clk`` hold 2,099 flops each and the chain on ``pclk`` 2,066. The
+flush simulation of the routed netlist shifted a marker through every chain
+in exactly its length (record of the first complete sign-off). Capture and
+ATPG are not covered (scan note, Not covered).
 
 SRAM timing views
 -----------------

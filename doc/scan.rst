@@ -12,7 +12,7 @@ follows the flops' places.
 Chains
 ------
 
-The figures are from the placed netlist ``build/flow/4_place.v`` (sha256
+The figures are from an earlier placed netlist ``build/flow/4_place.v`` (sha256
 ``8123315c557c9359``), with 14,639 scan flops: 12,573 on ``clk`` and 2,066
 on ``pclk``.
 
@@ -102,6 +102,7 @@ Netlist                  Result     Figures
 ``4_place.v``, seed 1    pass       8 of 8 chains, 0 bits wrong, 6.9 s
 ``4_place.v``, seed 2    pass       8 of 8 chains, 0 bits wrong
 ``5_cts.v``, seed 1      pass       8 of 8 chains, 0 bits wrong, 6.0 s
+``8_eco.v``, routed      pass       8 of 8 chains, 0 bits wrong
 =======================  =========  ======================================
 
 ``5_cts.v`` was written with ``write_verilog`` from the clock tree checkpoint
@@ -150,6 +151,7 @@ Not covered
   ``scan_en`` tree's delay, are left to the timing of the shift mode.
 - Two states only. An unknown value on a chain shows as a wrong bit at best.
 - The SRAM macros are not in the chains, so the flush does not test them.
-- The routed netlist has not been run yet. It runs with
-  ``make scan-flush SCAN_NETLIST=build/flow/6_final.v`` once the flow writes
-  it.
+- The routed netlist of the layout that passed sign-off (commit
+  ``6996163``, 16,759 scan flops) flushed with chains of 2,099 on ``clk``
+  and 2,066 on ``pclk``. The table of chains above is of an earlier,
+  smaller netlist. ``make signoff`` runs the flush on the routed netlist.

@@ -317,8 +317,9 @@ bank pipelines, and each PE region must hold its PE at or below 56%. The
 floorplan note derives the height from the PE regions of a placed run. The
 die is 2,760 x 1,380 um (3,808,800 um2), long edge east-west, with column
 channels of 88.8 um. Its starting utilization is 38.2% (854,800 um2 over
-2,237,834 um2 of core less macros), and the placed band and west region stand
-at 54.0% and 49.5%. The figures come from the runs recorded with the
+2,237,834 um2 of core less macros) in the first placed run at this outline,
+and 38.1% in the layout that passed sign-off, whose placed band and west
+region stand at 54.0% and 49.5%. The figures come from the runs recorded with the
 signed-off layout.
 
 The freeze first fixed 2,620 x 1,310 um from the formula alone. That outline

@@ -99,6 +99,17 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 987,277
      - first complete sign-off
+   * - make signoff
+     - ``48b6b98``
+     - 2,760 x 1,380
+     - sign-off, PASS
+     - +0.298
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 987,277
+     - sign-off from make signoff
 
 The placed slack of the layout that passed sign-off was -0.139 ns (TNS -0.139
 ns) before the clock tree, within the bound of -0.625 ns, on the path from

@@ -83,3 +83,7 @@ max = 2.01
 [[goal]]
 figure = "macro_area_um2"      # at least eight 256x32 SRAMs (479.78 x 397.5 um each)
 min = 1525000
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 2:1 at 46% starting utilization of the frozen netlist
+max = 3432500                  # 2,620 x 1,310 um (854,800 um2 of cells with scan flops, eight macros)

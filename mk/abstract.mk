@@ -9,6 +9,8 @@ ABSTRACT_LEF = $(HANDOFF_DIR)/$(TOP)_abstract.lef
 # met5 carries the supply straps alone and is drawn as they are.
 ABSTRACT_COVER_LAYERS := li1 met1 met2 met3 met4
 ABSTRACT_SUPPLY_LAYER := met5
+# The parent's router must reach every signal pin on these layers.
+ABSTRACT_PARENT_LAYERS := met1-met5
 ABSTRACT_LAYERS = --cover $(ABSTRACT_COVER_LAYERS) --supply-layer $(ABSTRACT_SUPPLY_LAYER)
 
 $(HANDOFF_DIR)/$(TOP)_abstract.lef: $(FLOW_DIR)/8_eco.def flow/abstract_lef.py $(TECH_DIR)/tech.mk
@@ -19,5 +21,15 @@ $(HANDOFF_DIR)/$(TOP)_abstract.lef: $(FLOW_DIR)/8_eco.def flow/abstract_lef.py $
 	cat $(HANDOFF_DIR)/abstract.log
 	wc -c $@
 
-.PHONY: abstract
+# CHECK
+# Against the pin file and the routed DEF, and read back by openroad with the kit's
+# technology LEF.
+.PHONY: abstract check-abstract
 abstract: $(HANDOFF_DIR)/$(TOP)_abstract.lef
+
+check-abstract: $(HANDOFF_DIR)/$(TOP)_abstract.lef $(HANDOFF_DIR)/$(TOP)_pins.csv $(FLOW_DIR)/8_eco.def scripts/check_abstract.py
+	$(PYTHON) scripts/check_abstract.py --lef $(ABSTRACT_LEF) --pins $(HANDOFF_DIR)/$(TOP)_pins.csv \
+	    --def $(FLOW_DIR)/8_eco.def --tech-lef $(CELL_TECH_LEF) --top $(TOP) $(ABSTRACT_LAYERS) \
+	    --parent-layers $(ABSTRACT_PARENT_LAYERS) --openroad '$(OPENROAD)' > $(HANDOFF_DIR)/check_abstract.log 2>&1 \
+	    && status=0 || status=$$?; grep -h 'FAIL\|items' $(HANDOFF_DIR)/check_abstract.log || tail -20 $(HANDOFF_DIR)/check_abstract.log; \
+	    exit $$status

@@ -17,11 +17,11 @@ set corner slow
 # The die height and the channel widths are derived in the floorplan note. Everything else
 # follows from them: a 2:1 die, rows and sites that fill the core, macro rows whose top
 # edges lie 0.8 um above a multiple of 6.9 um, and columns on the site grid.
-set die_height 1380.0
+set die_height 1310.0
 set die_width [expr {2 * $die_height}]
 set south_channel 30.0
 set street 60.0
-set column_channel 89.0
+set column_channel 66.0
 set east_channel 30.0
 
 proc on_grid {value} { expr {round($value * 200) / 200.0} }
@@ -51,6 +51,8 @@ set macro_west [on_grid [expr {$core_left + $site_width * round(($core_right - $
 set channel_min_east 20.0
 set tap_row_min 14.0
 set utilization_target 0.46
+set utilization_tolerance 0.005
+set frozen_outline {2620.0 1310.0}          ;# RTL freeze, frozen netlist at 46%
 set street_min 50.0
 set street_max 70.0
 
@@ -130,7 +132,9 @@ set sync_first_stages {*stage1_q*}
 
 # PLACEMENT
 set place_density 0.50
-set density_limit 0.56
+# Band and west region as a whole after placement. The 2,620 x 1,310 um floorplan placed
+# the band at 65% and routed with no congested gcell.
+set density_limit 0.68
 set density_bin 50.0
 # and2_0 breaks npc.2 against the cells that abut it in the next row.
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}

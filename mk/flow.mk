@@ -133,6 +133,12 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def flow/stream_gds.py $(TECH_DIR)/tech.mk
 	    || { tail -20 $(FLOW_DIR)/$*_gds.log; exit 1; }
 	cat $(FLOW_DIR)/$*_gds.log
 
+# AREA BY KIND
+# Cell area of the routed block by the step that added it.
+$(FLOW_DIR)/8_eco_area.rpt: $(FLOW_DIR)/8_eco.odb flow/area_report.tcl $(FLOW_COMMON)
+	AREA_INPUT=$< $(FLOW_RUN) flow/area_report.tcl > $(FLOW_DIR)/area_report.log 2>&1 || $(call flow_log,$(FLOW_DIR)/area_report.log)
+	cat $@
+
 # ROUTED PICTURE
 $(FLOW_DIR)/8_eco.png: $(FLOW_DIR)/8_eco.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) QT_QPA_PLATFORM=offscreen \
@@ -148,7 +154,7 @@ readme-picture: $(FLOW_DIR)/8_eco.def flow/picture.tcl
 	    || { tail -20 $(FLOW_DIR)/picture_small.log; exit 1; }
 	convert $(FLOW_DIR)/8_eco_small.png -colors 64 PNG8:runs/layout.png
 
-FLOW_RESULTS = $(HANDOFF_VIEWS) $(FLOW_DIR)/5_cts_clocks.pass $(FLOW_DIR)/8_eco_clocks.pass
+FLOW_RESULTS = $(HANDOFF_VIEWS) $(FLOW_DIR)/5_cts_clocks.pass $(FLOW_DIR)/8_eco_clocks.pass $(FLOW_DIR)/8_eco_area.rpt
 
 .PHONY: cts route finish eco gds routed-picture clock-report
 cts: $(FLOW_DIR)/5_cts.odb

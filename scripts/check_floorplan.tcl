@@ -52,9 +52,18 @@ if {$recorded ne "NULL"} {
     set utilization [expr {$cell_area / $free_area}]
     set source "as placed"
 }
-result utilization [expr {$utilization <= $utilization_target}] \
-    [format "%.1f%% %s (cells, scan flops in, taps out, over %.0f um2 of core less macros), target %.0f%%" \
-         [expr {100 * $utilization}] $source $free_area [expr {100 * $utilization_target}]]
+result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.1f%% %s (cells, scan flops in, taps out, over %.0f um2 of core less macros), target %.0f%% within %.1f points" \
+         [expr {100 * $utilization}] $source $free_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+
+# OUTLINE
+# The outline was fixed at RTL freeze and does not follow the floorplan's settings.
+lassign $frozen_outline frozen_width frozen_height
+set die_width_um [um [$die dx]]
+set die_height_um [um [$die dy]]
+result outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs($die_width_um - $frozen_width) < 0.001
+                      && abs($die_height_um - $frozen_height) < 0.001}] \
+    [format "die %.2f x %.2f um, frozen outline %.2f x %.2f um" $die_width_um $die_height_um $frozen_width $frozen_height]
 
 # MACROS
 set north {}

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/load.tcl
-set_thread_count $threads
+set_thread_count [flow_input THREADS $threads]
 
 set handoff_dir [flow_input HANDOFF_DIR build/handoff]
 set view [flow_input HANDOFF_VIEW lef]
@@ -33,17 +33,22 @@ if {$view eq "lef"} {
     exit 0
 }
 
-# TIMING MODEL AND PARASITICS
-# One corner in the session, so the model gets that corner's clock-to-output alone.
-if {$view ni $corners} { stage_fail "no corner $view" }
-set corner $view
+# PARASITICS
+# One corner a session, with the kit's rules for that corner.
+set corner [flow_input HANDOFF_CORNER ""]
+if {$corner ni $corners} { stage_fail "no corner '$corner'" }
+if {$view eq "spef"} {
+    extract_parasitics -ext_model_file $extraction_rules($corner)
+    write_spef $handoff_dir/${design}_$corner.spef
+    exit 0
+}
+
+# TIMING MODEL
+# Only this corner's libraries are read, so the model gets its clock-to-output alone.
+if {$view ne "model"} { stage_fail "no view $view" }
 read_liberty $cell_lib($corner)
 foreach name $memories { read_liberty $memory_lib($name,$corner) }
-set ::clock_tree_built 1
-read_constraints
-set_wire_values
-extract_parasitics -ext_model_file $extraction_rules($corner)
-write_spef $handoff_dir/${design}_$corner.spef
+read_constraints [flow_input HANDOFF_MODEL_SDC $handoff_dir/model.sdc]
 read_spef $handoff_dir/${design}_$corner.spef
 report_checks -path_delay min_max -format end -group_path_count 3
 write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib

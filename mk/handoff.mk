@@ -51,3 +51,57 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/8_eco.odb $(HANDOFF_DIR)/model.sdc $(HA
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
+
+# HAND-OFF CHECKS
+# The SDC check compares with the sign-off report of the same layout, so it runs after sign-off.
+# Each session must end on its own PASS line: an exit status alone passes nothing.
+STA ?= sta
+HANDOFF_MODES := func shift
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
+HANDOFF_CHECK_TIMEOUT := 1800
+HANDOFF_SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
+HANDOFF_SIGNOFF_LAYOUT = $(FLOW_DIR)/8_eco.def
+HANDOFF_SDC_TOLERANCE_PCT := 2
+HANDOFF_MODEL_TOLERANCE_PCT := 5
+HANDOFF_MODEL_TOLERANCE_NS := 0.05
+HANDOFF_LIBERTY_slow = $(CELL_LIB_SLOW) $(MEMORY_LIBS_SLOW)
+HANDOFF_LIBERTY_fast = $(CELL_LIB_FAST) $(MEMORY_LIBS_FAST)
+handoff_corner_name = $(patsubst sky130_fd_sc_hd__%.lib,%,$(notdir $(CELL_LIB_$(if $(filter slow,$1),SLOW,FAST))))
+HANDOFF_STA = timeout $(HANDOFF_CHECK_TIMEOUT) $(STA) -no_splash -no_init -threads 1 -exit
+
+# $(call handoff_result,LOG,TAG): the check's own lines, and a pass only on its PASS line.
+handoff_result = grep -h '^$2' $1 || tail -20 $1; grep -q '^$2 PASS' $1
+
+define handoff_sdc_check
+$(HANDOFF_CHECK_DIR)/sdc_$1_$2.pass: $(HANDOFF_DIR)/$1.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$2.spef \
+        $(HANDOFF_SIGNOFF_REPORT) scripts/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_MODE=$1 CHECK_CORNER=$(call handoff_corner_name,$2) CHECK_SDC=$(HANDOFF_DIR)/$1.sdc \
+	    CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$2.spef CHECK_TOP=$(TOP) \
+	    CHECK_LIBERTY="$(HANDOFF_LIBERTY_$2)" CHECK_REPORT=$(HANDOFF_SIGNOFF_REPORT) \
+	    CHECK_LAYOUT=$(HANDOFF_SIGNOFF_LAYOUT) CHECK_TOLERANCE_PCT=$(HANDOFF_SDC_TOLERANCE_PCT) \
+	    $(HANDOFF_STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_$1_$2.log 2>&1 || true
+	$(call handoff_result,$(HANDOFF_CHECK_DIR)/sdc_$1_$2.log,HANDOFF-SDC)
+	touch $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_check,$(mode),$(corner)))))
+
+# The routed netlist is timed first, and writes the figures and the wrapper that the model's
+# session reads.
+$(HANDOFF_CHECK_DIR)/model_%.pass: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/model.sdc $(HANDOFF_DIR)/$(TOP).v \
+        $(HANDOFF_DIR)/$(TOP)_%.spef scripts/check_handoff_models.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	CHECK_VIEW=netlist CHECK_CORNER=$* CHECK_TOP=$(TOP) CHECK_SDC=$(HANDOFF_DIR)/model.sdc CHECK_DIR=$(HANDOFF_CHECK_DIR) \
+	    CHECK_LIBERTY="$(HANDOFF_LIBERTY_$*)" CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef \
+	    $(HANDOFF_STA) scripts/check_handoff_models.tcl > $(HANDOFF_CHECK_DIR)/model_$*_netlist.log 2>&1 || true
+	$(call handoff_result,$(HANDOFF_CHECK_DIR)/model_$*_netlist.log,HANDOFF-MODEL)
+	CHECK_VIEW=model CHECK_CORNER=$* CHECK_TOP=$(TOP) CHECK_SDC=$(HANDOFF_DIR)/model.sdc CHECK_DIR=$(HANDOFF_CHECK_DIR) \
+	    CHECK_LIBERTY=$< CHECK_TOLERANCE_PCT=$(HANDOFF_MODEL_TOLERANCE_PCT) CHECK_TOLERANCE_NS=$(HANDOFF_MODEL_TOLERANCE_NS) \
+	    $(HANDOFF_STA) scripts/check_handoff_models.tcl > $(HANDOFF_CHECK_DIR)/model_$*.log 2>&1 || true
+	$(call handoff_result,$(HANDOFF_CHECK_DIR)/model_$*.log,HANDOFF-MODEL)
+	touch $@
+
+.PHONY: check-handoff-sdc check-handoff-models check-handoff
+check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/sdc_$(mode)_$(corner).pass))
+check-handoff-models: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(corner).pass)
+check-handoff: check-handoff-sdc check-handoff-models

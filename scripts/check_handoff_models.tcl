@@ -47,6 +47,56 @@ if {[string first -reference_pin $text] >= 0} { fail "a -reference_pin in $budge
 if {$view eq "model"} {
     regsub -all -line {^\s*set_timing_derate\s.*\[get_.*$} $text {} text
 }
+
+# RESET PORTS
+# A Liberty model cannot hold a reset port's latency-free max-delay, so the port is compared as a
+# model represents it, by the clocked recovery and removal checks of the registers it reaches.
+# Both sessions drop the port's max-delay and hold false path, and the netlist session puts them
+# back afterwards to report the bound's slack.
+proc port_names {pattern} {
+    set found [get_ports -quiet [string trim $pattern "{}"]]
+    if {![llength $found]} { fail "no port matches $pattern" }
+    lmap port $found { get_full_name $port }
+}
+
+if {[regexp -line {\\\s*$} $text]} { fail "$budgets continues a line, which the reset ports are not searched across" }
+set resets {}
+set lines [split $text \n]
+foreach line $lines {
+    if {![regexp {^\s*set_max_delay\s.*-ignore_clock_latency.*\[get_ports\s} $line]} continue
+    if {![regexp {^\s*set_max_delay\s+-ignore_clock_latency\s+(\S+)\s+-from\s+\[get_ports\s+(\{[^\}]*\}|[^\s\]]+)\]\s*$} $line -> limit pattern]
+        || ![string is double -strict $limit]} {
+        fail "cannot read the reset bound in: $line"
+    }
+    foreach name [port_names $pattern] {
+        if {[dict exists $resets $name]} { fail "$name has two latency-free bounds in $budgets" }
+        dict set resets $name $limit
+    }
+}
+
+set bounds {}
+set kept {}
+foreach line $lines {
+    set exception [regexp {^\s*(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\s} $line]
+    set named {}
+    if {$exception} {
+        foreach {-> pattern} [regexp -all -inline {\[get_ports\s+(\{[^\}]*\}|[^\s\]]+)\]} $line] {
+            set named [concat $named [port_names $pattern]]
+        }
+    }
+    set touched [lmap name $named { if {![dict exists $resets $name]} continue; set name }]
+    if {![llength $touched]} {
+        lappend kept $line
+        continue
+    }
+    set reset_bound [regexp {^\s*set_max_delay\s+-ignore_clock_latency\s+\S+\s+-from\s+\[get_ports\s+[^\]]+\]\s*$} $line]
+    set reset_hold [regexp {^\s*set_false_path\s+-hold\s+-from\s+\[get_ports\s+[^\]]+\]\s*$} $line]
+    if {!($reset_bound || $reset_hold) || [llength $touched] != [llength $named]} {
+        fail "cannot tell how this applies to the reset ports [join $touched {, }]: $line"
+    }
+    lappend bounds $line
+}
+set text [join $kept \n]
 set copy $work/budgets_${corner}_$view.sdc
 set fh [open $copy w]
 puts $fh $text
@@ -109,6 +159,7 @@ proc figures {} {
                 set required [sta::time_sta_ui [$path data_required_time]]
                 set edge [capture_edge $path]
                 dict set found $name setup [expr {$arrival - [port_start $path] + $edge - $required}]
+                if {![$path is_path_delay]} { dict set found $name clock [get_property [$path target_clk] name] }
             }
             set path [worst_path -from $port -path_delay min]
             if {$path ne ""} {
@@ -130,8 +181,26 @@ set ports [lmap port [get_ports *] { list [get_full_name $port] [get_property $p
 set found [figures]
 
 if {$view eq "netlist"} {
+    # Reset bounds as the SDC has them, for their slack alone.
+    set bound_copy $work/reset_bounds_$corner.sdc
+    set fh [open $bound_copy w]
+    puts $fh [join $bounds \n]
+    close $fh
+    sta::redirect_string_begin
+    set failed [catch { read_sdc $bound_copy } message]
+    set messages [sta::redirect_string_end]
+    if {$failed} { fail "reading $bound_copy: $message" }
+    if {[regexp -line {^(?:Warning|Error).*$} $messages line]} { fail "reading $bound_copy: $line" }
+    set reset_slacks {}
+    dict for {name limit} $resets {
+        set path [worst_path -from [get_ports $name] -path_delay max]
+        if {$path eq "" || ![$path is_path_delay]} { fail "no path from $name under its bound of $limit ns" }
+        set slack [expr {[sta::time_sta_ui [$path data_required_time]] - [sta::time_sta_ui [$path data_arrival_time]]}]
+        dict set reset_slacks $name [list $limit $slack]
+    }
+
     set fh [open $netlist_figures w]
-    puts $fh [list ports $ports figures $found]
+    puts $fh [list ports $ports figures $found resets $reset_slacks]
     close $fh
 
     # The wrapper gives the model the netlist's ports, buses whole.
@@ -167,8 +236,13 @@ if {![file readable $netlist_figures]} { fail "no figures of the netlist at $cor
 set fh [open $netlist_figures]
 set reference [read $fh]
 close $fh
+if {![dict exists $reference resets]} { fail "the netlist figures at $corner have no reset bounds" }
 set reference_ports [dict get $reference ports]
 set reference_found [dict get $reference figures]
+set reference_resets [dict get $reference resets]
+if {[lsort [dict keys $reference_resets]] ne [lsort [dict keys $resets]]} {
+    fail "reset ports differ between the sessions: [dict keys $reference_resets] against [dict keys $resets]"
+}
 set relative [expr {[input CHECK_TOLERANCE_PCT] / 100.0}]
 set absolute [input CHECK_TOLERANCE_NS]
 set failures 0
@@ -195,9 +269,21 @@ foreach name $names {
         set in_netlist [dict exists $reference_found $name $side]
         set in_model [dict exists $found $name $side]
         if {!$in_netlist && !$in_model} continue
+        set reset [dict exists $resets $name]
+        if {$reset} {
+            set label [dict get {setup recovery hold removal} $side]
+            set clock "its clock"
+            foreach figures [list $found $reference_found] {
+                if {[dict exists $figures $name clock]} { set clock [dict get $figures $name clock] }
+            }
+            set note ", reset port compared as clocked recovery/removal against $clock"
+        } else {
+            set label $side
+            set note ""
+        }
         if {!$in_netlist || !$in_model} {
-            puts [format "HANDOFF-MODEL %s %-20s %-10s no figure in the %s FAIL" $corner $name $side \
-                [expr {$in_netlist ? "model" : "netlist"}]]
+            puts [format "HANDOFF-MODEL %s %-20s %-10s no figure in the %s FAIL%s" $corner $name $label \
+                [expr {$in_netlist ? "model" : "netlist"}] $note]
             incr failures
             continue
         }
@@ -213,14 +299,19 @@ foreach name $names {
         } else {
             set verdict PASS
         }
-        if {$verdict eq "FAIL" || [info exists ::env(CHECK_VERBOSE)]} {
-            puts [format "HANDOFF-MODEL %s %-20s %-10s model %8.3f ns, netlist %8.3f, difference %.3f (at most %.3f) %s" \
-                $corner $name $side $actual $expected $difference $limit $verdict]
+        if {$reset || $verdict eq "FAIL" || [info exists ::env(CHECK_VERBOSE)]} {
+            puts [format "HANDOFF-MODEL %s %-20s %-10s model %8.3f ns, netlist %8.3f, difference %.3f (at most %.3f) %s%s" \
+                $corner $name $label $actual $expected $difference $limit $verdict $note]
         }
     }
+}
+dict for {name bound} $reference_resets {
+    lassign $bound limit slack
+    puts [format "HANDOFF-MODEL %s %-20s max-delay %.3f ns without clock latency, netlist slack %.3f ns, a bound that is not in the model and that the parent applies from the hand-off SDC" \
+        $corner $name $limit $slack]
 }
 if {!$checked} { fail "no port figure to compare at $corner" }
 lassign $worst ratio name side difference limit
 puts [format "HANDOFF-MODEL %s closest to its limit: %s %s, difference %.3f ns (at most %.3f)" $corner $name $side $difference $limit]
 if {$failures} { fail "$failures of the model's port figures at $corner are off or missing" }
-puts "HANDOFF-MODEL PASS $corner: $checked figures of [llength $names] ports within [expr {$relative * 100}]% or $absolute ns"
+puts "HANDOFF-MODEL PASS $corner: $checked figures of [llength $names] ports within [expr {$relative * 100}]% or $absolute ns, [dict size $resets] reset ports as clocked recovery/removal"

@@ -103,12 +103,15 @@ early: $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 
 # The project's own checks of the routed block come first: the four-state reset run, the
-# floorplan check, the scan flush and the equivalence of the routed netlist.
+# floorplan check, the scan flush and the equivalence of the routed netlist. The hand-off
+# checks compare with the sign-off run, so they come after it.
 signoff: all
 	$(MAKE) reset-x check-routed
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_DIR)/8_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt
 	$(MAKE) EQUIV_DIR=build/equiv_routed EQUIV_NETLIST=$(FLOW_DIR)/8_eco.v build/equiv_routed/placed/pass
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG)
+	$(MAKE) check-handoff check-abstract
+	$(PYTHON) scripts/register_paths.py build/signoff/$(TOP)/timing
 
 .PHONY: all
 all: tech synth check-memories units model-test bench ci-flow equiv early $(FLOW_RESULTS)

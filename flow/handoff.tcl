@@ -3,14 +3,11 @@ source flow/load.tcl
 set_thread_count [flow_input THREADS $threads]
 
 set handoff_dir [flow_input HANDOFF_DIR build/handoff]
-set view [flow_input HANDOFF_VIEW lef]
+set view [flow_input HANDOFF_VIEW pins]
 read_db $flow_dir/8_eco.odb
 
-# ABSTRACT
-if {$view eq "lef"} {
-    write_abstract_lef $handoff_dir/$design.lef
-
-    # PIN FILE
+# PIN FILE
+if {$view eq "pins"} {
     # One line a pin: the centre of its shape and the die edge it stands on.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

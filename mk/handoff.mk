@@ -29,13 +29,19 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(FLOW_DIR)/8_eco.odb $(HANDOFF_SPEFS) f
 	    > $(HANDOFF_DIR)/$*_sdc.log 2>&1 || $(call flow_log,$(HANDOFF_DIR)/$*_sdc.log)
 	grep -h 'FLOW-INFO' $(HANDOFF_DIR)/$*_sdc.log
 
+# The reset ports keep their removal checks in the models, which show them as clocked recovery
+# and removal; their latency-free bound stays in the SDC for the parent.
 $(HANDOFF_DIR)/model.sdc: $(HANDOFF_DIR)/func.sdc
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_false_path -hold -from \[get_ports ' $< > $@
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.csv &: $(FLOW_DIR)/8_eco.odb flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_DIR)/$(TOP)_pins.csv: $(FLOW_DIR)/8_eco.odb flow/handoff.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=lef $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/lef.log 2>&1 \
-	    || $(call flow_log,$(HANDOFF_DIR)/lef.log)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=pins $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/pins.log 2>&1 \
+	    || $(call flow_log,$(HANDOFF_DIR)/pins.log)
+
+# The hand-off LEF is the abstract of mk/abstract.mk.
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_abstract.lef
+	cp $< $@
 
 # PARASITICS AND TIMING MODELS
 # One corner a session: with both loaded, a model takes the slow corner's clock-to-output.

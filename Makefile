@@ -111,7 +111,7 @@ signoff: all
 	$(MAKE) EQUIV_DIR=build/equiv_routed EQUIV_NETLIST=$(FLOW_DIR)/8_eco.v build/equiv_routed/placed/pass
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG)
 	$(MAKE) check-handoff check-abstract
-	$(PYTHON) scripts/register_paths.py build/signoff/$(TOP)/timing
+	$(MAKE) register-paths
 
 .PHONY: all
 all: tech synth check-memories units model-test bench ci-flow equiv early $(FLOW_RESULTS)

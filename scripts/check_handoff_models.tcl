@@ -102,7 +102,7 @@ set fh [open $copy w]
 puts $fh $text
 close $fh
 
-# Every query must match, and the copy must read without a warning.
+# Every query must match, and the copy must read without a warning in either timer's form.
 set unmatched {}
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {
@@ -123,7 +123,7 @@ foreach query $queries {
 if {$failed} { fail "reading $copy: $message" }
 foreach item $unmatched { puts "HANDOFF-MODEL unmatched: $item" }
 if {[llength $unmatched]} { fail "[llength $unmatched] queries in $copy match nothing" }
-set warnings [regexp -all -inline -line {^(?:Warning|Error).*$} $messages]
+set warnings [regexp -all -inline -line {^(?:Warning|Error|\[WARNING|\[ERROR).*$} $messages]
 foreach line $warnings { puts "HANDOFF-MODEL $line" }
 if {[llength $warnings]} { fail "$copy is read with [llength $warnings] warnings" }
 
@@ -190,7 +190,7 @@ if {$view eq "netlist"} {
     set failed [catch { read_sdc $bound_copy } message]
     set messages [sta::redirect_string_end]
     if {$failed} { fail "reading $bound_copy: $message" }
-    if {[regexp -line {^(?:Warning|Error).*$} $messages line]} { fail "reading $bound_copy: $line" }
+    if {[regexp -line {^(?:Warning|Error|\[WARNING|\[ERROR).*$} $messages line]} { fail "reading $bound_copy: $line" }
     set reset_slacks {}
     dict for {name limit} $resets {
         set path [worst_path -from [get_ports $name] -path_delay max]

@@ -4,7 +4,7 @@ Design review
 The block plan was reviewed before design work by reading it against the
 requirements, along three lines: ordinary operation, limits with errors and
 mode changes, and the budgets. A second reading of the plan added cases S1 to
-S5. Each row gives the failing case, its severity, the fix now in the
+S5, and a reading of the first signed-off layout added R12 to R17. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The status of each test is
 kept in the verification plan and in the README, not here.
 
@@ -111,12 +111,13 @@ Findings
      - Street and channels hold few cells, so band and west region end at 62%
        before and 70 to 76% after the tree, where 74% did not route.
      - serious
-     - Band and strip at or below 56% before the tree; street and south
-       channel used for the bank datapath.
-     - Density map of the placed run, held by the floorplan check in CI. On
-       the frozen netlist the check failed at 61.2% in the band, which set
-       the outline of 2,760 x 1,380 um; the layout that passed sign-off
-       placed at 54.0% (band) and 49.5% (west region).
+     - Street and south channel used for the bank datapath. The bound of 56%
+       before the tree set first was amended by R12: the floorplan is judged
+       by global-route overflow and sign-off, and the check holds the band
+       and the west region at or below 68% after placement.
+     - Density map of the placed run, held by the floorplan check in CI. At
+       the frozen outline the band placed at 65.0% and the west region at
+       60.4%, and global routing left no congested gcell (table of runs).
    * - R11
      - With a 7,000-cell PE, "nearest 40,000 cells" picks N_PE = 3, which
        gives nine macros and breaks the floorplan and the 800-cycle update.
@@ -126,6 +127,59 @@ Findings
      - First synthesis, cell count by unit (synthesis record in runs/). It
        gave 53,766 cells, and the signed-off netlist has 63,843; N_PE stays
        4 because 3 and 5 need nine and ten macros (specification, Units).
+   * - R12
+     - The outline grew after RTL freeze. The freeze gave 2,620 x 1,310 um,
+       but the die was grown to 2,760 x 1,380 um (38.1%) to keep the PE
+       regions under R10's 56%, a guide and not a requirement.
+     - serious
+     - The die goes back to 2,620 x 1,310 um, a goal on die_area_um2 in the
+       limits, and the floorplan is fitted inside it: the west region's
+       width and the column channels from measured region areas and net
+       counts (floorplan note, Outline).
+     - Floorplan check (outline rule), which fails on the 2,760 x 1,380 um
+       layout; sign-off at the frozen outline (README).
+   * - R13
+     - Both hand-off SDCs source a procedure of the sign-off installation for
+       the mean clock arrival, so a parent's timer without it cannot read
+       them.
+     - serious
+     - The hand-off SDCs are written with the arrival resolved into plain
+       SDC.
+     - Hand-off SDC check: each SDC read in a fresh timer session with only
+       the hand-off views, and seen to fail on an SDC that names a missing
+       procedure (integration notes).
+   * - R14
+     - The hand-off LEF is the full layout, 23 MB.
+     - moderate
+     - An abstract with the signal pins, the met5 supply pins at the strap
+       ends and obstructions on li1 to met4 that leave pin access.
+     - Abstract check: the LEF read back against the pin file and the routed
+       DEF, seen to fail on a moved pin (integration notes).
+   * - R15
+     - The floorplan check accepted any utilization at or below 46%, and
+       passed the 38.1% die.
+     - moderate
+     - The check holds the die to the frozen outline and the starting
+       utilization to 46% within half a point.
+     - Floorplan check, which fails on the 2,760 x 1,380 um layout on both
+       items (outline and 38.1% utilization).
+   * - R16
+     - The records named no register-to-register path: the worst setup path
+       was a reset maximum delay.
+     - moderate
+     - The README and each sign-off record name the worst register-to-
+       register setup path at ss_100C_1v60 and hold path at ff_n40C_1v95.
+     - ``scripts/register_paths.py`` on the sign-off run's timing reports;
+       README targets table.
+   * - R17
+     - A track update takes 2,184 cycles against the architecture's figure of
+       about 800, and the 512-word reference shares the program, so it shows
+       identity and not the planned rate.
+     - deferred
+     - Taken after release 1.0 as its own change, since it touches the
+       program and possibly the lane registers, inside the frozen outline.
+     - Testbench run ``cycles`` gives the figure; listed as open in the
+       README.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

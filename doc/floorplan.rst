@@ -1,7 +1,7 @@
 Dulcimer-IMM floorplan
 ======================
 
-Dulcimer-IMM is laid out flat on a die of 2,760 x 1,380 um, long edge east-west.
+Dulcimer-IMM is laid out flat on a die of 2,620 x 1,310 um, long edge east-west.
 The eight operand SRAMs stand in two rows of four across the south of the die,
 column p under PE p. The logic runs in a band along the north edge and in a
 west region beside the macro field. The figures below are those of
@@ -12,69 +12,96 @@ query.
 Outline
 -------
 
-The outline is fixed from the frozen netlist (specification, RTL freeze). We
-size the die from the macro area and the cell area, then add what the
-channels and the band need.
+The outline was fixed at RTL freeze from the frozen netlist (specification,
+RTL freeze), and the floorplan is fitted inside it.
 
 - Macro area: eight macros of 479.78 x 397.5 um, 1,525,688 um2.
-- Cell area at the floorplan, scan flops in and taps out: 854,800 um2 (64,454
-  cells as synthesized). This is about 1.9 times the plan's budget of
-  440,000 um2.
+- Cell area at the floorplan, scan flops in and taps out: 854,800 um2.
 - At 46% starting utilization and 2:1, the core height is
-  H = sqrt((1,525,688 + 854,800 / 0.46) / 2) = 1,300 um.
+  H = sqrt((1,525,688 + 854,800 / 0.46) / 2) = 1,300 um, and the die is
+  2,620 x 1,310 um (3,432,200 um2).
 
-That figure spreads the cells evenly over all free area. In this floorplan
-the street, the south channel and the column channels hold only the bank
-pipelines, and every other cell must stay in the band or the west region at
-or below 56% density before the clock tree, taps included. The band's PE
-regions bind: each holds one PE, its clock gate and its bank's writeback
-stages. On the frozen netlist at the earlier outline of 2,660 x 1,330 um
-(column channels of 56 um, a ring strip of 50 um), the placed PE regions
-stood at 63 to 70% per bin and the band at 61.4% as a whole, so each PE
-region's 203,700 um2 held about 133,000 um2 of cells and taps. At a density
-of 54%, which leaves room for the bins that the placer fills above the mean,
-a PE region needs about 246,000 um2.
+The core is 2,610.5 x 1,297.44 um (477 rows), and its area less the macros
+is 1,861,267 um2, so the starting utilization is 45.8%. The floorplan check
+holds the die to exactly this outline and the utilization to 46% within half
+a point.
 
-A PE region is one column pitch wide (a macro and one column channel) and as
-tall as the band less the ring strip along the north edge. The macro field
-fixes every height but the band's, so a 2:1 die gives each extra micron of
-height one micron of band and two of width. We give the width to the three
-column channels, which widens every PE region, and keep the west region and
-the east channel as they were; the ring strip shrinks from 50 to 40 um, since
-the track buffer and the return path used under a third of it.
+The macro field, the street and the south channel fix every height but the
+band's, which is 412 um. The widths follow from what each region holds. We
+measured the cell area of every region on the scan netlist (scan flops in,
+before placement adds buffers):
 
-.. list-table:: PE region against die height (pitch = 479.78 um + channel)
+.. list-table:: Cell area by region, scan netlist
    :header-rows: 1
 
-   * - Die (um)
-     - Column channel (um)
-     - PE region (um)
-     - Area (um2)
-     - Density at 133,000 um2
-   * - 2,660 x 1,330 (ring 50)
-     - 56.1
-     - 535.9 x 379.0
-     - 203,100
-     - 65.5%
-   * - 2,720 x 1,360
-     - 75.9
-     - 555.7 x 420.7
-     - 233,800
-     - 56.9%
-   * - 2,760 x 1,380
-     - 88.8
-     - 568.6 x 440.7
-     - 250,600
-     - 53.1%
+   * - Region
+     - Contents
+     - Cells (um2)
+   * - ``pe_0`` to ``pe_3``, each
+     - PE, its clock gate, the bank's writeback stages
+     - 118,500 to 120,000
+   * - ``shared``
+     - sequencer, cordic, rsqrt_seed, mixing_unit, detection_buffer, clock
+       gates
+     - 208,100
+   * - ``apb``
+     - apb_registers, config_crossing
+     - 108,300
+   * - ``ring``
+     - track_buffer, return_path
+     - 36,800
+   * - none
+     - bank read path and select, south writeback stage
+     - 20,700
+   * - none
+     - reset buffer trees, top-level gates
+     - 6,400
 
-We take H = 1,380 um, the first height on a 10 um step that holds 54%: the
-outline is 2,760 x 1,380 um (3,808,800 um2). Its starting utilization is
-38.2% (854,800 um2 over 2,237,834 um2 of core less macros, floorplan check of
-the placed run of commit ``82dd2a6``), below the formula's
-46% because the channels and the street take area that holds few cells, and
-because the PE regions, not the die as a whole, set the height. The placed
-band came to 54.0% and the west region to 49.7% in that run, and to 54.0%
-and 49.5% in the layout that passed sign-off (table of runs).
+With the east channel at 30 um, the west region's width W and the column
+channel c share 2,610.5 - 4 x 479.78 - 30 = 661.4 um as W + 3c. A PE region
+is one column pitch wide and as tall as the band less the ring strip, so it
+grows by 370 um2 for each micron of c, while the west region loses 1,297 um2
+for each micron of W. At c = 66 um (W = 464 um) the PE regions and the
+shared region start placement at the same density, about 60% with taps.
+
+.. list-table:: Regions at 2,620 x 1,310 um, at the start of global placement
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+     - Area (um2)
+     - Utilization
+   * - ``pe_0`` to ``pe_3``, each
+     - 545.56 x 370.0
+     - 201,900
+     - 60.3 to 60.7%
+   * - ``shared``
+     - 431.1 x 822.9
+     - 354,700
+     - 59.9%
+   * - ``apb``
+     - 431.1 x 474.6
+     - 204,600
+     - 54.6%
+   * - ``ring``
+     - 2,179.4 x 40.0
+     - 87,200
+     - 42.6%
+
+Global placement with timing repair adds about 9% of buffers, and the band
+placed at 65.0% and the west region at 60.4% (floorplan check of the placed
+run). The column channel widths come from the nets that cross them. In the
+routed block, 95 to 118 nets cross each column channel at the middle of the
+north row and 47 to 49 at the middle of the south row, counted on met2 and
+met4. A channel of 65.8 um has 143 met2 and 71 met4 tracks, less about five
+for the straps, so it is about half used where it is busiest. The east
+channel carries 32 nets in 29.9 um.
+
+The ring strip stays at 40 um. At 30 um the strip's west end, where the
+sequencer's 128-bit beat and the units' results meet the track buffer and
+the return path, was congested, and the ECO route left 1,048 markers there
+(table of runs). Other arrangements tried at this outline are listed in the
+record of the floorplan at the frozen outline in runs/.
 
 .. list-table:: Vertical stack, south to north
    :header-rows: 1
@@ -98,12 +125,12 @@ and 49.5% in the layout that passed sign-off (table of runs).
      - 397.5
      - macros MX, read port south
    * - band
-     - 482.7
-     - PEs (440.7 um), ring strip (40 um) with the track buffer and the
+     - 412.0
+     - PEs (370 um), ring strip (40 um) with the track buffer and the
        return path; shared units and sequencer at its west end
    * - core margin
-     - 6.4
-     - rest of the die above 503 rows
+     - 7.12
+     - rest of the die above 477 rows
 
 .. list-table:: Horizontal stack, west to east
    :header-rows: 1
@@ -115,27 +142,26 @@ and 49.5% in the layout that passed sign-off (table of runs).
      - 4.6
      - ten sites
    * - west region
-     - 535.44
+     - 464.1
      - sequencer and shared units under the band's west end, then APB,
        crossing, reset synchronizers, detection buffer, column 0 writeback
    * - column 0 to 3
      - 4 x 479.78
      - macros
    * - column channels
-     - 3 x 88.78
+     - 3 x 65.78
      - read address and data east of a column, writeback west of the next
    * - east channel
-     - 29.9
+     - 29.94
      - read address and data of column 3 (at least 20 um)
    * - core margin
-     - 4.6
+     - 4.9
      - rest of the die
 
 The west region is no longer the narrow strip of the plan. At this cell area
-the sequencer and the shared units (about 175,000 um2 with scan) do not fit
-in the band above column 0, next to PE 0. They take the band's west end and
-the top of the west region, close to both the detection pins and PE 0, and
-the APB side sits below them.
+the sequencer and the shared units do not fit in the band above column 0,
+next to PE 0. They take the band's west end and the top of the west region,
+close to both the detection pins and PE 0, and the APB side sits below them.
 
 Earlier outlines
 ----------------
@@ -143,10 +169,13 @@ Earlier outlines
 The first netlist was placed at 2,320 x 1,160, 2,540 x 1,270 and 2,580 x
 1,290 um (record of the first placement), and the growing program moved the
 outline to 2,660 x 1,330 um with 56 um column channels before RTL freeze
-(record of the first routed layout). The freeze first fixed 2,620 x 1,310 um
-from the formula alone, without the channels' and the band's needs; on the
-frozen netlist the CI floorplan check then failed with the band at 61.2%,
-which set the derivation above.
+(record of the first routed layout). After the freeze the die was grown to
+2,760 x 1,380 um with 88.8 um column channels, to keep the band under a
+placement density of 56%, and that layout passed sign-off (record of the
+first complete sign-off). The 56% bound was a guide from other blocks and no
+requirement, and the die went back to the frozen outline. The band now places
+at 65% and routes with no congested gcell, so the floorplan check holds the
+band and the west region at or below 68% instead.
 
 Macros
 ------
@@ -173,7 +202,7 @@ instance names: the lane gives the column and ``north`` or ``south`` the row.
      - 435.5
      - dout1, clk1, addr1[0]
 
-Column p has its west edge at 540.04 + 568.56 p um, on the site grid. Both top
+Column p has its west edge at 468.7 + 545.56 p um, on the site grid. Both top
 edges lie 0.8 um above a multiple of 6.9 um, an offset at which SRAM columns
 routed on this kit and others overflowed. No macro edge is nearer than 14 um
 to the core edge, so no row beside a macro is too short for a tap, and none
@@ -209,14 +238,13 @@ the next column's writes.
    * - total
      - 96
 
-A channel of 88.8 um has 193 met2 and 96 met4 tracks, of which the met4 straps
-take about 13. At 56 um the routed block of the earlier netlist carried 60 to
-120 nets in each, counted from the global route guides at half the height of
-the north row. Synthesis
+A channel of 65.8 um has 143 met2 and 71 met4 tracks, of which the met4
+straps take about five. The routed block carries 95 to 118 nets across each
+at half the height of the north row (Outline). Synthesis
 merges the bank select into the PE, so the cells that read the bank's
 transport registers are kept out of the PE regions and are placed in the
 street; otherwise both rows' words would go up the channel. The east
-channel carries only the reads of column 3 (45 nets) in 29.9 um. The west
+channel carries only the reads of column 3 (32 nets in the routed block) in 29.9 um. The west
 region takes the writeback of column 0 along its east side.
 
 The street holds the capture flops of both rows (64 a column), the bank
@@ -244,19 +272,19 @@ repair and hold buffers) would be pushed out of them into the channels.
      - Extent (um)
      - Contents
    * - ``pe_0`` to ``pe_3``
-     - band (y 892.9 to 1,333.6), x from the middle of the channel west of
+     - band (y 892.9 to 1,262.9), x from the middle of the channel west of
        column p to the middle of the channel east of it
      - PE p and its clock gate, and the bank's writeback stages up to the
        north macro's pad registers, which reach its outer face from the band
    * - ``ring``
-     - x 495.54 to 2,755.4, y 1,333.6 to 1,373.6
+     - x 435.7 to 2,615.1, y 1,262.9 to 1,302.9
      - track_buffer and return_path, which run east and west along the band
    * - ``shared``
-     - x 4.6 to 495.54, y 480 to 1,373.6
+     - x 4.6 to 435.7, y 480 to 1,302.9
      - sequencer, cordic, rsqrt_seed, mixing_unit, detection_buffer and their
        clock gates, under the detection pins and next to PE 0
    * - ``apb``
-     - x 4.6 to 495.54, y 5.44 to 480
+     - x 4.6 to 435.7, y 5.44 to 480
      - apb_registers, config_crossing
    * - none
      - street, south channel, the gaps beside the regions
@@ -268,15 +296,15 @@ bits to the pins in the north-east. In the street, where it stood at first,
 both buses crossed the macro field, so it shares a strip along the north edge
 with the return path.
 
-Band and west region must stay at or below 56% density before the clock
-tree,
-because taps, repair and the tree add 7 to 10 points and about 68% is what
-routes on four layers. The placement stage computes a density map over bins
-of 50 um (cell area, taps included, over the row area of each bin) and
-reports the density of each region as a whole, its worst bin and the bins
-above 56%. The limit holds for each region as a whole, as the budget counts
-it. The global placement target is 50%, which keeps nearly every bin under
-the limit as well.
+Band and west region must stay at or below 68% density after placement,
+before the clock tree. At the frozen outline the band placed at 65.0%, rose
+to 67.0% with the tree and routed with no congested gcell, and the routing
+runs are what judge a floorplan. The placement stage computes a density map
+over bins of 50 um (cell area, taps included, over the row area of each bin)
+and reports the density of each region as a whole, its worst bin and the
+bins above 68%. The limit holds for each region as a whole. The global
+placement target of 50% is below what the regions need, so the placer raises
+it to each region's own utilization and spreads the cells evenly.
 
 Pins
 ----
@@ -301,17 +329,17 @@ and south edges carry no signal pins.
    * - north
      - met2
      - ``track_data[0]`` to ``[127]``, ``track_valid``, ``track_ready``
-     - ends at x 2,740
+     - ends at x 2,600
      - 2.76
    * - west
      - met3
      - ``clk``, ``rst_n``
-     - y 1,152.3
+     - y 1,116.9
      - 5.44
    * - west
      - met3
      - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
-     - y 1,112.1
+     - y 1,076.8
      - 5.44
    * - west
      - met3
@@ -323,8 +351,8 @@ and south edges carry no signal pins.
 
 Each stream has bit 0 at its west end, matching the detection engine to the
 north. The detection pins span x 20 to 376 um, over the west region where
-detection_buffer and the sequencer sit. The track pins span x 2,384 to
-2,740 um, in the north-east corner, where the track buffer belongs. The core clock and reset enter level with the
+detection_buffer and the sequencer sit. The track pins span x 2,244 to
+2,600 um, in the north-east corner, where the track buffer belongs. The core clock and reset enter level with the
 middle of the band, the test pins just below, and the APB pins from 20 um
 under the top of the APB region downwards. ``flow/pins.tcl``
 puts every pin on a routing track.
@@ -365,7 +393,7 @@ the grid check finds broken, and on a macro without met5 vias to both nets,
 which the grid check does not look for. The scan and placement stages connect
 the cells they add and stop on any supply pin left without a net.
 
-A met5 strap of 3.2 um fed from both ends over 2,760 um has about 25 ohm
+A met5 strap of 3.2 um fed from both ends over 2,620 um has about 24 ohm
 end to end. With 64 mW of SRAMs and an estimated 80 mW of logic spread over
 the 50 straps of each net, a strap carries about 1.7 mA and drops about 5 mV
 at its middle, a small share of the 3% limit. This is an estimate and the drop
@@ -426,7 +454,10 @@ these does not hold:
    * - Item
      - Rule
    * - utilization
-     - starting utilization at or below 46% (reported)
+     - starting utilization 46% within half a point
+   * - outline
+     - die of exactly 2,620 x 1,310 um with its origin at 0, the outline
+       fixed at RTL freeze
    * - keep-outs
      - every macro has its halo and no row enters it
    * - pins
@@ -445,6 +476,6 @@ these does not hold:
      - signals on met1 to met4 in the settings, the database and every wire
        and via of a routed database, met5 for supply only
    * - density
-     - band and west region each at or below 56% (worst 50 um bin reported),
+     - band and west region each at or below 68% (worst 50 um bin reported),
        before the clock tree; a database with a tree is not judged, and the
        line says so

@@ -1,7 +1,7 @@
 Dulcimer-IMM integration
 ========================
 
-Dulcimer-IMM is a flat hard block, ``dulcimer_imm``, of 2,760 x 1,380 um in
+Dulcimer-IMM is a flat hard block, ``dulcimer_imm``, of 2,620 x 1,310 um in
 sky130hd, long edge east-west. It holds its eight operand SRAMs, its clock
 trees and its scan chains, and the parent sees only its ports. Signal pins sit
 on the north and west edges, and supply enters at the ends of the met5 straps
@@ -12,48 +12,109 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into build/handoff/ from the ECO stage of
-the routed block.
+the routed block. Release 1.0 gives these sizes (record of the release in
+runs/).
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+     - Written by
    * - ``dulcimer_imm.gds``
      - layout of the routed block, with the kit's standard-cell and SRAM
        layouts merged in
+     - ``flow/stream_gds.py`` (KLayout)
    * - ``dulcimer_imm.lef``
-     - abstract: outline, pins and obstructions
+     - abstract: outline, pins, met5 supply pins, obstructions (94 kB)
+     - ``flow/abstract_lef.py``
    * - ``dulcimer_imm.v``
      - routed netlist
-   * - ``dulcimer_imm_slow.lib``
-     - timing model at ss_100C_1v60
-   * - ``dulcimer_imm_fast.lib``
-     - timing model at ff_n40C_1v95
+     - ECO stage
+   * - ``dulcimer_imm_slow.lib``, ``dulcimer_imm_fast.lib``
+     - timing models at ss_100C_1v60 and ff_n40C_1v95, functional mode
+     - ``flow/handoff.tcl``, one corner a session
    * - ``dulcimer_imm_slow.spef``, ``dulcimer_imm_fast.spef``
      - parasitics of the routed block, extracted with the kit's maximum and
        minimum rules
+     - ``flow/handoff.tcl``, one corner a session
    * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints of the functional and the scan shift mode
+     - the block's constraints of each mode, in plain SDC
+     - ``flow/handoff_sdc.tcl``
    * - ``dulcimer_imm_pins.csv``
      - one line a pin: port, direction, layer, edge, x_um, y_um
+     - ``flow/handoff.tcl``
    * - ``dulcimer_imm_scan_chains.txt``
      - scan order: each chain's clock, length and flops from ``scan_in`` to
        ``scan_out``
-
-Each timing model is written in a session of its own, which reads only that
-corner's libraries, so the model holds that corner's delays alone. The models
-are made from the functional constraints with propagated clocks and without
-the driving cells, which would otherwise count into every arc. They cover the
-functional mode only.
+     - scan stage
 
 The pin file gives the centre of every pin shape in um and the die edge it
 stands on. ``VDD`` and ``VSS`` have one line at each end of every met5 strap.
 
+The abstract covers li1 to met4 over the whole die with obstructions, cut
+back around each signal pin on its own layer by a strip from the die edge,
+widened by the layer's largest spacing so that the parent's router reaches
+the pin. On met5 the 4 um strap ends are the supply pins and the rest of
+every strap is an obstruction, so the parent connects only where the drop
+analysis feeds the grid. The abstract has no antenna figures.
+
+The SDCs are the constraints of ``constraints/`` replayed on the routed
+block, with the mean clock arrival resolved to the register clock pin
+nearest the mean at both corners. In release 1.0 these are
+``g_lane[2].u_pe.u_fma.magnitude_q[63]$_DFF_P_/CLK`` for ``clk`` and
+``u_config_crossing.generation_o[4]$_DFFE_PP0P_/CLK`` for ``pclk``. They
+hold no variable, condition, sourced file or machine path.
+
+Each timing model is written in a session of its own, which reads only that
+corner's libraries, so the model holds that corner's delays alone. The models
+are made from the functional SDC with propagated clocks and without the
+driving cells, which would otherwise count into every arc. Their
+clock-to-output arcs are nominal, while their setup and hold arcs hold the
+block's derates, so the parent applies its own 5% derate to the outputs.
+Every port is registered and no port arc of the models runs through an SRAM
+(checked at ss_100C_1v60 only), so the SRAMs' estimated views reach the
+models only through the block's internal checks.
+
+The reset ports' bound of one period from the port, which ignores clock
+latency, cannot be held in a Liberty model. The models carry the clocked
+recovery and removal checks of ``rst_n`` and ``presetn`` instead, and the
+parent applies the bound from the hand-off SDC.
+
+Checks
+~~~~~~
+
+``make signoff`` runs three checks on the views after the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+     - Seen to fail on
+   * - ``check-handoff-sdc``
+     - reads each plain SDC in a fresh OpenSTA session with only the
+       hand-off netlist, one corner's SPEF and the Liberty views, and
+       compares worst setup and hold with sign-off's within 2% of the period
+     - an SDC that calls ``at_mean_arrival`` without its source, a wrong
+       reference pin, a changed budget
+   * - ``check-handoff-models``
+     - times every port with each model and with the routed netlist and SPEF
+       under the same budgets; input setup and hold and output delays must
+       agree within 5% or 50 ps, and the reset ports are compared as clocked
+       recovery and removal
+     - the fast model against the slow netlist, a setup table raised by
+       0.5 ns, a renamed pin, an edited recovery table
+   * - ``check-abstract``
+     - reads the abstract back against the pin file and the routed DEF
+       (names, directions, layers, positions within 0.01 um, size, supply
+       pins), lets openroad read it and find access to every pin
+     - a pin moved by 0.5 um, an unparsed line, a renamed pin
+
 Outline and pins
 ----------------
 
-The die is 2,760 x 1,380 um (floorplan note, Outline). Signal pins are on met2
+The die is 2,620 x 1,310 um (floorplan note, Outline). Signal pins are on met2
 along the north edge and on met3 along the west edge, and the east and south
 edges carry none (floorplan note, Pins).
 
@@ -74,17 +135,17 @@ edges carry none (floorplan note, Pins).
    * - north
      - met2
      - ``track_data[0]`` to ``[127]``, ``track_valid``, ``track_ready``
-     - ends at x 2,740
+     - ends at x 2,600
      - 2.76
    * - west
      - met3
      - ``clk``, ``rst_n``
-     - y 1,152.3
+     - y 1,116.9
      - 5.44
    * - west
      - met3
      - ``test_mode``, ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]``
-     - y 1,112.1
+     - y 1,076.8
      - 5.44
    * - west
      - met3
@@ -99,11 +160,13 @@ edges carry none (floorplan note, Pins).
      - both ends of every met5 strap
      - 27.2 for each net
 
-The detection pins span x 20 to 376 um and the track pins x 2,384 to
-2,740 um. Each stream has bit 0 at its west end, to match the detection
+The detection pins span x 20 to 376 um and the track pins x 2,244 to
+2,600 um. Each stream has bit 0 at its west end, to match the detection
 engine to the north. The ports and their behaviour are those of the interface
 note, Ports. Every port is registered inside the block, and no combinational
-path runs from an input to an output.
+path runs from an input to an output. ``apb_penable``, ``apb_paddr[1:0]`` and
+``detection_data[127:106]`` have no load inside the block, as the interface
+note gives them.
 
 Supply
 ------
@@ -122,9 +185,9 @@ The block has no supply pins besides the strap ends.
 
 The drop limit of this level is 3% per rail at tt_025C_1v80, with each SRAM
 at 8 mW. The drop in the parent's ring and the package comes on top
-(specification, Budgets). The sign-off of the routed block measured 184.9 mW
+(specification, Budgets). The sign-off of the routed block measured 186.8 mW
 on the workload at tt_025C_1v80, with the SRAMs at 8 mW each, and a drop of
-0.363% on VDD and 0.354% on VSS. Both are estimates, since the SRAMs'
+0.384% on VDD and 0.381% on VSS. Both are estimates, since the SRAMs'
 power is assumed.
 
 Layers
@@ -214,9 +277,9 @@ directions.
      - held at 0
      - held at 1
 
-The two SDC files take the mean arrival from ``at_mean_arrival``, a procedure
-of the sign-off command that they source, so a parent timer that reads them
-needs that procedure as well.
+The hand-off SDCs give the mean arrival as a reference pin (Hand-off
+views), so a parent timer reads them without any procedure of this
+project's tools.
 
 The block is timed with ``sky130_fd_sc_hd__clkbuf_4`` driving ``clk`` and
 ``pclk``, ``sky130_fd_sc_hd__buf_2`` driving every other input, and 20 fF on
@@ -283,7 +346,7 @@ the scan checkpoint, and ``make handoff`` copies it as
 ``dulcimer_imm_scan_chains.txt``. In the layout that passed sign-off the
 chains on ``clk`` hold 2,099 flops each and the chain on ``pclk`` 2,066. The
 flush simulation of the routed netlist shifted a marker through every chain
-in exactly its length (record of the first complete sign-off). Capture and
+in exactly its length (record of the sign-off at the frozen outline). Capture and
 ATPG are not covered (scan note, Not covered).
 
 SRAM timing views
@@ -295,8 +358,10 @@ typical ones scaled by the mean typical-to-corner ratio of the kit's buffer
 and flop arcs, with hold and removal checks kept at no less than their typical
 value. On top of that the macros take a 10% derate. All figures on macro paths
 are therefore estimates (specification, Memories and sizing). On the
-installed kit the technology set-up at commit ``6996163`` logs a ratio of
-1.7879 to the slow and 0.6506 to the fast corner.
+installed kit the technology set-up logs a ratio of 1.7879 to the slow and
+0.6506 to the fast corner. The SRAM's own estimated minimum period at the
+slow corner is 3.20 ns, and the block's worst hold path at the slow corner
+ends on an SRAM data input.
 
 The kit's 0.04 ns transition limit on the macro's address and mask pins,
 which no cell meets, is held to the block's 1.0 ns limit instead and is

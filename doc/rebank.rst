@@ -52,6 +52,13 @@ same as with the single macro (specification, Budgets).
      - write register at the PE, transport flop, macro input stage
      - writeback register, transport flop, south channel stage or north pad
 
+In release 1.0 the eight macros stand in two rows of four on the die of
+2,620 x 1,310 um, and the block passes sign-off (README). On the hand-off
+views at ss_100C_1v60 the half-cycle read from a macro to its capture flop
+has 4.42 ns of slack (``g_lane[1].u_bank.south_capture_q[7]``), and the
+worst path into a macro, the south row's write data, 8.63 ns. Both rest on
+the estimated macro views.
+
 Evidence
 --------
 

@@ -234,13 +234,13 @@ their wrappers.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long edge east-west, 2,760 x 1,380 um, fixed
+The outline is a 2:1 rectangle, long edge east-west, 2,620 x 1,310 um, fixed
 from the frozen netlist (RTL freeze below; floorplan note, Outline). The
 plan's trial outline of 2,320 x 1,160 um was sized for 440,000 um2 of cells,
 and the frozen netlist brings 854,800 um2 with scan flops. The macros stand in
 two rows of four, column p under PE p. The north row is mirrored (MX) and the
 south row is R0, so the read ports of both rows face a street between them.
-Every column has a channel on both sides, 88.8 um between columns and 29.9 um
+Every column has a channel on both sides, 65.8 um between columns and 29.9 um
 east of column 3. The logic band runs the full width along the north edge:
 PE p above column p, and a strip of 40 um along the north edge that holds the
 track buffer and the return path, which run east and west. The extra width of
@@ -296,9 +296,10 @@ Budgets
      - each SRAM at 8 mW, fed at the west and east strap ends. The limit is
        this level's share; the parent's ring and package drop come on top.
    * - Density
-     - 56% in band and strip before the clock tree
-     - taps, repair and the tree add 7 to 10 points, and about 68% routes on
-       four layers
+     - 68% in band and west region after placement
+     - the band placed at 65.0%, rose to 67.0% with the tree and routed with
+       no congested gcell; global-route overflow and sign-off judge the
+       floorplan
 
 RTL freeze
 ----------
@@ -311,20 +312,18 @@ The outline is fixed from the frozen netlist. At the floorplan it holds
 as synthesized before the changes after freeze, 63,843 after them), and the
 eight macros take 1,525,688 um2. At 46% starting
 utilization the plan's formula gives a core height of
-sqrt((1,525,688 + 854,800 / 0.46) / 2) = 1,300 um, to which the channels'
-and the band's needs are added: the street and the channels hold only the
-bank pipelines, and each PE region must hold its PE at or below 56%. The
-floorplan note derives the height from the PE regions of a placed run. The
-die is 2,760 x 1,380 um (3,808,800 um2), long edge east-west, with column
-channels of 88.8 um. Its starting utilization is 38.2% (854,800 um2 over
-2,237,834 um2 of core less macros) in the first placed run at this outline,
-and 38.1% in the layout that passed sign-off, whose placed band and west
-region stand at 54.0% and 49.5%. The figures come from the runs recorded with the
-signed-off layout.
+sqrt((1,525,688 + 854,800 / 0.46) / 2) = 1,300 um, and the outline is
+2,620 x 1,310 um (3,432,200 um2), which the limits hold as a goal on the die
+area. Its starting utilization is 45.8% (854,800 um2 over 1,861,267 um2 of
+core less macros). The floorplan is fitted inside it: the west region's width
+and the column channels are set from the measured area of each region, and
+the band and the west region place at 65.0% and 60.4% (floorplan note,
+Outline).
 
-The freeze first fixed 2,620 x 1,310 um from the formula alone. That outline
-was never placed: at 2,660 x 1,330 um the CI floorplan check of the frozen
-netlist failed with the band at 61.2%, which set the larger outline.
+The first layout that passed sign-off had a die of 2,760 x 1,380 um (38.1%),
+grown after the freeze to keep the PE regions under a placement density of
+56%. That bound was a guide, not a requirement, and the die went back to the
+frozen outline (design review, R12).
 
 Changes after freeze
 ~~~~~~~~~~~~~~~~~~~~

@@ -110,8 +110,54 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 987,277
      - sign-off from make signoff
+   * - A, ring strip 30 um
+     - ``9c0a3de`` (settings varied)
+     - 2,620 x 1,310
+     - ECO, failed
+     - +0.752
+     - 0
+     - +0.107
+     - 10
+     - 1,048 (router)
+     - 1,019,803
+     - floorplan at the frozen outline
+   * - A0, placement without repair
+     - ``9c0a3de`` (settings varied)
+     - 2,620 x 1,310
+     - finish
+     - +0.668
+     - 0
+     - +0.114
+     - 7
+     - 0 (router)
+     - n/a
+     - floorplan at the frozen outline
+   * - C2, street 50 um, south channel 20 um
+     - ``9c0a3de`` (settings varied)
+     - 2,620 x 1,310
+     - ECO
+     - +0.689
+     - 0
+     - +0.130
+     - 0
+     - 0 (router)
+     - n/a
+     - floorplan at the frozen outline
+   * - C, frozen outline
+     - ``9c0a3de``
+     - 2,620 x 1,310
+     - sign-off, FAIL (drop feed points, record)
+     - +0.997
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 991,946
+     - sign-off at the frozen outline
 
-The placed slack of the layout that passed sign-off was -0.139 ns (TNS -0.139
+At the frozen outline the placed run of commit ``9c0a3de`` had no negative
+slack before the clock tree (ideal clocks, slow corner). The placed slack of
+the first layout that passed sign-off was -0.139 ns (TNS -0.139
 ns) before the clock tree, within the bound of -0.625 ns, on the path from
 ``u_return_path.stage_q[3]`` to ``u_sequencer.below_q`` (the same path gave
 +0.762 ns before ``and2_0`` was left out and the ports were buffered). Repair
@@ -122,7 +168,7 @@ Files
 
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
   ``signoff run --record``.
-- ``layout.png`` is the routed block of the passing run, made by ``make
-  readme-picture``.
+- ``layout.png`` is the routed block at 2,620 x 1,310 um (commit
+  ``9c0a3de``), made by ``make readme-picture``.
 - ``place_first.png`` and ``route_first.png`` show the layouts of the first
   placement and the first routed layout.

@@ -217,17 +217,18 @@ Clocks
      - Registers
    * - ``clk``
      - 12.5 ns (80 MHz)
-     - 50 ns
+     - 50 ns (20 MHz)
      - core, banks, stream buffers, core side of the crossing
    * - ``pclk``
      - 40 ns (25 MHz)
-     - 50 ns
+     - 50 ns (20 MHz)
      - APB registers, APB side of the crossing
 
 ``clk`` and ``pclk`` are asynchronous. The only signals between them cross
 inside the block through the configuration crossing and its synchronizers,
 and the constraints bound those paths by a maximum delay of one ``clk`` period
-(crossing note, Design). The parent may treat the two clocks as unrelated. In scan shift both clocks run at 50 ns, and the tester may skew one
+(crossing note, Design). The parent may treat the two clocks as unrelated.
+In scan shift both clocks run at 50 ns (20 MHz), and the tester may skew one
 against the other.
 
 Both clocks have their own tree inside the block. The ``clk`` tree balances
@@ -343,7 +344,7 @@ against ``pclk`` like the APB outputs. In functional mode ``scan_en`` and
    * - ``rst_n``, ``presetn``
      - 1 for the whole shift, or the chains lose their contents
    * - ``clk``, ``pclk``
-     - 50 ns
+     - 50 ns (20 MHz)
    * - other inputs
      - 0
 

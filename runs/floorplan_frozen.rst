@@ -7,7 +7,10 @@ so the band is 412 um tall, and the width was taken from the column channels
 (88.8 to 65.8 um) and the west region (535.4 to 464.1 um), which the region
 areas in the floorplan note (Outline) balance at about 60% each. Four
 arrangements were taken through the flow to the ECO stage, each from the same
-scan netlist on eight threads.
+netlist on eight threads. They ran in scratch checkouts with the stage
+scripts that commit ``9c0a3de`` holds and the settings named in the table
+(run A0 also changed the placement command). Run C's settings are the ones
+committed in ``9c0a3de``.
 
 .. list-table::
    :header-rows: 1

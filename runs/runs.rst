@@ -111,7 +111,7 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 987,277
      - sign-off from make signoff
    * - A, ring strip 30 um
-     - ``9c0a3de`` (settings varied)
+     - not committed: stage scripts of ``9c0a3de``, settings as named
      - 2,620 x 1,310
      - ECO, failed
      - +0.752
@@ -122,7 +122,7 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 1,019,803
      - floorplan at the frozen outline
    * - A0, placement without repair
-     - ``9c0a3de`` (settings varied)
+     - not committed: stage scripts of ``9c0a3de``, settings as named
      - 2,620 x 1,310
      - finish
      - +0.668
@@ -133,7 +133,7 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - n/a
      - floorplan at the frozen outline
    * - C2, street 50 um, south channel 20 um
-     - ``9c0a3de`` (settings varied)
+     - not committed: stage scripts of ``9c0a3de``, settings as named
      - 2,620 x 1,310
      - ECO
      - +0.689

@@ -105,6 +105,11 @@ Checks
        recovery and removal
      - the fast model against the slow netlist, a setup table raised by
        0.5 ns, a renamed pin, an edited recovery table
+   * - ``check-abstract``
+     - reads the abstract back against the pin file and the routed DEF
+       (names, directions, layers, positions within 0.01 um, size, supply
+       pins), lets openroad read it and find access to every pin
+     - a pin moved by 0.5 um, an unparsed line, a renamed pin
 
 The model check times the routed netlist with the place-and-route tool's own
 timer, the one that writes the models, because that timer lets inputs of one
@@ -112,11 +117,6 @@ gate that carry the same signal switch together, which shortens some early
 delays. Read with OpenSTA, the netlist's hold requirement at
 ``apb_paddr[4]`` and ``apb_paddr[7]`` is 85 ps smaller than the slow model
 gives, so the model is pessimistic there by that much.
-   * - ``check-abstract``
-     - reads the abstract back against the pin file and the routed DEF
-       (names, directions, layers, positions within 0.01 um, size, supply
-       pins), lets openroad read it and find access to every pin
-     - a pin moved by 0.5 um, an unparsed line, a renamed pin
 
 Outline and pins
 ----------------

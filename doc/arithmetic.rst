@@ -171,7 +171,7 @@ B_i = round(g'(t) * 2^17) and C_i = round(g''(t) / 2 * 2^12).
   non-zero value is NaN.
 * exp (op 1), with g(t) = 2^t: the product of the significand and
   round(log2(e) * 2^30) is shifted right by 156 - e_x (e_x the biased
-  exponent) to give |x| log2(e) with 24 fraction bits, and negated for a
+  exponent) to give ``|x| log2(e)`` with 24 fraction bits, and negated for a
   negative x. Its integer part n and fraction f give P(f) * 2^(n - 28),
   rounded to FP32. exp(0) is exactly 1.0. Any x of magnitude 128 or more
   gives +inf or +0, and results below 2^-126 (x below about -87.3) flush to

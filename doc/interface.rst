@@ -213,26 +213,26 @@ a first commit. ``core_ready`` shows this.
 Where requests meet
 -------------------
 
-=============================================  ==================================================
-Requests                                       Outcome
-=============================================  ==================================================
-Track command and an update of the same track  The update that has started ends on the old state
-                                               and writes back first. The track command is applied
-                                               at the next boundary, so the next update of that
-                                               track starts from the initialised state.
-Commit and a track boundary                    The commit is applied at the first boundary after
-                                               its request reaches the core. The record of the
-                                               update before it carries the old generation, the
-                                               next one the new generation.
-Commit while one is pending                    Refused with ``apb_pslverr``; the first commit
-                                               stands.
-Read and writeback of one bank word in a cycle The schedule never does this. Every bank word is
-                                               written before it is read again in a later cycle,
-                                               and an assertion in the bank checks it.
-Two detections for one track in one scan       Both are processed in arrival order. The second
-                                               has ``k = 0`` and does not advance time.
-Detection for a track and a release of it      Whichever reaches the core first is applied first.
-=============================================  ==================================================
+===============================================  ==================================================
+Requests                                         Outcome
+===============================================  ==================================================
+Track command and an update of the same track    The update that has started ends on the old state
+                                                 and writes back first. The track command is applied
+                                                 at the next boundary, so the next update of that
+                                                 track starts from the initialised state.
+Commit and a track boundary                      The commit is applied at the first boundary after
+                                                 its request reaches the core. The record of the
+                                                 update before it carries the old generation, the
+                                                 next one the new generation.
+Commit while one is pending                      Refused with ``apb_pslverr``; the first commit
+                                                 stands.
+Read and writeback of one bank word in a cycle   The schedule never does this. Every bank word is
+                                                 written before it is read again in a later cycle,
+                                                 and an assertion in the bank checks it.
+Two detections for one track in one scan         Both are processed in arrival order. The second
+                                                 has ``k = 0`` and does not advance time.
+Detection for a track and a release of it        Whichever reaches the core first is applied first.
+===============================================  ==================================================
 
 Resets
 ------

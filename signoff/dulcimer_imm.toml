@@ -18,6 +18,12 @@ to_ns = "scan_end_ns"
 sources.VDD = [["met5", 2.00, 32.64], ["met5", 2618.00, 32.64], ["met5", 2.00, 59.84], ["met5", 2618.00, 59.84], ["met5", 2.00, 87.04], ["met5", 2618.00, 87.04], ["met5", 2.00, 114.24], ["met5", 2618.00, 114.24], ["met5", 2.00, 141.44], ["met5", 2618.00, 141.44], ["met5", 2.00, 168.64], ["met5", 2618.00, 168.64], ["met5", 2.00, 195.84], ["met5", 2618.00, 195.84], ["met5", 2.00, 223.04], ["met5", 2618.00, 223.04], ["met5", 2.00, 250.24], ["met5", 2618.00, 250.24], ["met5", 2.00, 277.44], ["met5", 2618.00, 277.44], ["met5", 2.00, 304.64], ["met5", 2618.00, 304.64], ["met5", 2.00, 331.84], ["met5", 2618.00, 331.84], ["met5", 2.00, 359.04], ["met5", 2618.00, 359.04], ["met5", 2.00, 386.24], ["met5", 2618.00, 386.24], ["met5", 2.00, 413.44], ["met5", 2618.00, 413.44], ["met5", 2.00, 440.64], ["met5", 2618.00, 440.64], ["met5", 2.00, 467.84], ["met5", 2618.00, 467.84], ["met5", 2.00, 495.04], ["met5", 2618.00, 495.04], ["met5", 2.00, 522.24], ["met5", 2618.00, 522.24], ["met5", 2.00, 549.44], ["met5", 2618.00, 549.44], ["met5", 2.00, 576.64], ["met5", 2618.00, 576.64], ["met5", 2.00, 603.84], ["met5", 2618.00, 603.84], ["met5", 2.00, 631.04], ["met5", 2618.00, 631.04], ["met5", 2.00, 658.24], ["met5", 2618.00, 658.24], ["met5", 2.00, 685.44], ["met5", 2618.00, 685.44], ["met5", 2.00, 712.64], ["met5", 2618.00, 712.64], ["met5", 2.00, 739.84], ["met5", 2618.00, 739.84], ["met5", 2.00, 767.04], ["met5", 2618.00, 767.04], ["met5", 2.00, 794.24], ["met5", 2618.00, 794.24], ["met5", 2.00, 821.44], ["met5", 2618.00, 821.44], ["met5", 2.00, 848.64], ["met5", 2618.00, 848.64], ["met5", 2.00, 875.84], ["met5", 2618.00, 875.84], ["met5", 2.00, 903.04], ["met5", 2618.00, 903.04], ["met5", 2.00, 930.24], ["met5", 2618.00, 930.24], ["met5", 2.00, 957.44], ["met5", 2618.00, 957.44], ["met5", 2.00, 984.64], ["met5", 2618.00, 984.64], ["met5", 2.00, 1011.84], ["met5", 2618.00, 1011.84], ["met5", 2.00, 1039.04], ["met5", 2618.00, 1039.04], ["met5", 2.00, 1066.24], ["met5", 2618.00, 1066.24], ["met5", 2.00, 1093.44], ["met5", 2618.00, 1093.44], ["met5", 2.00, 1120.64], ["met5", 2618.00, 1120.64], ["met5", 2.00, 1147.84], ["met5", 2618.00, 1147.84], ["met5", 2.00, 1175.04], ["met5", 2618.00, 1175.04], ["met5", 2.00, 1202.24], ["met5", 2618.00, 1202.24], ["met5", 2.00, 1229.44], ["met5", 2618.00, 1229.44], ["met5", 2.00, 1256.64], ["met5", 2618.00, 1256.64], ["met5", 2.00, 1283.84], ["met5", 2618.00, 1283.84]]
 sources.VSS = [["met5", 2.00, 19.04], ["met5", 2618.00, 19.04], ["met5", 2.00, 46.24], ["met5", 2618.00, 46.24], ["met5", 2.00, 73.44], ["met5", 2618.00, 73.44], ["met5", 2.00, 100.64], ["met5", 2618.00, 100.64], ["met5", 2.00, 127.84], ["met5", 2618.00, 127.84], ["met5", 2.00, 155.04], ["met5", 2618.00, 155.04], ["met5", 2.00, 182.24], ["met5", 2618.00, 182.24], ["met5", 2.00, 209.44], ["met5", 2618.00, 209.44], ["met5", 2.00, 236.64], ["met5", 2618.00, 236.64], ["met5", 2.00, 263.84], ["met5", 2618.00, 263.84], ["met5", 2.00, 291.04], ["met5", 2618.00, 291.04], ["met5", 2.00, 318.24], ["met5", 2618.00, 318.24], ["met5", 2.00, 345.44], ["met5", 2618.00, 345.44], ["met5", 2.00, 372.64], ["met5", 2618.00, 372.64], ["met5", 2.00, 399.84], ["met5", 2618.00, 399.84], ["met5", 2.00, 427.04], ["met5", 2618.00, 427.04], ["met5", 2.00, 454.24], ["met5", 2618.00, 454.24], ["met5", 2.00, 481.44], ["met5", 2618.00, 481.44], ["met5", 2.00, 508.64], ["met5", 2618.00, 508.64], ["met5", 2.00, 535.84], ["met5", 2618.00, 535.84], ["met5", 2.00, 563.04], ["met5", 2618.00, 563.04], ["met5", 2.00, 590.24], ["met5", 2618.00, 590.24], ["met5", 2.00, 617.44], ["met5", 2618.00, 617.44], ["met5", 2.00, 644.64], ["met5", 2618.00, 644.64], ["met5", 2.00, 671.84], ["met5", 2618.00, 671.84], ["met5", 2.00, 699.04], ["met5", 2618.00, 699.04], ["met5", 2.00, 726.24], ["met5", 2618.00, 726.24], ["met5", 2.00, 753.44], ["met5", 2618.00, 753.44], ["met5", 2.00, 780.64], ["met5", 2618.00, 780.64], ["met5", 2.00, 807.84], ["met5", 2618.00, 807.84], ["met5", 2.00, 835.04], ["met5", 2618.00, 835.04], ["met5", 2.00, 862.24], ["met5", 2618.00, 862.24], ["met5", 2.00, 889.44], ["met5", 2618.00, 889.44], ["met5", 2.00, 916.64], ["met5", 2618.00, 916.64], ["met5", 2.00, 943.84], ["met5", 2618.00, 943.84], ["met5", 2.00, 971.04], ["met5", 2618.00, 971.04], ["met5", 2.00, 998.24], ["met5", 2618.00, 998.24], ["met5", 2.00, 1025.44], ["met5", 2618.00, 1025.44], ["met5", 2.00, 1052.64], ["met5", 2618.00, 1052.64], ["met5", 2.00, 1079.84], ["met5", 2618.00, 1079.84], ["met5", 2.00, 1107.04], ["met5", 2618.00, 1107.04], ["met5", 2.00, 1134.24], ["met5", 2618.00, 1134.24], ["met5", 2.00, 1161.44], ["met5", 2618.00, 1161.44], ["met5", 2.00, 1188.64], ["met5", 2618.00, 1188.64], ["met5", 2.00, 1215.84], ["met5", 2618.00, 1215.84], ["met5", 2.00, 1243.04], ["met5", 2618.00, 1243.04], ["met5", 2.00, 1270.24], ["met5", 2618.00, 1270.24], ["met5", 2.00, 1297.44], ["met5", 2618.00, 1297.44]]
 
+# Release 1.1 sets the track update at 880 cycles at most, so a 32-track scan takes
+# 32 (880 + 2) + 1 cycles at most.
+[[goal]]
+figure = "bench_scan_cycles"
+max = 28225
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

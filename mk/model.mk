@@ -2,7 +2,7 @@ MODEL_DIR := build/model
 MODEL_CASES := workload init backpressure commit turn_gate ct_zero errors azimuth_wrap reset_core \
                reset_apb cycles
 
-.PHONY: model-test cases schedule cases-check schedule-check
+.PHONY: model-test cases schedule cases-check schedule-check bound step-order
 
 # REFERENCE MODEL TESTS
 model-test: schedule-check cases-check
@@ -13,6 +13,16 @@ model-test: schedule-check cases-check
 # GENERATED FILES
 schedule:
 	cd model && $(PYTHON) write_schedule.py
+
+# The order of the windows' steps takes about ten minutes to search on 8 workers. It is committed
+# in model/step_order.py, so the program and the cases build without it.
+step-order:
+	cd model && $(PYTHON) search_order.py --seed 3 --workers 8
+
+# UPDATE BOUND
+bound:
+	@mkdir -p $(MODEL_DIR)
+	cd model && $(PYTHON) bound.py | tee $(abspath $(MODEL_DIR))/bound.txt
 
 cases:
 	cd model && $(PYTHON) gen_cases.py

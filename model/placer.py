@@ -13,6 +13,10 @@ LOOP_DISTANCE = 14
 TEST_DISTANCE = 24
 CORDIC_INTERVAL = 40
 UNIT_LATENCY = {"vector": 42, "rotate": 42, "wrap": 42, "recip": 2, "rsqrt": 2, "ln": 8, "exp": 8, "max": 8}
+# Distance from a shared-unit operation to the slot at which its result 0 enters lane 0
+CORDIC_RESULT = 15 + UNIT_LATENCY["vector"]
+SEED_RESULT = 15 + UNIT_LATENCY["recip"]
+MIXING_RESULT = 15 + UNIT_LATENCY["ln"]
 CORDIC = ("vector", "rotate", "wrap")
 RING_FIELDS = ("east", "loop", "unit", "test", "out", "ring_bank")
 RING_OPERATIONS = ("loop", "unit", "test", "out", "ring_bank")
@@ -85,6 +89,8 @@ class Placer(Assembler):
         self.bundles = 0
         self.current = None
         self.stack = []
+        self.phase = None
+        self.phases = []                            # phase of each item
 
     # JOURNAL
 
@@ -391,6 +397,7 @@ class Placer(Assembler):
         entry = self.kernels.pop()
         self.slot = saved
         self.append(self.items, (start, entry))
+        self.append(self.phases, self.phase)
         east, west = self.ring_lanes(kw)
         for slot in range(start, start + size):
             self.add(self.busy, slot)

@@ -1,4 +1,5 @@
-from placer import Placer
+from placer import Placer, CORDIC_RESULT, MIXING_RESULT, SEED_RESULT
+from step_order import STEP_ORDER
 from write_schedule import (render, AZIMUTH, R_AZIMUTH, R_RANGE, R_RATE, RANGE, RANGE_RATE, INIT_X,
                             INIT_POS_VAR, INIT_VEL_VAR, INIT_TURN_VAR, INIT_ACC_VAR, LIKELIHOOD_FLOOR,
                             MIXING, MODE_FLOOR, Q_CA, Q_CT, Q_CV, Q_TURN, SCAN_INTERVAL, STEPS, ZERO_CONST)
@@ -84,8 +85,8 @@ def start(p):
         recip = copy(p, "rf", ra=(3, 0, 0, 1), east=1, unit="recip", count=(1, 1, 3), at=chain + 21)
         for model, name in enumerate(MU):
             bank, position = MISC[name]
-            p.op(at=chain + 12 + model + 23 - 6, lanes=0, ring_bank=bank, ring_word=position)
-        copy(p, "west", rd=(6, 0, 0, 1), count=(1, 1, 3), at=recip + 17)
+            p.op(at=chain + 12 + model + MIXING_RESULT - 6, lanes=0, ring_bank=bank, ring_word=position)
+        copy(p, "west", rd=(6, 0, 0, 1), count=(1, 1, 3), at=recip + SEED_RESULT)
 
     p.bundle(predicted)
     newton_reciprocal(p, value=3, seed=6, scratch=9, result=3, n=3)
@@ -171,9 +172,9 @@ def finish(p):
     def maximum():
         held = p.op(a="rf", ra=6, b="one", negate_addend=1, east=1, unit="hold")
         p.op(at=held + 1, a="rf", ra=7, b="one", negate_addend=1, east=1, unit="max")
-        again = copy(p, "west", lanes=0b0001, east=1, unit="hold", at=held + 1 + 23)
+        again = copy(p, "west", lanes=0b0001, east=1, unit="hold", at=held + 1 + MIXING_RESULT)
         p.op(at=again + 1, lanes=0b0001, a="rf", ra=8, b="one", negate_addend=1, east=1, unit="max")
-        copy(p, "west", rd=9, at=again + 1 + 23)
+        copy(p, "west", rd=9, at=again + 1 + MIXING_RESULT)
 
     p.bundle(maximum)
 
@@ -181,7 +182,7 @@ def finish(p):
     def exponentials():
         shifted = p.op(a="rf", ra=(6, 0, 0, 1), b="one", c="rf", rc=9, negate_addend=1, east=1, unit="exp",
                        count=(1, 1, 3))
-        copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=shifted + 23)
+        copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=shifted + MIXING_RESULT)
 
     p.bundle(exponentials)
     p.group([(0, dict(a="rf", ra=10, b="one", c="rf", rc=11)),
@@ -191,7 +192,7 @@ def finish(p):
     def floor():
         held = p.op(lanes=0b0001, a="rf", ra=13, b="const", constant=MODE_FLOOR, east=1, unit="hold")
         floored = copy(p, "rf", ra=(10, 0, 0, 1), east=1, unit="max", count=(1, 1, 3), at=held + 1)
-        copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=floored + 23)
+        copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=floored + MIXING_RESULT)
 
     p.bundle(floor, after=p.registers_ready([10, 11, 12]) - 1)
 
@@ -199,7 +200,7 @@ def finish(p):
     def normalisation():
         total = p.op(a="rf", ra=10, b="one", c="rf", rc=11)
         p.op(at=total + 6, a="rf", ra=12, b="one", c="fwd", rd=13, east=1, unit="recip")
-        copy(p, "west", rd=14, at=total + 6 + 17)
+        copy(p, "west", rd=14, at=total + 6 + SEED_RESULT)
 
     p.bundle(normalisation)
     newton_reciprocal(p, value=13, seed=14, scratch=14, result=15, n=1)
@@ -401,9 +402,9 @@ def turn_terms(p):
     def rotation():
         angle = p.op(a="rf", ra=0, b="rf", rb=15, rd=3, east=1, unit="rotate", test="small", select=0)
         recip = p.op(at=angle + 1, lanes=0b0001, a="rf", ra=0, b="one", negate_addend=1, east=1, unit="recip")
-        p.defer(recip + 17, a="west", b="one", negate_addend=1, rd=13)
-        p.defer(angle + 57, a="west", b="one", negate_addend=1, rd=4)
-        p.defer(angle + 58, a="west", b="one", negate_addend=1, rd=5)
+        p.defer(recip + SEED_RESULT, a="west", b="one", negate_addend=1, rd=13)
+        p.defer(angle + CORDIC_RESULT, a="west", b="one", negate_addend=1, rd=4)
+        p.defer(angle + CORDIC_RESULT + 1, a="west", b="one", negate_addend=1, rd=5)
 
     p.bundle(rotation)
     newton_reciprocal(p, value=0, seed=13, scratch=13, result=13, n=1)
@@ -648,7 +649,7 @@ def update(p, model, size, range_flag):
 
     def wrap():
         slot = copy(p, "const", lanes=0b0001, constant=AZIMUTH, east=1, unit="wrap")
-        p.defer(slot + 57, a="west", b="one", negate_addend=1, rd=wrapped)
+        p.defer(slot + CORDIC_RESULT, a="west", b="one", negate_addend=1, rd=wrapped)
 
     p.bundle(wrap, after=p.registers_ready([wrapped]) - 57)
     shared_column(p, [(lane, ("rf", size)) for lane in range(4)], [(0b1111, 7, 4)])
@@ -656,8 +657,8 @@ def update(p, model, size, range_flag):
     def vectoring():
         held = copy(p, "rf", ra=7, east=1, unit="hold")
         vector = copy(p, "rf", ra=8, east=1, unit="vector", at=held + 1)
-        p.defer(vector + 57, a="west", b="one", c="const", constant=RANGE, negate_product=1, rd=4)
-        p.defer(vector + 58, a="rf", ra=wrapped, b="one", c="west", negate_addend=1, rd=5)
+        p.defer(vector + CORDIC_RESULT, a="west", b="one", c="const", constant=RANGE, negate_product=1, rd=4)
+        p.defer(vector + CORDIC_RESULT + 1, a="rf", ra=wrapped, b="one", c="west", negate_addend=1, rd=5)
 
     p.bundle(vectoring)
 
@@ -669,7 +670,7 @@ def update(p, model, size, range_flag):
 
     def seed():
         slot = copy(p, "rf", ra=11, east=1, unit="rsqrt", test="small", select=range_flag)
-        p.defer(slot + 17, a="west", b="one", negate_addend=1, rd=12)
+        p.defer(slot + SEED_RESULT, a="west", b="one", negate_addend=1, rd=12)
 
     p.bundle(seed)
     half = p.literal(HALF)
@@ -761,7 +762,7 @@ def update(p, model, size, range_flag):
         def reciprocal():
             sent = copy(p, "rf", lanes=0b1000, ra=value, east=1, unit="recip",
                         **(dict(test="pivot", select=model) if test else {}))
-            p.defer(sent + 17, lanes=low, a="west", b="one", negate_addend=1, rd=target)
+            p.defer(sent + SEED_RESULT, lanes=low, a="west", b="one", negate_addend=1, rd=target)
 
         p.bundle(reciprocal)
     for value, seed in ((7, 1), (0, 2), (3, 9)):
@@ -773,7 +774,7 @@ def update(p, model, size, range_flag):
         logdet = copy(p, "rf", lanes=0b1000, ra=3, east=1, unit="ln")
         p.op(lanes=low, a="rf", ra=7, b="rf", rb=2, rd=2)
         p.op(lanes=low, a="rf", ra=0, b="rf", rb=9, rd=3)
-        p.defer(logdet + 23, a="west", b="one", negate_addend=1, rd=0)
+        p.defer(logdet + MIXING_RESULT, a="west", b="one", negate_addend=1, rd=0)
 
     p.bundle(logarithm)
     if rows:
@@ -811,7 +812,7 @@ def update(p, model, size, range_flag):
     def likelihood():
         held = copy(p, "const", lanes=0b0001, constant=LIKELIHOOD_FLOOR, east=1, unit="hold")
         top = p.op(a="rf", ra=10, b="const", constant=half, negate_product=1, east=1, unit="max", at=held + 1)
-        p.defer(top + 23, a="west", b="one", negate_addend=1, rd=10)
+        p.defer(top + MIXING_RESULT, a="west", b="one", negate_addend=1, rd=10)
 
     p.bundle(likelihood, after=p.registers_ready([10]) - 1)
     bank, position = MISC[MU[model]]
@@ -887,13 +888,19 @@ def models(p, steps):
         yield from model(p)
 
 
-def interleave(p, streams):
-    """Runs the steps of the streams, each in its own register window, and always goes on with the
-    stream whose last kernel starts earliest, so that the windows move through the program together."""
+def interleave(p, streams, order=None):
+    """Runs the steps of the streams, each in its own register window. While both run, the next step
+    comes from the window that order names, and without an order from the stream whose last kernel
+    starts earliest, so that the windows move through the program together. Returns the choices."""
     reach = {window: 0 for window in streams}
     running = dict(streams)
+    choices = []
     while running:
         window = min(running, key=lambda key: (reach[key], key))
+        if len(running) > 1:
+            if order is not None and len(choices) < len(order):
+                window = int(order[len(choices)])
+            choices.append(window)
         p.window = window
         placed = len(p.items)
         try:
@@ -902,22 +909,53 @@ def interleave(p, streams):
             del running[window]
         reach[window] = max([reach[window]] + [start for start, _ in p.items[placed:]])
     p.window = 0
+    return "".join(str(window) for window in choices)
 
 
-def build():
-    p = Placer()
+def phase(p, name, step):
+    """A step whose kernels the placer tags with the phase name."""
+    def run(p):
+        steps = step(p)
+        while True:
+            p.phase = name
+            try:
+                next(steps)
+            except StopIteration:
+                return
+            yield
+
+    return run
+
+
+def place(order=STEP_ORDER, placer=Placer, windows=2):
+    """Places the whole update and returns the placer and the window choices that it made. With three
+    windows CV runs in a window of its own, which the block does not have; the bound report uses it."""
+    p = placer()
     for value in SINE_TERMS:
         p.literal(value)
-    init = init_constants(p.literal)
+    p.init = init_constants(p.literal)
+    p.phase = "start"
     start(p)
+    p.phase = "mixing"
     mixing(p)
 
     # CA and then CV in r0-r15, CT in r16-r31, each window with its own SMALL flag for the range clamp
-    interleave(p, {0: models(p, (predict_ca, lambda p: update(p, 2, 6, range_flag=1), predict_cv,
-                                 lambda p: update(p, 0, 4, range_flag=1))),
-                   1: models(p, (predict_ct, lambda p: update(p, 1, 5, range_flag=2)))})
+    ca = (phase(p, "predict CA", predict_ca), phase(p, "update CA", lambda p: update(p, 2, 6, range_flag=1)))
+    cv = (phase(p, "predict CV", predict_cv), phase(p, "update CV", lambda p: update(p, 0, 4, range_flag=1)))
+    ct = (phase(p, "predict CT", predict_ct), phase(p, "update CT", lambda p: update(p, 1, 5, range_flag=2)))
+    streams = {0: models(p, ca + cv), 1: models(p, ct)}
+    if windows == 3:
+        streams = {0: models(p, ca), 1: models(p, ct), 2: models(p, cv)}
+    choices = interleave(p, streams, order)
+    p.phase = "likelihoods"
     likelihoods(p)
+    p.phase = "finish"
     finish(p)
     p.finalize()
+    return p, choices
+
+
+def build(order=STEP_ORDER):
+    p, _ = place(order)
     thresholds = [THETA_SWITCH, RANGE_MIN_SQUARED, RANGE_MIN_SQUARED]
-    return render(p, init, thresholds)
+    return render(p, p.init, thresholds)

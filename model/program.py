@@ -210,6 +210,8 @@ class Execution:
         self.errors = []
         self.reads = []
         self.writes = []
+        self.unread_tests = {}  # gate or SMALL flag -> slot of a test that no kernel condition has read
+        self.ran = set()        # conditioned kernels that ran
 
     def error(self, slot, text):
         self.errors.append(f"slot {slot}: {text}")
@@ -266,6 +268,8 @@ class Execution:
         for visible, changed in self.flag_events:
             if visible > slot and changed & mask:
                 self.error(slot, "kernel condition reads a flag whose test has not landed")
+        for bit in [bit for bit in self.unread_tests if mask >> bit & 1]:
+            del self.unread_tests[bit]
         flags = self.flags
         coasted = bool(flags >> 6 & 1) or not (flags & 7)
         flags = (flags & ~(1 << 8)) | (int(coasted) << 8)
@@ -274,8 +278,10 @@ class Execution:
 
     def run(self):
         slot = 0
-        for kernel in self.program.kernels:
+        for index, kernel in enumerate(self.program.kernels):
             runs = self.condition(kernel, slot)
+            if runs and kernel["cond_mask"]:
+                self.ran.add(index)
             for i in range(kernel["outer"]):
                 for j in range(kernel["middle"]):
                     for k in range(kernel["inner"]):
@@ -407,6 +413,15 @@ class Execution:
 
     def test(self, slot, test, select, ring):
         visible = slot + TEST_DISTANCE
+
+        # A gate or SMALL test decides the kernels after it, so a second test of the flag before they
+        # read it would decide them in its place. PIVOT flags are sticky and collect several tests.
+        if test in (1, 3) and select < 3:
+            bit = select if test == 1 else 10 + select
+            if bit in self.unread_tests:
+                self.error(slot, f"test of flag {bit} replaces the test at slot {self.unread_tests[bit]} "
+                                 "before any kernel condition reads it")
+            self.unread_tests[bit] = slot
         if test == 1:
             gate = self.constants[28 + select]
             inside = less_equal(ring, gate) and not self.flags >> 6 & 1 and not self.flags >> (3 + select) & 1

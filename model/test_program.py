@@ -3,7 +3,7 @@ import sys
 
 import scenarios
 from imm_float import bits_to_float, detection_word, fp32
-from program import Program, ProgramError, ProgramTracker
+from program import Program, ProgramError, ProgramTracker, f32
 
 # Largest accepted difference of the program from the float64 model, relative to the quantity's scale
 POSITION_TOLERANCE = 1e-3     # m
@@ -120,6 +120,52 @@ difference = largest_difference([program_tracker.update(word, coast_config) for 
 check("program coast mode probabilities agree with the float model", difference < 1e-5,
       f"largest difference {difference:.2e}")
 
+# EVERY CONDITIONED KERNEL RUNS
+# The scenarios take the series for the turn terms and never come near the sensor. One record with
+# a turn of 3 rad/s over 15 scans takes the closed form, and one with every model 0.36 m from the
+# sensor takes the range clamp, so that the timing rules are checked on both arms of every condition.
+
+class PathTracker(Tracker):
+    ran = set()
+
+    def update(self, word, config, generation=0):
+        record = super().update(word, config, generation)
+        PathTracker.ran |= self.inner.last_execution.ran
+        return record
+
+
+conditioned = {index for index, kernel in enumerate(program.kernels) if kernel["cond_mask"]}
+for name in scenarios.TARGETS:
+    scenarios.run_target(name, PathTracker())
+truth, config, words = scenarios.target_run("turn")
+ct_w = (1, 10)
+
+
+def turn(banks):
+    banks[ct_w[0]][ct_w[1]] = f32(3.0)
+
+
+def near_sensor(banks):
+    for model in range(3):
+        banks[0][model] = f32(0.3)
+        banks[1][model] = f32(0.2)
+
+
+for label, change, steps in (("turn of 3 rad/s over 15 scans", turn, 15), ("target 0.36 m from the sensor",
+                                                                            near_sensor, 1)):
+    tracker = PathTracker()
+    tracker.initialise(0, config)
+    tracker.update(words[0], config)
+    change(tracker.inner.banks[0])
+    tag = (tracker.inner.last_tag[0] + steps) % 16
+    try:
+        tracker.update((words[1] & ~(15 << 102)) | tag << 102, config)
+        check(f"program keeps the timing rules, {label}", True)
+    except ProgramError as error:
+        check(f"program keeps the timing rules, {label}", False, str(error)[:300])
+check("every conditioned kernel runs in some record", conditioned <= PathTracker.ran,
+      f"{len(conditioned - PathTracker.ran)} of {len(conditioned)} never run")
+
 # HAZARD CHECKS CATCH A BROKEN PROGRAM
 
 broken = Program()
@@ -137,6 +183,20 @@ try:
 except ProgramError as error:
     caught = "before its write lands" in str(error) or "before any write" in str(error)
 check("a read of a register before its write lands is refused", caught)
+
+# A second range-clamp test in window 0 between the CA test and the kernel that reads it
+broken = Program()
+first_test = next(index for index, kernel in enumerate(broken.kernels) if kernel["test"] == 3
+                  and kernel["test_select"] == 1)
+broken.kernels[first_test + 1] = dict(broken.kernels[first_test + 1], test=3, test_select=1)
+tracker = ProgramTracker(broken)
+tracker.initialise(0, config)
+try:
+    tracker.beats(words[0], config)
+    caught = False
+except ProgramError as error:
+    caught = "replaces the test" in str(error)
+check("a second test of a flag before its readers is refused", caught)
 
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

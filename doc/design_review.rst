@@ -4,7 +4,10 @@ Design review
 The block plan was reviewed before design work by reading it against the
 requirements, along three lines: ordinary operation, limits with errors and
 mode changes, and the budgets. A second reading of the plan added cases S1 to
-S5, and a reading of the first signed-off layout added R12 to R17. Each row gives the failing case, its severity, the fix now in the
+S5, and a reading of the first signed-off layout added R12 to R17. The plan
+of release 1.1 was read once before its change, with the released program
+counted by its own generator (R18 to R22), and once more with its bound and
+levers worked out (R23 to R28). Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. The status of each test is
 kept in the verification plan and in the README, not here.
 
@@ -179,7 +182,115 @@ Findings
      - Taken after release 1.0 as its own change, since it touches the
        program and possibly the lane registers, inside the frozen outline.
      - Testbench run ``cycles`` gives the figure; listed as open in the
-       README.
+       README. Release 1.1 takes it up (R18 to R28): 2,043 cycles, with the
+       target of 880 open.
+   * - R18
+     - The plan bounded the update by operations / 4, but every lane
+       executes the instruction of its slot. Of the 2,158 slots of release
+       1.0, 1,365 issue an instruction, 476 of them copies and ring moves,
+       and even 4,036 lane operations / 4 = 1,009 exceed the 854 slots that
+       880 cycles leave.
+     - serious
+     - The bound is the largest of issue slots, lane operations / 4 and
+       the critical path, by phase, for the released program and for each
+       lever. The levers include taking copies off the issue path.
+     - ``model/bound.py`` (``make bound``); specification, Update bound.
+   * - R19
+     - A rounded FP32 accumulate loop of one or two cycles does not fit
+       12.5 ns at ss: the multiply-add's add, normalisation and rounding
+       already fill four stages, and its worst register path has +0.974 ns.
+     - serious
+     - No rounded short loop. An unrounded wide accumulator would be
+       modelled bit for bit and timed by trial synthesis first. Release 1.1
+       builds no new loop, because the bound shows the update waiting on
+       issue slots and not on accumulate latency.
+     - Specification, Update bound (the latency levers place no shorter
+       program); the release 1.1 layout's multiply-add paths.
+   * - R20
+     - The chains through the shared units, the ring and the flag tests
+       take most of the budget: about 350 slots of record start and finish,
+       and per model the vectoring, the seeds and their Newton steps, the
+       logarithm, the tests and the ring loops. CT alone takes 855 slots at
+       these latencies, and with two windows CA and CV run one after the
+       other.
+     - serious
+     - The levers include selects for test-then-condition, refined seeds
+       and a shorter loop to lane 0. The target stands, and three attempts
+       that miss it release the best figure with the target open.
+     - Specification, Update bound (critical path by phase, attempts);
+       testbench run ``cycles``.
+   * - R21
+     - The area band was worked from the rounded 45.8%. At 854,800 /
+       1,861,267 = 45.93% the band is 846,900 to 865,500 um2 of cells
+       (-7,900 to +10,700 um2), the configuration snapshot frees at least
+       26,600 um2 and a third register window costs at least 53,800 um2.
+     - serious
+     - The plan states the corrected band and keeps two windows.
+     - Floorplan check on the release 1.1 netlist (46% within half a
+       point).
+   * - R22
+     - A two-cycle loop takes one term every two slots, and the scan target
+       had no derivation.
+     - minor
+     - The scan takes 32 (U + 2) + 1 cycles, so 880 cycles give 28,225.
+     - Sign-off goal ``bench_scan_cycles`` at most 28,225.
+   * - R23
+     - The new program is synthesized into the sequencer's table, 753
+       kernels of which 701 differ from release 1.0. The plan had no
+       synthesis, area check or sign-off for this change after freeze, and
+       equivalence with the frozen netlist cannot apply to it.
+     - serious
+     - The change is listed under changes after freeze with its evidence:
+       the same beats in every case without update counts, the area
+       difference inside the band, the layout at the frozen outline and a
+       whole sign-off run.
+     - Synthesis cell report, floorplan check and the release 1.1 sign-off
+       record in runs/.
+   * - R24
+     - The schedule note kept the release 1.0 counts and the old step rule,
+       and said that 80,000 cycles allow 2,400 a record, where 32 (U + 2) +
+       1 gives 2,497.
+     - minor
+     - The note gives the committed order and its counts, and 2,497.
+     - ``make schedule-check``; testbench run ``cycles`` (S + 26).
+   * - R25
+     - The plan's closing argument did not follow from its own figures:
+       per-lane issue alone leaves 1,009 lane operations / 4, the 969-slot
+       path needs a window per model, and the bound counts this program's
+       kernels, so it says nothing of every program.
+     - minor
+     - The plan lists the four conditions with their figures and limits the
+       claim to this program on this array. No program-independent bound was
+       derived.
+     - ``model/bound.py --free-copies --windows 3``: issue slots 894, lane
+       operations / 4 754.2, path 969.
+   * - R26
+     - The latency levers were placed under the default order only. With a
+       searched order (seed 1) the faster flag tests and mixing unit gave
+       2,006 slots and the faster cordic 2,020, against 2,023.
+     - minor
+     - Every latency lever is placed under a searched order too. With seed
+       3 they give 2,019 and 2,049 against 2,017, within the search's own
+       spread, so neither is built.
+     - ``model/search_order.py`` with the lever options; specification,
+       Update bound.
+   * - R27
+     - The rule that a flag is not tested again before its readers was held
+       by the placer alone. A second range-clamp test placed between the CA
+       test and its reader passed every check of the executor.
+     - moderate
+     - The executor refuses a gate or ``SMALL`` test that replaces a test no
+       kernel condition has read yet.
+     - Model test: a second test of a flag before its readers is refused.
+   * - R28
+     - The model tests never ran 11 of the 39 conditioned kernels (the
+       closed-form turn terms and the range clamp), so the executor's timing
+       rules were not checked on those arms after the order changed.
+     - minor
+     - Two records take them: a turn of 3 rad/s over 15 scans and a target
+       0.36 m from the sensor. A check requires every conditioned kernel to
+       run in some record.
+     - Model test: every conditioned kernel runs in some record.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

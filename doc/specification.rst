@@ -280,17 +280,15 @@ Budgets
      - data leaves after the falling edge, so the capture flop sees 6.25 ns
        less the macro's clock-to-data, uncertainty and derate
    * - Track update
-     - 2,184 cycles
-     - program length (2,158 slots) plus 26 cycles of intake and record,
-       identical to the 512-word reference. The plan estimated about 800.
-       Each model's update is a chain of dependent multiply-adds of 5
-       cycles each, and two register windows of 16 words per lane let only
-       two of the three models run side by side.
+     - 880 cycles (release 1.1); 2,184 in release 1.0
+     - program slots plus 26 cycles of intake and record, identical to the
+       512-word reference. Release 1.1 reaches 2,043 (2,017 slots). The
+       bound below shows why 880 is out of reach of this array.
    * - Scan of 32 tracks
-     - 80,000 cycles (1 ms)
-     - 32 updates of 2,184 cycles and the record overhead take 69,953
-       cycles in the testbench's workload run, inside the 1 ms that fusion
-       software allows
+     - 28,225 cycles (release 1.1); 80,000 (1 ms) in the limits
+     - 32 (U + 2) + 1 cycles for an update of U cycles, as the testbench's
+       workload run measures it: 69,953 in release 1.0, 65,441 in
+       release 1.1
    * - IR drop
      - 3% per rail at tt_025C_1v80
      - each SRAM at 8 mW, fed at the west and east strap ends. The limit is
@@ -300,6 +298,100 @@ Budgets
      - the band placed at 65.0%, rose to 67.0% with the tree and routed with
        no congested gcell; global-route overflow and sign-off judge the
        floorplan
+
+Update bound
+------------
+
+Every lane executes the instruction of its slot, so a record cannot take
+fewer slots than the largest of three figures: the slots that issue an
+instruction, the lane operations divided by four, and the critical path of
+the dataflow. ``model/bound.py`` places the program as the program writer
+does and reports them by phase. The critical path is the same placement
+with any number of instructions a slot and no ring, unit or write-order
+rule, so that every kernel waits only for its operands and its bundle's
+fixed distances. For the program of release 1.0:
+
+=============  ======  ==========  ===========  ==================
+Phase          Slots   Ops / 4     Placed       Path to its end
+=============  ======  ==========  ===========  ==================
+start          51      45.8        0-99         94
+mixing         147     117.0       99-271       139
+predict CA     144     69.5        3-545        243
+update CA      263     199.2       492-1342     625
+predict CV     65      24.5        1269-1427    703
+update CV      191     162.2       1231-1899    1,070
+predict CT     207     156.0       4-827        337
+update CT      242     189.5       666-1537     695
+likelihoods    6       3.8         1887-1904    1,100
+finish         52      41.5        1908-2158    1,344
+total          1,368   1,009.0     2,158        1,344
+=============  ======  ==========  ===========  ==================
+
+An update of 880 cycles leaves 854 slots. All three figures exceed it. The
+issue slots exceed it by 60%, so the program is bound by instructions and
+not by the accumulate latency. The path of 1,344 slots runs through CA and
+then CV in window 0. With a window per model it would be 969 slots, through
+CT, and the start and finish chains alone take 94 and 240 of it.
+
+We placed the program under each lever of the plan with the options of
+``model/bound.py``, first in the default order and then, for the two
+latency levers, in an order searched by ``model/search_order.py`` with the
+same options (seed 3, as for the committed order). A lever that needs new
+hardware was only placed, not built:
+
+======================================  ========  ========  ======  =============================
+Lever                                   Default   Searched  Bound   Cost and decision
+======================================  ========  ========  ======  =============================
+none (release 1.0 program)              2,158     2,017     1,368
+cordic two iterations a cycle           2,193     2,049     1,368   not built: no gain
+(latency 21, one operation per 20)
+flag test distance 12, mixing unit      2,155     2,019     1,368   not built: no gain
+latency 4
+copies on a move path beside the        1,799     ..        1,344   instruction format and a
+multiply-add                                                        second register write;
+                                                                    not built
+third register window (CV alone)        1,987     ..        1,368   at least 53,800 um2 of
+                                                                    flops, beyond the area band;
+                                                                    not built
+move path and third window together     1,459     ..        969     both costs
+======================================  ========  ========  ======  =============================
+
+Faster shared units do not shorten the placed program beyond the spread of
+the search itself, which is about 20 slots from seed to seed (seeds 1, 2 and
+3 of the unchanged program end at 2,023, 2,018 and 2,017). The placement
+waits mostly on issue slots: with only the rule of one instruction a slot
+the default order places in 2,028 slots, against a critical path of 1,344.
+
+Even with copies off the issue path and a window per model, the bound
+stays at 969 slots. Reaching 854 with this program would need all of the
+following at once:
+
+- a move path for copies, so that the multiply-adds' lane operations / 4
+  fall from 1,009 to 754;
+- per-lane issue, so that the issue slots (894 with the move path) fall to
+  those 754 lane operations / 4;
+- a window per model, so that the critical path falls from 1,344 to 969;
+- a critical path 115 slots (12%) shorter still, through CT, the start and
+  the finish.
+
+These figures count the kernels of this program, so they show that this
+program cannot reach 880 cycles on this array. We derived no bound that
+holds for every program: a formulation of the filter with fewer operations
+or shorter chains could do better. Each of the four items is a new array or
+a new program, and the first three also cost area beyond the band. The
+target of 880 cycles therefore stands open with its figure in the pending
+list.
+
+Release 1.1 keeps the array and changes only the program. The program
+writer places the two windows' steps in a committed order
+(``model/step_order.py``), found by ``model/search_order.py``. The search
+flips one to three window choices of the best order so far (52 in the
+committed order) and keeps the shortest program. Seeds 1, 2 and 3 ended at 2,023, 2,018 and
+2,017 slots, and the order of seed 3 is committed. The
+program takes 2,017 slots, so an update takes 2,043 cycles and a 32-track
+scan 65,441. The operand read, the writeback latency, every timing rule of
+the schedule note and the behaviour at the ports are those of release 1.0,
+and the 512-word reference runs the same program with the same counts.
 
 RTL freeze
 ----------
@@ -340,6 +432,18 @@ Changes after freeze
        ns, return path to ``u_sequencer.abs_below_q``, beyond the 5% bound
      - the placed netlist of the frozen RTL proven equivalent to the changed
        RTL; bench, coverage and mutant runs pass; placed slack +0.762 ns
+   * - Release 1.1: the program package ``schedule_pkg`` generated from the
+       searched step order, 753 kernels and 2,017 slots in place of 741
+       and 2,158 (the sequencer's program table)
+     - the release 1.1 target of the update cycles (Update bound above)
+       and design review R23
+     - the function at the ports changes only in the update cycles, so no
+       equivalence with the frozen netlist applies. Every case but the two
+       that carry update counts gives the same beats bit for bit; bench,
+       coverage and mutant runs pass; synthesis gives 747,788 um2 of cells
+       without scan flops against 747,552 (sequencer 96,448 against
+       97,132), inside the area band; the layout at the frozen outline and
+       the sign-off run are in runs/
    * - The sequencer's track-initialised flags are a packed vector in place
        of an unpacked array (commit ``291c291``)
      - sign-off rtl check of the routed block: 34 registers' next states

@@ -1,0 +1,84 @@
+Release 1.1: update bound and levers
+====================================
+
+Release 1.1 aims at a track update of 880 cycles. Before any design change we
+counted where the 2,158 slots of release 1.0 go, placed the program under
+each lever of the plan, and built only what the placement showed to pay.
+Every figure below comes from the program writer, ``model/bound.py`` and
+``model/search_order.py`` at the commit of this record. The placements are
+programs that the executor runs, not estimates.
+
+Bound of release 1.0
+--------------------
+
+``cd model && python3 bound.py --order default``::
+
+    phase         slots   ops/4       placed  path to end
+    start            51    45.8     0-   99           94
+    mixing          147   117.0    99-  271          139
+    ...
+    finish           52    41.5  1908- 2158         1344
+    program 2158 slots, 2184 cycles an update
+    bound: issue slots 1368, lane operations / 4 1009.0, critical path 1344; 1368 slots
+
+The issue slots alone are 60% over the 854 slots that 880 cycles leave. We
+then placed the same program with one rule of the placer at a time, to see
+which rule costs the most (a placer with the other rules switched off, run
+outside the repository):
+
+==============================  =======
+Rules kept                      Slots
+==============================  =======
+none (critical path)            1,344
+one instruction a slot          2,028
+register and bank write order   1,485
+ring values and entries         1,403
+shared-unit interval and hold   1,344
+all (release 1.0)               2,158
+==============================  =======
+
+One instruction a slot costs 684 slots of the 814 lost to the rules, so the
+program is bound by issue slots.
+
+Attempts
+--------
+
+1. Shorter shared-unit and flag latencies: a cordic at two iterations a
+   cycle (latency 21, one operation per 20 slots), flag tests read 12 slots
+   after the test and a mixing unit of latency 4. Placed in the default order
+   they give 2,193 and 2,155 slots; in an order searched with seed 3, 2,049
+   and 2,019 against 2,017 for the unchanged latencies. No gain beyond the
+   search's spread, so neither unit was changed.
+2. Copies on a move path beside the multiply-add, and a third register
+   window for CV. Placed in the default order: 1,799 and 1,987 slots, and
+   1,459 with both; the bound falls to 969, set by the critical path through
+   CT, the start and the finish. Both need new hardware, the window at least
+   53,800 um2 of flops against a band of +10,700 um2, and neither reaches 854.
+   Not built.
+3. Order of the two windows' steps. ``search_order.py`` flips one to three
+   window choices of the best order so far in 24 candidates a generation and
+   keeps the shortest program. Seeds 1, 2 and 3 ended at 2,023, 2,018 and
+   2,017 slots after 67, 95 and 91 generations of a few seconds each on 7
+   to 12 workers.
+   The order of seed 3 is committed: 2,017 slots, 2,043 cycles an update,
+   65,441 a scan. Built.
+
+Result
+------
+
+==========================  ===========  ===========
+Figure                      Release 1.0  Release 1.1
+==========================  ===========  ===========
+program slots               2,158        2,017
+kernels                     741          753
+update cycles               2,184        2,043
+scan cycles (32 tracks)     69,953       65,441
+issue slots                 1,368        1,368
+lane operations / 4         1,009        1,009
+critical path               1,344        1,344
+==========================  ===========  ===========
+
+The order changes no operation, so the beats of every case except the two
+that carry update counts are the same bit for bit. The target of 880 cycles
+stays open in signoff/pending with the figure of 65,441 scan cycles. What
+880 would take is in the specification (Update bound).

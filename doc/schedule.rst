@@ -348,8 +348,10 @@ probabilities and the combined estimate in window 0.
 - The two windows run at once. Every phase of a model uses nearly all 16
   registers of its window, and the models share nothing but the ring, the
   shared units and the banks' writeback ports, so two models' dependency
-  chains fill each other's idle slots. The generator takes the next step from
-  the window that has placed least far.
+  chains fill each other's idle slots. While both windows have steps left,
+  the generator takes the next step from the window that the committed
+  order names (``model/step_order.py``). Without an order it takes the step
+  from the window that has placed least far, which gave 2,158 slots.
 - Each window has its own ``SMALL`` flag for the range clamp (1 in window 0,
   2 in window 1), so that one window's test cannot change a flag that the
   other still reads.
@@ -375,9 +377,9 @@ probabilities and the combined estimate in window 0.
 
 The program uses 14 of the 16 literals. ``TEST_THRESHOLD`` is 1.0 for
 ``SMALL`` 0 (the CT series switch on ``abs(w dt)``) and 1.0 for ``SMALL`` 1
-and 2 (the range clamp on ``x^2 + y^2``). It has 741 kernels and 2,158 slots,
-so a record takes 2,184 cycles and a 32-track scan fits within the
-80,000 cycles that allow 2,400 per record.
+and 2 (the range clamp on ``x^2 + y^2``). It has 753 kernels and 2,017 slots,
+so a record takes 2,043 cycles and a 32-track scan takes 65,441 of the
+80,000 cycles, which allow 2,497 per record (32 (U + 2) + 1 cycles a scan).
 
 Sequencing
 ----------

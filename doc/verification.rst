@@ -208,6 +208,17 @@ two-state build.
 Status
 ------
 
+Release 1.1 changes only the program. On its program, the sign-off
+command's bench, coverage and mutation checks (``signoff run -j 8
+signoff/dulcimer_imm.toml --only lock,design,bench,coverage,mutants``)
+pass all twelve runs unchanged, with ``scan_cycles`` 65,441 in the workload
+run and 13 of 13 update counts equal to the reference (2,043 cycles). Lines
+and branches are covered at 97.7% and 95.8%, and the mutation check catches
+28 of 30 and 18 of 20, with the same four survivors as below. The outputs
+of every case but ``workload`` and ``cycles`` are bit for bit those of
+release 1.0, because the program issues the same operations in another
+order. The figures that follow are those of release 1.0.
+
 The figures below come from the sign-off command's bench and mutation checks,
 ``signoff run -j 4 signoff/dulcimer_imm.toml --only
 lock,design,bench,mutants --out build/signoff/mutants_tb``, at commit
@@ -289,8 +300,8 @@ and replaced):
      - The request stays high after the apply, until the APB side has seen
        the acknowledge and the fall of ``request_q`` has crossed back. The
        sequencer applies the snapshot again and again and takes no word
-       meanwhile, so the word offered after the commit takes 2,189 cycles
-       against 2,184.
+       meanwhile, so the word offered after the commit took 2,189 cycles
+       against 2,184 with the program of release 1.0.
    * - ``rsqrt_seed.sv:86``, ``exponent == 8'hFF`` stuck at 0 in
        ``seed_nan``
      - survives, equivalent
@@ -307,8 +318,9 @@ and replaced):
    * - ``cordic.sv:97``, interval count stuck at 1 in ``start``
      - survives, equivalent
      - ``start`` differs only when ``valid_i`` comes while ``busy_q`` is high.
-       The program issues its seven cordic operations at slots 279, 492,
-       567, 666, 849, 1,231 and 1,449 of 2,158, at least 75 cycles apart, and
+       The program of release 1.1 issues its seven cordic operations at
+       slots 271, 510, 577, 815, 922, 1,121 and 1,339 of 2,017, at least
+       67 cycles apart (release 1.0: 75), and
        the last one is done long before the record ends and the unit's clock
        gate closes. A core reset clears ``busy_q`` in both.
    * - ``operand_bank.sv:40``, ``wb2_en_q`` of lane 2 without reset

@@ -168,6 +168,8 @@ set filler_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc
 set physical_masters [concat $tap_master $filler_masters]
 
 # ECO
-set eco_rounds 3
+# Antenna repair in a round can leave a new slew miss for the next one. Three rounds left two
+# misses on the first release 1.1 layout (441, 25, 8, 2); the loop stops as soon as it is clean.
+set eco_rounds 5
 set eco_slew_margin 10
 set eco_cap_margin 10

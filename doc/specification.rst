@@ -440,8 +440,8 @@ Changes after freeze
      - the function at the ports changes only in the update cycles, so no
        equivalence with the frozen netlist applies. Every case but the two
        that carry update counts gives the same beats bit for bit; bench,
-       coverage and mutant runs pass; synthesis gives 747,788 um2 of cells
-       without scan flops against 747,552 (sequencer 96,448 against
+       coverage and mutant runs pass; synthesis gives 747,071 um2 of cells
+       without scan flops against 747,552 (sequencer 96,938 against
        97,132), inside the area band; the layout at the frozen outline and
        the sign-off run are in runs/
    * - The sequencer's track-initialised flags are a packed vector in place

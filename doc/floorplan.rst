@@ -406,6 +406,11 @@ Clocks
 after placement and balances the registers, the clock gates and the macros'
 clk0 and clk1 pins together, and ``pclk`` has its own tree for the APB side in
 the west region. The clock wires are estimated on met3 and routed on met3 and met4.
+The trees are built balanced, without the data paths in view. A tree built
+around the data paths came out 16 to 17 levels deep on the release 1.1
+netlist, with a mean latency at ss of 5.9 ns against 4.3 ns for the plain
+tree once routed, and the reset port's bound, which counts from the mean
+clock arrival, failed by 0.19 ns (layout record of release 1.1 in runs/).
 ``scripts/clock_report.tcl`` gives the insertion delay and spread of each
 clock's registers at both corners and the offset of every macro clock pin
 from the register mean, and fails on a clock without a tree, a spread over

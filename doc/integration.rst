@@ -12,8 +12,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into build/handoff/ from the ECO stage of
-the routed block. Release 1.0 gives these sizes (record of the release in
-runs/).
+the routed block. The figures below are those of release 1.1 (record of the
+release in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +61,10 @@ analysis feeds the grid. The abstract has no antenna figures.
 
 The SDCs are the constraints of ``constraints/`` replayed on the routed
 block, with the mean clock arrival resolved to the register clock pin
-nearest the mean at both corners. In release 1.0 these are
-``g_lane[2].u_pe.u_fma.magnitude_q[63]$_DFF_P_/CLK`` for ``clk`` and
-``u_config_crossing.generation_o[4]$_DFFE_PP0P_/CLK`` for ``pclk``. They
+nearest the mean at both corners. In release 1.1 these are
+``g_lane[1].u_bank.north_pad_addr_q[2]$_DFF_P_/CLK`` for ``clk`` and
+``u_config_crossing.snapshot_q[750]$_DFF_P_/CLK`` for ``pclk``. The pins
+follow the clock tree, so a new layout names others. They
 hold no variable, condition, sourced file or machine path.
 
 Each timing model is written in a session of its own, which reads only that
@@ -192,10 +193,10 @@ The block has no supply pins besides the strap ends.
 
 The drop limit of this level is 3% per rail at tt_025C_1v80, with each SRAM
 at 8 mW. The drop in the parent's ring and the package comes on top
-(specification, Budgets). The sign-off of the routed block measured 186.8 mW
-on the workload at tt_025C_1v80, with the SRAMs at 8 mW each, and a drop of
-0.384% on VDD and 0.381% on VSS. Both are estimates, since the SRAMs'
-power is assumed.
+(specification, Budgets). The sign-off of the routed block of release 1.1
+measured 184.5 mW on the workload at tt_025C_1v80, with the SRAMs at 8 mW
+each, and a drop of 0.380% on VDD and 0.375% on VSS (release 1.0: 186.8 mW,
+0.384% and 0.381%). Both are estimates, since the SRAMs' power is assumed.
 
 Layers
 ------

@@ -154,6 +154,51 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 991,946
      - sign-off at the frozen outline
+   * - release 1.1, first layout
+     - ``0c4701d``, documents of ``a93cc1c``
+     - 2,620 x 1,310
+     - sign-off, FAIL (slack, electrical); stopped before DRC
+     - -0.190
+     - -0.210
+     - +0.125 (flow)
+     - 0
+     - n/a
+     - n/a
+     - release 1.1 layout
+   * - release 1.1, tree without the data paths
+     - not committed: stage scripts of ``a93cc1c``, tree hook with
+       ``-no_timing``
+     - 2,620 x 1,310
+     - ECO
+     - +0.541 (flow)
+     - 0
+     - +0.128 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - release 1.1 layout
+   * - release 1.1, make signoff
+     - ``b764c96``
+     - 2,620 x 1,310
+     - sign-off, OPEN (goal)
+     - +0.736
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 983,545
+     - release 1.1
+   * - release 1.1, clean make signoff
+     - ``0c6140b``
+     - 2,620 x 1,310
+     - sign-off, OPEN (goal)
+     - +0.736
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 983,545
+     - release 1.1
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -168,7 +213,7 @@ Files
 
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
   ``signoff run --record``.
-- ``layout.png`` is the routed block at 2,620 x 1,310 um (commit
-  ``9c0a3de``), made by ``make readme-picture``.
+- ``layout.png`` is the routed block of release 1.1 at 2,620 x 1,310 um
+  (commit ``b764c96``), made by ``make readme-picture``.
 - ``place_first.png`` and ``route_first.png`` show the layouts of the first
   placement and the first routed layout.

@@ -168,6 +168,17 @@ check("every conditioned kernel runs in some record", conditioned <= PathTracker
 
 # HAZARD CHECKS CATCH A BROKEN PROGRAM
 
+def refused(broken, *messages):
+    """True when the executor stops the broken program with one of the messages."""
+    tracker = ProgramTracker(broken)
+    tracker.initialise(0, config)
+    try:
+        tracker.beats(words[0], config)
+    except ProgramError as error:
+        return any(message in str(error) for message in messages)
+    return False
+
+
 broken = Program()
 first_read = next(index for index, kernel in enumerate(broken.kernels) if kernel["rf_write"])
 writer = broken.kernels[first_read]
@@ -175,28 +186,15 @@ broken.kernels.insert(first_read + 1, dict(writer, rf_write=0, a_source=0, ra=wr
                                            inner=1, pad=writer["pad"], cond_mask=0))
 writer["pad"] = 0
 broken.slots = broken.expand()
-tracker = ProgramTracker(broken)
-tracker.initialise(0, config)
-try:
-    tracker.beats(words[0], config)
-    caught = False
-except ProgramError as error:
-    caught = "before its write lands" in str(error) or "before any write" in str(error)
-check("a read of a register before its write lands is refused", caught)
+check("a read of a register before its write lands is refused",
+      refused(broken, "before its write lands", "before any write"))
 
 # A second range-clamp test in window 0 between the CA test and the kernel that reads it
 broken = Program()
 first_test = next(index for index, kernel in enumerate(broken.kernels) if kernel["test"] == 3
                   and kernel["test_select"] == 1)
 broken.kernels[first_test + 1] = dict(broken.kernels[first_test + 1], test=3, test_select=1)
-tracker = ProgramTracker(broken)
-tracker.initialise(0, config)
-try:
-    tracker.beats(words[0], config)
-    caught = False
-except ProgramError as error:
-    caught = "replaces the test" in str(error)
-check("a second test of a flag before its readers is refused", caught)
+check("a second test of a flag before its readers is refused", refused(broken, "replaces the test"))
 
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -378,7 +378,8 @@ These figures count the kernels of this program, so they show that this
 program cannot reach 880 cycles on this array. We derived no bound that
 holds for every program: a formulation of the filter with fewer operations
 or shorter chains could do better. Each of the four items is a new array or
-a new program, and the first three also cost area beyond the band. The
+a new program, and the window per model alone costs more area than the
+band allows. The
 target of 880 cycles therefore stands open with its figure in the pending
 list.
 
@@ -386,8 +387,8 @@ Release 1.1 keeps the array and changes only the program. The program
 writer places the two windows' steps in a committed order
 (``model/step_order.py``), found by ``model/search_order.py``. The search
 flips one to three window choices of the best order so far (52 in the
-committed order) and keeps the shortest program. Seeds 1, 2 and 3 ended at 2,023, 2,018 and
-2,017 slots, and the order of seed 3 is committed. The
+committed order) and keeps the shortest program. Seeds 1, 2 and 3 ended at
+2,023, 2,018 and 2,017 slots, and the order of seed 3 is committed. The
 program takes 2,017 slots, so an update takes 2,043 cycles and a 32-track
 scan 65,441. The operand read, the writeback latency, every timing rule of
 the schedule note and the behaviour at the ports are those of release 1.0,

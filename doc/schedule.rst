@@ -258,6 +258,12 @@ its slots, with no active lane and no ring operation. Every record therefore
 takes the same number of cycles, and the distances above never depend on
 data. The flags are read once, before the kernel's first slot.
 
+A ``GATE`` or ``SMALL`` test decides the kernels that read its flag after
+it, so a program must not test that flag again before one of them has read
+it. ``PIVOT`` flags are sticky and may be tested several times. The
+reference model refuses a program that breaks either this rule or a distance
+of the timing table.
+
 Program format
 --------------
 

@@ -99,6 +99,6 @@ macros on the estimated slow and fast views, so those figures are estimates.
 CI
 --
 
-``bash .ci/run`` in a fresh clone of commit ``b764c96`` (the release's RTL,
-flow and checks; the later commits add the record file and documents), with
-an empty ``HOME``: 11 passed, 0 failed, 9 min 42 s.
+``bash .ci/run`` in a fresh clone with an empty ``HOME``: 11 passed, 0 failed
+at commit ``b764c96`` (9 min 42 s) and again at commit ``f989427`` (8 min
+3 s), which adds the record file, the documents and the model tests' helper.

@@ -912,7 +912,7 @@ def interleave(p, streams, order=None):
     return "".join(str(window) for window in choices)
 
 
-def phase(p, name, step):
+def phase(name, step):
     """A step whose kernels the placer tags with the phase name."""
     def run(p):
         steps = step(p)
@@ -940,9 +940,9 @@ def place(order=STEP_ORDER, placer=Placer, windows=2):
     mixing(p)
 
     # CA and then CV in r0-r15, CT in r16-r31, each window with its own SMALL flag for the range clamp
-    ca = (phase(p, "predict CA", predict_ca), phase(p, "update CA", lambda p: update(p, 2, 6, range_flag=1)))
-    cv = (phase(p, "predict CV", predict_cv), phase(p, "update CV", lambda p: update(p, 0, 4, range_flag=1)))
-    ct = (phase(p, "predict CT", predict_ct), phase(p, "update CT", lambda p: update(p, 1, 5, range_flag=2)))
+    ca = (phase("predict CA", predict_ca), phase("update CA", lambda p: update(p, 2, 6, range_flag=1)))
+    cv = (phase("predict CV", predict_cv), phase("update CV", lambda p: update(p, 0, 4, range_flag=1)))
+    ct = (phase("predict CT", predict_ct), phase("update CT", lambda p: update(p, 1, 5, range_flag=2)))
     streams = {0: models(p, ca + cv), 1: models(p, ct)}
     if windows == 3:
         streams = {0: models(p, ca), 1: models(p, ct), 2: models(p, cv)}

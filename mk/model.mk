@@ -2,7 +2,7 @@ MODEL_DIR := build/model
 MODEL_CASES := workload init backpressure commit turn_gate ct_zero errors azimuth_wrap reset_core \
                reset_apb cycles
 
-.PHONY: model-test cases schedule cases-check schedule-check bound step-order
+.PHONY: model-test cases schedule cases-check schedule-check bound bound-levers step-order
 
 # REFERENCE MODEL TESTS
 model-test: schedule-check cases-check
@@ -23,6 +23,21 @@ step-order:
 bound:
 	@mkdir -p $(MODEL_DIR)
 	cd model && $(PYTHON) bound.py | tee $(abspath $(MODEL_DIR))/bound.txt
+
+# The bound's last lines under each lever of the plan alone and all together, with the program's two
+# register windows and with a third for CV (specification, Update bound). About a minute.
+BOUND_LEVERS := "--loop-distance 14" "--free-copies --loop-distance 14" "--refined-seeds" \
+                "--test-distance 7 --loop-distance 14" "--loop-distance 6" "--accumulate 1" "--lane-sum-tree" \
+                "--cordic-latency 21 --cordic-interval 20 --mixing-latency 4 --loop-distance 14" "--all-levers"
+
+bound-levers:
+	@mkdir -p $(MODEL_DIR)
+	@rm -f $(MODEL_DIR)/bound_levers.txt
+	@for windows in 2 3; do for lever in $(BOUND_LEVERS); do \
+	    echo "== windows $$windows $$lever" | tee -a $(MODEL_DIR)/bound_levers.txt; \
+	    (cd model && $(PYTHON) bound.py --windows $$windows $$lever | tail -n 2) \
+	        | tee -a $(MODEL_DIR)/bound_levers.txt; \
+	done; done
 
 cases:
 	cd model && $(PYTHON) gen_cases.py

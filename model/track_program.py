@@ -1,3 +1,4 @@
+import placer
 from placer import Placer, CORDIC_RESULT, MIXING_RESULT, SEED_RESULT
 from step_order import STEP_ORDER
 from write_schedule import (render, AZIMUTH, R_AZIMUTH, R_RANGE, R_RATE, RANGE, RANGE_RATE, INIT_X,
@@ -21,6 +22,24 @@ MISC = {"mu_cv": (3, 12), "mu_ct": (0, 9), "mu_ca": (2, 12), "ct_ww": (0, 10), "
         "ca_ax": (0, 11), "ca_ay": (1, 11), "ca_axax": (0, 12), "ca_ayay": (1, 12), "ca_axay": (1, 9)}
 MU = ("mu_cv", "mu_ct", "mu_ca")
 SMALL_TURN = 10
+
+# LEVERS OF THE UPDATE BOUND
+# The block's program is written with these defaults. model/bound.py changes them to place the
+# update under levers that the block does not have, for its critical path and slot counts only:
+# refined seeds (the seed unit's reciprocal and inverse square root used without Newton steps),
+# the distance of a dependent accumulate in an interleaved chain, and four-lane sums by a tree of
+# two ring steps in place of three passes round the ring. The distance of the loop back to lane 0
+# is placer.LOOP_DISTANCE.
+LEVERS = {"refined_seeds": False, "accumulate": 6, "lane_sum_tree": False}
+
+
+def acc(n):
+    """Offset of the n-th term of an interleaved accumulate chain."""
+    return n * LEVERS["accumulate"]
+
+
+def loop():
+    return placer.LOOP_DISTANCE
 
 
 def word(item, model):
@@ -52,8 +71,12 @@ def send(p, lane, **kw):
 
 def newton_reciprocal(p, value, seed, scratch, result, n, lanes=0b1111):
     """Third-order refinement of n interleaved reciprocal seeds s of v, from register bases:
-    e = 1 - v s, s' = s + s (e + e^2)."""
+    e = 1 - v s, s' = s + s (e + e^2). With refined seeds, the seed is the result."""
     count = (1, 1, n)
+    if LEVERS["refined_seeds"]:
+        if result != seed:
+            copy(p, "rf", ra=(seed, 0, 0, 1), rd=(result, 0, 0, 1), count=count, lanes=lanes)
+        return
     items = [(0, dict(a="rf", ra=(value, 0, 0, 1), b="rf", rb=(seed, 0, 0, 1), c="one", negate_product=1,
                       count=count)),
              (6, dict(a="fwd", b="fwd", c="fwd", count=count)),
@@ -72,20 +95,20 @@ def start(p):
             bank, position = MISC[name]
             slot = send(p, bank, read=position, at=None if first is None else first + MU.index(name))
             first = slot if first is None else first
-        copy(p, "west", rd=(0, 0, 0, 1), count=(1, 1, 3), at=first + 14)
+        copy(p, "west", rd=(0, 0, 0, 1), count=(1, 1, 3), at=first + loop())
 
     p.bundle(probabilities)
 
     # predicted mode probabilities c_j and ln c_j
     def predicted():
         chain = p.op(a="rf", ra=0, b="const", constant=(MIXING, 0, 0, 1), count=(1, 1, 3))
-        p.op(at=chain + 6, a="rf", ra=1, b="const", constant=(MIXING + 3, 0, 0, 1), c="fwd", count=(1, 1, 3))
-        p.op(at=chain + 12, a="rf", ra=2, b="const", constant=(MIXING + 6, 0, 0, 1), c="fwd", rd=(3, 0, 0, 1),
+        p.op(at=chain + acc(1), a="rf", ra=1, b="const", constant=(MIXING + 3, 0, 0, 1), c="fwd", count=(1, 1, 3))
+        p.op(at=chain + acc(2), a="rf", ra=2, b="const", constant=(MIXING + 6, 0, 0, 1), c="fwd", rd=(3, 0, 0, 1),
              east=1, unit="ln", count=(1, 1, 3))
-        recip = copy(p, "rf", ra=(3, 0, 0, 1), east=1, unit="recip", count=(1, 1, 3), at=chain + 21)
+        recip = copy(p, "rf", ra=(3, 0, 0, 1), east=1, unit="recip", count=(1, 1, 3), at=chain + acc(2) + 9)
         for model, name in enumerate(MU):
             bank, position = MISC[name]
-            p.op(at=chain + 12 + model + MIXING_RESULT - 6, lanes=0, ring_bank=bank, ring_word=position)
+            p.op(at=chain + acc(2) + model + MIXING_RESULT - 6, lanes=0, ring_bank=bank, ring_word=position)
         copy(p, "west", rd=(6, 0, 0, 1), count=(1, 1, 3), at=recip + SEED_RESULT)
 
     p.bundle(predicted)
@@ -113,8 +136,8 @@ def weighted_sum(p, lanes, weight, factor, write, first_addend="zero"):
     kw = dict(lanes=lanes, count=(1, 2, 3))
     terms = [factor(term) for term in range(3)]
     p.group([(0, dict(a="rf", ra=(weight, 0, 0, 1), c=first_addend, **terms[0], **kw)),
-             (6, dict(a="rf", ra=(weight + 3, 0, 0, 1), c="fwd", **terms[1], **kw)),
-             (12, dict(a="rf", ra=(weight + 6, 0, 0, 1), c="fwd", write=write, **terms[2], **kw))])
+             (acc(1), dict(a="rf", ra=(weight + 3, 0, 0, 1), c="fwd", **terms[1], **kw)),
+             (acc(2), dict(a="rf", ra=(weight + 6, 0, 0, 1), c="fwd", write=write, **terms[2], **kw))])
 
 
 def mixing(p):
@@ -140,7 +163,7 @@ def mixing(p):
     def previous():
         sent = copy(p, "rf", ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 3))
         p.op(at=sent + 6, lanes=0b1110, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
-        p.op(at=sent + 14, lanes=0b0001, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
+        p.op(at=sent + loop(), lanes=0b0001, a="rf", ra=(0, 0, 0, 1), b="west", rd=(12, 0, 0, 1), count=(1, 1, 3))
 
     p.bundle(previous)
     spread_first(p, 0b1111, word(2, 0))
@@ -160,8 +183,8 @@ def spread_first(p, lanes, base):
     """Adds sum_p c_pj h_p (c at r3 + 3p + j, h at r12 + p) to the words base + j."""
     kw = dict(lanes=lanes, count=(1, 2, 3))
     p.group([(0, dict(a="rf", ra=(3, 0, 0, 1), b="rf", rb=12, c="bank", read=(base, 0, 0, 1), **kw)),
-             (6, dict(a="rf", ra=(6, 0, 0, 1), b="rf", rb=13, c="fwd", **kw)),
-             (12, dict(a="rf", ra=(9, 0, 0, 1), b="rf", rb=14, c="fwd", write=(base, 0, 0, 1), **kw))])
+             (acc(1), dict(a="rf", ra=(6, 0, 0, 1), b="rf", rb=13, c="fwd", **kw)),
+             (acc(2), dict(a="rf", ra=(9, 0, 0, 1), b="rf", rb=14, c="fwd", write=(base, 0, 0, 1), **kw))])
 
 
 # MODE PROBABILITIES AND THE COMBINED ESTIMATE
@@ -186,7 +209,7 @@ def finish(p):
 
     p.bundle(exponentials)
     p.group([(0, dict(a="rf", ra=10, b="one", c="rf", rc=11)),
-             (6, dict(a="rf", ra=12, b="one", c="fwd", rd=13))])
+             (acc(1), dict(a="rf", ra=12, b="one", c="fwd", rd=13))])
 
     # mode floor: max(e_j / s, floor) = max(e_j, floor s) / s
     def floor():
@@ -199,8 +222,8 @@ def finish(p):
     # normalisation
     def normalisation():
         total = p.op(a="rf", ra=10, b="one", c="rf", rc=11)
-        p.op(at=total + 6, a="rf", ra=12, b="one", c="fwd", rd=13, east=1, unit="recip")
-        copy(p, "west", rd=14, at=total + 6 + SEED_RESULT)
+        p.op(at=total + acc(1), a="rf", ra=12, b="one", c="fwd", rd=13, east=1, unit="recip")
+        copy(p, "west", rd=14, at=total + acc(1) + SEED_RESULT)
 
     p.bundle(normalisation)
     newton_reciprocal(p, value=13, seed=14, scratch=14, result=15, n=1)
@@ -211,8 +234,8 @@ def finish(p):
 
     # combined mean
     p.group([(0, dict(a="rf", ra=0, b="bank", read=word(0, 0))),
-             (6, dict(a="rf", ra=1, b="bank", read=word(0, 1), c="fwd")),
-             (12, dict(a="rf", ra=2, b="bank", read=word(0, 2), c="fwd", rd=3))])
+             (acc(1), dict(a="rf", ra=1, b="bank", read=word(0, 1), c="fwd")),
+             (acc(2), dict(a="rf", ra=2, b="bank", read=word(0, 2), c="fwd", rd=3))])
     for lane in range(4):
         copy(p, "rf", lanes=1 << lane, ra=3, east=1, out=lane)
 
@@ -222,8 +245,8 @@ def finish(p):
     p.op(a="rf", ra=(4, 0, 0, 1), b="rf", rb=(4, 0, 0, 1), c="bank", read=(word(1, 0), 0, 0, 1),
          rd=(7, 0, 0, 1), count=(1, 1, 3))
     p.group([(0, dict(a="rf", ra=0, b="rf", rb=7)),
-             (6, dict(a="rf", ra=1, b="rf", rb=8, c="fwd")),
-             (12, dict(a="rf", ra=2, b="rf", rb=9, c="fwd", rd=10))])
+             (acc(1), dict(a="rf", ra=1, b="rf", rb=8, c="fwd")),
+             (acc(2), dict(a="rf", ra=2, b="rf", rb=9, c="fwd", rd=10))])
     for lane in range(4):
         copy(p, "rf", lanes=1 << lane, ra=10, east=1, out=8 + lane)
 
@@ -249,7 +272,7 @@ def gather(p, model, columns):
                         at=None if first is None else first + 2 * lane + (lane == 3))
             first = slot if first is None else first
         for lane, column, sent in RECEIVE:
-            copy(p, "west", lanes=1 << lane, rd=column, at=first + sent + 14)
+            copy(p, "west", lanes=1 << lane, rd=column, at=first + sent + loop())
 
     p.bundle(rows, after=ready)
     copy(p, "bank", read=word(0, model), rd=columns)
@@ -278,7 +301,7 @@ def stream_rows(p, senders, receivers, size, coefficient):
                         at=None if first is None else first + number * size)
             first = slot if first is None else first
         for number, lanes in enumerate(receivers):
-            p.op(at=first + number * size + 14, lanes=lanes, a="rf", ra=coefficient, b="west", c="rf",
+            p.op(at=first + number * size + loop(), lanes=lanes, a="rf", ra=coefficient, b="west", c="rf",
                  rc=(0, 0, 0, 1), rd=(0, 0, 0, 1), count=(1, 1, size))
 
     p.bundle(rows)
@@ -326,7 +349,7 @@ def shared_batch(p, sources, receivers, ready):
             slot = copy(p, kind, lanes=1 << lane, east=1, loop=1, at=None if first is None else first + number,
                         **kw)
             first = slot if first is None else first
-        offset = 14
+        offset = loop()
         for lanes, rd, count in receivers:
             copy(p, "west", lanes=lanes, rd=(rd, 0, 0, 1), count=(1, 1, count), at=first + offset)
             offset += count
@@ -510,8 +533,8 @@ def predict_ct(p):
     def rows():
         first = copy(p, "rf", lanes=0b0100, ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 6))
         copy(p, "rf", lanes=0b1000, ra=(0, 0, 0, 1), east=1, loop=1, count=(1, 1, 6), at=first + 6)
-        p.op(at=first + 14, a="rf", ra=11, b="west", c="rf", rc=(0, 0, 0, 1), count=(1, 1, 6))
-        p.op(at=first + 20, a="rf", ra=12, b="west", c="fwd", rd=(0, 0, 0, 1), count=(1, 1, 6))
+        p.op(at=first + loop(), a="rf", ra=11, b="west", c="rf", rc=(0, 0, 0, 1), count=(1, 1, 6))
+        p.op(at=first + 6 + loop(), a="rf", ra=12, b="west", c="fwd", rd=(0, 0, 0, 1), count=(1, 1, 6))
 
     p.bundle(rows, after=p.registers_ready(range(16)) - 14)
     p.op(a="rf", ra=13, b="bank", read=(word(0, 1), 0, 0, 3), c="rf", rc=(0, 0, 0, 1), rd=(0, 0, 0, 1),
@@ -543,8 +566,8 @@ COEFFICIENTS = {
 def rotate_columns(p, scratch):
     """Velocity columns of a row times F^T: vx through a bank word, vy in place."""
     p.group([(0, dict(a="rf", ra=8, b="rf", rb=2)),
-             (6, dict(a="rf", ra=9, b="rf", rb=3, c="fwd", negate_product=1)),
-             (12, dict(a="rf", ra=12, b="rf", rb=4, c="fwd", write=scratch))])
+             (acc(1), dict(a="rf", ra=9, b="rf", rb=3, c="fwd", negate_product=1)),
+             (acc(2), dict(a="rf", ra=12, b="rf", rb=4, c="fwd", write=scratch))])
     p.op(a="rf", ra=8, b="rf", rb=3, rd=3)
     p.op(a="rf", ra=9, b="rf", rb=2, c="rf", rc=3, rd=3)
     p.op(a="rf", ra=13, b="rf", rb=4, c="rf", rc=3, rd=3)
@@ -562,7 +585,7 @@ def shared_words(p, sources, words):
                         **kw)
             first = slot if first is None else first
         for number, position in enumerate(words):
-            copy(p, "west", write=position, at=first + 14 + number)
+            copy(p, "west", write=position, at=first + loop() + number)
 
     p.bundle(batch, after=ready)
 
@@ -582,7 +605,7 @@ def rotate_words(p):
             coefficient, item, negate = steps[step]
             a = dict(a="one") if coefficient is None else dict(a="rf", ra=coefficient)
             last = dict(write=e[column]) if step == len(steps) - 1 else {}
-            items.append((6 * step + column, dict(b="bank", read=e[item], c="zero" if step == 0 else "fwd",
+            items.append((max(acc(1), 4) * step + column, dict(b="bank", read=e[item], c="zero" if step == 0 else "fwd",
                                                   negate_product=negate, **a, **last)))
     p.group(items)
 
@@ -628,6 +651,10 @@ def lane_sum(p, a, b, count):
     """Sum over the four lanes of a * b for six pairs; the sums reach lane 0 as ring values
     from slot + 14 on, where slot is returned. Lane 0 must see +0.0 at its west input."""
     body = dict(a="rf", ra=a, c="west", east=1, count=count, **b)
+    if LEVERS["lane_sum_tree"]:
+        first = p.op(**dict(body, c="zero", count=(1,) + count[1:]))
+        p.op(at=first + 6, a="fwd", b="one", c="west", east=1, count=(1,) + count[1:])
+        return p.op(at=first + 12, a="fwd", b="one", c="west", east=1, loop=1, count=(1,) + count[1:])
     first = p.op(quiet=24, **dict(body, count=(3,) + count[1:]))
     return p.op(at=first + 18, loop=1, **dict(body, count=(1,) + count[1:]))
 
@@ -674,7 +701,7 @@ def update(p, model, size, range_flag):
 
     p.bundle(seed)
     half = p.literal(HALF)
-    for _ in range(2):
+    for _ in range(0 if LEVERS["refined_seeds"] else 2):
         p.op(a="rf", ra=12, b="const", constant=half, rd=13)
         p.group([(0, dict(a="rf", ra=11, b="rf", rb=12)),
                  (6, dict(a="fwd", b="rf", rb=12, c="one", negate_product=1)),
@@ -725,7 +752,7 @@ def update(p, model, size, range_flag):
             stride = 1 if len(rows) == 2 else 0
             last = lane_sum(p, (7, 0, 0, 1), dict(b="bank", read=(rows[0][1], 0, stride, 0)), (4, 2, 3))
             for number, (lane, _) in enumerate(rows):
-                copy(p, "west", lanes=1 << lane, rd=(1, 0, 0, 1), count=(1, 1, 3), at=last + 14 + 3 * number)
+                copy(p, "west", lanes=1 << lane, rd=(1, 0, 0, 1), count=(1, 1, 3), at=last + loop() + 3 * number)
 
         p.bundle(extra_rows)
 
@@ -734,7 +761,7 @@ def update(p, model, size, range_flag):
     # S = H P H^T as (l, l + d mod 3) for d = 0, 1: r7-r12 S00, S01, S11, S12, S22, S02
     def innovation():
         last = lane_sum(p, (7, 0, 1, 0), dict(b="rf", rb=(13, 0, 1, 1)), (4, 3, 2))
-        copy(p, "west", rd=(7, 0, 0, 1), count=(1, 1, 6), at=last + 14)
+        copy(p, "west", rd=(7, 0, 0, 1), count=(1, 1, 6), at=last + loop())
 
     p.bundle(innovation)
     p.op(a="rf", ra=5, b="const", constant=p.literal(INVERSE_TWO_PI), rd=0)
@@ -780,7 +807,7 @@ def update(p, model, size, range_flag):
     if rows:
         def inverses():
             sent = copy(p, "rf", lanes=0b1000, ra=(1, 0, 0, 1), east=1, loop=1, count=(1, 1, 3))
-            copy(p, "west", rd=(7, 0, 0, 2), count=(1, 1, 3), at=sent + 14)
+            copy(p, "west", rd=(7, 0, 0, 2), count=(1, 1, 3), at=sent + loop())
 
         p.bundle(inverses)
     else:
@@ -832,7 +859,7 @@ def update(p, model, size, range_flag):
                 slot = p.op(lanes=1 << lane, a="rf", ra=1 + i, b="rf", rb=inverses[i], east=1, loop=1,
                             at=None if first is None else first + i)
                 first = slot if first is None else first
-            copy(p, "west", rd=(8, 0, 0, 2), count=(1, 1, 3), at=first + 14)
+            copy(p, "west", rd=(8, 0, 0, 2), count=(1, 1, 3), at=first + loop())
 
         p.bundle(gains)
         received = [8, 10, 12]
@@ -860,7 +887,7 @@ def update(p, model, size, range_flag):
     def previous():
         sent = copy(p, "rf", ra=(13, 0, 0, 1), east=1, loop=1, count=(1, 1, 3))
         copy(p, "west", lanes=0b1110, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 6)
-        copy(p, "west", lanes=0b0001, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + 14)
+        copy(p, "west", lanes=0b0001, rd=(7, 0, 0, 1), count=(1, 1, 3), at=sent + loop())
 
     p.bundle(previous)
     chain(p, 0b1111, [(10, 7), (11, 8), (12, 9)], word(2, model), negate=1, **gated)
@@ -879,8 +906,8 @@ def chain(p, lanes, pairs, position, negate, **condition):
     """bank[position] +- sum of the products of the register pairs, written under the condition."""
     common = dict(lanes=lanes, a="rf", b="rf", negate_product=negate)
     p.group([(0, dict(common, ra=pairs[0][0], rb=pairs[0][1], c="bank", read=position)),
-             (6, dict(common, ra=pairs[1][0], rb=pairs[1][1], c="fwd")),
-             (12, dict(common, ra=pairs[2][0], rb=pairs[2][1], c="fwd", write=position, **condition))])
+             (acc(1), dict(common, ra=pairs[1][0], rb=pairs[1][1], c="fwd")),
+             (acc(2), dict(common, ra=pairs[2][0], rb=pairs[2][1], c="fwd", write=position, **condition))])
 
 
 def models(p, steps):

@@ -7,8 +7,10 @@ mode changes, and the budgets. A second reading of the plan added cases S1 to
 S5, and a reading of the first signed-off layout added R12 to R17. The plan
 of release 1.1 was read once before its change, with the released program
 counted by its own generator (R18 to R22), and once more with its bound and
-levers worked out (R23 to R28). Each row gives the failing case, its severity, the fix now in the
-specification, and the test or run that covers it. The status of each test is
+levers worked out (R23 to R28). Reading the bound against the block plan's
+rule for the levers added R29. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. The status of each test is
 kept in the verification plan and in the README, not here.
 
 Findings
@@ -291,6 +293,18 @@ Findings
        0.36 m from the sensor. A check requires every conditioned kernel to
        run in some record.
      - Model test: every conditioned kernel runs in some record.
+   * - R29
+     - The plan asks for the bound with every lever that fits the band. The
+       bound was placed under the latency levers, the move path and the third
+       window only; refined seeds, selects, a shorter loop to lane 0, sum
+       trees and an accumulate path that does not round each term were not
+       counted, alone or together.
+     - moderate
+     - The program writer takes those levers as options (the block's
+       program is unchanged), and the bound is given for each lever alone
+       and for all at once, with two windows and with three: 1,021 and 798
+       slots with all of them, against 854.
+     - ``make bound-levers``; specification, Update bound.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

@@ -362,26 +362,61 @@ the search itself, which is about 20 slots from seed to seed (seeds 1, 2 and
 waits mostly on issue slots: with only the rule of one instruction a slot
 the default order places in 2,028 slots, against a critical path of 1,344.
 
-Even with copies off the issue path and a window per model, the bound
-stays at 969 slots. Reaching 854 with this program would need all of the
-following at once:
+The levers of the plan that change the lanes' latencies or the program's
+kernels cannot all be placed under the placer's ring and unit rules, which
+are written for the block's distances. For them ``model/bound.py`` counts
+the issue slots and lane operations of the program's kernels and takes the
+critical path from the same placement without slot, ring, unit or
+write-order rules (``make bound-levers``). Each lever is taken in its most
+favourable form: copies and ring moves off the issue path, the seed unit's
+reciprocal and inverse square root used without Newton steps, a dependent
+accumulate one slot after the term before it, four-lane sums by a tree of
+two ring steps, the loop back to lane 0 as short as one ring step (6 slots
+for 14), a select that reads its test 7 slots after it (for 24), and the
+faster cordic and mixing unit of the first attempt. The critical path is
+given with the program's two register windows, in which CA and CV run one
+after the other, and with a third window for CV, which the area band does
+not hold:
 
-- a move path for copies, so that the multiply-adds' lane operations / 4
-  fall from 1,009 to 754;
-- per-lane issue, so that the issue slots (894 with the move path) fall to
-  those 754 lane operations / 4;
-- a window per model, so that the critical path falls from 1,344 to 969;
-- a critical path 115 slots (12%) shorter still, through CT, the start and
-  the finish.
+======================================  ======  =======  =========  ===========
+Lever                                   Issue   Ops / 4  Path, two  Path, three
+                                        slots            windows    windows
+======================================  ======  =======  =========  ===========
+none (release 1.0 program)              1,368   1,009    1,344      969
+copies and ring moves off the issue     894     754      1,344      969
+path
+refined seeds, no Newton steps          1,306   956      1,220      895
+select 7 slots after its test           1,368   1,009    1,344      969
+loop to lane 0 in 6 slots               1,368   1,009    1,256      913
+dependent accumulate 1 slot apart       1,368   1,009    1,283      923
+four-lane sums by a tree                1,338   979      1,332      963
+cordic latency 21, mixing unit 4        1,368   1,009    1,320      949
+all of the above                        798     667      1,021      760
+======================================  ======  =======  =========  ===========
 
-These figures count the kernels of this program, so they show that this
-program cannot reach 880 cycles on this array. We derived no bound that
-holds for every program: a formulation of the filter with fewer operations
-or shorter chains could do better. Each of the four items is a new array or
-a new program, and the window per model alone costs more area than the
-band allows. The
-target of 880 cycles therefore stands open with its figure in the pending
-list.
+With every lever at once and the program's two windows, the bound is 1,021
+slots, set by the critical path through CA and then CV in window 0; an
+update of 880 cycles leaves 854. With a window for each model it is 798,
+set by the issue slots, and the critical path is 760. That placement holds
+40 values live in one lane at its peak, and more than the 32 registers of
+two windows in 89 of its slots (``bound.py`` counts a value from its
+landing to its last read), so it does not run in two windows as it stands.
+A scheduler that allocates all 32 registers of a lane to the three models
+together would land between 798 and 1,021; that figure was not computed.
+The third window itself costs at least 53,800 um2 of flops against a band
+of +10,700 um2 (design review, R21).
+
+So 880 cycles would need every lever of the plan at once, each of them new
+hardware (a move path and a second register write, a refining seed unit,
+an accumulate path that does not round each term, a sum tree, a shorter
+ring loop, selects), together with either a third window beyond the band
+or a register-allocating scheduler whose result is unknown. These figures
+count the kernels of this program; a formulation of the filter with fewer
+operations or shorter chains could do better. The placed program (2,017
+slots) lies far above its bound with all levers (1,021 with the program's
+windows), so the levers other than the third window would still shorten
+the update. None was built in release 1.1, and the target of 880 cycles
+stands open with its figure in the pending list.
 
 Release 1.1 keeps the array and changes only the program. The program
 writer places the two windows' steps in a committed order

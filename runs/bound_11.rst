@@ -63,6 +63,31 @@ Attempts
    The order of seed 3 is committed: 2,017 slots, 2,043 cycles an update,
    65,441 a scan. Built.
 
+Every lever at once
+-------------------
+
+The block plan asks for the bound with every lever that fits the band.
+``make bound-levers`` places the program's kernels under each lever of the
+plan alone and all together, in its most favourable form (specification,
+Update bound), and takes the critical path without slot, ring, unit or
+write-order rules, with the program's two register windows and with a third
+for CV. The block's program is unchanged by the options (``make
+schedule-check`` passes). Last lines of its output::
+
+    == windows 2 --all-levers
+    critical-path placement: at most 27 values live in a lane, more than 32 in 0 slots
+    bound: issue slots 798, lane operations / 4 667.2, critical path 1021; 1021 slots
+    == windows 3 --all-levers
+    critical-path placement: at most 40 values live in a lane, more than 32 in 89 slots
+    bound: issue slots 798, lane operations / 4 667.2, critical path 760; 798 slots
+
+With the two windows the bound stays at 1,021 slots, above the 854 that 880
+cycles leave. With a window for each model it falls to 798, but that
+placement holds more values in a lane than two windows' 32 registers in 89
+slots, and the window costs more area than the band. A register-allocating
+scheduler over two windows, which would land between the two figures, was
+not written. No lever was built.
+
 Result
 ------
 

@@ -399,8 +399,10 @@ slots, set by the critical path through CA and then CV in window 0; an
 update of 880 cycles leaves 854. With a window for each model it is 798,
 set by the issue slots, and the critical path is 760. That placement holds
 40 values live in one lane at its peak, and more than the 32 registers of
-two windows in 89 of its slots (``bound.py`` counts a value from its
-landing to its last read), so it does not run in two windows as it stands.
+two windows in 89 of its slots, so it does not run in two windows as it
+stands. ``bound.py`` counts a value from its landing to its last read before
+the register's next landing; that placement keeps no write order, so the
+count can fall short of what a real schedule of it would hold.
 A scheduler that allocates all 32 registers of a lane to the three models
 together would land between 798 and 1,021; that figure was not computed.
 The third window itself costs at least 53,800 um2 of flops against a band

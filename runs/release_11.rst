@@ -70,6 +70,26 @@ setup path at sign-off, where the sign-off extraction gives it +0.736 ns;
 the flow's extraction of the hand-off SPEF reads 0.19 ns less, within the
 hand-off check's 2% of the period.
 
+Second clean run
+----------------
+
+``make signoff`` ran again from a clean clone of commit ``aeed5ca`` (the
+RTL, constraints and flow of ``0c6140b``; the commits between change the
+program writer's bound options and documents only, and the program is
+unchanged), with an empty build folder, in 55 min 53 s, and exited 0. The
+ECO stage ended on setup +0.541 ns and hold +0.128 ns as before, and the
+sign-off command printed the same lines as above, ending::
+
+    OPEN  goals        5 of 6 items passed
+            fail bench_scan_cycles: 65441 (at most 28225) [open: ...]
+    PASS  record       19 of 19 items passed
+    SIGNOFF OPEN dulcimer_imm (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The hand-off checks (four SDC runs, both timing models, the abstract) and
+the register paths passed with the figures above. The test command passed
+in a fresh clone of commit ``5d32e24`` with an empty ``HOME``: 11 passed,
+0 failed, in 7 min 44 s.
+
 Figures
 -------
 

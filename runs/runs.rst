@@ -199,6 +199,17 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 983,545
      - release 1.1
+   * - release 1.1, second clean make signoff
+     - ``aeed5ca``
+     - 2,620 x 1,310
+     - sign-off, OPEN (goal)
+     - +0.736
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 983,545
+     - release 1.1
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of

@@ -303,7 +303,9 @@ Findings
      - The program writer takes those levers as options (the block's
        program is unchanged), and the bound is given for each lever alone
        and for all at once, with two windows and with three: 1,021 and 798
-       slots with all of them, against 854.
+       slots with all of them, against 854. Without copies off the issue
+       path the others leave 1,276 issue slots, and that path's own register
+       read and write cost at least 35,100 and 41,000 um2 of multiplexers.
      - ``make bound-levers``; specification, Update bound.
    * - S1
      - A track with no detection in a scan was not predicted, so its next

@@ -347,9 +347,10 @@ cordic two iterations a cycle           2,193     2,049     1,368   not built: n
 (latency 21, one operation per 20)
 flag test distance 12, mixing unit      2,155     2,019     1,368   not built: no gain
 latency 4
-copies on a move path beside the        1,799     ..        1,344   instruction format and a
-multiply-add                                                        second register write;
-                                                                    not built
+copies on a move path beside the        1,799     ..        1,344   instruction format, a
+multiply-add                                                        register read and a
+                                                                    register write of its own
+                                                                    (below); not built
 third register window (CV alone)        1,987     ..        1,368   at least 53,800 um2 of
                                                                     flops, beyond the area band;
                                                                     not built
@@ -391,8 +392,20 @@ loop to lane 0 in 6 slots               1,368   1,009    1,256      913
 dependent accumulate 1 slot apart       1,368   1,009    1,283      923
 four-lane sums by a tree                1,338   979      1,332      963
 cordic latency 21, mixing unit 4        1,368   1,009    1,320      949
+all of the above but the first          1,276   926      1,021      760
 all of the above                        798     667      1,021      760
 ======================================  ======  =======  =========  ===========
+
+Only copies off the issue path take the issue slots under 854: without
+them the other levers together leave 1,276. That lever was not synthesized.
+In its plain form, a copy issued beside a multiply-add reads and writes a
+register of its own: a fourth read of each lane's 32 registers costs at
+least 4 x 32 multiplexers of 32 to 1 (35,100 um2 in ``mux4_1`` and
+``mux2_1`` cells) and a second write at least 4 x 1,024 two-input
+multiplexers (41,000 um2 in ``mux2i_1``), against a band of +10,700 um2, or
++37,300 um2 with the configuration snapshot given up (design review, R21).
+A move path that borrows the multiply-add's read and write ports where
+they are idle was not worked out.
 
 With every lever at once and the program's two windows, the bound is 1,021
 slots, set by the critical path through CA and then CV in window 0; an
@@ -409,10 +422,11 @@ The third window itself costs at least 53,800 um2 of flops against a band
 of +10,700 um2 (design review, R21).
 
 So 880 cycles would need every lever of the plan at once, each of them new
-hardware (a move path and a second register write, a refining seed unit,
-an accumulate path that does not round each term, a sum tree, a shorter
-ring loop, selects), together with either a third window beyond the band
-or a register-allocating scheduler whose result is unknown. These figures
+hardware (a move path with its own register read and write, a refining
+seed unit, an accumulate path that does not round each term, a sum tree, a
+shorter ring loop, selects), together with either a third window beyond the
+band or a register-allocating scheduler whose result is unknown. The move
+path in its plain form and the third window each exceed the band alone. These figures
 count the kernels of this program; a formulation of the filter with fewer
 operations or shorter chains could do better. The placed program (2,017
 slots) lies far above its bound with all levers (1,021 with the program's

@@ -28,7 +28,9 @@ bound:
 # register windows and with a third for CV (specification, Update bound). About a minute.
 BOUND_LEVERS := "--loop-distance 14" "--free-copies --loop-distance 14" "--refined-seeds" \
                 "--test-distance 7 --loop-distance 14" "--loop-distance 6" "--accumulate 1" "--lane-sum-tree" \
-                "--cordic-latency 21 --cordic-interval 20 --mixing-latency 4 --loop-distance 14" "--all-levers"
+                "--cordic-latency 21 --cordic-interval 20 --mixing-latency 4 --loop-distance 14" \
+                "--refined-seeds --lane-sum-tree --loop-distance 6 --accumulate 1 --test-distance 7 \
+                 --cordic-latency 21 --cordic-interval 20 --mixing-latency 4" "--all-levers"
 
 bound-levers:
 	@mkdir -p $(MODEL_DIR)

@@ -84,7 +84,10 @@ schedule-check`` passes). Last lines of its output::
 With the two windows the bound stays at 1,021 slots, above the 854 that 880
 cycles leave. With a window for each model it falls to 798, but that
 placement holds more values in a lane than two windows' 32 registers in 89
-slots, and the window costs more area than the band. A register-allocating
+slots, and the window costs more area than the band. Without copies off
+the issue path, the other levers together leave 1,276 issue slots
+(``--refined-seeds --lane-sum-tree --loop-distance 6 --accumulate 1
+--test-distance 7`` with the faster units). A register-allocating
 scheduler over two windows, which would land between the two figures, was
 not written. No lever was built.
 

@@ -283,7 +283,8 @@ Budgets
      - 880 cycles (release 1.1); 2,184 in release 1.0
      - program slots plus 26 cycles of intake and record, identical to the
        512-word reference. Release 1.1 reaches 2,043 (2,017 slots). The
-       bound below shows why 880 is out of reach of this array.
+       bound below shows why 880 is out of reach of this program on this
+       array within the area band.
    * - Scan of 32 tracks
      - 28,225 cycles (release 1.1); 80,000 (1 ms) in the limits
      - 32 (U + 2) + 1 cycles for an update of U cycles, as the testbench's

@@ -87,8 +87,8 @@ sign-off command printed the same lines as above, ending::
 
 The hand-off checks (four SDC runs, both timing models, the abstract) and
 the register paths passed with the figures above. The test command passed
-in a fresh clone of commit ``5d32e24`` with an empty ``HOME``: 11 passed,
-0 failed, in 7 min 44 s.
+in fresh clones of commits ``5d32e24`` and ``1b9f14c`` with an empty
+``HOME``: 11 passed, 0 failed, in 7 min 44 s and 9 min 30 s.
 
 Figures
 -------

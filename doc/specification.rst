@@ -427,9 +427,9 @@ hardware (a move path with its own register read and write, a refining
 seed unit, an accumulate path that does not round each term, a sum tree, a
 shorter ring loop, selects), together with either a third window beyond the
 band or a register-allocating scheduler whose result is unknown. The move
-path in its plain form and the third window each exceed the band alone. These figures
-count the kernels of this program; a formulation of the filter with fewer
-operations or shorter chains could do better. The placed program (2,017
+path in its plain form and the third window each exceed the band alone.
+These figures count the kernels of this program; a formulation of the
+filter with fewer operations or shorter chains could do better. The placed program (2,017
 slots) lies far above its bound with all levers (1,021 with the program's
 windows), so the levers other than the third window would still shorten
 the update. None was built in release 1.1, and the target of 880 cycles

@@ -28,8 +28,9 @@ SMALL_TURN = 10
 # update under levers that the block does not have, for its critical path and slot counts only:
 # refined seeds (the seed unit's reciprocal and inverse square root used without Newton steps),
 # the distance of a dependent accumulate in an interleaved chain, and four-lane sums by a tree of
-# two ring steps in place of three passes round the ring. The distance of the loop back to lane 0
-# is placer.LOOP_DISTANCE.
+# two ring steps in place of three passes round the ring (only its slots and distances count: two
+# neighbour additions on the ring do not form the sum). The distance of the loop back to lane 0 is
+# placer.LOOP_DISTANCE.
 LEVERS = {"refined_seeds": False, "accumulate": 6, "lane_sum_tree": False}
 
 

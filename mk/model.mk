@@ -2,7 +2,7 @@ MODEL_DIR := build/model
 MODEL_CASES := workload init backpressure commit turn_gate ct_zero errors azimuth_wrap reset_core \
                reset_apb cycles
 
-.PHONY: model-test cases schedule cases-check schedule-check bound bound-levers step-order
+.PHONY: model-test cases schedule cases-check schedule-check bound bound-levers step-order placement-sweep
 
 # REFERENCE MODEL TESTS
 model-test: schedule-check cases-check
@@ -14,10 +14,16 @@ model-test: schedule-check cases-check
 schedule:
 	cd model && $(PYTHON) write_schedule.py
 
-# The order of the windows' steps takes about ten minutes to search on 8 workers. It is committed
-# in model/step_order.py, so the program and the cases build without it.
+# The window order of the written placement (release 1.1's first program) takes about ten minutes
+# to search on 8 workers. It is committed in model/step_order.py; the block's program no longer
+# reads it.
 step-order:
 	cd model && $(PYTHON) search_order.py --seed 3 --workers 8
+
+# Slots of the list placement at each delay weight (model/list_placer.py). About ten seconds.
+placement-sweep:
+	@mkdir -p $(MODEL_DIR)
+	cd model && $(PYTHON) list_placer.py --workers 8 | tee $(abspath $(MODEL_DIR))/placement_sweep.txt
 
 # UPDATE BOUND
 bound:

@@ -140,15 +140,16 @@ def report(args):
     base = MovePlacer if args.free_copies else Placer
     if args.windows == 3:
         base = type("Wide", (WidePlacer, base), {})
-    order = None if args.order == "default" or args.windows == 3 else track_program.STEP_ORDER
-    free, _ = track_program.place(order, unbounded(base), args.windows)
+    written = args.placement == "written"
+    order = track_program.STEP_ORDER if written and args.order == "committed" and args.windows == 2 else None
+    free, _ = track_program.place(order, unbounded(base), args.windows, method="written")
     paths = figures(free)
     if path_only:
         # The ring, unit and write-order rules of the placer are written for the block's distances,
         # so a program under these levers is not placed: the slots come from its kernels.
         placed, issued = None, figures(free, args.free_copies)
     else:
-        placed, _ = track_program.place(order, base, args.windows)
+        placed, _ = track_program.place(order, base, args.windows, method=args.placement)
         issued = figures(placed, args.free_copies)
     print(f"{'phase':12s} {'slots':>6s} {'ops/4':>7s} {'placed':>12s} {'path to end':>12s}")
     for name in PHASES:
@@ -167,7 +168,10 @@ def report(args):
     operations = sum(figure[1] for figure in issued.values())
     path = max(figure[3] for figure in paths.values())
     if placed:
-        print(f"program {placed.slot} slots, {placed.slot + 26} cycles an update")
+        print(f"program {placed.slot} slots, {placed.slot + 26} cycles an update ({args.placement} placement)")
+        if hasattr(placed, "critical_path"):
+            print(f"list placement: critical path {placed.critical_path} slots through the items' registers, "
+                  f"bank words and flags as written")
     else:
         print("program not placed (levers the placer's rules do not hold)")
     most, over = live_values(free, placer.WINDOW * args.windows)
@@ -178,7 +182,10 @@ def report(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Slots, lane operations and critical path by phase.")
-    parser.add_argument("--order", choices=("committed", "default"), default="committed")
+    parser.add_argument("--placement", choices=("list", "written"), default="list",
+                        help="by critical path (the block's program) or in the order written")
+    parser.add_argument("--order", choices=("committed", "default"), default="committed",
+                        help="window order of the written placement")
     parser.add_argument("--free-copies", action="store_true", help="copies take no instruction slot")
     parser.add_argument("--windows", type=int, choices=(2, 3), default=2)
     parser.add_argument("--cordic-latency", type=int)

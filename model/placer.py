@@ -24,6 +24,13 @@ ADDRESS_FIELDS = ("ra", "rb", "rc", "read_word", "rd", "write_word", "out_field"
 FLAG_OF_TEST = {"gate": 0, "pivot": 3, "small": 10}
 
 
+def tested_flags(kw):
+    """Flags that a kernel's test reads: a gate test passes only while its model's PIVOT flag is clear."""
+    if kw.get("test") == "gate":
+        return [FLAG_OF_TEST["pivot"] + kw.get("select", 0)]
+    return []
+
+
 class Conflict(Exception):
     """A kernel fixed relative to another of its bundle finds its slot unusable."""
 
@@ -119,8 +126,9 @@ class Placer(Assembler):
 
     def bundle(self, build, after=0):
         """Runs build(), which places kernels tied to each other, and moves them all on by a slot
-        until each fits. Nested bundles share the outer one's identity."""
-        lower = after
+        until each fits. Nested bundles share the outer one's identity. The first slot, after, may be
+        a function of the placement so far, taken when the bundle is placed."""
+        lower = after() if callable(after) else after
         outer = self.current is not None
         while True:
             mark = len(self.journal)
@@ -188,7 +196,7 @@ class Placer(Assembler):
         for kind, lane, index, offset in reads:
             table = self.register_ready if kind == "rf" else self.bank_ready
             start = max(start, table[lane][index] - offset)
-        for bit in condition_flags(kw):
+        for bit in condition_flags(kw) + tested_flags(kw):
             start = max(start, self.flag_ready.get(bit, 0))
         return start
 

@@ -10,7 +10,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 
 def length(order):
-    p, choices = track_program.place(order)
+    p, choices = track_program.place(order, method="written")
     return p.slot, choices
 
 

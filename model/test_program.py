@@ -189,11 +189,15 @@ broken.slots = broken.expand()
 check("a read of a register before its write lands is refused",
       refused(broken, "before its write lands", "before any write"))
 
-# A second range-clamp test in window 0 between the CA test and the kernel that reads it
+# A second range-clamp test in window 0 between the first test of that flag and the first kernel
+# that reads it, on the first kernel there that runs in every record
 broken = Program()
-first_test = next(index for index, kernel in enumerate(broken.kernels) if kernel["test"] == 3
+kernels = broken.kernels
+first_test = next(index for index, kernel in enumerate(kernels) if kernel["test"] == 3
                   and kernel["test_select"] == 1)
-broken.kernels[first_test + 1] = dict(broken.kernels[first_test + 1], test=3, test_select=1)
+reader = next(index for index in range(first_test + 1, len(kernels)) if kernels[index]["cond_mask"] >> 11 & 1)
+between = next(index for index in range(first_test + 1, reader) if not kernels[index]["cond_mask"])
+kernels[between] = dict(kernels[between], test=3, test_select=1)
 check("a second test of a flag before its readers is refused", refused(broken, "replaces the test"))
 
 print(f"{len(failures)} failed")

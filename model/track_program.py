@@ -1,3 +1,4 @@
+import list_placer
 import placer
 from placer import Placer, CORDIC_RESULT, MIXING_RESULT, SEED_RESULT
 from step_order import STEP_ORDER
@@ -218,7 +219,7 @@ def finish(p):
         floored = copy(p, "rf", ra=(10, 0, 0, 1), east=1, unit="max", count=(1, 1, 3), at=held + 1)
         copy(p, "west", rd=(10, 0, 0, 1), count=(1, 1, 3), at=floored + MIXING_RESULT)
 
-    p.bundle(floor, after=p.registers_ready([10, 11, 12]) - 1)
+    p.bundle(floor, after=lambda: p.registers_ready([10, 11, 12]) - 1)
 
     # normalisation
     def normalisation():
@@ -262,7 +263,7 @@ RECEIVE = ((3, 0, 1), (0, 1, 3), (1, 2, 5), (0, 2, 6), (2, 3, 8), (1, 3, 9))   #
 
 
 def gather(p, model, columns):
-    ready = p.words_ready([(lane, word(item, model)) for lane in range(4) for item in (1, 2, 3)])
+    ready = lambda: p.words_ready([(lane, word(item, model)) for lane in range(4) for item in (1, 2, 3)])
 
     def rows():
         first = None
@@ -331,7 +332,8 @@ def shared_column(p, sources, receivers):
     """Sources (lane, (kind, ra or read)) send in turn around the ring, and each receiver (lanes, rd,
     count) takes the next count values. A batch holds at most eight senders, so that no sender's
     east output reaches a receiver in place of the ring value."""
-    ready = max([p.words_ready([(lane, value)]) for lane, (kind, value) in sources if kind == "bank"] + [0])
+    ready = lambda: max([p.words_ready([(lane, value)]) for lane, (kind, value) in sources
+                         if kind == "bank"] + [0])
     batch, taken = [], 0
     for lanes, rd, count in receivers:
         if sum(c for _, _, c in batch) + count > 8:
@@ -537,7 +539,7 @@ def predict_ct(p):
         p.op(at=first + loop(), a="rf", ra=11, b="west", c="rf", rc=(0, 0, 0, 1), count=(1, 1, 6))
         p.op(at=first + 6 + loop(), a="rf", ra=12, b="west", c="fwd", rd=(0, 0, 0, 1), count=(1, 1, 6))
 
-    p.bundle(rows, after=p.registers_ready(range(16)) - 14)
+    p.bundle(rows, after=lambda: p.registers_ready(range(16)) - 14)
     p.op(a="rf", ra=13, b="bank", read=(word(0, 1), 0, 0, 3), c="rf", rc=(0, 0, 0, 1), rd=(0, 0, 0, 1),
          count=(1, 1, 5))
 
@@ -577,7 +579,8 @@ def rotate_columns(p, scratch):
 
 def shared_words(p, sources, words):
     """Like shared_column, into the same bank words of every lane."""
-    ready = max([p.words_ready([(lane, value)]) for lane, (kind, value) in sources if kind == "bank"] + [0])
+    ready = lambda: max([p.words_ready([(lane, value)]) for lane, (kind, value) in sources
+                         if kind == "bank"] + [0])
     def batch():
         first = None
         for number, (lane, (kind, value)) in enumerate(sources):
@@ -679,7 +682,7 @@ def update(p, model, size, range_flag):
         slot = copy(p, "const", lanes=0b0001, constant=AZIMUTH, east=1, unit="wrap")
         p.defer(slot + CORDIC_RESULT, a="west", b="one", negate_addend=1, rd=wrapped)
 
-    p.bundle(wrap, after=p.registers_ready([wrapped]) - 57)
+    p.bundle(wrap, after=lambda: p.registers_ready([wrapped]) - 57)
     shared_column(p, [(lane, ("rf", size)) for lane in range(4)], [(0b1111, 7, 4)])
 
     def vectoring():
@@ -787,7 +790,7 @@ def update(p, model, size, range_flag):
     p.op(lanes=low, a="rf", ra=8, b="rf", rb=1, c="rf", rc=3, negate_product=1, rd=3)
     p.op(lanes=low, a="rf", ra=12, b="rf", rb=2, c="rf", rc=3, rd=3)
     for value, target, test in ((7, 1, True), (0, 2, False), (3, 9, False)):
-        def reciprocal():
+        def reciprocal(value=value, target=target, test=test):
             sent = copy(p, "rf", lanes=0b1000, ra=value, east=1, unit="recip",
                         **(dict(test="pivot", select=model) if test else {}))
             p.defer(sent + SEED_RESULT, lanes=low, a="west", b="one", negate_addend=1, rd=target)
@@ -842,7 +845,7 @@ def update(p, model, size, range_flag):
         top = p.op(a="rf", ra=10, b="const", constant=half, negate_product=1, east=1, unit="max", at=held + 1)
         p.defer(top + MIXING_RESULT, a="west", b="one", negate_addend=1, rd=10)
 
-    p.bundle(likelihood, after=p.registers_ready([10]) - 1)
+    p.bundle(likelihood, after=lambda: p.registers_ready([10]) - 1)
     bank, position = MISC[MU[model]]
     gated, outside = dict(when={GATED + model: 1}), dict(unless={GATED + model: 1})
     p.op(lanes=1 << bank, a="rf", ra=10, b="one", c="bank", read=position, write=position, **gated)
@@ -854,7 +857,7 @@ def update(p, model, size, range_flag):
     # extra rows: V[e] = U[e] D^-1 to every lane (r8, r10, r12), then their columns, states and block
     inverses = (7, 9, 11)
     for number, (lane, column) in enumerate(rows):
-        def gains():
+        def gains(lane=lane):
             first = None
             for i in range(3):
                 slot = p.op(lanes=1 << lane, a="rf", ra=1 + i, b="rf", rb=inverses[i], east=1, loop=1,
@@ -955,10 +958,17 @@ def phase(name, step):
     return run
 
 
-def place(order=STEP_ORDER, placer=Placer, windows=2):
+# The block's program is placed by critical path (model/list_placer.py), from the kernels written in
+# the default order of the windows. "written" places them in the order written, at the first slot
+# where each fits, as the first program of release 1.1 did with the window order of step_order.py.
+METHOD = "list"
+
+
+def place(order=None, placer=Placer, windows=2, method=None):
     """Places the whole update and returns the placer and the window choices that it made. With three
     windows CV runs in a window of its own, which the block does not have; the bound report uses it."""
-    p = placer()
+    method = method or METHOD
+    p = list_placer.recording(placer)() if method == "list" else placer()
     for value in SINE_TERMS:
         p.literal(value)
     p.init = init_constants(p.literal)
@@ -979,11 +989,13 @@ def place(order=STEP_ORDER, placer=Placer, windows=2):
     likelihoods(p)
     p.phase = "finish"
     finish(p)
+    if method == "list":
+        p.critical_path = list_placer.place(p)
     p.finalize()
     return p, choices
 
 
-def build(order=STEP_ORDER):
-    p, _ = place(order)
+def build():
+    p, _ = place()
     thresholds = [THETA_SWITCH, RANGE_MIN_SQUARED, RANGE_MIN_SQUARED]
     return render(p, p.init, thresholds)

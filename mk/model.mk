@@ -8,6 +8,7 @@ MODEL_CASES := workload init backpressure commit turn_gate ct_zero errors azimut
 model-test: schedule-check cases-check
 	cd model && $(PYTHON) test_float.py
 	cd model && $(PYTHON) test_program.py
+	cd model && $(PYTHON) test_placer.py
 	cd model && $(PYTHON) banks.py
 
 # GENERATED FILES

@@ -22,6 +22,7 @@ RING_FIELDS = ("east", "loop", "unit", "test", "out", "ring_bank")
 RING_OPERATIONS = ("loop", "unit", "test", "out", "ring_bank")
 ADDRESS_FIELDS = ("ra", "rb", "rc", "read_word", "rd", "write_word", "out_field", "ring_word")
 FLAG_OF_TEST = {"gate": 0, "pivot": 3, "small": 10}
+COASTED = 8
 
 
 def tested_flags(kw):
@@ -56,6 +57,8 @@ def condition_flags(kw):
     for condition in (kw.get("when"), kw.get("unless")):
         if condition is not None:
             flags += list(condition) if isinstance(condition, dict) else [condition]
+    if COASTED in flags:
+        flags += [FLAG_OF_TEST["gate"] + model for model in range(3)]     # COASTED is formed from the gates
     return flags
 
 
@@ -85,7 +88,8 @@ class Placer(Assembler):
         self.uses = defaultdict(list)               # flag -> first slots of conditioned kernels
         self.cordic = []
         self.entries = {}                           # slot -> bundle of the value entering lane 0
-        self.entry_readers = {}                     # slot -> bundle that relies on that entry value
+        self.entry_readers = {}                     # slot -> bundles that rely on that entry value
+        self.fields = {}                            # record field -> slot of its write
         self.east = {}                              # slot -> (lanes sending east, bundle)
         self.west = {}                              # slot -> (lanes reading WEST, bundle)
         self.holds = {}                             # slot -> bundle
@@ -281,7 +285,7 @@ class Placer(Assembler):
             if self.entries.get(slot, bundle) != bundle:
                 return False
         for slot in self.arrivals(start, kw):
-            if slot in self.entries or self.entry_readers.get(slot, bundle) != bundle:
+            if slot in self.entries or self.entry_readers.get(slot, frozenset()) - {bundle}:
                 return False
         return True
 
@@ -414,10 +418,10 @@ class Placer(Assembler):
             if west:
                 self.store(self.west, slot, (west, bundle))
                 if self.entry_lanes(slot, west, bundle):
-                    self.store(self.entry_readers, slot, bundle)
-            elif not east and (any(kw.get(name) for name in RING_OPERATIONS if name != "ring_bank")
-                               or kw.get("ring_bank") is not None):
-                self.store(self.entry_readers, slot + WEST_DISTANCE, bundle)
+                    self.read_entry(slot, bundle)
+            if not east and (any(kw.get(name) for name in RING_OPERATIONS if name != "ring_bank")
+                             or kw.get("ring_bank") is not None):
+                self.read_entry(slot + WEST_DISTANCE, bundle)
             unit = kw.get("unit")
             if unit in CORDIC:
                 self.append(self.cordic, slot)
@@ -431,6 +435,9 @@ class Placer(Assembler):
         if first:
             self.placed(start)
         return start
+
+    def read_entry(self, slot, bundle):
+        self.store(self.entry_readers, slot, self.entry_readers.get(slot, frozenset()) | {bundle})
 
     def record(self, start, kw):
         reads, writes = self.accesses(start, kw)
@@ -450,9 +457,15 @@ class Placer(Assembler):
                 self.append(self.bank_writes[(lane, index)], ready)
                 self.store(self.bank_ready[lane], index, max(self.bank_ready[lane][index], ready))
                 self.add(self.port[lane], issue + 14 - lane)
-        for bit in condition_flags(kw):
+        for bit in condition_flags(kw) + tested_flags(kw):
             self.append(self.uses[bit], start)
         count = kw.get("count", (1, 1, 1))
+        if kw.get("out") is not None:
+            for t, (i, j, k) in enumerate(iterations(count)):
+                field = value_at(kw["out"], i, j, k)
+                if field in self.fields:
+                    raise ValueError(f"record field {field} written at slot {start + t} and at {self.fields[field]}")
+                self.store(self.fields, field, start + t)
         if kw.get("test") is not None and kw.get("select", 0) != 3:
             bit = FLAG_OF_TEST[kw["test"]] + kw.get("select", 0)
             for t in range(count[0] * count[1] * count[2]):

@@ -265,8 +265,9 @@ class Execution:
 
     def condition(self, kernel, slot):
         mask = kernel["cond_mask"]
+        read = mask | (0b111 if mask >> 8 & 1 else 0)     # COASTED is formed from the gates
         for visible, changed in self.flag_events:
-            if visible > slot and changed & mask:
+            if visible > slot and changed & read:
                 self.error(slot, "kernel condition reads a flag whose test has not landed")
         for bit in [bit for bit in self.unread_tests if mask >> bit & 1]:
             del self.unread_tests[bit]

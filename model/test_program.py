@@ -200,5 +200,12 @@ between = next(index for index in range(first_test + 1, reader) if not kernels[i
 kernels[between] = dict(kernels[between], test=3, test_select=1)
 check("a second test of a flag before its readers is refused", refused(broken, "replaces the test"))
 
+# A condition on COASTED, which the gate flags form, on the kernel after a gate test
+broken = Program()
+kernels = broken.kernels
+gate_test = next(index for index, kernel in enumerate(kernels) if kernel["test"] == 1)
+kernels[gate_test + 1] = dict(kernels[gate_test + 1], cond_mask=1 << 8, cond_value=0, cond_invert=0)
+check("a condition on COASTED before the gate test lands is refused", refused(broken, "has not landed"))
+
 print(f"{len(failures)} failed")
 sys.exit(1 if failures else 0)

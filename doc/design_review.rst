@@ -307,6 +307,39 @@ Findings
        path the others leave 1,276 issue slots, and that path's own register
        read and write cost at least 35,100 and 41,000 um2 of multiplexers.
      - ``make bound-levers``; specification, Update bound.
+   * - R30
+     - A scheduler that places all three models by critical path, a lever
+       of the plan that needs no hardware, was not worked out.
+     - moderate
+     - The program writer places its items again by critical-path height
+       (schedule note, List placement): 1,890 slots and 1,916 cycles in
+       place of 2,017 and 2,043. Its dependences through the written
+       registers give a path of 1,543 slots.
+     - ``make bound`` and ``make placement-sweep``; model tests, core runs
+       and testbench runs on the new program; record of the release 1.1
+       bound.
+   * - R31
+     - Placed out of written order, two bundles written in loops read the
+       loop's last values, and a gate test could overtake the PIVOT tests
+       whose flag it reads. The model tests caught both (tracking errors
+       and pivot failures in every scenario).
+     - serious
+     - The two bundles bind their loop variables, and the writer refuses a
+       call whose variables have changed since its first placement. The
+       placer holds a gate test until its model's PIVOT flag has landed.
+     - Model tests: the programs agree with the float model.
+   * - R32
+     - A check of every read's producer under both placements found the
+       block's program correct and four rules missing for programs that it
+       does not contain: a PIVOT test could move ahead of a gate test that
+       read the flag, a condition on COASTED did not wait for the gate
+       tests, a record field could be written twice, and a WEST reader with
+       a ring operation and no east output did not hold its entry slot.
+     - minor
+     - The placer keeps all four; the executor checks the COASTED
+       condition. The block's program is unchanged.
+     - ``model/test_placer.py`` (both placements) and the model test of a
+       COASTED condition; each fails on the previous placer or executor.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

@@ -38,7 +38,7 @@ What did not change
 The read still takes 4 cycles and the writeback 3, for both rows. The program
 and the update cycles of every track are the same as with the single macro
 (specification, Budgets): 2,158 slots and 2,184 cycles a record in release
-1.0, and 2,017 slots and 2,043 cycles in release 1.1, whose program places
+1.0, and 1,890 slots and 1,916 cycles in release 1.1, whose program places
 the same operations in another order.
 
 .. list-table:: Pipeline stages of the two organisations
@@ -75,10 +75,10 @@ contents. At commit ``6996163`` it printed::
     one 512x32 macro per PE: read 4 cycles, writeback 3 cycles, update cycles [2184], 0 timing problems
     PASS both organisations give the same read latency, writeback latency, cycles per record and bank contents
 
-With the program of release 1.1 it prints::
+With the program of release 1.1 (commit ``c4f7d65``) it prints::
 
-    two 256x32 macros per PE: read 4 cycles, writeback 3 cycles, update cycles [2043], 0 timing problems
-    one 512x32 macro per PE: read 4 cycles, writeback 3 cycles, update cycles [2043], 0 timing problems
+    two 256x32 macros per PE: read 4 cycles, writeback 3 cycles, update cycles [1916], 0 timing problems
+    one 512x32 macro per PE: read 4 cycles, writeback 3 cycles, update cycles [1916], 0 timing problems
     PASS both organisations give the same read latency, writeback latency, cycles per record and bank contents
 
 .. list-table:: Testbench and bank figures

@@ -355,9 +355,9 @@ probabilities and the combined estimate in window 0.
   registers of its window, and the models share nothing but the ring, the
   shared units and the banks' writeback ports, so two models' dependency
   chains fill each other's idle slots. While both windows have steps left,
-  the generator takes the next step from the window that the committed
-  order names (``model/step_order.py``). Without an order it takes the step
-  from the window that has placed least far, which gave 2,158 slots.
+  the writer takes the next step from the window that has placed least far.
+  The kernels are then placed again by critical path (List placement
+  below).
 - Each window has its own ``SMALL`` flag for the range clamp (1 in window 0,
   2 in window 1), so that one window's test cannot change a flag that the
   other still reads.
@@ -383,9 +383,42 @@ probabilities and the combined estimate in window 0.
 
 The program uses 14 of the 16 literals. ``TEST_THRESHOLD`` is 1.0 for
 ``SMALL`` 0 (the CT series switch on ``abs(w dt)``) and 1.0 for ``SMALL`` 1
-and 2 (the range clamp on ``x^2 + y^2``). It has 753 kernels and 2,017 slots,
-so a record takes 2,043 cycles and a 32-track scan takes 65,441 of the
+and 2 (the range clamp on ``x^2 + y^2``). It has 748 kernels and 1,890 slots,
+so a record takes 1,916 cycles and a 32-track scan takes 61,377 of the
 80,000 cycles, which allow 2,497 per record (32 (U + 2) + 1 cycles a scan).
+
+List placement
+~~~~~~~~~~~~~~
+
+Placed in the order written, each kernel takes its first free slot, so a
+window's later kernels can take the slots that the other window's critical
+chain needs. The writer therefore places the program twice
+(``model/list_placer.py``):
+
+- The first placement, in written order, records each top-level call of
+  the writer (a kernel, a group or a bundle) as an item with the kernels
+  it placed. An item keeps its kernels' distances; only its start moves.
+- Items are tied by the registers, bank words and flags they read and
+  write, in written order: a read to the last write before it, and a write
+  to the reads and the write before it. A gate test also reads its model's
+  ``PIVOT`` flag. The weight of a tie is the least distance between the two
+  starts: a register lands 7 slots after its write, a bank word 14, a flag
+  24 after its test, and a write comes no earlier than the reads of the
+  value it replaces.
+- The height of an item is its longest weighted path to the end of the
+  record.
+- The second placement starts empty. At each step every item whose
+  predecessors are placed is tried at its first fitting slot, and the one
+  with the largest height less 50 times its delay beyond the earliest of
+  them is placed there. The rules above hold as in the first placement,
+  and the executor checks them again.
+
+The ties only order the placement; the slots still come from the rules. A
+bundle written in a loop must bind its loop variables, because it is built
+again after the loop has moved on, and the writer refuses a call whose
+variables have changed since the first placement. The weight of 50 came
+from ``make placement-sweep`` (0 to 100 in steps of 2: 2,015 slots at 0,
+1,890 at 50 and 52, 1,931 at 100).
 
 Sequencing
 ----------

@@ -319,8 +319,8 @@ and replaced):
      - survives, equivalent
      - ``start`` differs only when ``valid_i`` comes while ``busy_q`` is high.
        The program of release 1.1 issues its seven cordic operations at
-       slots 271, 510, 577, 815, 922, 1,121 and 1,339 of 2,017, at least
-       67 cycles apart (release 1.0: 75), and
+       slots 299, 425, 495, 723, 889, 981 and 1,226 of 1,890, at least
+       70 cycles apart (release 1.0: 75), and
        the last one is done long before the record ends and the unit's clock
        gate closes. A core reset clears ``busy_q`` in both.
    * - ``operand_bank.sv:40``, ``wb2_en_q`` of lane 2 without reset

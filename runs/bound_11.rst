@@ -4,14 +4,14 @@ Release 1.1: update bound and levers
 Release 1.1 aims at a track update of 880 cycles. Before any design change we
 counted where the 2,158 slots of release 1.0 go, placed the program under
 each lever of the plan, and built only what the placement showed to pay.
-Every figure below comes from the program writer, ``model/bound.py`` and
-``model/search_order.py`` at the commit of this record. The placements are
-programs that the executor runs, not estimates.
+Every figure below comes from the program writer, ``model/bound.py``,
+``model/search_order.py`` and ``model/list_placer.py`` at the commit of this
+record. The placements are programs that the executor runs, not estimates.
 
 Bound of release 1.0
 --------------------
 
-``cd model && python3 bound.py --order default``::
+``cd model && python3 bound.py --placement written --order default``::
 
     phase         slots   ops/4       placed  path to end
     start            51    45.8     0-   99           94
@@ -61,7 +61,54 @@ Attempts
    2,017 slots after 67, 95 and 91 generations of a few seconds each on 7
    to 12 workers.
    The order of seed 3 is committed: 2,017 slots, 2,043 cycles an update,
-   65,441 a scan. Built.
+   65,441 a scan. Built, laid out and signed off (record of release 1.1).
+4. List placement by critical path. The written placement puts each kernel
+   at its first free slot in the order written, so a window's later kernels
+   take slots that the other window's critical chain needs. The program
+   writer now records each of its 475 top-level calls as an item, ties the
+   items by their register, bank-word and flag accesses in the written
+   order, and places them again by height, the longest weighted path to the
+   end, less 50 times a slot of delay beyond the earliest candidate. The
+   registers stay as written. Built: 1,890 slots, 1,916 cycles an update,
+   61,377 a scan.
+
+The fourth attempt is the one lever of the plan that costs no hardware. Its
+own limits, from ``bound.py`` and ``make placement-sweep``::
+
+    program 1890 slots, 1916 cycles an update (list placement)
+    list placement: critical path 1543 slots through the items' registers, bank words and flags as written
+    fewest: 1890 slots at delay weight 50 (DELAY_WEIGHT is 50)
+
+==============================  ========  =======
+Delay weight                    Slots     Note
+==============================  ========  =======
+0 (height only)                 2,015
+22                              1,934
+26                              1,898
+50 and 52                       1,890     taken
+100                             1,931
+==============================  ========  =======
+
+The dependences through the written registers give a path of 1,543 slots,
+199 above the 1,344 of the operands alone. The list placement ends 347
+slots above that path, because both windows compete for one instruction a
+slot and CA alone fills about four slots in five along its own chain. We
+also placed the levers that need hardware with list placement:
+
+=====================================  =======  =====  ===============
+Lever                                  Written  List   Path as written
+=====================================  =======  =====  ===============
+none                                   2,017    1,890  1,543
+third register window (CV alone)       1,987    1,666  1,080
+copies on a move path                  1,799    1,716  1,545
+both                                   1,459    1,367  1,081
+flag test distance 12, mixing unit 4   2,019    1,875  1,509
+cordic two iterations a cycle          2,049    1,912  1,542
+=====================================  =======  =====  ===============
+
+The written column is the searched order for the first row and the
+latency levers, and the default order for the others. No combination comes
+near 854 slots.
 
 Every lever at once
 -------------------
@@ -89,24 +136,26 @@ the issue path, the other levers together leave 1,276 issue slots
 (``--refined-seeds --lane-sum-tree --loop-distance 6 --accumulate 1
 --test-distance 7`` with the faster units). A register-allocating
 scheduler over two windows, which would land between the two figures, was
-not written. No lever was built.
+not written. Of the levers, only the list placement (attempt 4), which
+needs no hardware, was built.
 
 Result
 ------
 
-==========================  ===========  ===========
-Figure                      Release 1.0  Release 1.1
-==========================  ===========  ===========
-program slots               2,158        2,017
-kernels                     741          753
-update cycles               2,184        2,043
-scan cycles (32 tracks)     69,953       65,441
-issue slots                 1,368        1,368
-lane operations / 4         1,009        1,009
-critical path               1,344        1,344
-==========================  ===========  ===========
+==========================  ===========  =============  ==============
+Figure                      Release 1.0  Searched       List placement
+                                         order          (release 1.1)
+==========================  ===========  =============  ==============
+program slots               2,158        2,017          1,890
+kernels                     741          753            748
+update cycles               2,184        2,043          1,916
+scan cycles (32 tracks)     69,953       65,441         61,377
+issue slots                 1,368        1,368          1,368
+lane operations / 4         1,009        1,009          1,009
+critical path               1,344        1,344          1,344
+==========================  ===========  =============  ==============
 
-The order changes no operation, so the beats of every case except the two
-that carry update counts are the same bit for bit. The target of 880 cycles
-stays open in signoff/pending with the figure of 65,441 scan cycles. What
-880 would take is in the specification (Update bound).
+Neither placement changes an operation, so the beats of every case except
+the two that carry update counts are the same bit for bit. The target of
+880 cycles stays open in signoff/pending with the figure of 61,377 scan
+cycles. What 880 would take is in the specification (Update bound).

@@ -23,6 +23,14 @@ for {set column 0} {$column < $macro_columns} {incr column} {
     create_blockage -region [list $east $macro_south_y $west_next $macro_top] -soft
 }
 
+# STRIP MOUTH
+# The record and return-path nets leave the west region for the ring strip at its west end, in
+# the top rows. A soft blockage there keeps tracks free for them: without it the global route
+# of the release 1.1 program's netlist had 22 gcell edges one or two tracks over, at x 421 to 538.
+# A partial blockage fails legalization over the fixed taps.
+create_blockage -region [list [expr {$west_region_x2 - $mouth_half_width}] [expr {$core_top - $mouth_depth}] \
+                             [expr {$west_region_x2 + $mouth_half_width}] $core_top] -soft
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

@@ -132,6 +132,8 @@ set sync_first_stages {*stage1_q*}
 
 # PLACEMENT
 set place_density 0.50
+set mouth_half_width 60.0
+set mouth_depth 50.0
 # Band and west region as a whole after placement. The 2,620 x 1,310 um floorplan placed
 # the band at 65% and routed with no congested gcell.
 set density_limit 0.68

@@ -103,6 +103,13 @@ the return path, was congested, and the ECO route left 1,048 markers there
 (table of runs). Other arrangements tried at this outline are listed in the
 record of the floorplan at the frozen outline in runs/.
 
+The same mouth is the first place to crowd when the netlist changes. With the
+list-placed program of release 1.1 the global route had 22 gcell edges one or
+two tracks over in the top rows at x 421 to 538 um. A soft blockage 120 um
+wide and 50 um deep, centred on the west end of the strip, keeps the placer's
+spreading out of the mouth during global placement, and that layout routed
+with no congested gcell (release 1.1 layout record in runs/).
+
 .. list-table:: Vertical stack, south to north
    :header-rows: 1
 

@@ -62,8 +62,8 @@ analysis feeds the grid. The abstract has no antenna figures.
 The SDCs are the constraints of ``constraints/`` replayed on the routed
 block, with the mean clock arrival resolved to the register clock pin
 nearest the mean at both corners. In release 1.1 these are
-``g_lane[1].u_bank.north_pad_addr_q[2]$_DFF_P_/CLK`` for ``clk`` and
-``u_config_crossing.snapshot_q[750]$_DFF_P_/CLK`` for ``pclk``. The pins
+``u_cordic.z_start_q[2]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_apb_registers.working_o[603]$_DFFE_PP1P_/CLK`` for ``pclk``. The pins
 follow the clock tree, so a new layout names others. They
 hold no variable, condition, sourced file or machine path.
 
@@ -194,9 +194,10 @@ The block has no supply pins besides the strap ends.
 The drop limit of this level is 3% per rail at tt_025C_1v80, with each SRAM
 at 8 mW. The drop in the parent's ring and the package comes on top
 (specification, Budgets). The sign-off of the routed block of release 1.1
-measured 184.5 mW on the workload at tt_025C_1v80, with the SRAMs at 8 mW
-each, and a drop of 0.380% on VDD and 0.375% on VSS (release 1.0: 186.8 mW,
-0.384% and 0.381%). Both are estimates, since the SRAMs' power is assumed.
+measured 187.3 mW on the workload at tt_025C_1v80, with the SRAMs at 8 mW
+each, and a drop of 0.391% on VDD and 0.386% on VSS (release 1.0: 186.8 mW,
+0.384% and 0.381%). The workload's scan is shorter than in release 1.0, so
+the same work draws more power. Both are estimates, since the SRAMs' power is assumed.
 
 Layers
 ------

@@ -208,16 +208,20 @@ two-state build.
 Status
 ------
 
-Release 1.1 changes only the program. On its program, the sign-off
-command's bench, coverage and mutation checks (``signoff run -j 8
-signoff/dulcimer_imm.toml --only lock,design,bench,coverage,mutants``)
-pass all twelve runs unchanged, with ``scan_cycles`` 65,441 in the workload
-run and 13 of 13 update counts equal to the reference (2,043 cycles). Lines
-and branches are covered at 97.7% and 95.8%, and the mutation check catches
-28 of 30 and 18 of 20, with the same four survivors as below. The outputs
-of every case but ``workload`` and ``cycles`` are bit for bit those of
-release 1.0, because the program issues the same operations in another
-order. The figures that follow are those of release 1.0.
+Release 1.1 changes only the program. On its list-placed program (commit
+``c4f7d65``), the sign-off command's bench, coverage and mutation checks, in
+the whole sign-off run of that program's layout, pass all twelve runs
+unchanged, with ``scan_cycles`` 61,377 in the workload run and 13 of 13
+update counts equal to the reference (1,916 cycles). Lines and branches are
+covered at 97.7% and 95.8%, and the mutation check catches 28 of 30 and 18
+of 20, with the same four survivors as below. The same figures, with
+``scan_cycles`` 65,441 and 2,043 cycles, held for the first program of the
+release (searched step order). The outputs of every case but ``workload``
+and ``cycles`` are bit for bit those of release 1.0, because the program
+issues the same operations in another order. The model tests include
+``model/test_placer.py``, which places small writers in written order and
+by list placement and checks the four ordering rules of design review R32.
+The figures that follow are those of release 1.0.
 
 The figures below come from the sign-off command's bench and mutation checks,
 ``signoff run -j 4 signoff/dulcimer_imm.toml --only

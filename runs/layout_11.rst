@@ -79,3 +79,48 @@ Fix
   ``b764c96``). It stops as soon as nothing is left.
 
 The sign-off of the rebuilt layout is in the release record.
+
+Layout of the list-placed program
+---------------------------------
+
+The list-placed program (commit ``c4f7d65``) changes the sequencer's program
+table again: 63,916 cells and 747,189 um2 without scan flops. With the flow
+and floorplan of ``b764c96`` the block routed with 0 markers and passed every
+sign-off check but the goal, at +0.972 ns setup and +0.107 ns hold. Its global
+route had congestion, though, for the first time at this outline::
+
+    FLOW-ROUTE first global route: 25 congested gcells
+    FLOW-ROUTE global route after repair: 19 congested gcells
+    [WARNING GRT-9014] 22 gcell edges have more wires than free tracks. Detailed routing has to find their way.
+
+The congestion report places every overflowing edge in the top rows (y 1,262
+to 1,310 um) at x 421 to 538 um, one or two tracks over on horizontal edges.
+The nets through them are the sequencer's record nets, the return path and
+the track buffer, which leave the west region for the ring strip at its west
+end, and the top rows of the west region there were placed at 67 to 70%.
+
+Fix: a soft blockage 120 um wide and 50 um deep over the strip's west mouth
+during global placement (commit ``daf932a``). A partial blockage with a
+maximum density of 45% was tried first and failed legalization, because the
+fixed taps lie under it.
+
+==============================  ================  ================
+Figure                          No blockage       Mouth blockage
+==============================  ================  ================
+congested gcells, first route   25                0
+congested gcells, after repair  19                0
+detailed-route markers          0                 0
+band / west after placement     65.0% / 60.6%     64.8% / 60.9%
+ECO setup / hold (flow, ns)     +0.889 / +0.102   +0.173 / +0.119
+sign-off setup ss (ns)          +0.972            +0.393
+sign-off hold ff (ns)           +0.107            +0.118
+cell area, routed (um2)         989,559           988,891
+==============================  ================  ================
+
+The blockage costs setup margin: the worst path at sign-off is a mixing-unit
+path of the shared region (``u_mixing_unit.slope_4_q[2]`` to
+``slope_5_q[22]``, +0.393 ns), and the hand-off SDC check reads it 0.220 ns
+lower in the flow's extraction, against its limit of 0.250. The plan's bound
+is a global route without overflow, so the blockage stays. Both runs were
+whole sign-off runs on the build folder (``signoff run --record``), the
+second of which wrote ``runs/signoff.csv``.

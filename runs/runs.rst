@@ -210,6 +210,28 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 983,545
      - release 1.1
+   * - release 1.1, list-placed program
+     - ``c4f7d65``
+     - 2,620 x 1,310
+     - sign-off, OPEN (goal)
+     - +0.972
+     - 0
+     - +0.107
+     - 19
+     - 0
+     - 989,559
+     - release 1.1 layout
+   * - release 1.1, mouth blockage
+     - ``daf932a``
+     - 2,620 x 1,310
+     - sign-off, OPEN (goal)
+     - +0.393
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 988,891
+     - release 1.1 layout
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -225,6 +247,6 @@ Files
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
   ``signoff run --record``.
 - ``layout.png`` is the routed block of release 1.1 at 2,620 x 1,310 um
-  (commit ``b764c96``), made by ``make readme-picture``.
+  (commit ``daf932a``), made by ``make readme-picture``.
 - ``place_first.png`` and ``route_first.png`` show the layouts of the first
   placement and the first routed layout.

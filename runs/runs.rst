@@ -232,6 +232,17 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 988,891
      - release 1.1 layout
+   * - release 1.1, clean make signoff
+     - ``ff1f14e``
+     - 2,620 x 1,310
+     - sign-off, OPEN (goal)
+     - +0.393
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 988,891
+     - release 1.1
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of

@@ -336,7 +336,7 @@ then CV in window 0. With a window per model it would be 969 slots, through
 CT, and the start and finish chains alone take 94 and 240 of it.
 
 We placed the program under each lever of the plan with the options of
-``model/bound.py``, first in the default order and then, for the two
+``model/bound.py`` (``--placement written``), first in the default order and then, for the two
 latency levers, in an order searched by ``model/search_order.py`` with the
 same options (seed 3, as for the committed order). A lever that needs new
 hardware was only placed, not built:

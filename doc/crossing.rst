@@ -102,6 +102,41 @@ handshake, with the clocks at 12.5 ns and 40 ns and a random phase, and
 checks that every configuration the core applies equals exactly one
 committed snapshot.
 
+Core idle (release 1.2.1)
+-------------------------
+
+Release 1.2.1 adds one crossing from ``clk`` to ``pclk``: the level
+``core_idle_q`` (interface note, STATUS[3]). It is a register of the
+``clk`` domain, cleared by the core reset, and it changes only at the ends
+of core work, so it is a slow level and needs no handshake. A two-flop
+synchronizer on ``pclk`` without reset carries it, like the core-state
+synchronizer above, and STATUS[3] is its output and not STATUS.core_reset.
+
+- ``rst_n`` falls: ``core_idle_q`` clears at once with the core reset, and
+  the synchronizer carries the 0 within two ``pclk`` edges. STATUS.core_reset
+  rises within three, and either one is enough to read 0.
+- ``rst_n`` rises: ``core_idle_q`` sets on the first ``clk`` edge after the
+  core leaves reset, and STATUS[3] shows 1 only once STATUS.core_reset has
+  fallen as well, so the two bits never read 1 together.
+- ``presetn``: the synchronizer has no reset, so the first transfer after
+  the APB reset reads the true level.
+
+Each level of at least one ``pclk`` period is seen: ``core_idle_q`` takes it
+one ``clk`` edge after it begins, the first stage at one of the next two
+``pclk`` edges (the first edge may go metastable), and the second stage at
+the edge after that, so it shows within 1 ``clk`` and 3 ``pclk`` cycles. A
+shorter level, such as the single ``clk`` cycle of a commit without a track
+command, can fall between two ``pclk`` edges and is then not seen. That is
+allowed: software waits for idle, and a short busy level ends idle again.
+
+The change is made in metal only (specification, Release 1.2). The register
+and the two stages are spare scan flops of release 1.2: the ``clk`` flop of
+the cluster at the sequencer and a pair of ``pclk`` flops of the cluster at
+the APB registers, placed side by side and stitched first stage then second
+stage, so that no chain ends on the first stage. In the patched RTL they are
+``core_idle_q`` in ``dulcimer_imm`` and ``u_idle_sync`` in
+``config_crossing``.
+
 Wrappers
 --------
 
@@ -144,6 +179,7 @@ First stage                                            Clock   Carries
 ``u_config_crossing/u_core_state_sync/stage1_q[1]``    pclk    acknowledge ``ack_q``
 ``u_config_crossing/u_core_state_sync/stage1_q[0]``    pclk    ``cfg_ready_o`` for STATUS.core_ready
 ``u_config_crossing/u_request_sync/stage1_q``          clk     request ``request_q``
+``u_config_crossing/u_idle_sync/stage1_q``             pclk    ``core_idle_q`` (release 1.2.1)
 =====================================================  ======  ====================================
 
 Each is followed by its second stage (``stage2_q`` in ``reset_sync``, ``q``

@@ -8,7 +8,9 @@ S5, and a reading of the first signed-off layout added R12 to R17. The plan
 of release 1.1 was read once before its change, with the released program
 counted by its own generator (R18 to R22), and once more with its bound and
 levers worked out (R23 to R28). Reading the bound against the block plan's
-rule for the levers added R29. Each row gives the failing case, its
+rule for the levers added R29. The plan of release 1.2 and its metal-only
+change added R33 to R38, and its own reading before design work the rows
+from R39. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status of each test is
 kept in the verification plan and in the README, not here.
@@ -340,6 +342,70 @@ Findings
        condition. The block's program is unchanged.
      - ``model/test_placer.py`` (both placements) and the model test of a
        COASTED condition; each fails on the previous placer or executor.
+   * - R33
+     - About 105 spare flops with their clock pin tied and off the chains
+       make the clock-tree stage find unclocked registers and stop, the
+       routed floorplan check count N of N+105 scan flops on chains, and the
+       chain script report each spare in no chain, so the scan flush never
+       runs.
+     - serious
+     - Every spare flop is an ``sdfrtp`` clocked before the tree by its
+       area's ungated clock (``pclk`` pairs in the APB part, ``clk``
+       elsewhere), reset inactive, D tied, stitched into its clock's chains.
+     - Release 1.2 layout: clock-tree stage, routed floorplan check (spares
+       and scan lines) and the scan flush through every chain.
+   * - R34
+     - A metal-only change also changes li1 and mcon, because every pin of
+       the kit's cells is on li1 and an open spare output or an unused tie
+       output has no via; the frozen check books a via on every layer it
+       spans.
+     - serious
+     - In the base layout every spare gate output and every unused revision
+       tie output gets an access via and a met1 stub, inputs are tied
+       through met1, the change routes from existing vias, and the frozen
+       table holds li1, mcon, via4 and met5.
+     - Release 1.2.1 sign-off with those layers held.
+   * - R35
+     - STATUS[3] could read idle while STATUS[1] reads core reset: around
+       ``rst_n`` rising the two paths differ by one or two ``pclk`` cycles,
+       for up to 3 ``pclk`` cycles after ``rst_n`` falls the bit still reads
+       1, and a reset on the new synchronizer would add two cycles of 0
+       after ``presetn``.
+     - minor
+     - STATUS[3] is the synchronized value and not ``core_reset``, the
+       synchronizer has no reset, and the interface note states the bit
+       around each reset.
+     - Patched testbench: STATUS read on every ``pclk`` across each reset
+       alone, bits 1 and 3 never set together, and the first transfer after
+       ``presetn``.
+   * - R36
+     - A commit without a track command applied while the core is idle
+       clears ``core_idle`` for one ``clk`` cycle (12.5 ns), which a ``pclk``
+       edge samples 31% of the time.
+     - minor
+     - The latency rule holds for levels of at least one ``pclk`` period,
+       and the short case is named in the interface note.
+     - Patched testbench: commits between scans with and without a track
+       command, checked against the rule.
+   * - R37
+     - One cluster within 150 um of every register is out of reach from the
+       band alone: street registers sit about 400 um below the band with
+       macros between, and the south channel more than 850 um.
+     - minor
+     - Clusters on grids in the street and the south channel as well, and
+       one at any register that the grids leave beyond the reach; the
+       floorplan check prints the largest register-to-cluster distance.
+     - Floorplan check (spares line) in CI and on the routed database; the
+       layout record.
+   * - R38
+     - A new net from the track ports (x at least 1,310 um) to the west
+       region is about 840 um long and breaks the antenna ratio on a spare
+       gate input, and a metal-only change can add no diode.
+     - minor
+     - The terms of ``core_idle`` are taken where they are registered near
+       the sequencer, new nets over about 250 um are repeated by spare
+       buffers, and the ECO script stops on an antenna violation.
+     - Release 1.2.1 antenna check with no cell added.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

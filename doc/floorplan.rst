@@ -22,7 +22,9 @@ RTL freeze), and the floorplan is fitted inside it.
   2,620 x 1,310 um (3,432,200 um2).
 
 The core is 2,610.5 x 1,297.44 um (477 rows), and its area less the macros
-is 1,861,267 um2, so the starting utilization is 45.8%. The floorplan check
+is 1,861,267 um2, so the frozen netlist's starting utilization is 45.9%.
+Release 1.1's netlist comes to 852,764 um2 (45.8%), and release 1.2 with its
+spare cells to 859,762 um2 (46.2%, Spare cells below). The floorplan check
 holds the die to exactly this outline and the utilization to 46% within half
 a point.
 
@@ -452,6 +454,48 @@ street, south channel), so that no group's wires cross a macro row. The
 trees are marked so that placement keeps them, and the clock tree stage
 frees them to be sized.
 
+Spare cells
+-----------
+
+Release 1.2 carries spare cells for metal-only changes. A cluster holds ten
+gates, two ``nand2_2``, two ``nor2_2``, two ``inv_2``, an ``a21oi_2``, an
+``o21ai_2``, a ``mux2_2`` and a ``buf_4``, with one ``sdfrtp_1`` scan flop
+and the ``conb_1`` tie cell that holds every input: gate inputs and the
+flop's D low, its RESET_B high. A cluster is about 104 um2 and 40 um long in
+one row. ``flow/spares.tcl`` creates the clusters in the scan stage, after
+its first placement, and fixes them at legal sites:
+
+- Each logic area gets the grid of fewest points that keeps every place of
+  the area within the reach of 130 um of a point, with the points at the
+  middles of the grid's cells. The band (2,180 x 412 um) gets 2 rows of 14,
+  the west region (430 x 1,297 um) 3 columns of 6, the street (2,180 x 58
+  um) and the south channel (2,180 x 33 um) one row of 9 each, 64 clusters
+  in all.
+- The units that a late change most likely touches, ``apb_registers``,
+  ``config_crossing``, ``sequencer``, ``detection_buffer`` and
+  ``track_buffer``, get a cluster at the centre of their cells, so those
+  parts of the west region and the ring strip are denser.
+- A register that the grids leave beyond the reach, in the channels between
+  the macro columns for example, gets a cluster at its own place.
+- Clusters in the APB part of the west region (below ``west_split``) hold
+  two flops side by side on ``pclk``, so that a synchronizer can be built of
+  them. All others have one flop on ``clk``.
+
+The flops are clocked by the ungated clock port of their cluster before the
+tree is built, and they join their clock's chains like any other scan flop,
+a pair in its order. The tree builder stops on a dont_touch flop, so only
+the gates and ties are dont_touch. Every gate output gets an access via from
+li1 to met1 and a met1 stub of 0.6 x 0.23 um as special wiring, on a met1
+track and where the pin allows on a met2 track. So do the unused outputs of
+the eight revision tie cells (``u_revision_id``), which sit fixed beside the
+APB registers. A metal-only change then starts every new connection on met1
+and leaves li1 and mcon as they are.
+
+The check prints the largest distance from a register to the centre of its
+nearest cluster; the limit is 150 um. With 85 clusters (9,077 um2, 1.1% of
+the cell area) the design after global placement has its farthest register
+141 um from a cluster.
+
 Floorplan check
 ---------------
 
@@ -487,6 +531,13 @@ these does not hold:
    * - layers
      - signals on met1 to met4 in the settings, the database and every wire
        and via of a routed database, met5 for supply only
+   * - spares
+     - every cluster holds the gates of the settings, one tie cell and one
+       flop (two on ``pclk`` in the APB part), gates and ties dont_touch and
+       their inputs tied, flops not dont_touch, D and RESET_B tied, clocked
+       by their port and on a chain, every spare gate output and every
+       unused revision tie output with an access via and met1 stub, eight
+       revision tie cells, and every register within 150 um of a cluster
    * - density
      - band and west region each at or below 68% (worst 50 um bin reported),
        before the clock tree; a database with a tree is not judged, and the

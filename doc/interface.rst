@@ -136,7 +136,7 @@ at most two wait states and then served normally.
 =======  =================  ====  ===========  ==========================================
 Offset   Name               Kind  Reset        Function
 =======  =================  ====  ===========  ==========================================
-0x000    ID                 RO    0x494D4D01   block identifier
+0x000    ID                 RO    see below    block identifier and revision
 0x004    STATUS             RO    see below    commit state and core state
 0x008    COMMIT             WO    ..           bit 0: commit; bit 1: with track command
 0x00C    GENERATION         RO    0            generation of the last accepted commit
@@ -172,6 +172,10 @@ The transition probabilities reset to 0.90 on the diagonal (0x3F666666) and
 0.05 elsewhere (0x3D4CCCCD). The initial mode probabilities of a track are
 1/3 each (0x3EAAAAAB).
 
+ID reads 0x494D4D01 in release 1.2 and 0x494D4D02 in release 1.2.1. Bits
+[7:0] are the revision, which comes from eight tie cells that a metal-only
+change can reconnect. Bits [31:8] are fixed.
+
 STATUS:
 
 =======  ==============  =================================================
@@ -180,9 +184,46 @@ Bits     Field           Meaning
 [0]      pending         a commit waits for the core
 [1]      core_reset      the core is in reset, as seen on ``pclk``
 [2]      core_ready      the core has applied a configuration since reset
+[3]      core_idle       the core holds no work (release 1.2.1; 0 before)
 [15:8]   generation      generation of the last accepted commit
 [31:16]  reserved        0
 =======  ==============  =================================================
+
+Software reads ``core_idle`` to apply a configuration between scans rather
+than inside one, and to know when the block's clock can stop. The core is
+idle when all of these hold, each on a register of the ``clk`` domain:
+
+- the core is out of reset;
+- the detection buffer holds no word (a word offered on ``detection_*`` but
+  not yet accepted is outside the block and does not count);
+- the sequencer runs no update, no initialisation and no commit;
+- the track buffer holds no beat, so every beat has left on ``track_*``.
+
+The level is registered on ``clk`` and reaches STATUS through a two-flop
+``pclk`` synchronizer without reset. STATUS[3] is that synchronized value
+and not STATUS[1], so the two bits never read 1 together. The bit reads 0
+after ``presetn`` only while the core itself is not idle.
+
+=========================================  ================================================
+Event                                      STATUS[3]
+=========================================  ================================================
+the core becomes idle or busy, and the     shows the new level at most 1 ``clk`` cycle and
+level lasts at least one ``pclk`` period   3 ``pclk`` cycles after the edge at which the
+                                           level begins
+a level shorter than one ``pclk`` period   may not show
+``rst_n`` falls                            reads 0 from at most 3 ``pclk`` cycles after
+                                           the fall, and 0 whenever STATUS[1] reads 1
+``rst_n`` rises                            reads 1 once STATUS[1] reads 0 and the idle level
+                                           has crossed
+``presetn`` falls and rises                unchanged: the first transfer after the reset
+                                           reads the core's present state
+=========================================  ================================================
+
+A level begins at a ``clk`` edge: busy at the edge that accepts a detection
+word or that starts a commit, idle at the edge that hands the last beat of a
+record to ``track_ready`` when no detection word is held and no commit
+waits. A read transfer returns STATUS as it stands just before the ``pclk``
+edge that first sees ``apb_psel``.
 
 Configuration commit
 --------------------
@@ -232,6 +273,18 @@ Read and writeback of one bank word in a cycle   The schedule never does this. E
 Two detections for one track in one scan         Both are processed in arrival order. The second
                                                  has ``k = 0`` and does not advance time.
 Detection for a track and a release of it        Whichever reaches the core first is applied first.
+STATUS read and a change of ``core_idle``        The read returns the old or the new level while the
+                                                 change crosses (STATUS above), never a mix with
+                                                 STATUS[1] set.
+Commit without a track command while idle        The commit clears ``core_idle`` for one ``clk``
+                                                 cycle, which STATUS[3] may not show. A commit with
+                                                 a track command keeps the core busy for its
+                                                 initialisation (about 90 ``clk`` cycles), which
+                                                 shows.
+Detection offered while ``detection_ready`` is   The word is outside the block and the core stays
+low                                              idle until it is accepted.
+``track_ready`` held low with no detection       The core is busy until the last beat has left.
+waiting
 ===============================================  ==================================================
 
 Resets

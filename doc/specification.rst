@@ -296,9 +296,9 @@ Budgets
        this level's share; the parent's ring and package drop come on top.
    * - Density
      - 68% in band and west region after placement
-     - the band placed at 65.0%, rose to 67.0% with the tree and routed with
-       no congested gcell; global-route overflow and sign-off judge the
-       floorplan
+     - release 1.1 placed the band at 64.8% and the west region at 60.9% and
+       routed with no congested gcell; global-route overflow and sign-off
+       judge the floorplan
 
 Update bound
 ------------
@@ -521,3 +521,71 @@ Changes after freeze
      - the routed netlist of the previous RTL proven equivalent to the
        changed RTL; bench, coverage and mutant runs pass; the rtl check
        passes
+   * - Release 1.2: ID[7:0] from ``revision_id``, eight ``conb_1`` tie
+       cells, one a bit, kept through synthesis (commit of this release)
+     - the metal-only change of release 1.2.1 (Release 1.2 below) needs a
+       revision that metal alone can set
+     - the synthesized netlist of release 1.1 proven equivalent to the
+       changed RTL; the locked testbench, coverage and mutant runs pass
+       unchanged
+   * - Release 1.2.1: STATUS[3] ``core_idle`` and revision 0x02, as a patch
+       in ``eco/`` that the build applies to a copy; ``rtl/`` stays as
+       released
+     - software needs to know when the core holds no work, to apply a
+       configuration between scans and to stop the clock
+     - the ECO database proven equivalent to the synthesized patched RTL by
+       the ECO configuration's sign-off, and the patched testbench
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 (program, ports, pin file,
+register map, macros, 4-cycle read, 1,916-cycle update) in a new layout that
+can take a late functional change in metal only. It adds two things to the
+base layers:
+
+- Spare cells, about 1% of the cell area, in clusters of ten gates, a scan
+  flop and a tie cell, within 150 um of every register (floorplan note,
+  Spare cells). Every spare gate output has an access via and a met1 stub,
+  and every spare flop is clocked, reset inactive, D tied and on a chain,
+  so full scan and the flow's checks hold with the spares in.
+- A metal-programmable revision: ID[7:0] comes from eight tie cells behind
+  the ``revision_id`` wrapper, each with both outputs drawn, so any
+  revision can be set by moving met1 wires (interface note, ID).
+
+Release 1.2 also recovers the setup margin that release 1.1 lost to the
+soft blockage at the ring strip's mouth (+0.972 to +0.393 ns at ss), at its
+cause, with no global-route overflow.
+
+Release 1.2.1 is the first metal-only ECO on release 1.2: STATUS[3]
+``core_idle`` (interface note, STATUS; crossing note, Core idle) and ID
+0x494D4D02. The frozen RTL, testbench and flow stay as they are, so the
+build still makes release 1.2's database. ``eco/`` holds the RTL patch, the
+testbench patch and the ECO script. The build applies the patches to a copy,
+synthesizes the patched RTL (the ECO configuration's reference netlist),
+maps the changed logic onto spare gates, spare flops and the revision ties
+on the routed database of release 1.2, and routes only the changed nets on
+met1 to met4 while every other wire and the layers li1, mcon, via4 and met5
+are held. A new net longer than about 250 um is repeated by a spare buffer,
+because the change can add no antenna diode, and the script stops on an
+antenna violation instead of repairing it.
+
+==========================  =========================================  ===========================================
+Target                      Release 1.2                                Release 1.2.1
+==========================  =========================================  ===========================================
+Function                    as release 1.1, ID 0x494D4D01              STATUS[3] ``core_idle``, ID 0x494D4D02
+Spare cells                 about 1% of cell area, every register      spares used listed with their function
+                            within 150 um of a cluster
+Outline, utilization        2,620 x 1,310 um; 46% within half a        unchanged
+                            point with spares
+Setup at ss, func           slack >= 0, margin recovered towards       slack >= 0
+                            release 1.0's +0.97 ns
+Layers                      new layout                                 only met1 to met4 and via to via3 change;
+                                                                       no cell added, removed, moved or resized
+Sign-off                    every check but the update goal            the same limits and goals, the new
+                                                                       crossing and the frozen table
+==========================  =========================================  ===========================================
+
+Each release has its own sign-off configuration: ``signoff/dulcimer_imm.toml``
+for release 1.2 and ``signoff/dulcimer_imm_eco.toml`` for release 1.2.1, which
+starts its frozen table from release 1.2's routed database.

@@ -1,0 +1,10 @@
+// Tie cell with a high and a low output, for the project's own simulations.
+module sky130_fd_sc_hd__conb_1 (
+  output logic HI,
+  output logic LO
+);
+
+  assign HI = 1'b1;
+  assign LO = 1'b0;
+
+endmodule

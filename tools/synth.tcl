@@ -30,6 +30,9 @@ set_keep_hierarchy -all -across
 # Instantiated clock gates stay, also where a constant holds them open.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
+# The revision field's tie cells stay, one a bit with both outputs, so that metal can set the value.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sky130_fd_sc_hd__conb_1"]
+
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS

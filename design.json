@@ -16,6 +16,7 @@
     "rtl/pe.sv",
     "rtl/reset_sync.sv",
     "rtl/return_path.sv",
+    "rtl/revision_id.sv",
     "rtl/rsqrt_seed.sv",
     "rtl/sequencer.sv",
     "rtl/sram_256x32.sv",

@@ -6,7 +6,7 @@ BENCH_RUNS := workload init backpressure commit turn_gate ct_zero errors azimuth
 # The RTL list is the top Makefile's, or every file in rtl/ with the packages first.
 BENCH_RTL = $(or $(RTL_FILES),$(sort $(wildcard rtl/*_pkg.sv)) \
             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-BENCH_MODELS = $(sort $(wildcard tb/models/*.sv))
+BENCH_MODELS = $(sort $(wildcard tb/models/*.sv tests/models/*.sv))
 
 # FILE LISTS
 $(BENCH_DIR)/files.f: FORCE

@@ -2,7 +2,7 @@ CORE_DIR := build/core
 CORE_SEED ?= 1
 CORE_RTL = $(filter-out rtl/schedule_pkg.sv,$(or $(RTL_FILES),$(sort $(wildcard rtl/*_pkg.sv)) \
            $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))))
-CORE_MODELS = $(sort $(wildcard tb/models/*.sv))
+CORE_MODELS = $(sort $(wildcard tb/models/*.sv tests/models/*.sv))
 
 # FILE LISTS
 # The smoke program stands in for the track-update program and lets the bench check record values.

@@ -28,6 +28,12 @@ module apb_registers
   logic [11:0] word_addr;
   kind_e       kind;
   logic [31:0] read_value;
+  logic [7:0]  revision;
+
+  // The low byte of ID comes from tie cells that a metal-only change can reconnect.
+  revision_id #(.VALUE(BLOCK_ID[7:0])) u_revision_id (
+    .revision (revision)
+  );
 
   assign word_addr = {paddr[11:2], 2'b00};
 
@@ -39,7 +45,7 @@ module apb_registers
     kind       = KIND_RW;
     read_value = '0;
     unique0 case (word_addr)
-      ADDR_ID:               begin kind = KIND_RO; read_value = BLOCK_ID; end
+      ADDR_ID:               begin kind = KIND_RO; read_value = {BLOCK_ID[31:8], revision}; end
       ADDR_STATUS:           begin
         kind = KIND_RO;
         read_value[STATUS_PENDING]    = pending_i;

@@ -113,7 +113,7 @@ synchronizer on ``pclk`` without reset carries it, like the core-state
 synchronizer above, and STATUS[3] is its output and not STATUS.core_reset.
 
 - ``rst_n`` falls: ``core_idle_q`` clears at once with the core reset, and
-  the synchronizer carries the 0 within two ``pclk`` edges. STATUS.core_reset
+  the synchronizer carries the 0 within two or three ``pclk`` edges. STATUS.core_reset
   rises within three, and either one is enough to read 0.
 - ``rst_n`` rises: ``core_idle_q`` sets on the first ``clk`` edge after the
   core leaves reset, and STATUS[3] shows 1 only once STATUS.core_reset has
@@ -124,18 +124,31 @@ synchronizer above, and STATUS[3] is its output and not STATUS.core_reset.
 Each level of at least one ``pclk`` period is seen: ``core_idle_q`` takes it
 one ``clk`` edge after it begins, the first stage at one of the next two
 ``pclk`` edges (the first edge may go metastable), and the second stage at
-the edge after that, so it shows within 1 ``clk`` and 3 ``pclk`` cycles. A
+the edge after that, so it shows within 1 ``clk`` and 3 ``pclk`` cycles in the RTL. In the layout the
+``clk`` tree is about 1.4 ns longer than the ``pclk`` tree at ss and the
+crossing's wire may take up to its 12.5 ns maximum delay, so a ``pclk`` edge
+can come too early to capture and the bound at the ports is 1 ``clk`` and 4
+``pclk`` cycles. A
 shorter level, such as the single ``clk`` cycle of a commit without a track
 command, can fall between two ``pclk`` edges and is then not seen. That is
 allowed: software waits for idle, and a short busy level ends idle again.
 
 The change is made in metal only (specification, Release 1.2). The register
-and the two stages are spare scan flops of release 1.2: the ``clk`` flop of
-the cluster at the sequencer and a pair of ``pclk`` flops of the cluster at
-the APB registers, placed side by side and stitched first stage then second
-stage, so that no chain ends on the first stage. In the patched RTL they are
-``core_idle_q`` in ``dulcimer_imm`` and ``u_idle_sync`` in
-``config_crossing``.
+and the two stages are spare scan flops of release 1.2, placed side by side
+where they are a pair and stitched first stage then second stage, so that no
+chain ends on the first stage. The layout keeps the spares' names:
+
+================================================  =================================================
+Patched RTL                                       Layout of release 1.2.1
+================================================  =================================================
+``core_idle_q``                                   ``clk`` flop of the spare cluster at the sequencer
+``u_config_crossing/u_idle_sync/stage1_q``        first ``pclk`` flop of a spare pair in the APB part
+``u_config_crossing/u_idle_sync/q``               second flop of that pair
+================================================  =================================================
+
+The ECO configuration names the layout's register in its crossing entry, and
+the floorplan check treats the first flop of every spare pair as a first
+stage.
 
 Wrappers
 --------

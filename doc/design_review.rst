@@ -406,6 +406,63 @@ Findings
        the sequencer, new nets over about 250 um are repeated by spare
        buffers, and the ECO script stops on an antenna violation.
      - Release 1.2.1 antenna check with no cell added.
+   * - R39
+     - The track buffer's term is not registered near the sequencer. Its
+       output register ``track_valid_o`` sits at the track ports (x about
+       2,550 um) and the free count at x 2,370 to 2,390 um. Only a decoded
+       room-for-a-record bit reaches the west, and room is not empty. The
+       new net is about 2,900 um, not 840.
+     - serious
+     - The patched RTL takes ``~track_valid`` (the output register is empty
+       only when the store is). The net runs west along the band through
+       spare inverters as repeaters, and the layout record gives its
+       repeaters and its slack at ss.
+     - Release 1.2.1 layout (repeaters, slack of the path into
+       ``core_idle_q``) and sign-off.
+   * - R40
+     - A flat 250 um rule does not keep the antenna ratio (400) on the
+       inputs that the change wires: a ``buf_4`` input allows about 140 um of
+       met1 or met2 and 60 um of met3 or met4, a flop's D 80 and 36 um. A
+       115 um met2 piece into the synchronizer's D gives a ratio of 559.
+     - serious
+     - Pieces are sized by their sink and layer, flop D pins are fed from a
+       gate of their own cluster, and the script stops on a violation.
+     - Antenna check of the ECO database and the sign-off antenna check.
+   * - R41
+     - A commit whose track command releases a track keeps the core busy
+       for one ``clk`` cycle, not 89, so it is missed like a plain commit.
+     - minor
+     - The interface note names only an initialising track command as a
+       long level, and gives when a commit taken while idle starts.
+     - Patched testbench: commits with and without a track command.
+   * - R42
+     - STATUS can read ``pending`` = 1 with ``core_idle`` = 1 for two or
+       three ``pclk`` cycles after a commit taken while idle; software that
+       stops ``clk`` on idle alone leaves the commit unapplied.
+     - minor
+     - The interface note states that ``clk`` may stop only on
+       ``core_idle`` = 1 with ``pending`` = 0.
+     - Patched testbench: STATUS read on every ``pclk`` after a commit while
+       idle.
+   * - R43
+     - The latency bound counts port edges, but the ``clk`` tree is about
+       1.4 ns longer than the ``pclk`` tree at ss and the crossing's wire may
+       take up to 12.5 ns, so in the layout a level can show one ``pclk``
+       edge later. The crossing note also said two edges after ``rst_n``
+       falls where two or three is right.
+     - minor
+     - The bound is 1 ``clk`` + 3 ``pclk`` in the RTL and 1 ``clk`` + 4
+       ``pclk`` at the ports of the layout; two or three edges.
+     - Patched testbench (RTL and zero-delay netlists); the crossing note.
+   * - R44
+     - The synchronizer of the patched RTL has no such names in the ECO
+       database, where its flops are spares, so a crossing entry or a
+       first-stage pattern by RTL name finds nothing.
+     - minor
+     - The crossing note maps RTL names to spare names, the ECO
+       configuration names the spare register, and the floorplan check
+       treats the first flop of every spare pair as a first stage.
+     - ECO sign-off crossings check; floorplan check on the ECO database.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

@@ -485,8 +485,10 @@ The flops are clocked by the ungated clock port of their cluster before the
 tree is built, and they join their clock's chains like any other scan flop,
 a pair in its order. The tree builder stops on a dont_touch flop, so only
 the gates and ties are dont_touch. Every gate output gets an access via from
-li1 to met1 and a met1 stub of 0.6 x 0.23 um as special wiring, on a met1
-track and where the pin allows on a met2 track. So do the unused outputs of
+li1 to met1 and a met1 stub of 0.23 x 0.42 um across the met1 tracks as
+special wiring, on a met1 track and where the pin allows on a met2 track. A
+stub along the track shut in the input pins beside it (256 pins without an
+access point in the first routing of the spares). So do the unused outputs of
 the eight revision tie cells (``u_revision_id``), which sit fixed beside the
 APB registers. A metal-only change then starts every new connection on met1
 and leaves li1 and mcon as they are.

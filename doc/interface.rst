@@ -209,7 +209,9 @@ Event                                      STATUS[3]
 =========================================  ================================================
 the core becomes idle or busy, and the     shows the new level at most 1 ``clk`` cycle and
 level lasts at least one ``pclk`` period   3 ``pclk`` cycles after the edge at which the
-                                           level begins
+                                           level begins; at the ports of the laid-out
+                                           block the clock trees and the crossing's wire
+                                           can add one ``pclk`` cycle
 a level shorter than one ``pclk`` period   may not show
 ``rst_n`` falls                            reads 0 from at most 3 ``pclk`` cycles after
                                            the fall, and 0 whenever STATUS[1] reads 1
@@ -222,8 +224,14 @@ a level shorter than one ``pclk`` period   may not show
 A level begins at a ``clk`` edge: busy at the edge that accepts a detection
 word or that starts a commit, idle at the edge that hands the last beat of a
 record to ``track_ready`` when no detection word is held and no commit
-waits. A read transfer returns STATUS as it stands just before the ``pclk``
-edge that first sees ``apb_psel``.
+waits. A commit taken while the core is idle starts at the third or fourth
+``clk`` edge after the ``pclk`` edge that takes it. A read transfer returns
+STATUS as it stands just before the ``pclk`` edge that first sees
+``apb_psel``.
+
+A commit taken while the core is idle reads ``pending`` = 1 with
+``core_idle`` = 1 until the core applies it. Software that stops ``clk``
+must therefore wait for ``core_idle`` = 1 and ``pending`` = 0 together.
 
 Configuration commit
 --------------------
@@ -277,9 +285,10 @@ STATUS read and a change of ``core_idle``        The read returns the old or the
                                                  change crosses (STATUS above), never a mix with
                                                  STATUS[1] set.
 Commit without a track command while idle        The commit clears ``core_idle`` for one ``clk``
-                                                 cycle, which STATUS[3] may not show. A commit with
-                                                 a track command keeps the core busy for its
-                                                 initialisation (about 90 ``clk`` cycles), which
+                                                 cycle, which STATUS[3] may not show, and so does a
+                                                 commit whose track command releases a track. A
+                                                 commit whose track command initialises a track
+                                                 keeps the core busy for 89 ``clk`` cycles, which
                                                  shows.
 Detection offered while ``detection_ready`` is   The word is outside the block and the core stays
 low                                              idle until it is accepted.

@@ -566,9 +566,15 @@ synthesizes the patched RTL (the ECO configuration's reference netlist),
 maps the changed logic onto spare gates, spare flops and the revision ties
 on the routed database of release 1.2, and routes only the changed nets on
 met1 to met4 while every other wire and the layers li1, mcon, via4 and met5
-are held. A new net longer than about 250 um is repeated by a spare buffer,
-because the change can add no antenna diode, and the script stops on an
-antenna violation instead of repairing it.
+are held. The change can add no antenna diode, so new nets are cut by spare
+gates into pieces that the antenna ratio of their sinks allows on the layers
+the router takes (side-area ratio 400: about 280 um of met1 or met2 into an
+``inv_2`` input, 140 um into a ``buf_4`` and 80 um into a flop's D), flop D
+pins are fed from a gate of their own cluster, and the script stops on an
+antenna violation instead of repairing it. The track buffer's term of
+``core_idle`` is its output register at the track ports, about 2,300 um
+east of the sequencer, so that net runs west along the band through spare
+inverters of the band clusters used as repeaters.
 
 ==========================  =========================================  ===========================================
 Target                      Release 1.2                                Release 1.2.1

@@ -57,7 +57,7 @@ diff -ru a/rtl/config_crossing.sv b/rtl/config_crossing.sv
  
 diff -ru a/rtl/dulcimer_imm.sv b/rtl/dulcimer_imm.sv
 --- a/rtl/dulcimer_imm.sv	2026-12-23 09:24:44.233338556 +0000
-+++ b/rtl/dulcimer_imm.sv	2026-12-23 09:24:51.658458788 +0000
++++ b/rtl/dulcimer_imm.sv	2026-12-23 09:32:32.420653259 +0000
 @@ -55,6 +55,7 @@
    core_config_t working;
    core_config_t cfg;
@@ -112,11 +112,11 @@ diff -ru a/rtl/dulcimer_imm.sv b/rtl/dulcimer_imm.sv
    );
  
 +  // CORE IDLE
-+  // No detection word held, no update, initialisation or commit running and no beat waiting,
-+  // each from a register near the sequencer.
++  // No detection word held, no update, initialisation or commit running, and no beat in the
++  // track buffer, whose output register is empty only when its store is.
 +  always_ff @(posedge clk or negedge core_rst_n) begin
 +    if (!core_rst_n) core_idle_q <= 1'b0;
-+    else             core_idle_q <= sequencer_idle & ~det_valid & (free == 3'(TRACK_DEPTH));
++    else             core_idle_q <= sequencer_idle & ~det_valid & ~track_valid;
 +  end
 +
    // PROCESSING ARRAY AND BANKS

@@ -64,6 +64,7 @@ puts [format "FLOW-INFO starting utilization %.1f%% (%.0f um2 of cells)" [expr {
 # FIRST PLACEMENT
 global_connect
 global_placement -density $place_density
+source flow/spares.tcl
 
 # CLOCK DOMAINS
 # Each flop joins the chains of the clock port that reaches it.
@@ -98,7 +99,8 @@ foreach inst $first_stages {
     if {$second eq ""} { stage_fail "no second stage after [$inst getName]" }
     dict set follower [$inst getName] [$second getName]
 }
-puts "FLOW-INFO [dict size $follower] synchronizer first stages"
+dict for {first second} $spare_pairs { dict set follower $first $second }
+puts "FLOW-INFO [dict size $follower] synchronizer first stages and spare flop pairs"
 
 # A tie cell, or a buffer after it, that no longer drives anything is removed, and so on back.
 proc remove_unloaded {inst} {

@@ -92,7 +92,7 @@ buffer_ports -inputs -outputs
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-if {[catch {check_placement -verbose} message]} { stage_fail "the placement is not legal: $message" }
+check_legal
 estimate_parasitics -placement
 
 write_density 4_place

@@ -53,7 +53,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
-if {[catch {check_placement -verbose} message]} { stage_fail "the placement is not legal: $message" }
+check_legal
 estimate_parasitics -placement
 
 # REPORTS

@@ -60,7 +60,7 @@ global_route -start_incremental
 repair_antennas $diode_master -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental
-if {[catch {check_placement -verbose} message]} { stage_fail "the placement is not legal: $message" }
+check_legal
 check_supply_pins
 
 # DETAILED ROUTE

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # touching a wire.
 filler_placement $filler_masters
 check_supply_pins
-if {[catch {check_placement -verbose} message]} { stage_fail "the placement is not legal: $message" }
+check_legal
 
 # VIEWS
 # Database and DEF first: extraction drops the router's patches.

@@ -99,7 +99,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$markers > 0} { stage_fail "the ECO route leaves $markers markers" }
     filler_placement $filler_masters
     check_supply_pins
-    if {[catch {check_placement -verbose} message]} { stage_fail "the placement is not legal: $message" }
+    check_legal
 
     extract_scenes $flow_dir/8_eco_round$round
     set setup [worst_slack max]
@@ -109,6 +109,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "FLOW-ECO round %d: setup %.3f ns, hold %.3f ns, %d limit violations, %d antenna nets" \
               $round $setup $hold $limits $antennas]
 }
+
+# SPARE STUBS
+# The router is done with the block, so the access stubs become their nets' own wiring.
+puts "FLOW-ECO [settle_stubs] access stubs settled as wiring"
 
 # VIEWS
 write_db $flow_dir/8_eco.odb

@@ -188,3 +188,71 @@ proc extract_scenes {spef_stem} {
         foreach {mode file} $mode_constraints { read_spef -corner ${mode}_$corner ${spef_stem}_$corner.spef }
     }
 }
+
+# SPARE STUBS
+# The access stubs of spare outputs are special wiring while the router runs, so that it keeps
+# clear of them: an access via and a met1 wire across the tracks, as long as the wire the last
+# stage turns it into (0.14 um wide, 0.5 um between its ends). The legality check takes special
+# metal over a cell for a blocked layer, so it runs with the stubs lifted.
+set stub_via L1M1_PR_R
+set stub_half_length 0.25
+
+proc draw_stub {net x y} {
+    global stub_via stub_half_length
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set half_width [expr {[[$tech findLayer met1] getWidth] / 2}]
+    set reach [expr {round($stub_half_length * $dbu) + $half_width}]
+    $net setSpecial
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire [$tech findVia $stub_via] $x $y NONE
+    odb::dbSBox_create $swire [$tech findLayer met1] [expr {$x - $half_width}] [expr {$y - $reach}] \
+        [expr {$x + $half_width}] [expr {$y + $reach}] NONE
+}
+
+proc stub_points {} {
+    set points {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia]} { lappend points $net {*}[$shape getViaXY] }
+            }
+        }
+    }
+    return $points
+}
+
+proc check_legal {} {
+    set points [stub_points]
+    foreach {net x y} $points {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    }
+    set failed [catch {check_placement -verbose} message]
+    foreach {net x y} $points { draw_stub $net $x $y }
+    if {$failed} { stage_fail "the placement is not legal: $message" }
+}
+
+proc settle_stubs {} {
+    global stub_via stub_half_length
+    set tech [ord::get_db_tech]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set half_length [expr {round($stub_half_length * $dbu)}]
+    set count 0
+    foreach {net x y} [stub_points] {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath [$tech findLayer met1] ROUTED
+        $encoder addPoint $x [expr {$y - $half_length}]
+        $encoder addPoint $x [expr {$y + $half_length}]
+        $encoder newPath [$tech findLayer li1] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia [$tech findVia $stub_via]
+        $encoder end
+        incr count
+    }
+    return $count
+}

@@ -130,6 +130,18 @@ set tree_min_loads 200
 set scan_stripe_width 60.0
 set sync_first_stages {*stage1_q*}
 
+# SPARES
+# A cluster: ten gates, a scan flop (two on pclk) and the tie cell that holds their inputs.
+# The reach bounds the distance from any place in a logic area to its nearest cluster, and
+# sets the grid of each area (floorplan note, Spare cells).
+set spare_gates {nand2_2 nand2_2 nor2_2 nor2_2 inv_2 inv_2 a21oi_2 o21ai_2 mux2_2 buf_4}
+set spare_flop sdfrtp_1
+set spare_tie conb_1
+set spare_reach 130.0
+set spare_reach_limit 150.0
+set spare_units {apb_registers config_crossing sequencer detection_buffer track_buffer}
+set revision_tie_pattern {u_apb_registers.u_revision_id.*u_tie}
+
 # PLACEMENT
 set place_density 0.50
 set mouth_half_width 60.0

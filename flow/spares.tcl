@@ -102,7 +102,7 @@ foreach row [$block getRows] {
 }
 set taken [dict create]
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} continue
+    if {![$inst isFixed]} continue
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
@@ -119,8 +119,18 @@ proc is_free {y x1 x2} {
 }
 
 # Cells of one cluster go side by side into the nearest row that has room, from the point
-# westwards by half their width. A tie cell keeps a site free on each side (npc.2).
+# westwards by half their width, or else from the row's west end. A tie cell keeps a site
+# free on each side (npc.2).
 proc place_cells {insts x y} {
+    if {[place_row $insts $x $y]} return
+
+    # A narrow channel has no row long enough: the cluster takes two rows.
+    set half [expr {[llength $insts] / 2}]
+    if {$half > 0 && [place_row [lrange $insts 0 $half-1] $x $y] && [place_row [lrange $insts $half end] $x $y]} return
+    stage_fail "no row near ($x, $y) has room for [llength $insts] spare cells"
+}
+
+proc place_row {insts x y} {
     global row_list taken site_width
     set site [to_dbu $site_width]
     set widths {}
@@ -164,18 +174,17 @@ proc place_cells {insts x y} {
             $inst setPlacementStatus FIRM
             dict lappend taken $row_y [list [expr {$spot_x - $pad}] [expr {$spot_x + $width + $pad}]]
         }
-        return
+        return 1
     }
-    stage_fail "no row near ([to_um $target_x], [to_um $target_y]) has room for [llength $insts] spare cells"
+    return 0
 }
 
 # ACCESS STUBS
 # Every pin of the kit's cells is on li1. An output that a later change may connect gets its
 # li1-to-met1 via and a met1 stub now, as special wiring, so that such a change can start from
 # met1 and leave li1 and mcon as they are. The via sits on a met1 track and, where the pin
-# allows, on a met2 track, clear of the supply rails.
-set access_via [$tech findVia L1M1_PR]
-set met1 [$tech findLayer met1]
+# allows, on a met2 track, clear of the supply rails. Via and stub run across the met1
+# tracks, because a stub along a track shuts in the input pins beside it.
 proc pin_boxes {iterm} {
     set inst [$iterm getInst]
     lassign [$inst getOrigin] origin_x origin_y
@@ -202,8 +211,8 @@ proc pin_boxes {iterm} {
 proc access_point {iterm} {
     set row_y [[[$iterm getInst] getBBox] yMin]
     set half_cut [to_dbu 0.085]
-    set low [expr {$row_y + [to_dbu 0.50]}]
-    set high [expr {$row_y + [to_dbu 2.22]}]
+    set low [expr {$row_y + [to_dbu 0.70]}]
+    set high [expr {$row_y + [to_dbu 2.02]}]
     set best {}
     foreach box [pin_boxes $iterm] {
         lassign $box x1 x2 y1 y2
@@ -233,13 +242,8 @@ proc access_stub {iterm net_name} {
         set net [odb::dbNet_create $block $net_name]
         $iterm connect $net
     }
-    lassign [access_point $iterm] x y
-    $net setSpecial
     $net setDoNotTouch 1
-    set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire $access_via $x $y NONE
-    odb::dbSBox_create $swire $met1 [expr {$x - [to_dbu 0.30]}] [expr {$y - [to_dbu 0.115]}] \
-        [expr {$x + [to_dbu 0.30]}] [expr {$y + [to_dbu 0.115]}] NONE
+    draw_stub $net {*}[access_point $iterm]
 }
 
 # CLUSTERS

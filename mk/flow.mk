@@ -32,7 +32,7 @@ $(FLOW_DIR)/2_grid.odb: $(FLOW_DIR)/2_grid.sha256
 
 # SCAN
 $(FLOW_DIR)/3_scan.sha256: $(FLOW_DIR)/2_grid.odb FORCE
-	$(call stamp,$@,flow/3_scan.tcl $(FLOW_COMMON) $<,$(FLOW_TOOL))
+	$(call stamp,$@,flow/3_scan.tcl flow/spares.tcl $(FLOW_COMMON) $<,$(FLOW_TOOL))
 
 $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.sha256
 	$(FLOW_RUN) flow/3_scan.tcl > $(FLOW_DIR)/3_scan.log 2>&1 || $(call flow_log,$(FLOW_DIR)/3_scan.log)

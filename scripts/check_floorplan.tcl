@@ -256,6 +256,7 @@ proc clock_port {net} {
 set faults {}
 set chains {}
 set chained 0
+set chain_members [dict create]
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
@@ -281,6 +282,7 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
             continue
         }
         if {$last eq ""} { set last [$inst getName] }
+        dict set chain_members [$inst getName] $chain
         incr length
         set clock [clock_port [[$inst findITerm CLK] getNet]]
         if {$clock ni $clocks} { lappend clocks $clock }
@@ -292,6 +294,10 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
     foreach pattern $sync_first_stages {
         if {$last ne "" && [string match $pattern $last]} { lappend faults "chain $chain ends on the first stage $last" }
     }
+    # The first flop of a spare pair may become a synchronizer's first stage.
+    if {[string match spare_*_flop_0 $last] && [$block findInst [string range $last 0 end-1]1] ne "NULL"} {
+        lappend faults "chain $chain ends on the spare pair's first flop $last"
+    }
     lappend chains [list $chain [lindex $clocks 0] $length]
     incr chained $length
 }
@@ -302,6 +308,156 @@ if {$chained != $scan_flops} { lappend faults "$chained of $scan_flops scan flop
 result scan [expr {![llength $faults]}] [format "%s; %s" \
     [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "ok"}] \
     [join [lmap item $chains {format "%d:%s:%d" {*}$item}] " "]]
+
+# SPARES
+# Every cluster holds the spare gates of the settings, one tie cell and one flop (two in the
+# APB area), and the check prints the largest distance from a register to its nearest cluster.
+set faults {}
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[a-z_]+_?[0-9]*)_(tie|flop_[01]|[a-z0-9]+_[0-9]+)$} [$inst getName] -> cluster role]} continue
+    dict lappend clusters $cluster $inst
+}
+set spare_area 0.0
+set gate_count 0
+set flop_count 0
+set stubs 0
+# The stub is special wiring until the routed stage turns it into the net's own wiring.
+proc has_stub {net} {
+    if {$net eq "NULL"} { return 0 }
+    set via 0
+    set metal 0
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                if {[$shape getTechVia] ne "NULL" && [string match L1M1_* [[$shape getTechVia] getName]]} { set via 1 }
+            } elseif {[[$shape getTechLayer] getName] eq "met1"} {
+                set metal 1
+            }
+        }
+    }
+    if {[$net getWire] ne "NULL"} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_TECH_VIA && [string match L1M1_* [[$decoder getTechVia] getName]]} {
+                set via 1
+            } elseif {$opcode == $odb::dbWireDecoder_PATH && [[$decoder getLayer] getName] eq "met1"} {
+                set metal 1
+            }
+        }
+    }
+    return [expr {$via && $metal}]
+}
+set expected_gates [lsort [lmap gate $spare_gates {string cat sky130_fd_sc_hd__ $gate}]]
+
+# A metal-only change lists the spares it used, whose inputs are then no longer tied.
+set used [dict create]
+set used_file [flow_input SPARES_USED ""]
+if {$used_file ne ""} {
+    set channel [open $used_file r]
+    foreach line [lrange [split [read $channel] "\n"] 1 end] {
+        if {[llength $line]} { dict set used [lindex $line 0] 1 }
+    }
+    close $channel
+}
+set centres {}
+dict for {cluster insts} $clusters {
+    set gates {}
+    set ties {}
+    set flops {}
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + [um $ix]}]
+        set y [expr {$y + [um $iy]}]
+        if {$master eq "sky130_fd_sc_hd__$spare_flop"} {
+            lappend flops $inst
+        } elseif {$master eq "sky130_fd_sc_hd__$spare_tie"} {
+            lappend ties $inst
+        } else {
+            lappend gates $inst
+        }
+    }
+    lappend centres [list $cluster [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+    if {[lsort [lmap inst $gates {[$inst getMaster] getName}]] ne $expected_gates} { lappend faults "$cluster has other gates" }
+    if {[llength $ties] != 1 || [llength $flops] ni {1 2}} {
+        lappend faults "$cluster has [llength $ties] tie cells and [llength $flops] flops"
+        continue
+    }
+    set tie [lindex $ties 0]
+    set low [[$tie findITerm LO] getNet]
+    set high [[$tie findITerm HI] getNet]
+    if {![$tie isDoNotTouch]} { lappend faults "[$tie getName] is not dont_touch" }
+    foreach inst $gates {
+        incr gate_count
+        if {![$inst isDoNotTouch]} { lappend faults "[$inst getName] is not dont_touch" }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            if {[$iterm isInputSignal] && [$iterm getNet] ne $low && ![dict exists $used [$inst getName]]} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+            }
+            if {[$iterm isOutputSignal]} {
+                if {[has_stub [$iterm getNet]]} { incr stubs } else { lappend faults "[$inst getName] output has no access stub" }
+            }
+        }
+    }
+    foreach flop $flops {
+        incr flop_count
+        if {[$flop isDoNotTouch]} { lappend faults "[$flop getName] is dont_touch" }
+        if {([[$flop findITerm D] getNet] ne $low || [[$flop findITerm RESET_B] getNet] ne $high) && ![dict exists $used [$flop getName]]} {
+            lappend faults "[$flop getName] has D or RESET_B untied"
+        }
+        set clock [clock_port [[$flop findITerm CLK] getNet]]
+        if {$clock ne ([llength $flops] == 2 ? "pclk" : "clk")} { lappend faults "[$flop getName] is clocked by '$clock'" }
+        if {![dict exists $chain_members [$flop getName]]} { lappend faults "[$flop getName] is on no chain" }
+    }
+}
+set revision 0
+foreach inst [$block getInsts] {
+    if {![string match $revision_tie_pattern [$inst getName]]} continue
+    incr revision
+    if {![$inst isDoNotTouch]} { lappend faults "[$inst getName] is not dont_touch" }
+    foreach pin {HI LO} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { lappend faults "[$inst getName]/$pin has no net"; continue }
+        if {[$net getITermCount] + [$net getBTermCount] > 1} continue
+        if {[has_stub $net]} { incr stubs } else { lappend faults "[$inst getName]/$pin has no access stub" }
+    }
+}
+if {$revision != 8} { lappend faults "$revision revision tie cells, not 8" }
+if {![dict size $clusters]} { lappend faults "no spare cells" }
+
+set farthest 0.0
+set farthest_name ""
+if {[llength $centres]} {
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+        if {[$inst findITerm Q] eq "NULL"} continue
+        lassign [$inst getLocation] ix iy
+        set ix [um $ix]
+        set iy [um $iy]
+        set nearest 1e9
+        foreach centre $centres {
+            lassign $centre name cx cy
+            set distance [expr {hypot($ix - $cx, $iy - $cy)}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
+    }
+}
+if {$farthest > $spare_reach_limit} {
+    lappend faults [format "%s is %.0f um from its nearest cluster" $farthest_name $farthest]
+}
+result spares [expr {![llength $faults]}] [format "%s; %d clusters, %d gates, %d flops, %d stubs, %.0f um2, %d used; farthest register %.0f um from a cluster (%s), limit %.0f um" \
+    [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "ok"}] [dict size $clusters] $gate_count $flop_count \
+    $stubs $spare_area [dict size $used] $farthest $farthest_name $spare_reach_limit]
 
 # DENSITY
 # The limit holds for the band and the west region as a whole, as the budget counts it; the map

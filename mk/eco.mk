@@ -43,3 +43,73 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth.sha256
 
 .PHONY: eco-synth
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
+
+# SPARE MAPPING AND METAL ROUTE
+# The edit list maps the patched logic onto spares of the start database; the router then
+# takes only the changed nets, with every other net held, and their new wiring is spliced into
+# the start DEF. Each step stops on its own failure lines (ECO-FAIL).
+ECO_THREADS ?= 8
+ECO_RUN = ECO_WORK=$(ECO_LAYOUT) ECO_START_DEF=$(ECO_START) ECO_THREADS=$(ECO_THREADS) \
+    FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) $(PLACE_ROUTE) -exit
+eco_log = { grep -h 'ECO-FAIL\|ERROR' $1 || tail -30 $1; exit 1; }
+
+$(ECO_LAYOUT)/inputs.sha256: $(ECO_START) FORCE
+	$(call stamp,$@,$(ECO_START) eco/map_spares.py eco/metal_edit.py eco/route.tcl eco/check.tcl flow/settings.tcl flow/load.tcl,$(FLOW_TOOL))
+
+$(ECO_LAYOUT)/9_eco.def: $(ECO_LAYOUT)/inputs.sha256 $(TECH_DIR)/tech.mk
+	rm -f $(ECO_LAYOUT)/*.def $(ECO_LAYOUT)/*.json $(ECO_LAYOUT)/*.lef
+	cd eco && $(PYTHON) map_spares.py ../$(ECO_START) --edits ../$(ECO_LAYOUT)/edits.txt \
+	    --table ../$(ECO_LAYOUT)/spares_used.txt > ../$(ECO_LAYOUT)/map.log 2>&1 || $(call eco_log,../$(ECO_LAYOUT)/map.log)
+	$(PYTHON) eco/metal_edit.py prepare $(ECO_START) $(ECO_LAYOUT)/edits.txt --tech-lef $(CELL_TECH_LEF) \
+	    $(addprefix --cell-lef ,$(CELL_LEFS)) --out $(ECO_LAYOUT) > $(ECO_LAYOUT)/prepare.log 2>&1 \
+	    || $(call eco_log,$(ECO_LAYOUT)/prepare.log)
+	$(ECO_RUN) eco/route.tcl > $(ECO_LAYOUT)/route.log 2>&1 || $(call eco_log,$(ECO_LAYOUT)/route.log)
+	$(PYTHON) eco/metal_edit.py splice $(ECO_START) $(ECO_LAYOUT)/scratch_routed.def $(ECO_LAYOUT)/plan.json \
+	    --tech-lef $(CELL_TECH_LEF) --out $(ECO_LAYOUT)/patched.def > $(ECO_LAYOUT)/splice.log 2>&1 \
+	    || $(call eco_log,$(ECO_LAYOUT)/splice.log)
+	$(PYTHON) eco/metal_edit.py compare $(ECO_START) $(ECO_LAYOUT)/patched.def > $(ECO_LAYOUT)/compare.txt 2>&1 \
+	    || $(call eco_log,$(ECO_LAYOUT)/compare.txt)
+	ECO_DEF=$(ECO_LAYOUT)/patched.def $(ECO_RUN) eco/check.tcl > $(ECO_LAYOUT)/check.log 2>&1 \
+	    || $(call eco_log,$(ECO_LAYOUT)/check.log)
+	! grep -E '^[A-Z][A-Za-z]+ [^ ]+ (li1|met[1-5]) \(' $(ECO_LAYOUT)/check.log | grep -v '^DeadEnd \|^Overlap '
+	grep -h 'ECO-INFO.*spares used\|ECO-ROUTE\|ECO-CHECK' $(ECO_LAYOUT)/map.log $(ECO_LAYOUT)/route.log $(ECO_LAYOUT)/check.log
+	mv $(ECO_LAYOUT)/patched.def $@
+
+$(ECO_LAYOUT)/9_eco.gds: $(ECO_LAYOUT)/9_eco.def flow/stream_gds.py $(TECH_DIR)/tech.mk
+	$(PYTHON) flow/stream_gds.py --def $< --top $(TOP) $(FLOW_GDS_INPUTS) $@ > $(ECO_LAYOUT)/9_eco_gds.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/9_eco_gds.log; exit 1; }
+
+.PHONY: eco
+eco: $(ECO_DIR)/synth/$(TOP).v $(ECO_LAYOUT)/9_eco.gds
+
+# CHECKS OF THE CHANGE
+# The floorplan check, the scan flush and the equivalence with the patched RTL, on the
+# database of the change. The spares it used are no longer tied, and the check is told so.
+$(ECO_LAYOUT)/check_routed.pass: $(ECO_LAYOUT)/9_eco.def scripts/check_floorplan.tcl flow/density.tcl $(FLOW_COMMON)
+	SPARES_USED=$(ECO_LAYOUT)/spares_used.txt CHECK_INPUT=$(ECO_LAYOUT)/9_eco.odb $(FLOW_RUN) scripts/check_floorplan.tcl \
+	    > $(ECO_LAYOUT)/check_routed.log 2>&1 && status=0 || status=$$?; \
+	    grep -h '^CHECK' $(ECO_LAYOUT)/check_routed.log || tail -20 $(ECO_LAYOUT)/check_routed.log; exit $$status
+	touch $@
+
+ECO_KEEP = -o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_LAYOUT)/9_eco.def -o $(FLOW_DIR)/3_scan_chains.txt
+
+.PHONY: eco-checks
+eco-checks: $(ECO_LAYOUT)/check_routed.pass
+	$(MAKE) reset-x RTL_FILES="$(ECO_RTL_FILES)" BENCH_DIR=$(ECO_DIR)/bench
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_LAYOUT)/9_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt
+	$(MAKE) $(ECO_KEEP) EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_LAYOUT)/9_eco.v SYNTH_DIR=$(ECO_DIR)/synth \
+	    RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/equiv/placed/pass
+
+# HAND-OFF VIEWS OF THE CHANGE
+# The release's hand-off rules run on a folder whose 8_eco files are those of the change.
+ECO_VIEW := $(ECO_DIR)/view
+ECO_HANDOFF := build/handoff_eco
+ECO_SIGNOFF_REPORT := build/signoff/$(TOP)-eco/report.json
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_LAYOUT)/9_eco.gds
+	mkdir -p $(ECO_VIEW)
+	for suffix in odb def gds v; do ln -sfn ../flow/9_eco.$$suffix $(ECO_VIEW)/8_eco.$$suffix; done
+	ln -sfn ../../flow/3_scan_chains.txt $(ECO_VIEW)/3_scan_chains.txt
+	$(MAKE) $(addprefix -o $(ECO_VIEW)/8_eco.,odb def gds v) -o $(ECO_VIEW)/3_scan_chains.txt FLOW_DIR=$(ECO_VIEW) \
+	    HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) handoff check-handoff check-abstract

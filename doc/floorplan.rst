@@ -99,18 +99,28 @@ met4. A channel of 65.8 um has 143 met2 and 71 met4 tracks, less about five
 for the straps, so it is about half used where it is busiest. The east
 channel carries 32 nets in 29.9 um.
 
-The ring strip stays at 40 um. At 30 um the strip's west end, where the
+The ring strip is 50 um deep. At 30 um the strip's west end, where the
 sequencer's 128-bit beat and the units' results meet the track buffer and
 the return path, was congested, and the ECO route left 1,048 markers there
-(table of runs). Other arrangements tried at this outline are listed in the
-record of the floorplan at the frozen outline in runs/.
+(table of runs). At 40 um the list-placed program of release 1.1 had 22
+gcell edges one or two tracks over in the top rows at x 421 to 538 um: the
+congested gcells offered 144 horizontal tracks where the global route wanted
+155. Release 1.1 kept the strip at 40 um and put a soft blockage 120 um wide
+and 50 um deep across its west end. That cleared the overflow, but the
+timing-driven placer then saw the strip's paths fail by up to 1.6 ns, moved
+the shared units (the mixing unit's centre by 166 um, the cordic's by 345
+um), and repair at global route gave up the sizes of the paths that later
+came out worst (setup at ss +0.393 ns in sign-off, against +0.972 without
+the blockage; layout record of release 1.2 in runs/).
 
-The same mouth is the first place to crowd when the netlist changes. With the
-list-placed program of release 1.1 the global route had 22 gcell edges one or
-two tracks over in the top rows at x 421 to 538 um. A soft blockage 120 um
-wide and 50 um deep, centred on the west end of the strip, keeps the placer's
-spreading out of the mouth during global placement, and that layout routed
-with no congested gcell (release 1.1 layout record in runs/).
+Release 1.2 makes the strip 50 um deep and drops that blockage. With the
+spare clusters in, the mouth still ran one track over in six gcells on the
+west side of the strip's end (x 421 to 455 um), so a soft blockage 30 um
+wide and 60 um deep covers only the shared region's corner there. The
+strip's own cells keep their places, the shared units stay where they are,
+and the global route has no congested gcell. Other arrangements tried at
+this outline are listed in the record of the floorplan at the frozen
+outline in runs/.
 
 .. list-table:: Vertical stack, south to north
    :header-rows: 1
@@ -135,7 +145,7 @@ with no congested gcell (release 1.1 layout record in runs/).
      - macros MX, read port south
    * - band
      - 412.0
-     - PEs (370 um), ring strip (40 um) with the track buffer and the
+     - PEs (362 um), ring strip (50 um) with the track buffer and the
        return path; shared units and sequencer at its west end
    * - core margin
      - 7.12

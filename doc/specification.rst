@@ -242,7 +242,7 @@ two rows of four, column p under PE p. The north row is mirrored (MX) and the
 south row is R0, so the read ports of both rows face a street between them.
 Every column has a channel on both sides, 65.8 um between columns and 29.9 um
 east of column 3. The logic band runs the full width along the north edge:
-PE p above column p, and a strip of 40 um along the north edge that holds the
+PE p above column p, and a strip of 50 um along the north edge that holds the
 track buffer and the return path, which run east and west. The extra width of
 the larger outline went to the west, so the plan's narrow west strip is a west
 region of about 535 um. It holds the sequencer and the shared units under the

@@ -23,13 +23,14 @@ for {set column 0} {$column < $macro_columns} {incr column} {
     create_blockage -region [list $east $macro_south_y $west_next $macro_top] -soft
 }
 
-# STRIP MOUTH
-# The record and return-path nets leave the west region for the ring strip at its west end, in
-# the top rows. A soft blockage there keeps tracks free for them: without it the global route
-# of the release 1.1 program's netlist had 22 gcell edges one or two tracks over, at x 421 to 538.
-# A partial blockage fails legalization over the fixed taps.
-create_blockage -region [list [expr {$west_region_x2 - $mouth_half_width}] [expr {$core_top - $mouth_depth}] \
-                             [expr {$west_region_x2 + $mouth_half_width}] $core_top] -soft
+# WEST SIDE OF THE STRIP MOUTH
+# The shared units' corner meets the ring strip in the top rows, and its horizontal tracks
+# ran one over in up to six gcells there with the spares in. A soft blockage on the west side
+# alone keeps the corner's own cells back and leaves the strip's cells where the timing wants
+# them. The blockage of release 1.1 spanned both sides, and the placer then moved the shared
+# units and repair gave up the sizes of the mixing unit's and lane 0's paths.
+create_blockage -region [list [expr {$west_region_x2 - $mouth_west_width}] [expr {$core_top - $mouth_depth}] \
+                             $west_region_x2 $core_top] -soft
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -70,7 +70,9 @@ set west_region_east $macro_west
 # every region.
 set west_split 480.0
 set west_region_x2 [expr {$macro_west - $column_channel / 2}]
-set ring_strip 40.0
+# The strip carries the 128-bit beat bus and the return path's stages east from the west
+# region. At 40 um its west mouth had 144 horizontal tracks where the global route wanted 155.
+set ring_strip 50.0
 set ring_bottom [on_grid [expr {$core_top - $ring_strip}]]
 set unit_regions {}
 for {set column 0} {$column < $macro_columns} {incr column} {
@@ -144,8 +146,8 @@ set revision_tie_pattern {u_apb_registers.u_revision_id.*u_tie}
 
 # PLACEMENT
 set place_density 0.50
-set mouth_half_width 60.0
-set mouth_depth 50.0
+set mouth_west_width 30.0
+set mouth_depth 60.0
 # Band and west region as a whole after placement. The 2,620 x 1,310 um floorplan placed
 # the band at 65% and routed with no congested gcell.
 set density_limit 0.68

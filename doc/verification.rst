@@ -205,6 +205,57 @@ prints every beat and transfer. The clock period comes from
 after ``clk``. All twelve runs must stay under 40 seconds together in the
 two-state build.
 
+Release 1.2.1
+-------------
+
+The change of release 1.2.1 is tested by a patch to the testbench,
+``eco/tb.patch``, which the build applies to a copy together with the RTL
+patch. The patched testbench keeps the twelve runs and adds its checks to
+them. It judges STATUS from the ports alone: the core is certainly busy from
+the ``clk`` edge that takes a detection word to the edge that hands out the
+word's last beat, and during a core reset, and certainly idle once neither
+holds and a commit's longest busy time has passed. A STATUS read is judged
+at the ``pclk`` edge that first sees ``apb_psel``. Bit 3 must read a level
+only when that level has held for 1 ``clk`` and 3 ``pclk`` cycles (132.5
+ns) before that edge, and reads inside that time are not judged. Bits 1 and
+3 must never read 1 together, and bit 3 is never unknown.
+
+==============  ======================================================================
+Run             Checks of STATUS[3] and ID
+==============  ======================================================================
+workload        reads about every 30 ``pclk`` cycles during the scan read 0; reads
+                over the last record, then 1 after its last beat
+backpressure    ``track_ready`` held low on one held record with no detection
+                offered, longer than an update: every read 0, then 1 once the beats
+                have left
+reset_core      back-to-back reads across the ``rst_n`` pulse: 0 from 3 ``pclk``
+                cycles after the fall, never with bit 1; the first transfer after
+                the rise is STATUS, then ID, then reads until 1 is seen twice
+reset_apb       the first transfer after ``presetn`` is STATUS: 0 on a busy core,
+                and 1 after a second ``presetn`` pulse on an idle core
+commit          a commit without a track command on an idle core may or may not
+                show, 1 is required after; a commit that initialises a track must
+                read 0 during the initialisation and 1 after it
+apb_map         ID reads 0x494D4D02 here and after each reset
+==============  ======================================================================
+
+Each new check was seen to fail once on a wrong expectation (ID 0x494D4D01,
+an inverted level in each run, a both-bits rule inverted, an initialisation
+assumed 15 cycles long). With the patches applied, the sign-off command's
+bench passes all twelve runs (3.5 s of simulation), lines and branches of the
+patched RTL are covered at 97.7% and 95.8%, and the mutation check catches 28
+of 30 and 18 of 20, with the four survivors of the release below. None of
+the 50 drawn mutants falls in the new logic, so the draw says nothing about
+it; the checks above were the ones seen to fail.
+
+Known limits of what the testbench sees, from its port view: an APB3
+transfer takes two ``pclk`` cycles, so back-to-back reads see every second
+edge; the detection buffer's term of the idle level matters for about one
+cycle, because the sequencer takes a word at once; a missing reset of
+``core_idle_q`` cannot be told apart while STATUS[3] is masked by the core
+reset; and nothing within the latency of a change is judged, so a level that
+shows early is not an error.
+
 Status
 ------
 

@@ -22,6 +22,7 @@ class Design:
                 self.clusters.setdefault(match.group(1), []).append((name, master, x, y))
         self.used = {}
         self.edits = []
+        self.avoid = set()
 
     def find(self, pattern):
         names = [name for name in self.layout.components if re.fullmatch(pattern, name)]
@@ -84,6 +85,8 @@ class Design:
         import heapq
         nodes = {'source': source}
         for cluster in self.clusters:
+            if cluster in self.avoid:
+                continue
             if any(re.match(rf'^{re.escape(cluster)}_buf_\d+$', c[0]) and c[0] not in self.used
                    for c in self.clusters[cluster]):
                 nodes[cluster] = self.centre(cluster)
@@ -129,8 +132,11 @@ def main():
     parser.add_argument('start_def')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--table', required=True)
+    parser.add_argument('--avoid', help='clusters whose buffers the route could not reach, one a line')
     args = parser.parse_args()
     design = Design(args.start_def)
+    if args.avoid:
+        design.avoid = set(open(args.avoid).read().split())
 
     # TERMS OF CORE IDLE
     state = [design.find(rf'u_sequencer\.state_q\\\[{bit}\\\]\S*') for bit in range(3)]

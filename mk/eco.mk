@@ -49,6 +49,9 @@ eco-synth: $(ECO_DIR)/synth/$(TOP).v
 # takes only the changed nets, with every other net held, and their new wiring is spliced into
 # the start DEF. Each step stops on its own failure lines (ECO-FAIL).
 ECO_THREADS ?= 8
+# Markers that the route cannot clear stand at a cluster whose pins it cannot reach; its
+# buffers are then left out of the repeater chains and the mapping is done again.
+ECO_ATTEMPTS := 1 2 3
 ECO_RUN = ECO_WORK=$(ECO_LAYOUT) ECO_START_DEF=$(ECO_START) ECO_THREADS=$(ECO_THREADS) \
     FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) $(PLACE_ROUTE) -exit
 eco_log = { grep -h 'ECO-FAIL\|ERROR' $1 || tail -30 $1; exit 1; }
@@ -57,13 +60,23 @@ $(ECO_LAYOUT)/inputs.sha256: $(ECO_START) FORCE
 	$(call stamp,$@,$(ECO_START) eco/map_spares.py eco/metal_edit.py eco/route.tcl eco/check.tcl flow/settings.tcl flow/load.tcl,$(FLOW_TOOL))
 
 $(ECO_LAYOUT)/9_eco.def: $(ECO_LAYOUT)/inputs.sha256 $(TECH_DIR)/tech.mk
-	rm -f $(ECO_LAYOUT)/*.def $(ECO_LAYOUT)/*.json $(ECO_LAYOUT)/*.lef
-	cd eco && $(PYTHON) map_spares.py ../$(ECO_START) --edits ../$(ECO_LAYOUT)/edits.txt \
-	    --table ../$(ECO_LAYOUT)/spares_used.txt > ../$(ECO_LAYOUT)/map.log 2>&1 || $(call eco_log,../$(ECO_LAYOUT)/map.log)
-	$(PYTHON) eco/metal_edit.py prepare $(ECO_START) $(ECO_LAYOUT)/edits.txt --tech-lef $(CELL_TECH_LEF) \
-	    $(addprefix --cell-lef ,$(CELL_LEFS)) --out $(ECO_LAYOUT) > $(ECO_LAYOUT)/prepare.log 2>&1 \
-	    || $(call eco_log,$(ECO_LAYOUT)/prepare.log)
-	$(ECO_RUN) eco/route.tcl > $(ECO_LAYOUT)/route.log 2>&1 || $(call eco_log,$(ECO_LAYOUT)/route.log)
+	rm -f $(ECO_LAYOUT)/*.def $(ECO_LAYOUT)/*.json $(ECO_LAYOUT)/*.lef $(ECO_LAYOUT)/scratch_drc.rpt
+	: > $(ECO_LAYOUT)/avoid.txt
+	for attempt in $(ECO_ATTEMPTS); do \
+	    ( cd eco && $(PYTHON) map_spares.py ../$(ECO_START) --edits ../$(ECO_LAYOUT)/edits.txt \
+	        --table ../$(ECO_LAYOUT)/spares_used.txt --avoid ../$(ECO_LAYOUT)/avoid.txt ) \
+	        > $(ECO_LAYOUT)/map.log 2>&1 || $(call eco_log,$(ECO_LAYOUT)/map.log); \
+	    $(PYTHON) eco/metal_edit.py prepare $(ECO_START) $(ECO_LAYOUT)/edits.txt --tech-lef $(CELL_TECH_LEF) \
+	        $(addprefix --cell-lef ,$(CELL_LEFS)) --out $(ECO_LAYOUT) > $(ECO_LAYOUT)/prepare.log 2>&1 \
+	        || $(call eco_log,$(ECO_LAYOUT)/prepare.log); \
+	    if $(ECO_RUN) eco/route.tcl > $(ECO_LAYOUT)/route.log 2>&1; then break; fi; \
+	    grep -h 'ECO-FAIL' $(ECO_LAYOUT)/route.log; \
+	    grep -q 'ECO-FAIL the route leaves' $(ECO_LAYOUT)/route.log && [ $$attempt != $(lastword $(ECO_ATTEMPTS)) ] \
+	        || $(call eco_log,$(ECO_LAYOUT)/route.log); \
+	    grep -o 'net:spare_[A-Za-z0-9_]*' $(ECO_LAYOUT)/scratch_drc.rpt \
+	        | sed -E 's/^net://; s/_(low|high|flop_[0-9]_scan_q|[a-z0-9]+_[0-9]+_[A-Z0-9]+)$$//' \
+	        | sort -u | tee -a $(ECO_LAYOUT)/avoid.txt | sed 's/^/ECO-INFO route markers at /'; \
+	done
 	$(PYTHON) eco/metal_edit.py splice $(ECO_START) $(ECO_LAYOUT)/scratch_routed.def $(ECO_LAYOUT)/plan.json \
 	    --tech-lef $(CELL_TECH_LEF) --out $(ECO_LAYOUT)/patched.def > $(ECO_LAYOUT)/splice.log 2>&1 \
 	    || $(call eco_log,$(ECO_LAYOUT)/splice.log)

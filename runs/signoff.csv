@@ -6,7 +6,7 @@ dulcimer_imm,cell_area_um2,988891
 dulcimer_imm,core_area_um2,3.38697e+06
 dulcimer_imm,die_area_um2,3.4322e+06
 dulcimer_imm,die_aspect,2
-dulcimer_imm,excepted_endpoints,13806
+dulcimer_imm,excepted_endpoints,13818
 dulcimer_imm,exceptions,20
 dulcimer_imm,hold_slack_ns,0.118138
 dulcimer_imm,max_delays_ns,102.5

@@ -146,9 +146,12 @@ Patched RTL                                       Layout of release 1.2.1
 ``u_config_crossing/u_idle_sync/q``               second flop of that pair
 ================================================  =================================================
 
-The ECO configuration names the layout's register in its crossing entry, and
-the floorplan check treats the first flop of every spare pair as a first
-stage.
+The spare flops keep their names, and the change gives their outputs the
+RTL's names (``core_idle_q``, ``u_config_crossing.u_idle_sync.stage1_q`` and
+``u_config_crossing.core_idle_seen``), by which the ECO configuration's
+crossing entry and the scan flush of the change find them. The floorplan
+check treats the first flop of every spare pair as a first stage. The table
+below lists the first stages of release 1.2.
 
 Wrappers
 --------
@@ -192,7 +195,6 @@ First stage                                            Clock   Carries
 ``u_config_crossing/u_core_state_sync/stage1_q[1]``    pclk    acknowledge ``ack_q``
 ``u_config_crossing/u_core_state_sync/stage1_q[0]``    pclk    ``cfg_ready_o`` for STATUS.core_ready
 ``u_config_crossing/u_request_sync/stage1_q``          clk     request ``request_q``
-``u_config_crossing/u_idle_sync/stage1_q``             pclk    ``core_idle_q`` (release 1.2.1)
 =====================================================  ======  ====================================
 
 Each is followed by its second stage (``stage2_q`` in ``reset_sync``, ``q``

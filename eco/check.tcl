@@ -10,6 +10,10 @@ proc lap {text} {
     set lap_start $now
 }
 set lap_start [clock milliseconds]
+proc eco_fail {message} {
+    puts "ECO-FAIL $message"
+    exit 1
+}
 
 read_lefs
 read_def $::env(ECO_DEF)
@@ -42,5 +46,18 @@ if {$antennas > 0 || $markers > 0} {
 }
 
 # VIEWS
+# The cells are those of the start, so its floorplan record, dont_touch marks and routing
+# layers stay.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $work/start_record.tcl
+set block [ord::get_db_block]
+foreach name [array names start_property] {
+    odb::dbDoubleProperty_create $block $name $start_property($name)
+}
+foreach name $start_dont_touch {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { eco_fail "$name of the start is not in the change" }
+    $inst setDoNotTouch 1
+}
 write_db $work/9_eco.odb
 write_verilog -remove_cells $physical_masters $work/9_eco.v

@@ -5,7 +5,7 @@ import sys
 
 from metal_edit import Def, fail, split_entry
 
-HOP_UM = 240.0
+HOP_UM = 320.0
 
 
 class Design:

@@ -51,13 +51,13 @@ eco-synth: $(ECO_DIR)/synth/$(TOP).v
 ECO_THREADS ?= 8
 # Markers that the route cannot clear stand at a cluster whose pins it cannot reach; its
 # buffers are then left out of the repeater chains and the mapping is done again.
-ECO_ATTEMPTS := 1 2 3
+ECO_ATTEMPTS := 1 2 3 4
 ECO_RUN = ECO_WORK=$(ECO_LAYOUT) ECO_START_DEF=$(ECO_START) ECO_THREADS=$(ECO_THREADS) \
     FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) $(PLACE_ROUTE) -exit
 eco_log = { grep -h 'ECO-FAIL\|ERROR' $1 || tail -30 $1; exit 1; }
 
 $(ECO_LAYOUT)/inputs.sha256: $(ECO_START) FORCE
-	$(call stamp,$@,$(ECO_START) eco/map_spares.py eco/metal_edit.py eco/route.tcl eco/check.tcl flow/settings.tcl flow/load.tcl,$(FLOW_TOOL))
+	$(call stamp,$@,$(ECO_START) $(FLOW_DIR)/8_eco.odb eco/map_spares.py eco/metal_edit.py eco/route.tcl eco/check.tcl eco/start_record.tcl flow/settings.tcl flow/load.tcl,$(FLOW_TOOL))
 
 $(ECO_LAYOUT)/9_eco.def: $(ECO_LAYOUT)/inputs.sha256 $(TECH_DIR)/tech.mk
 	rm -f $(ECO_LAYOUT)/*.def $(ECO_LAYOUT)/*.json $(ECO_LAYOUT)/*.lef $(ECO_LAYOUT)/scratch_drc.rpt
@@ -82,6 +82,8 @@ $(ECO_LAYOUT)/9_eco.def: $(ECO_LAYOUT)/inputs.sha256 $(TECH_DIR)/tech.mk
 	    || $(call eco_log,$(ECO_LAYOUT)/splice.log)
 	$(PYTHON) eco/metal_edit.py compare $(ECO_START) $(ECO_LAYOUT)/patched.def > $(ECO_LAYOUT)/compare.txt 2>&1 \
 	    || $(call eco_log,$(ECO_LAYOUT)/compare.txt)
+	ECO_START_ODB=$(FLOW_DIR)/8_eco.odb $(ECO_RUN) eco/start_record.tcl > $(ECO_LAYOUT)/start_record.log 2>&1 \
+	    || $(call eco_log,$(ECO_LAYOUT)/start_record.log)
 	ECO_DEF=$(ECO_LAYOUT)/patched.def $(ECO_RUN) eco/check.tcl > $(ECO_LAYOUT)/check.log 2>&1 \
 	    || $(call eco_log,$(ECO_LAYOUT)/check.log)
 	! grep -E '^[A-Z][A-Za-z]+ [^ ]+ (li1|met[1-5]) \(' $(ECO_LAYOUT)/check.log | grep -v '^DeadEnd \|^Overlap '
@@ -109,7 +111,8 @@ ECO_KEEP = -o $(ECO_DIR)/synth/$(TOP).v -o $(ECO_LAYOUT)/9_eco.def -o $(FLOW_DIR
 .PHONY: eco-checks
 eco-checks: $(ECO_LAYOUT)/check_routed.pass
 	$(MAKE) reset-x RTL_FILES="$(ECO_RTL_FILES)" BENCH_DIR=$(ECO_DIR)/bench
-	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_LAYOUT)/9_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt
+	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_LAYOUT)/9_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt \
+	    SCAN_STAGES=u_config_crossing.u_idle_sync.stage1_q:pclk
 	$(MAKE) $(ECO_KEEP) EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_LAYOUT)/9_eco.v SYNTH_DIR=$(ECO_DIR)/synth \
 	    RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/equiv/placed/pass
 

@@ -18,7 +18,7 @@ scan-flush:
 	@rm -rf $(SCAN_RUN_DIR)
 	@mkdir -p $(SCAN_RUN_DIR)
 	$(PYTHON) scripts/scan_chains.py --chains $(SCAN_CHAIN_LIST) --netlist $(SCAN_NETLIST) \
-	    --crossing doc/crossing.rst --output $(SCAN_RUN_DIR)/chains.txt
+	    --crossing doc/crossing.rst $(addprefix --stage ,$(SCAN_STAGES)) --output $(SCAN_RUN_DIR)/chains.txt
 	@$(VERILATE) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= --top-module scan_flush_tb \
 	    -Mdir $(SCAN_RUN_DIR)/sim -o flush $(SCAN_SOURCES) > $(SCAN_RUN_DIR)/verilate.log 2>&1 \

@@ -107,11 +107,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--crossing", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--stage", action="append", default=[],
+                        help="NAME:CLOCK, a first stage that the crossing note names only by its RTL name")
     args = parser.parse_args()
 
     cells, driver, inputs = read_netlist(args.netlist)
     chains = read_chains(args.chains)
     first_stages = read_first_stages(args.crossing)
+    first_stages += [tuple(item.rsplit(":", 1)) for item in args.stage]
     failures = []
 
     # SCAN FLOPS AND CLOCKS
@@ -127,8 +130,10 @@ def main():
     # A name without an index stands for every bit of that register.
     stage_clock = {}
     for stage, clock in first_stages:
+        # A spare flop that a metal-only change made a first stage goes by its output net.
         found = [name for name in scan_flops
-                 if name.startswith(stage + "$") or ("[" not in stage and name.startswith(stage + "["))]
+                 if name.startswith(stage + "$") or ("[" not in stage and name.startswith(stage + "["))
+                 or cells[name][1].get("Q") == stage]
         if not found:
             failures.append(f"first stage {stage} is not a scan flop of the netlist")
         for name in found:

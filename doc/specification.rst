@@ -555,7 +555,12 @@ base layers:
 
 Release 1.2 also recovers the setup margin that release 1.1 lost to the
 soft blockage at the ring strip's mouth (+0.972 to +0.393 ns at ss), at its
-cause, with no global-route overflow.
+cause, with no global-route overflow. That blockage made the timing-driven
+placer move the shared units and repair give up the sizes of two paths. The
+strip is now 50 um deep and a smaller blockage covers only the shared
+region's side of the mouth: the global route has no congested gcell, and
+sign-off reads +0.491 ns at ss (floorplan note, Channels; release 1.2 layout
+record in runs/).
 
 Release 1.2.1 is the first metal-only ECO on release 1.2: STATUS[3]
 ``core_idle`` (interface note, STATUS; crossing note, Core idle) and ID

@@ -170,7 +170,9 @@ def main():
     pairs = [c for c in design.clusters if f'{c}_flop_1' in design.layout.components]
     apb = min(pairs, key=lambda c: abs(design.centre(c)[0] - read_point[0]) + abs(design.centre(c)[1] - read_point[1]))
     apb_point = design.centre(apb)
-    idle_south, idle_hops = design.repeat(core_idle, core_point, apb_point, 'core idle to pclk', last_hop=0.0)
+    # The spare flop's own output is weak, so a buffer of its cluster drives the way south.
+    idle_driven = design.gate(core, 'buf', 'core idle, driver beside its flop', {'A': core_idle}, output='X')
+    idle_south, idle_hops = design.repeat(idle_driven, core_point, apb_point, 'core idle to pclk', last_hop=0.0)
     first, second = f'{apb}_flop_0', f'{apb}_flop_1'
     design.used[first] = (design.layout.components[first][0], 'u_idle_sync.stage1_q')
     design.used[second] = (design.layout.components[second][0], 'u_idle_sync.q')

@@ -243,6 +243,83 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 988,891
      - release 1.1
+   * - release 1.2 trial, spares, mouth blockage of 1.1
+     - ``7a2c06b``
+     - 2,620 x 1,310
+     - routed (flow)
+     - +0.838 (flow)
+     - 0
+     - +0.119 (flow)
+     - 4
+     - 0 (router)
+     - ..
+     - release 1.2 layout
+   * - release 1.2, strip 50 um, no blockage
+     - ``7a2c06b`` + strip
+     - 2,620 x 1,310
+     - routed (flow)
+     - +0.638 (flow)
+     - 0
+     - +0.127 (flow)
+     - 6
+     - 0 (router)
+     - ..
+     - release 1.2 layout
+   * - release 1.2, ring region 15 um west
+     - trial
+     - 2,620 x 1,310
+     - global route, stopped
+     - ..
+     - ..
+     - ..
+     - 16
+     - ..
+     - ..
+     - release 1.2 layout
+   * - release 1.2, west-side blockage
+     - ``526349b``
+     - 2,620 x 1,310
+     - sign-off, FAIL (record), goal open
+     - +0.491
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 995,370
+     - release 1.2 layout
+   * - release 1.2.1 trial, on the first 1.2 trial
+     - ``690285f``
+     - 2,620 x 1,310
+     - partial sign-off: frozen, routing, equiv pass
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - release 1.2.1 change
+   * - release 1.2.1, without driver buffer
+     - ``4501f2b``
+     - 2,620 x 1,310
+     - sign-off, FAIL (electrical)
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - release 1.2.1 change
+   * - release 1.2.1
+     - this round
+     - 2,620 x 1,310
+     - sign-off, see record
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - release 1.2.1 change
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -258,6 +335,10 @@ Files
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
   ``signoff run --record``.
 - ``layout.png`` is the routed block of release 1.1 at 2,620 x 1,310 um
-  (commit ``daf932a``), made by ``make readme-picture``.
+  (commit ``daf932a``), made by ``make readme-picture``; it was not made
+  again for release 1.2.
+- ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
+  the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the
+  change's table of spares used, written by ``eco/map_spares.py``.
 - ``place_first.png`` and ``route_first.png`` show the layouts of the first
   placement and the first routed layout.

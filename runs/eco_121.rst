@@ -83,7 +83,34 @@ eqcheck, patched RTL     INCONCLUSIVE within its 1,800 s budget: 18 compare poin
 Sign-off of the change
 ----------------------
 
-SIGNOFF-RESULTS-HERE
+The run gave SIGNOFF FAIL: 28 checks passed, ``electrical`` failed and
+``goals`` failed on the update goal, whose pending row named only the
+release's configuration (both now stand in signoff/pending). It wrote the
+change's figures into runs/signoff.csv (``--record``).
+
+===========================  =========================================================
+Item                         Release 1.2.1 (so_eco_final)
+===========================  =========================================================
+frozen                       base layers, ports, pins, pin order, outline: 0 changes;
+                             li1, mcon, via4, met5: 0 changes
+equiv                        pass against the synthesized patched RTL (16,762 registers)
+rtl                          pass; 73 of 50,906 points rest on random cycles
+crossings                    pass, 8 of 8, with ``core_idle_q`` as a two-flop synchronizer
+setup func ss / tt / ff      +0.491 / +3.291 / +4.532 ns, TNS 0
+hold func                    ss +0.510, tt +0.250, ff +0.126 ns
+electrical                   FAIL: 26 pins over the 1 ns slew limit at ss, worst
+                             1.235 ns at ``spare_west_0_mux2_8/A1``
+DRC, LVS, antenna, routing   0 markers (236 rules), clean, 0 nets, 0 opens and shorts
+IR drop, power               0.389% / 0.384%, 187.8 mW (estimates)
+bench, gatesim               12 of 12 patched runs; 24 of 24 gate-level items
+coverage, mutants            pass, 28 of 30 and 18 of 20
+===========================  =========================================================
+
+The slew misses are on the net of ``u_config_crossing.u_core_state_sync``'s
+out-of-reset flop (a ``dfxtp_1`` with many loads), which the change taps for
+the ``mux2`` and therefore reroutes whole. Taking the inverted core-reset net
+instead, or putting a spare buffer beside the flop, was not done in this
+round.
 
 The first sign-off run of this base, before the driver buffer, failed
 ``electrical`` at ss: 23 pins over the 1 ns slew limit (worst 1.504 ns at

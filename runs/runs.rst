@@ -334,9 +334,10 @@ Files
 
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
   ``signoff run --record``.
-- ``layout.png`` is the routed block of release 1.1 at 2,620 x 1,310 um
-  (commit ``daf932a``), made by ``make readme-picture``; it was not made
-  again for release 1.2.
+- ``layout.png`` is the routed block of release 1.2 at 2,620 x 1,310 um
+  (layout of commit ``526349b``), made by ``make readme-picture``. Release
+  1.2.1 changes only metal wires of 57 nets and looks the same at this
+  scale.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the
   change's table of spares used, written by ``eco/map_spares.py``.

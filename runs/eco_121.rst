@@ -76,7 +76,7 @@ Check                    Result
 floorplan (routed)       all pass; spares: 84 clusters, 27 used, farthest register 129 um
 four-state reset         pass (patched RTL)
 scan flush               pass through all 8 chains, 16,851 scan flops, 8 first stages
-equivalence job         INCONCLUSIVE within its 1,800 s budget: 18 compare points of one
+equivalence job          INCONCLUSIVE within its 1,800 s budget: 18 compare points of one
                          word undecided (listed in signoff/pending)
 =======================  ===============================================================
 

@@ -7,7 +7,7 @@ patches and scripts in ``eco/``. ``make eco eco-checks`` builds it in about
 three minutes: the patched copy and its synthesis, the spare mapping, the
 route of the changed nets, the splice into the start DEF, the checks and the
 GDS. The figures below are from the build of the change's mapping of this
-round (commit after ``4501f2b`` that adds the driver buffer beside the new
+round (commit ``337912b``, which adds the driver buffer beside the new
 flop), and the sign-off run ``signoff run -j 8
 signoff/dulcimer_imm_eco.toml --record`` on it (out folder
 ``so_eco_final``).

@@ -310,7 +310,7 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - ..
      - release 1.2.1 change
    * - release 1.2.1
-     - this round
+     - ``337912b``
      - 2,620 x 1,310
      - sign-off, see record
      - ..

@@ -312,13 +312,13 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
    * - release 1.2.1
      - ``337912b``
      - 2,620 x 1,310
-     - sign-off, see record
-     - ..
-     - ..
-     - ..
-     - ..
-     - ..
-     - ..
+     - sign-off, FAIL (electrical), goal open
+     - +0.491
+     - 0
+     - +0.126
+     - 0 markers
+     - 0
+     - 995,370
      - release 1.2.1 change
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative

@@ -504,9 +504,15 @@ APB registers. A metal-only change then starts every new connection on met1
 and leaves li1 and mcon as they are.
 
 The check prints the largest distance from a register to the centre of its
-nearest cluster; the limit is 150 um. With 85 clusters (9,077 um2, 1.1% of
-the cell area) the design after global placement has its farthest register
-141 um from a cluster.
+nearest cluster; the limit is 150 um. Global placement can leave a register
+over a macro, where legalization cannot keep it; the check measures such a
+register from the nearest point of the macro's halo edge and prints how many
+it moved so. Measured at its place over the north SRAM of lane 3, one bank
+address register read 194 um in CI at the stop after global placement, and
+was 129 um from its cluster once legalized. With 84 clusters (8,974 um2,
+1.04% of the cell area) the farthest register is 129 um from a cluster both
+after global placement (one register over a macro) and routed (none), in the
+layout of release 1.2.
 
 Floorplan check
 ---------------

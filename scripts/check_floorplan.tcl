@@ -431,6 +431,16 @@ foreach inst [$block getInsts] {
 if {$revision != 8} { lappend faults "$revision revision tie cells, not 8" }
 if {![dict size $clusters]} { lappend faults "no spare cells" }
 
+# Global placement may leave a register over a macro, where legalization cannot keep it: such a
+# register is measured from the nearest point of the macro's halo edge, where it will land. On a
+# legal placement (the routed check) none is moved.
+set keepouts {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
+                           [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
+}
+set over_macro 0
 set farthest 0.0
 set farthest_name ""
 if {[llength $centres]} {
@@ -440,6 +450,15 @@ if {[llength $centres]} {
         lassign [$inst getLocation] ix iy
         set ix [um $ix]
         set iy [um $iy]
+        foreach keepout $keepouts {
+            lassign $keepout kx1 ky1 kx2 ky2
+            if {$ix <= $kx1 || $ix >= $kx2 || $iy <= $ky1 || $iy >= $ky2} continue
+            set edges [lsort -real -index 0 [list [list [expr {$ix - $kx1}] $kx1 $iy] [list [expr {$kx2 - $ix}] $kx2 $iy] \
+                                                  [list [expr {$iy - $ky1}] $ix $ky1] [list [expr {$ky2 - $iy}] $ix $ky2]]]
+            lassign [lindex $edges 0] - ix iy
+            incr over_macro
+            break
+        }
         set nearest 1e9
         foreach centre $centres {
             lassign $centre name cx cy
@@ -455,9 +474,9 @@ if {[llength $centres]} {
 if {$farthest > $spare_reach_limit} {
     lappend faults [format "%s is %.0f um from its nearest cluster" $farthest_name $farthest]
 }
-result spares [expr {![llength $faults]}] [format "%s; %d clusters, %d gates, %d flops, %d stubs, %.0f um2, %d used; farthest register %.0f um from a cluster (%s), limit %.0f um" \
+result spares [expr {![llength $faults]}] [format "%s; %d clusters, %d gates, %d flops, %d stubs, %.0f um2, %d used; farthest register %.0f um from a cluster (%s), limit %.0f um; %d registers over a macro measured from its halo edge" \
     [expr {[llength $faults] ? [join [lrange $faults 0 4] "; "] : "ok"}] [dict size $clusters] $gate_count $flop_count \
-    $stubs $spare_area [dict size $used] $farthest $farthest_name $spare_reach_limit]
+    $stubs $spare_area [dict size $used] $farthest $farthest_name $spare_reach_limit $over_macro]
 
 # DENSITY
 # The limit holds for the band and the west region as a whole, as the budget counts it; the map

@@ -100,6 +100,11 @@ eco: $(ECO_DIR)/synth/$(TOP).v $(ECO_LAYOUT)/9_eco.gds
 # CHECKS OF THE CHANGE
 # The floorplan check, the scan flush and the equivalence with the patched RTL, on the
 # database of the change. The spares it used are no longer tied, and the check is told so.
+# Equivalence goes in two proofs: the patched RTL against its synthesized netlist (with the
+# synthesis stages as hints), and that netlist against the netlist of the change, gate level
+# against gate level. The direct proof of the change's netlist against the RTL ended without
+# an answer: the hints do not reach the spares' logic, and without them the multiplier of the
+# mixing unit is not decided within the budget.
 $(ECO_LAYOUT)/check_routed.pass: $(ECO_LAYOUT)/9_eco.def scripts/check_floorplan.tcl flow/density.tcl $(FLOW_COMMON)
 	SPARES_USED=$(ECO_LAYOUT)/spares_used.txt CHECK_INPUT=$(ECO_LAYOUT)/9_eco.odb $(FLOW_RUN) scripts/check_floorplan.tcl \
 	    > $(ECO_LAYOUT)/check_routed.log 2>&1 && status=0 || status=$$?; \
@@ -114,7 +119,7 @@ eco-checks: $(ECO_LAYOUT)/check_routed.pass
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_LAYOUT)/9_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt \
 	    SCAN_STAGES=u_config_crossing.u_idle_sync.stage1_q:pclk
 	$(MAKE) $(ECO_KEEP) EQUIV_DIR=$(ECO_DIR)/equiv EQUIV_NETLIST=$(ECO_LAYOUT)/9_eco.v SYNTH_DIR=$(ECO_DIR)/synth \
-	    RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/equiv/placed/pass
+	    RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/net/pass
 
 # HAND-OFF VIEWS OF THE CHANGE
 # The release's hand-off rules run on a folder whose 8_eco files are those of the change.

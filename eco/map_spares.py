@@ -146,13 +146,25 @@ def main():
     track_beat = design.net(track_flop, 'Q')
     core_reset = design.net(state[0], 'RESET_B')
 
-    # The idle level is formed and registered in the cluster at the sequencer. The track buffer's
-    # term comes from its output register at the track ports, through repeaters along the band.
-    core = 'spare_sequencer'
+    # The idle level is formed and registered in the clk cluster nearest the registers of its
+    # terms, so that their nets, driven by small flops, gain short taps (from the unit cluster
+    # at the sequencer's centre, 160 um from its state register, the taps put 15 pins of two
+    # such nets over the slew limit at the slow corner). The track buffer's term comes from its
+    # output register at the track ports, through repeaters along the band.
+    term_points = [design.place(flop) for flop in state] + [design.place(design.find(r'u_detection_buffer\.valid_o\S*'))]
+    term_point = (sum(p[0] for p in term_points) / len(term_points), sum(p[1] for p in term_points) / len(term_points))
+    pairs = [c for c in design.clusters if f'{c}_flop_1' in design.layout.components]
+    core = design.nearest(term_point, kinds=('nor2', 'nand2', 'o21ai', 'flop', 'buf'), exclude=set(pairs) | design.avoid)
     core_point = design.centre(core)
     track_west, track_hops = design.repeat(track_beat, design.place(track_flop), core_point, 'track beat held')
     idle_pair = design.gate(core, 'nor2', 'state bits 0 and 1 low', {'A': state_nets[0], 'B': state_nets[1]})
-    idle_rest = design.gate(core, 'nor2', 'state bit 2 low and no word held', {'A': state_nets[2], 'B': held_word})
+    # The detection buffer's valid register, also a small flop, lies 190 um from the state
+    # register: a buffer of the cluster nearest it takes the term (a direct tap from the idle
+    # cluster rerouted its net from 77 to 287 um, 6 pins over the slew limit at the slow corner).
+    held_flop = design.find(r'u_detection_buffer\.valid_o\S*')
+    held_cluster = design.nearest(design.place(held_flop), exclude={core} | design.avoid)
+    held_driven = design.gate(held_cluster, 'buf', 'word held, driver near its register', {'A': held_word}, output='X')
+    idle_rest = design.gate(core, 'nor2', 'state bit 2 low and no word held', {'A': state_nets[2], 'B': held_driven})
     busy = design.gate(core, 'nand2', 'sequencer busy or word held', {'A': idle_pair, 'B': idle_rest})
     high = design.net(f'{core}_tie', 'HI')
     idle_next = design.gate(core, 'o21ai', 'core idle, next state', {'A1': busy, 'A2': track_west, 'B1': high})
@@ -167,7 +179,6 @@ def main():
     # from a gate of its own cluster, because a long piece of wire into it breaks the antenna rule.
     read_flop = design.find(r'u_apb_registers\.prdata\\\[3\\\]\S*')
     read_point = design.place(read_flop)
-    pairs = [c for c in design.clusters if f'{c}_flop_1' in design.layout.components]
     apb = min(pairs, key=lambda c: abs(design.centre(c)[0] - read_point[0]) + abs(design.centre(c)[1] - read_point[1]))
     apb_point = design.centre(apb)
     # The spare flop's own output is weak, so a buffer of its cluster drives the way south.
@@ -180,9 +191,20 @@ def main():
     design.connect(second, 'D', design.net(first, 'Q'))
     idle_seen = design.net(second, 'Q')
 
-    out_of_reset = design.net(design.find(r'u_config_crossing\.u_core_state_sync\.q\\\[2\\\]\S*'), 'Q')
+    # The out-of-reset level comes from the core-state synchronizer's last flop, a small flop
+    # with many loads. A buffer of the cluster nearest that flop takes it, so that the net gains
+    # one pin beside its driver and the way to the pair is driven by spare buffers (a direct tap
+    # put 26 of the net's pins over the slew limit at the slow corner).
+    reset_flop = design.find(r'u_config_crossing\.u_core_state_sync\.q\\\[2\\\]\S*')
+    out_of_reset = design.net(reset_flop, 'Q')
+    reset_point = design.place(reset_flop)
+    reset_cluster = design.nearest(reset_point, exclude=design.avoid)
+    reset_driven = design.gate(reset_cluster, 'buf', 'core out of reset, driver beside its flop',
+                               {'A': out_of_reset}, output='X')
+    reset_far, reset_hops = design.repeat(reset_driven, design.centre(reset_cluster), apb_point,
+                                          'core out of reset to STATUS[3]')
     status_idle = design.gate(apb, 'mux2', 'STATUS[3]: idle seen and core out of reset',
-                              {'S': idle_seen, 'A1': out_of_reset}, output='X')
+                              {'S': idle_seen, 'A1': reset_far}, output='X')
     read_driver = design.find(r'u_apb_registers\._2604_')
     not_read = design.net(read_driver, 'B1')
     not_status = design.net(design.find(r'u_apb_registers\._2260_'), 'X')
@@ -224,7 +246,8 @@ def main():
         for name, (master, function) in sorted(design.used.items()):
             out.write(f'{name:44s} {master:28s} {function}\n')
     print(f'ECO-INFO {len(design.used)} spares used, {len(design.edits)} edits; '
-          f'{track_hops} repeaters on the track beat, {idle_hops} on core idle; pclk pair of {apb}')
+          f'{track_hops} repeaters on the track beat, {idle_hops} on core idle, {reset_hops} on core out of reset '
+          f'(driver in {reset_cluster}); idle term in {core}, word held from {held_cluster}; pclk pair of {apb}')
 
 
 if __name__ == '__main__':

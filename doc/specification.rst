@@ -296,9 +296,10 @@ Budgets
        this level's share; the parent's ring and package drop come on top.
    * - Density
      - 68% in band and west region after placement
-     - release 1.1 placed the band at 64.8% and the west region at 60.9% and
-       routed with no congested gcell; global-route overflow and sign-off
-       judge the floorplan
+     - release 1.1 placed the band at 64.8% and the west region at 60.9%,
+       release 1.2 with its spare cells at 64.8% and 60.6% (floorplan check
+       after global placement), both with no congested gcell at global
+       route; global-route overflow and sign-off judge the floorplan
 
 Update bound
 ------------
@@ -465,7 +466,7 @@ eight macros take 1,525,688 um2. At 46% starting
 utilization the plan's formula gives a core height of
 sqrt((1,525,688 + 854,800 / 0.46) / 2) = 1,300 um, and the outline is
 2,620 x 1,310 um (3,432,200 um2), which the limits hold as a goal on the die
-area. Its starting utilization is 45.8% (854,800 um2 over 1,861,267 um2 of
+area. Its starting utilization is 45.9% (854,800 um2 over 1,861,267 um2 of
 core less macros). The floorplan is fitted inside it: the west region's width
 and the column channels are set from the measured area of each region, and
 the band and the west region place at 65.0% and 60.4% (floorplan note,

@@ -122,7 +122,9 @@ eco-checks: $(ECO_LAYOUT)/check_routed.pass
 	    RTL_FILES="$(ECO_RTL_FILES)" $(ECO_DIR)/equiv/synth/pass $(ECO_DIR)/equiv/net/pass
 
 # HAND-OFF VIEWS OF THE CHANGE
-# The release's hand-off rules run on a folder whose 8_eco files are those of the change.
+# The release's hand-off rules run on a folder whose 8_eco files are those of the change. The
+# SDC check finds the change's DEF among the inputs of the change's sign-off report under its
+# own name, and the worst register-to-register paths are named as for the release.
 ECO_VIEW := $(ECO_DIR)/view
 ECO_HANDOFF := build/handoff_eco
 ECO_SIGNOFF_REPORT := build/signoff/$(TOP)-eco/report.json
@@ -133,4 +135,5 @@ eco-handoff: $(ECO_LAYOUT)/9_eco.gds
 	for suffix in odb def gds v; do ln -sfn ../flow/9_eco.$$suffix $(ECO_VIEW)/8_eco.$$suffix; done
 	ln -sfn ../../flow/3_scan_chains.txt $(ECO_VIEW)/3_scan_chains.txt
 	$(MAKE) $(addprefix -o $(ECO_VIEW)/8_eco.,odb def gds v) -o $(ECO_VIEW)/3_scan_chains.txt FLOW_DIR=$(ECO_VIEW) \
-	    HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) handoff check-handoff check-abstract
+	    HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) HANDOFF_SIGNOFF_LAYOUT=$(ECO_LAYOUT)/9_eco.def \
+	    handoff check-handoff check-abstract register-paths

@@ -141,12 +141,16 @@ chain ends on the first stage. The layout keeps the spares' names:
 ================================================  =================================================
 Patched RTL                                       Layout of release 1.2.1
 ================================================  =================================================
-``core_idle_q``                                   ``clk`` flop of the spare cluster at the sequencer
+``core_idle_q``                                   ``clk`` flop of the spare cluster nearest its terms
 ``u_config_crossing/u_idle_sync/stage1_q``        first ``pclk`` flop of a spare pair in the APB part
 ``u_config_crossing/u_idle_sync/q``               second flop of that pair
 ================================================  =================================================
 
-The spare flops keep their names, and the change gives their outputs the
+The cluster nearest the sequencer's state register and the detection
+buffer's valid register takes ``core_idle_q`` (``spare_west_11`` in the
+layout of release 1.2), and the ``pclk`` pair nearest the read data register
+takes the synchronizer (``spare_west_0``); runs/eco_121_spares.txt lists
+every spare the change uses. The spare flops keep their names, and the change gives their outputs the
 RTL's names (``core_idle_q``, ``u_config_crossing.u_idle_sync.stage1_q`` and
 ``u_config_crossing.core_idle_seen``), by which the ECO configuration's
 crossing entry and the scan flush of the change find them. The floorplan

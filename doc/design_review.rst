@@ -9,8 +9,8 @@ of release 1.1 was read once before its change, with the released program
 counted by its own generator (R18 to R22), and once more with its bound and
 levers worked out (R23 to R28). Reading the bound against the block plan's
 rule for the levers added R29. The plan of release 1.2 and its metal-only
-change added R33 to R38, and its own reading before design work the rows
-from R39. Each row gives the failing case, its
+change added R33 to R38, its own reading before design work the rows
+R39 to R44, and the change's sign-off runs R45. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status of each test is
 kept in the verification plan and in the README, not here.
@@ -463,6 +463,20 @@ Findings
        configuration names the spare register, and the floorplan check
        treats the first flop of every spare pair as a first stage.
      - ECO sign-off crossings check; floorplan check on the ECO database.
+   * - R45
+     - A tap on a net of a small flop breaks the 1 ns slew limit at ss. The
+       metal-only route reroutes a tapped net whole around the held wires,
+       and it grew from 77 to 287 um for a 120 um tap; the out-of-reset
+       flop, the sequencer's state register and the detection buffer's
+       valid register (``dfxtp_1`` and ``sdfrtp_1``) put 26, then 15, then 6
+       pins over the limit in three sign-off runs of the change.
+     - serious
+     - The idle term is formed in the ``clk`` cluster nearest the
+       registers of its terms, and a term whose register lies far from it,
+       or far from the ``pclk`` pair, is taken by a spare buffer in the
+       cluster nearest that register.
+     - ECO sign-off electrical check (worst slew 0.976 ns at ss); the
+       change record.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

@@ -256,6 +256,20 @@ cycle, because the sequencer takes a word at once; a missing reset of
 reset; and nothing within the latency of a change is judged, so a level that
 shows early is not an error.
 
+The netlist of the change is proven equal to the patched RTL in two
+equivalence jobs that chain (``make eco-checks``): the patched RTL against
+its own synthesis, with the synthesis stages as hints, and that synthesized
+netlist against the netlist of the change, gate level against gate level.
+The direct proof of the change's netlist against the RTL ended without an
+answer after 30 minutes (the hints do not reach logic laid onto spares, and
+without them the mixing unit's product was not decided), so it is not used.
+The gate-level job was seen to fail on release 1.2's netlist (revision
+0x01), which differs on read data bits 0 and 1. The same target runs the
+four-state reset run on the patched RTL, the scan flush through all eight
+chains of the change's netlist with the new synchronizer's first stage
+named, and the floorplan check with the used spares exempt from the tie
+rule.
+
 Status
 ------
 

@@ -94,5 +94,11 @@ cells                        63,715 synthesized; cell area 995,370 um2 routed
 coverage, mutants            97.7% / 95.8%; 28 of 30, 18 of 20
 ===========================  =========================================================
 
-Not run on this layout: the hand-off views and their checks, the register
-paths on the hand-off views, and a ``make signoff`` from a clean checkout.
+The clean-checkout ``make signoff`` of commit ``39615ef`` rebuilt this
+layout (the flow's setup at ss after its ECO stage again +0.531 ns) and gave
+SIGNOFF OPEN with 29 checks passed, only the update goal open, and record
+19 of 19 (runs/release_12.rst), with the figures above. In shift mode at
+ss the setup item reads +20.435 ns (``apb_paddr[8]``) and the recovery item
++15.687 ns (``rst_n``), which the run's setup figure for the mode takes. The hand-off views and
+their checks passed there, and the worst register-to-register paths on the
+hand-off views are +0.912 ns setup at ss and +0.120 ns hold at ff.

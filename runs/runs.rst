@@ -320,6 +320,76 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 995,370
      - release 1.2.1 change
+   * - CI of the release 1.2 round, stop after global placement
+     - ``14194b0``
+     - 2,620 x 1,310
+     - floorplan check FAIL: a bank register over an SRAM read 194 um from
+       its cluster (129 um legalized); the check now measures such a
+       register from the halo edge (``5e21fe4``)
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - floorplan note, Spare cells
+   * - release 1.2.1, out of reset through a buffer (``so_eco_elec``)
+     - before ``78e845a``
+     - 2,620 x 1,310
+     - slack, electrical: FAIL, 15 slew pins at ss
+     - +0.490
+     - 0
+     - +0.126
+     - 0 markers
+     - ..
+     - ..
+     - release 1.2.1 change
+   * - release 1.2.1, idle term near its registers (``so_eco_elec2``)
+     - before ``78e845a``
+     - 2,620 x 1,310
+     - slack, electrical: FAIL, 6 slew pins at ss
+     - +0.490
+     - 0
+     - +0.126
+     - 0 markers
+     - ..
+     - ..
+     - release 1.2.1 change
+   * - release 1.2.1, held word through a buffer (``so_eco_elec3``,
+       ``so_eco_rec``)
+     - ``78e845a``
+     - 2,620 x 1,310
+     - slack, electrical, exceptions, constrained, power, routing, record:
+       pass
+     - +0.490
+     - 0
+     - +0.126
+     - 0 markers
+     - ..
+     - ..
+     - release 1.2.1 change
+   * - release 1.2, clean-checkout ``make signoff``
+     - ``39615ef``
+     - 2,620 x 1,310
+     - sign-off, OPEN (goal only), 29 passed; hand-off checks pass
+     - +0.491
+     - 0
+     - +0.126
+     - 0 congested
+     - 0 markers
+     - 995,375
+     - releases 1.2 and 1.2.1 sign-off
+   * - release 1.2.1, the same ``make signoff``
+     - ``39615ef``
+     - 2,620 x 1,310
+     - sign-off, OPEN (goal only), 30 passed; hand-off checks pass
+     - +0.490
+     - 0
+     - +0.126
+     - 0 markers
+     - 0 markers
+     - 995,375
+     - releases 1.2 and 1.2.1 sign-off
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -336,10 +406,12 @@ Files
   ``signoff run --record``.
 - ``layout.png`` is the routed block of release 1.2 at 2,620 x 1,310 um
   (layout of commit ``526349b``), made by ``make readme-picture``. Release
-  1.2.1 changes only metal wires of 57 nets and looks the same at this
+  1.2.1 changes only metal wires of 61 nets and looks the same at this
   scale.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the
-  change's table of spares used, written by ``eco/map_spares.py``.
+  change's table of spares used, written by ``eco/map_spares.py`` (``make
+  eco`` leaves it in build/eco/flow/spares_used.txt); ``release_12.rst``
+  records the clean-checkout ``make signoff`` of both releases.
 - ``place_first.png`` and ``route_first.png`` show the layouts of the first
   placement and the first routed layout.

@@ -1,8 +1,8 @@
 Releases 1.2 and 1.2.1: clean-checkout sign-off
 ===============================================
 
-``make signoff`` ran from a clean clone of commit ``39615ef`` beside the
-locked limits, with an empty build folder, on 2026-12-23 from 16:36 UTC. It
+``make signoff`` ran from a clean clone of commit ``39615ef``, with an
+empty build folder, on 2026-12-23 from 16:36 UTC. It
 built release 1.2 from the committed files (synthesis, the layout stages,
 the spares), ran the project's checks of the routed block, signed off the
 release's configuration, wrote and checked the hand-off views and named the

@@ -402,8 +402,15 @@ after the tree closed it.
 Files
 -----
 
-- ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-  ``signoff run --record``.
+- ``signoff.csv`` holds the figures of the recorded sign-off runs, written by
+  ``signoff run --record``. The rows of ``dulcimer_imm`` are those recorded
+  for release 1.1, with ``excepted_endpoints`` recorded again for release
+  1.2 (13,818); the rows of ``dulcimer_imm-eco`` were recorded by the run
+  ``so_eco_final`` of release 1.2.1. The clean-checkout run of commit
+  ``39615ef`` compared both configurations with them and passed (19 of 19
+  figures each, within the command's 2% or its absolute bounds; setup
+  +0.491 ns against +0.393 recorded lies within its 0.25 ns bound). They
+  were not recorded again from that run.
 - ``layout.png`` is the routed block of release 1.2 at 2,620 x 1,310 um
   (layout of commit ``526349b``), made by ``make readme-picture``. Release
   1.2.1 changes only metal wires of 61 nets and looks the same at this

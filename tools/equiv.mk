@@ -34,28 +34,7 @@ $(EQUIV_DIR)/$1/pass: $(EQUIV_DIR)/$1.sha256
 	touch $$@
 endef
 
-# $(call equiv_net_job,NAME,NETLIST): proves NETLIST against the synthesized netlist of
-# $(SYNTH_DIR), gate level against gate level, in $(EQUIV_DIR)/NAME. With the synthesized
-# netlist proven against the RTL (job synth), the two proofs chain from the RTL to NETLIST.
-define equiv_net_job
-$(EQUIV_DIR)/$1.sha256: $(EQUIV_DIR)/reference/ref.v $2 $(SYNTH_DIR)/$(TOP).v FORCE
-	$$(call stamp,$$@,$(SYNTH_DIR)/$(TOP).v $2 tools/equiv_net.yaml flow/strip_ports.tcl,$(EQUIV_CHECK) $$$$($(EQUIV_CHECK) --version 2>&1 | head -1))
-
-$(EQUIV_DIR)/$1/pass: $(EQUIV_DIR)/$1.sha256
-	rm -rf $(EQUIV_DIR)/$1 && mkdir -p $(EQUIV_DIR)/$1/in
-	cp $(EQUIV_DIR)/reference/ref.v.boxes $(EQUIV_DIR)/$1/in/
-	cp $(EQUIV_CELL_LIB) $(EQUIV_DIR)/$1/in/cells.lib
-	cp $(EQUIV_MEMORY_LIB) $(EQUIV_DIR)/$1/in/memory.lib
-	$(TCLSH) flow/strip_ports.tcl $(SYNTH_DIR)/$(TOP).v $(EQUIV_DIR)/$1/in/gold.v $(EQUIV_SCAN_OUTPUTS)
-	$(TCLSH) flow/strip_ports.tcl $2 $(EQUIV_DIR)/$1/in/net.v $(EQUIV_SCAN_OUTPUTS)
-	cp tools/equiv_net.yaml $(EQUIV_DIR)/$1/job.yaml
-	cd "$$$$(realpath $(EQUIV_DIR)/$1)" && { $(EQUIV_CHECK) --config job.yaml > run.log 2>&1 && status=0 || status=$$$$?; \
-	    grep -h 'Verdict' equiv.log || tail -20 run.log; exit $$$$status; }
-	touch $$@
-endef
-
 $(eval $(call equiv_job,synth,$(SYNTH_DIR)/$(TOP).v))
-$(eval $(call equiv_net_job,net,$(EQUIV_NETLIST)))
 $(eval $(call equiv_job,placed,$(EQUIV_NETLIST)))
 
 .PHONY: equiv equiv-synth

@@ -104,8 +104,7 @@ early: $(FLOW_PLACED_DEF)
 
 # The project's own checks of the routed block come first: the four-state reset run, the
 # floorplan check, the scan flush and the equivalence of the routed netlist. The hand-off
-# checks compare with the sign-off run, so they come after it. Release 1.2.1, the metal-only
-# change on the routed block, then follows with the same checks of its own.
+# checks compare with the sign-off run, so they come after it.
 signoff: all
 	$(MAKE) reset-x check-routed
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_DIR)/8_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt
@@ -113,9 +112,6 @@ signoff: all
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG)
 	$(MAKE) check-handoff check-abstract
 	$(MAKE) register-paths
-	$(MAKE) eco eco-checks
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO_CONFIG)
-	$(MAKE) eco-handoff
 
 .PHONY: all
 all: tech synth check-memories units model-test bench ci-flow equiv early $(FLOW_RESULTS)

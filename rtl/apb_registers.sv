@@ -19,6 +19,7 @@ module apb_registers
   input  logic         pending_i,
   input  logic         core_reset_i,
   input  logic         core_ready_i,
+  input  logic         core_idle_i,
   input  logic [7:0]   generation_i
 );
 
@@ -51,6 +52,7 @@ module apb_registers
         read_value[STATUS_PENDING]    = pending_i;
         read_value[STATUS_CORE_RESET] = core_reset_i;
         read_value[STATUS_CORE_READY] = core_ready_i;
+        read_value[STATUS_CORE_IDLE]  = core_idle_i;
         read_value[15:8]              = generation_i;
       end
       ADDR_COMMIT:           kind = KIND_WO;

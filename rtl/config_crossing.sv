@@ -15,6 +15,7 @@ module config_crossing
   output logic         pending_o,
   output logic         core_reset_o,
   output logic         core_ready_o,
+  output logic         core_idle_o,
   output logic [7:0]   generation_o,
 
   // core side
@@ -24,6 +25,7 @@ module config_crossing
   output logic         cfg_request_o,
   input  logic         cfg_apply_i,
   output logic         cfg_ready_o,
+  input  logic         core_idle_i,
   output logic         track_cmd_valid_o,
   output track_cmd_t   track_cmd_o
 );
@@ -54,6 +56,18 @@ module config_crossing
 
   assign core_reset_o = ~core_out_of_reset;
   assign core_ready_o = core_ready_seen;
+
+  // The idle level has no reset on this side, and reads 0 while the core is seen in reset.
+  logic core_idle_seen;
+
+  sync_2ff #(.WIDTH(1)) u_idle_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_idle_i),
+    .q     (core_idle_seen)
+  );
+
+  assign core_idle_o = core_idle_seen & core_out_of_reset;
 
   // REQUEST AND GENERATION
   logic request_q;

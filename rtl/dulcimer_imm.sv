@@ -55,6 +55,7 @@ module dulcimer_imm
   core_config_t working;
   core_config_t cfg;
   logic         commit, commit_track, commit_allowed, pending, core_reset_seen, core_ready_seen;
+  logic         core_idle_q, core_idle_seen;
   logic [7:0]   generation;
   logic         cfg_request, cfg_apply, cfg_ready, track_cmd_valid;
   track_cmd_t   track_cmd;
@@ -77,6 +78,7 @@ module dulcimer_imm
     .pending_i        (pending),
     .core_reset_i     (core_reset_seen),
     .core_ready_i     (core_ready_seen),
+    .core_idle_i      (core_idle_seen),
     .generation_i     (generation)
   );
 
@@ -92,6 +94,7 @@ module dulcimer_imm
     .pending_o         (pending),
     .core_reset_o      (core_reset_seen),
     .core_ready_o      (core_ready_seen),
+    .core_idle_o       (core_idle_seen),
     .generation_o      (generation),
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -99,6 +102,7 @@ module dulcimer_imm
     .cfg_request_o     (cfg_request),
     .cfg_apply_i       (cfg_apply),
     .cfg_ready_o       (cfg_ready),
+    .core_idle_i       (core_idle_q),
     .track_cmd_valid_o (track_cmd_valid),
     .track_cmd_o       (track_cmd)
   );
@@ -135,7 +139,7 @@ module dulcimer_imm
   );
 
   // SEQUENCER
-  logic          busy;
+  logic          busy, sequencer_idle;
   logic [4:0]    track;
   read_request_t read_chain [N_PE+1];
   lane_op_t      op_chain   [N_PE+1];
@@ -161,6 +165,7 @@ module dulcimer_imm
     .track_cmd_valid_i (track_cmd_valid),
     .track_cmd_i       (track_cmd),
     .busy_o            (busy),
+    .idle_o            (sequencer_idle),
     .track_o           (track),
     .read_o            (read_chain[0]),
     .op_o              (op_chain[0]),
@@ -176,6 +181,14 @@ module dulcimer_imm
     .mixing_valid_o    (mixing_valid),
     .mixing_op_o       (mixing_op)
   );
+
+  // CORE IDLE
+  // No detection word held, no update, initialisation or commit running, and no beat in the
+  // track buffer, whose output register is empty only when its store is.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_idle_q <= 1'b0;
+    else             core_idle_q <= sequencer_idle & ~det_valid & ~track_valid;
+  end
 
   // PROCESSING ARRAY AND BANKS
   logic [31:0] west    [N_PE+1];

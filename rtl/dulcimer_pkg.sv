@@ -46,7 +46,7 @@ package dulcimer_pkg;
   localparam logic [11:0] ADDR_INIT_TAG         = 12'h0C4;
 
   // REGISTER RESET VALUES
-  localparam logic [31:0] BLOCK_ID                = 32'h494D_4D01;
+  localparam logic [31:0] BLOCK_ID                = 32'h494D_4D02;
   localparam logic [31:0] RESET_SCAN_INTERVAL     = 32'h3D4C_CCCD;  // 0.05 s
   localparam logic [31:0] RESET_TPM_STAY          = 32'h3F66_6666;  // 0.90
   localparam logic [31:0] RESET_TPM_SWITCH        = 32'h3D4C_CCCD;  // 0.05
@@ -141,5 +141,6 @@ package dulcimer_pkg;
   localparam int STATUS_PENDING    = 0;
   localparam int STATUS_CORE_RESET = 1;
   localparam int STATUS_CORE_READY = 2;
+  localparam int STATUS_CORE_IDLE  = 3;
 
 endpackage

@@ -26,6 +26,7 @@ module sequencer
 
   // array
   output logic          busy_o,
+  output logic          idle_o,             // no update, initialisation or commit
   output logic [4:0]    track_o,
   output read_request_t read_o,
   output lane_op_t      op_o,
@@ -526,6 +527,7 @@ module sequencer
 
   assign cfg_apply_o = state_q == IDLE && cfg_request_i;
   assign busy_o      = state_q != IDLE && state_q != APPLY;
+  assign idle_o      = state_q == IDLE;
   assign push_o      = state_q == RECORD;
 
   always_ff @(posedge clk or negedge rst_n) begin

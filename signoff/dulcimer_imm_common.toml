@@ -12,6 +12,12 @@ sources.VSS = [["met5", 2.00, 19.04], ["met5", 2618.00, 19.04], ["met5", 2.00, 4
 figure = "bench_scan_cycles"
 max = 28225
 
+# Release 1.3 sets the power of the workload's scan window at 160 mW at most (15% below
+# release 1.2.1's 187.8 mW), with the [power] settings above unchanged.
+[[goal]]
+figure = "power_mw"
+max = 160
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -45,6 +51,11 @@ reason = "the interface ignores these bits: the APB byte offset, the access phas
 scheme = "synchroniser"
 from = ["u_config_crossing.request_q", "u_config_crossing.ack_q", "u_config_crossing.cfg_ready_o"]
 reason = "four-phase request and acknowledge of the configuration commit, and the core-ready status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_idle_q"]
+reason = "the core-idle level, a register on clk, into a two-flop synchronizer on pclk without reset, read in STATUS[3]"
 
 [[crossing]]
 scheme = "qualified"

@@ -100,9 +100,12 @@ module apb_registers
   // TRANSFER CONTROL
   // Every response is registered, so a transfer is decided and carried out at the edge that first sees
   // psel. With a normal setup phase that still ends the transfer in its first access cycle.
+  // presetn is the synchronized APB reset, asserted at once and released on a pclk edge. pready is
+  // held low under it, so a transfer held on the bus through the reset would otherwise start on every
+  // edge of it: no transfer starts, and so no write strobe or commit fires, while the side is in reset.
   logic start, commit_write, refuse, write_ok;
 
-  assign start        = psel & ~pready;
+  assign start        = psel & ~pready & presetn;
   assign commit_write = pwrite & (word_addr == ADDR_COMMIT) & pwdata[0];
   assign refuse       = (kind == KIND_NONE) | (pwrite & kind == KIND_RO) | (commit_write & ~commit_allowed_i);
   assign write_ok     = start & pwrite & ~refuse;

@@ -94,9 +94,10 @@ module config_crossing
   logic         snapshot_clk;
   core_config_t snapshot_q;
 
+  // The enable is qualified by the APB side being out of reset, as every pclk gate enable is.
   clock_gate u_snapshot_gate (
     .clk     (pclk),
-    .enable  (commit_i),
+    .enable  (commit_i & presetn),
     .scan_en (scan_en),
     .gclk    (snapshot_clk)
   );

@@ -27,6 +27,7 @@ module apb_tb;
     .pending_i        (pending),
     .core_reset_i     (core_reset),
     .core_ready_i     (core_ready),
+    .core_idle_i      (1'b0),
     .generation_i     (generation)
   );
 
@@ -43,7 +44,7 @@ module apb_tb;
   typedef struct {logic [11:0] offset; kind_e kind; logic [31:0] reset; logic [31:0] mask;} entry_t;
 
   entry_t map [$] = '{
-    '{12'h000, RO, 32'h494D4D01, 32'h0},
+    '{12'h000, RO, 32'h494D4D02, 32'h0},
     '{12'h004, RO, 32'h00000000, 32'h0},
     '{12'h008, WO, 32'h00000000, 32'h0},
     '{12'h00C, RO, 32'h00000000, 32'h0},
@@ -193,7 +194,7 @@ module apb_tb;
     repeat (3) @(negedge pclk);
 
     // RESET VALUES
-    expect_transfer(1'b0, 12'h000, '0, 32'h494D4D01, 1'b0);
+    expect_transfer(1'b0, 12'h000, '0, 32'h494D4D02, 1'b0);
     expect_transfer(1'b0, 12'h004, '0, 32'h0, 1'b0);
     expect_transfer(1'b0, 12'h008, '0, 32'h0, 1'b0);
     expect_transfer(1'b0, 12'h00C, '0, 32'h0, 1'b0);
@@ -277,7 +278,7 @@ module apb_tb;
     transfer(1'b0, 12'h000, '0, read_data, error);
     $display("first transfer after presetn: %0d wait states", wait_states);
     if (wait_states > 2) fail($sformatf("%0d wait states after presetn", wait_states));
-    if (error || read_data !== 32'h494D4D01) fail("first transfer after presetn not served");
+    if (error || read_data !== 32'h494D4D02) fail("first transfer after presetn not served");
     check_reset_values();
 
     if (errors == 0) $display("BENCH PASS");

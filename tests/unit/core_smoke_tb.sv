@@ -223,7 +223,7 @@ module core_smoke_tb;
     repeat (5) @(posedge pclk);
 
     apb_read(12'h000, word);
-    expect_word("ID", word, 32'h494D_4D01);
+    expect_word("ID", word, 32'h494D_4D02);
 
     // initialise track 3
     apb_write(12'h0A4, X);

@@ -36,7 +36,8 @@ module crossing_tb;
   logic         pready, pslverr;
   core_config_t working;
   logic         commit, commit_track, commit_allowed;
-  logic         pending, core_reset, core_ready;
+  logic         pending, core_reset, core_ready, core_idle_seen;
+  logic         core_idle = 1'b0;
   logic [7:0]   generation;
   core_config_t cfg;
   logic         cfg_request, cfg_apply, cfg_ready;
@@ -52,6 +53,7 @@ module crossing_tb;
     .pending_i        (pending),
     .core_reset_i     (core_reset),
     .core_ready_i     (core_ready),
+    .core_idle_i      (core_idle_seen),
     .generation_i     (generation)
   );
 
@@ -64,12 +66,14 @@ module crossing_tb;
     .pending_o         (pending),
     .core_reset_o      (core_reset),
     .core_ready_o      (core_ready),
+    .core_idle_o       (core_idle_seen),
     .generation_o      (generation),
     .clk, .rst_n,
     .cfg_o             (cfg),
     .cfg_request_o     (cfg_request),
     .cfg_apply_i       (cfg_apply),
     .cfg_ready_o       (cfg_ready),
+    .core_idle_i       (core_idle),
     .track_cmd_valid_o (track_cmd_valid),
     .track_cmd_o       (track_cmd)
   );

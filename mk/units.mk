@@ -10,7 +10,7 @@ ARITH_VECTORS_mixing_unit := tests/cases/arith_mixing.mem
 .PHONY: units units-arith units-arith-verilate arith-vectors arith-vectors-check arith-accuracy \
         $(addprefix unit-,$(ARITH_UNITS)) $(addprefix unit-verilate-,$(ARITH_UNITS))
 
-units: units-arith
+units: units-arith units-interface
 
 # VECTORS
 # The committed vectors must be exactly what the model writes today.
@@ -58,3 +58,48 @@ $(addprefix unit-verilate-,$(ARITH_UNITS)): unit-verilate-%:
 	    && grep -qx 'BENCH PASS' $(UNITS_DIR)/verilate_$*.run \
 	    && echo "PASS $* (two-state)" \
 	    || { tail -n 20 $(UNITS_DIR)/verilate_$*.run; echo "FAIL $* two-state"; exit 1; }
+
+# INTERFACE BENCHES
+# The APB side and the configuration crossing. unit-apb-reset holds a COMMIT write on the bus while
+# presetn alone falls under a pending, requested commit (design review R47). The crossing and APB
+# benches (tests/unit/crossing.f, tests/unit/apb.f) are not listed: they connect no core_idle ports and
+# expect the ID of release 1.2, so they fail on this RTL.
+.PHONY: units-interface unit-apb-reset unit-apb-reset-release12
+
+units-interface: unit-apb-reset
+
+unit-apb-reset:
+	@mkdir -p $(UNITS_DIR)
+	@$(SIMULATE) -f tests/unit/apb_reset.f --top apb_reset_tb --seed $(UNITS_SEED) \
+	    > $(UNITS_DIR)/apb_reset.log 2>&1 \
+	    && tail -n 1 $(UNITS_DIR)/apb_reset.log | grep -qx 'BENCH PASS' \
+	    && echo "PASS apb_reset" \
+	    || { tail -n 20 $(UNITS_DIR)/apb_reset.log; echo "FAIL apb_reset (see $(UNITS_DIR)/apb_reset.log)"; exit 1; }
+
+# Negative test: the same bench on release 1.2's RTL (d2c6d38), whose modules have no core_idle ports,
+# must fail, and by the fault: a commit_o in the APB reset and a snapshot that leaves configuration A.
+RELEASE12_COMMIT := d2c6d38
+RELEASE12_DIR    := $(UNITS_DIR)/release12
+RELEASE12_RTL    := dulcimer_pkg sync_2ff reset_sync clock_gate revision_id apb_registers config_crossing
+
+unit-apb-reset-release12:
+	@rm -rf $(RELEASE12_DIR)
+	@mkdir -p $(RELEASE12_DIR)/rtl
+	@for file in $(RELEASE12_RTL); do \
+	    git show $(RELEASE12_COMMIT):rtl/$$file.sv > $(RELEASE12_DIR)/rtl/$$file.sv; \
+	done
+	@sed 's#^rtl/#$(RELEASE12_DIR)/rtl/#' tests/unit/apb_reset.f > $(RELEASE12_DIR)/apb_reset.f
+	@log=$(RELEASE12_DIR)/apb_reset.log; \
+	if $(SIMULATE) -D RELEASE_12_PORTS -f $(RELEASE12_DIR)/apb_reset.f --top apb_reset_tb --seed $(UNITS_SEED) \
+	        > $$log 2>&1 && tail -n 1 $$log | grep -qx 'BENCH PASS'; then \
+	    tail -n 5 $$log; \
+	    echo "FAIL apb_reset on release 1.2 ($(RELEASE12_COMMIT)): the bench passed, expected it to fail on the fault"; exit 1; \
+	elif grep -q 'commit_o 1 while the APB side is in reset' $$log \
+	        && grep -q 'snapshot changed away from configuration A' $$log; then \
+	    grep -m 1 'snapshot changed away from configuration A' $$log; \
+	    tail -n 4 $$log; \
+	    echo "PASS apb_reset fails on release 1.2 ($(RELEASE12_COMMIT)) as expected: commit_o in the APB reset, snapshot reloaded"; \
+	else \
+	    tail -n 20 $$log; \
+	    echo "FAIL apb_reset on release 1.2 ($(RELEASE12_COMMIT)): the bench failed, but not on the fault (see $$log)"; exit 1; \
+	fi

@@ -10,7 +10,11 @@ counted by its own generator (R18 to R22), and once more with its bound and
 levers worked out (R23 to R28). Reading the bound against the block plan's
 rule for the levers added R29. The plan of release 1.2 and its metal-only
 change added R33 to R38, its own reading before design work the rows
-R39 to R44, and the change's sign-off runs R45. Each row gives the failing case, its
+R39 to R44, and the change's sign-off runs R45. The plan of release 1.3
+(clock gating by use, with the 1.2.1 change folded into the RTL) was read
+against the requirements and the released sources, working budget, reset,
+scan and area cases through it (R46 to R50), and read once more with its
+gates in place (from R51). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status of each test is
 kept in the verification plan and in the README, not here.
@@ -477,6 +481,62 @@ Findings
        cluster nearest that register.
      - ECO sign-off electrical check (worst slew 0.976 ns at ss); the
        change record.
+   * - R46
+     - Taking the hold multiplexers out of the gated registers takes the cell
+       area out of the 46% band that the floorplan check held. Release 1.2
+       starts at 859,762 um2 (46.2%); the lane registers alone free about
+       41,000 um2, and with the other groups the start is about 43 to 44%,
+       so the check would stop CI.
+     - serious
+     - The outline stays the one fixed at freeze and nothing is added. The
+       floorplan check holds the frozen outline and reports the starting
+       utilization beside the freeze's 45.9%, with the reason in the check
+       and the floorplan note.
+     - Floorplan check on the release 1.3 database (passes, prints the
+       utilization) and on a database of another outline (fails).
+   * - R47
+     - A COMMIT write held on the bus while ``presetn`` alone falls fires
+       the commit strobe on every ``pclk`` edge of the reset, since a
+       transfer starts on ``psel`` without ``pready`` and ``pready`` is held
+       low in reset. With commit A pending and the core about to apply, the
+       snapshot (no reset) reloads with the working registers' reset values
+       while the core may still copy it. Present since release 1.0.
+     - serious
+     - Every write strobe, the commit and every ``pclk`` gate enable is
+       qualified by the APB side being out of reset.
+     - Unit bench ``apb_reset`` (passes; fails on release 1.2's RTL); the
+       README lists the fault for releases 1.0 to 1.2.1.
+   * - R48
+     - Release 1.3 has a new placement and scan chains yet reads
+       0x494D4D02 like 1.2.1, so the block's ID cannot tell the two apart.
+     - none
+     - Not changed. ID[7:0] counts revisions of the register-visible
+       function, which 1.3 keeps; the SoC's chip revision tells mask sets
+       apart, and the next change of function takes 0x03. The interface
+       note and the specification state the rule.
+     - The locked testbench's ID check.
+   * - R49
+     - The plan's power baseline counted flops that are already stopped:
+       the snapshot and the applied configuration (2,022 flops) see no edge
+       in the workload window and about 1,050 APB registers run at 25 MHz,
+       so the clock pins draw about 63 mW, not 75. The savings by group then
+       come to about 42 mW gross and about 32 mW after the gates' own cost.
+     - minor
+     - The plan states the corrected baseline, makes the multiply-add and
+       bank stage gates required, and is corrected again from the measured
+       split of the folded design (specification, Power before gating).
+     - The sign-off power figure and its split by kind and unit before and
+       after.
+   * - R50
+     - A gate that adds a tree stage costs the worst path its margin. The
+       worst path of 1.2 is ``rst_n`` to the core-state synchronizer at
+       +0.491 ns, measured against the mean clock arrival, and a deeper tree
+       moves it one for one.
+     - minor
+     - A gate stands in the tree as a leaf with its flops below it, in place
+       of a buffer, and no gate drives another.
+     - Setup at ss in the sign-off run, with the worst path named in the
+       layout record.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

@@ -24,9 +24,11 @@ RTL freeze), and the floorplan is fitted inside it.
 The core is 2,610.5 x 1,297.44 um (477 rows), and its area less the macros
 is 1,861,267 um2, so the frozen netlist's starting utilization is 45.9%.
 Release 1.1's netlist comes to 852,764 um2 (45.8%), and release 1.2 with its
-spare cells to 859,762 um2 (46.2%, Spare cells below). The floorplan check
-holds the die to exactly this outline and the utilization to 46% within half
-a point.
+spare cells to 859,762 um2 (46.2%, Spare cells below). Release 1.3, whose
+gated registers need no hold multiplexers, starts lower in the same outline
+(43.9% as first placed, 817,263 um2 with its spares). The floorplan check
+holds the die to exactly this outline and reports the utilization beside the
+freeze's 45.9%.
 
 The macro field, the street and the south channel fix every height but the
 band's, which is 412 um. The widths follow from what each region holds. We
@@ -430,6 +432,15 @@ around the data paths came out 16 to 17 levels deep on the release 1.1
 netlist, with a mean latency at ss of 5.9 ns against 4.3 ns for the plain
 tree once routed, and the reset port's bound, which counts from the mean
 clock arrival, failed by 0.19 ns (layout record of release 1.1 in runs/).
+From release 1.3 the clocks are gated by use (specification, Clock gating
+plan): 259 gates on ``clk`` and 33 on ``pclk``, 292 in all with the crossing's
+two. Each gate is a leaf of its tree with its flops or its macro port below
+it, and no gate drives another, so the tree keeps its depth. The placer puts
+a gate among the flops that share its enable and clock net, and the tree
+builder sees the gate's clock pin as one more sink to balance. The SRAM port
+gates sit beside their macros' clock pins, since the macro pins are
+balanced against the register mean like any sink.
+
 ``scripts/clock_report.tcl`` gives the insertion delay and spread of each
 clock's registers at both corners and the offset of every macro clock pin
 from the register mean, and fails on a clock without a tree, a spread over
@@ -528,7 +539,10 @@ these does not hold:
    * - Item
      - Rule
    * - utilization
-     - starting utilization 46% within half a point
+     - reported, not judged, beside the freeze's 45.9%: release 1.3 starts
+       lower because the gated registers lost their hold multiplexers, and
+       the outline below stays the frozen one with nothing added to fill it
+       (design review R46)
    * - outline
      - die of exactly 2,620 x 1,310 um with its origin at 0, the outline
        fixed at RTL freeze

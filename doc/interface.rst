@@ -172,9 +172,13 @@ The transition probabilities reset to 0.90 on the diagonal (0x3F666666) and
 0.05 elsewhere (0x3D4CCCCD). The initial mode probabilities of a track are
 1/3 each (0x3EAAAAAB).
 
-ID reads 0x494D4D01 in release 1.2 and 0x494D4D02 in release 1.2.1. Bits
-[7:0] are the revision, which comes from eight tie cells that a metal-only
-change can reconnect. Bits [31:8] are fixed.
+ID reads 0x494D4D01 in releases 1.0 to 1.2 and 0x494D4D02 from release
+1.2.1 on. Bits [31:8] are fixed. Bits [7:0] count revisions of the
+register-visible function, so a new mask set with the same function keeps
+its revision (release 1.3 reads 0x02, like 1.2.1), and the next change of
+function takes 0x03 on whichever base carries it. The SoC's own chip
+revision tells mask sets apart. The revision comes from eight tie cells that
+a metal-only change can reconnect.
 
 STATUS:
 
@@ -313,7 +317,14 @@ no detection until the first commit after the reset has been applied.
 
 ``presetn`` low resets the APB side: the working registers return to their
 reset values, ``pending`` and the generation clear, and ``apb_pready`` stays
-low. The snapshot has no reset, so a core that is capturing it at that moment
+low. No transfer starts while the APB side is in reset (from ``presetn``
+falling until the first ``pclk`` edge after its synchronizer releases), so a
+transfer held on the bus through the reset writes nothing and commits
+nothing, and the snapshot's clock stays stopped. A master must take ``apb_psel``
+down before ``presetn`` rises, since a transfer still on the bus then is a new
+one. Releases 1.0 to 1.2.1 started a transfer on every ``pclk`` edge of the
+reset, so a COMMIT held through ``presetn`` reloaded the snapshot with the
+reset values while the core could still apply it (design review, R47). The snapshot has no reset, so a core that is capturing it at that moment
 captures a stable, complete configuration. The core goes on updating tracks
 with the configuration it holds. A commit that the core had not yet seen is
 lost. The first APB transfer after ``presetn`` rises is served normally,

@@ -565,9 +565,10 @@ record in runs/).
 
 Release 1.2.1 is the first metal-only ECO on release 1.2: STATUS[3]
 ``core_idle`` (interface note, STATUS; crossing note, Core idle) and ID
-0x494D4D02. The frozen RTL, testbench and flow stay as they are, so the
-build still makes release 1.2's database. ``eco/`` holds the RTL patch, the
-testbench patch and the ECO script. The build applies the patches to a copy,
+0x494D4D02. The frozen RTL, testbench and flow stayed as they were, so the
+build made release 1.2's database, and ``eco/`` held the RTL patch, the
+testbench patch and the ECO script. Both releases build at commit
+``d2c6d38``; from release 1.3 the change is in ``rtl/`` and ``tb/``. The build applies the patches to a copy,
 synthesizes the patched RTL (the ECO configuration's reference netlist),
 maps the changed logic onto spare gates, spare flops and the revision ties
 on the routed database of release 1.2, and routes only the changed nets on
@@ -598,6 +599,169 @@ Sign-off                    every check but the update goal            the same 
                                                                        crossing and the frozen table
 ==========================  =========================================  ===========================================
 
-Each release has its own sign-off configuration: ``signoff/dulcimer_imm.toml``
-for release 1.2 and ``signoff/dulcimer_imm_eco.toml`` for release 1.2.1, which
-starts its frozen table from release 1.2's routed database.
+At commit ``d2c6d38`` each release has its own sign-off configuration:
+``signoff/dulcimer_imm.toml`` for release 1.2 and
+``signoff/dulcimer_imm_eco.toml`` for release 1.2.1, which starts its frozen
+table from release 1.2's routed database.
+
+Release 1.3
+-----------
+
+Release 1.3 has the function of release 1.2.1, built from ``rtl/`` with no
+patch, and recovers power at the same outline and timing. The 1.2.1 change
+is folded into ``rtl/`` and ``tb/`` exactly as its patches made them, and
+the testbench of 1.2.1 is the locked testbench. ID stays 0x494D4D02, since
+ID[7:0] counts revisions of the register-visible function and a new mask set
+with the same function keeps it (interface note, ID; design review R48).
+
+Two further changes:
+
+- No APB transfer starts while the APB side is in reset, so no write
+  strobe, commit or pclk gate enable fires then (interface note, Resets;
+  design review R47).
+- Clocks are gated by use. Every clock gate of releases 1.0 to 1.2.1 but the
+  crossing's was enabled by ``busy``, which is 1 for the whole power window
+  (the workload's 32-track scan), so almost every flop was clocked on every
+  cycle whether or not it loaded.
+
+Power before gating
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check of the folded design (commit ``4b551c0``, laid out
+with the release 1.2 flow) reads 189.0 mW on the workload window at
+tt_025C_1v80. ``scripts/power_split.py`` splits its instance table:
+
+=======================  ==========  ==========  =============  ==========
+Unit                     Clock mW    Seq. mW     Comb. mW       Macro mW
+=======================  ==========  ==========  =============  ==========
+clock trees, top level   31.6        0.3         5.4
+lane registers and        0.0        20.9        0.1
+control (four PEs)
+multiply-adds (four)      0.1        13.3        6.3
+banks (four)              0.0         4.2        0.1            24.6
+sequencer                             7.3        0.7
+track, detection buffer               3.4        0.0
+cordic, seed, mixing                  4.0        0.8
+APB registers                         1.2        0.0
+return path, crossing                 0.9        0.0
+all                      31.7        55.3        13.4           24.6
+=======================  ==========  ==========  =============  ==========
+
+The sign-off adds the limits' 8 mW for each SRAM (64 mW) to the macro
+Liberty power, so macros come to 88.6 mW. This differs from the plan in one
+place that matters. The SRAM's Liberty charges the same 9.6 pJ on every edge
+of each port clock whether the port is selected or not, so the eight macros
+draw 24.6 mW from their clock pins alone. The port clocks are therefore
+gated too (last group below).
+
+Clock gating plan
+~~~~~~~~~~~~~~~~~
+
+Every gate is the ``clock_gate`` wrapper (one ``sdlclkp_4``) with
+``scan_en`` on its test enable, so every gate is open in shift. Loads are
+counted per track update (1,916 cycles, 1,890 program slots) by
+``model/gate_loads.py`` from the program, as the most (every conditioned
+kernel runs) and the least (none runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops
+     - Loads per update
+     - Enable, where it comes from
+   * - lane registers, 4 x 32 x 32 bits
+     - 128, one a register
+     - 4,096
+     - 6 to 35 writes a register, 521 to 562 a lane
+     - busy and the register's write in the last destination stage
+       (``destination_q``, flops), a 6-input decode
+   * - multiply-add stages
+     - 24, one a stage
+     - about 3,400
+     - 959 to 1,067 active slots a lane
+     - busy and the stage's input valid (``valid_q``, or the lane bit of
+       ``op_q`` for stage 1)
+   * - bank read and write stages, bank input register
+     - 36, nine a lane
+     - about 1,320
+     - 162 to 187 reads, 64 to 80 writes a bank
+     - the stage's own valid and row bit (flops)
+   * - shared units
+     - 3
+     - 1,107
+     - cordic 308, seed 62, mixing 107 cycles from issue to result
+     - busy and the unit's issue (a decode of the sequencer's ring
+       stage) or its own in-flight flops
+   * - sequencer record fields, per-track state, held word and threshold
+     - 4
+     - 650
+     - 12, 3, 1 and 16
+     - state decode or ring stage (flops)
+   * - track and detection buffers
+     - 7
+     - 852
+     - 3 pushes, 1 word
+     - push and pointer, head and spare valid, take (flops); the port terms
+       are left out, so each enable covers its load
+   * - APB registers (pclk)
+     - 31, one a 32-bit register
+     - 992
+     - none in the window
+     - the register's write strobe, from the bus and out of reset
+   * - SRAM port clocks
+     - 16, one a port
+     - 8 macros
+     - a read port on each read, a write port on each write and the edge
+       after it
+     - the read select (flops), the write select and its delay (flops)
+
+Each PE keeps one gate on ``busy`` for its instruction, destination and east
+registers, beside the gates by use. No gate drives another, and every
+enable of a core gate includes ``busy`` so that the lanes stay frozen while
+the sequencer waits, as under the one gate of 1.2.
+
+Expected saving at the measured power per flop (4.4 uW in the PEs, 3.9 uW
+in the multiply-adds, 3.4 uW in the banks): lane registers 17.8 mW,
+multiply-add stages 6.3 mW, bank stages 3.5 mW, SRAM port clocks 20.6 mW,
+shared units 3.5 mW, sequencer and buffers 5.5 mW, APB 1.1 mW, about 58 mW
+gross. The 249 new gates cost about 36 uW each on clk, about 8.6 mW, which
+leaves about 49 mW, or about 140 mW in all against the goal of 160 mW.
+
+Rules for the gates:
+
+- A gate serves at least 8 flops (a 32-bit register typically), since a gate
+  costs more on its own clock pin than a few flops save.
+- An enable comes from flops or a shallow decode of them, never from the
+  end of a long path. The latch of a gate closes at the rising edge that the
+  gate sees, earlier than its flops by the tree below it. The APB gates take
+  the bus decode, which has the port budget of a 40 ns clock.
+- A gate is a leaf of the tree in place of a buffer, with its flops below
+  it, not a stage in front of a buffer tree.
+- A stage gated by its valid holds data that nothing reads while it is
+  invalid, so a stage gate held open changes no port. The project's gating
+  check (verification plan, Clock gating check) counts the edges each gate
+  delivers over the workload against these loads.
+
+Release 1.3 targets
+~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================  ===========================================
+Target                      Release 1.2.1                                Release 1.3
+==========================  ===========================================  ===========================================
+Function                    STATUS[3] ``core_idle``, ID 0x494D4D02       identical at the ports, from ``rtl/``; the
+                                                                         APB side starts no transfer in reset
+Power (workload, tt)        187.8 mW                                     at most 160 mW, a goal of the configuration
+Setup at ss                 +0.490 ns                                    slack >= 0 in both modes, at least +0.4 ns
+Hold, gating checks         +0.126 ns at ff                              slack >= 0 in every mode and corner
+Outline                     2,620 x 1,310 um, 46.2%                      the same outline; utilization reported
+Spares, revision ties       1% of cell area, 150 um                      kept, ties drawn for 0x02
+Scan                        8 chains, flush passes                       every gate open in shift, flush passes
+==========================  ===========================================  ===========================================
+
+The gates take out the hold multiplexers of every gated register, so the
+cell area falls and the starting utilization with it (about 43 to 44%
+against the freeze's 45.9%). The outline stays the one fixed at freeze and
+nothing is added to fill it (floorplan note, Floorplan check; design review
+R46).

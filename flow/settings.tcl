@@ -50,8 +50,7 @@ set macro_west [on_grid [expr {$core_left + $site_width * round(($core_right - $
 # Limits held by the floorplan check
 set channel_min_east 20.0
 set tap_row_min 14.0
-set utilization_target 0.46
-set utilization_tolerance 0.005
+set freeze_utilization 0.459                ;# frozen netlist in the frozen outline
 set frozen_outline {2620.0 1310.0}          ;# RTL freeze, frozen netlist at 46%
 set street_min 50.0
 set street_max 70.0

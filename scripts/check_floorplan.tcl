@@ -52,9 +52,12 @@ if {$recorded ne "NULL"} {
     set utilization [expr {$cell_area / $free_area}]
     set source "as placed"
 }
-result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.1f%% %s (cells, scan flops in, taps out, over %.0f um2 of core less macros), target %.0f%% within %.1f points" \
-         [expr {100 * $utilization}] $source $free_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+# It is reported, not judged. Gating by use took the hold multiplexers out of the gated registers
+# in release 1.3, so the cell area fell below the freeze's while the outline stays the frozen
+# one (below), and nothing is added to fill it.
+result utilization [expr {$utilization > 0.0 && $utilization < 1.0}] \
+    [format "%.1f%% %s (cells, scan flops in, taps out, over %.0f um2 of core less macros), %.1f%% at freeze" \
+         [expr {100 * $utilization}] $source $free_area [expr {100 * $freeze_utilization}]]
 
 # OUTLINE
 # The outline was fixed at RTL freeze and does not follow the floorplan's settings.

@@ -198,21 +198,15 @@ module dulcimer_imm
   assign west[0] = entry;
 
   for (genvar lane = 0; lane < N_PE; lane++) begin : g_lane
-    logic        lane_clk;
     logic        rd_en, rd_valid, wr_en;
     logic [8:0]  rd_addr, wr_addr;
     logic [31:0] rd_data, wr_data;
 
-    clock_gate u_lane_gate (
-      .clk     (clk),
-      .enable  (busy),
-      .scan_en (scan_en),
-      .gclk    (lane_clk)
-    );
-
     pe #(.LANE(lane)) u_pe (
-      .clk          (lane_clk),
+      .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
+      .busy_i       (busy),
       .track_i      (track),
       .read_i       (read_chain[lane]),
       .read_o       (read_chain[lane+1]),

@@ -6,6 +6,8 @@ module pe
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          busy_i,
   input  logic [4:0]    track_i,
 
   // instruction chain
@@ -33,10 +35,23 @@ module pe
   input  logic [31:0]   ring_data_i
 );
 
+  // CONTROL CLOCK
+  // The lane runs while the sequencer is busy, as one gate on busy used to run it. Registers that
+  // load by use have gates of their own on clk, beside this one, so no gate drives another, and
+  // each of their enables is qualified by busy to keep the lane frozen while it is low.
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk     (clk),
+    .enable  (busy_i),
+    .scan_en (scan_en),
+    .gclk    (control_clk)
+  );
+
   // READ REQUEST
   read_request_t read_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) read_q <= '0;
     else        read_q <= read_i;
   end
@@ -48,7 +63,7 @@ module pe
   // INSTRUCTION
   lane_op_t op_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) op_q <= '0;
     else        op_q <= op_i;
   end
@@ -63,9 +78,9 @@ module pe
   logic [31:0] bank_q;
   logic        bank_valid_q;
 
-  always_ff @(posedge clk) bank_q <= rd_data_i;
+  always_ff @(posedge control_clk) bank_q <= rd_data_i;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) bank_valid_q <= 1'b0;
     else        bank_valid_q <= rd_valid_i;
   end
@@ -83,9 +98,23 @@ module pe
   } destination_t;
 
   destination_t destination_q [1:FWD_DISTANCE];
+  destination_t done;
 
-  always_ff @(posedge clk) begin
-    if (destination_q[FWD_DISTANCE].rf_write) registers_q[destination_q[FWD_DISTANCE].rd] <= result;
+  assign done = destination_q[FWD_DISTANCE];
+
+  // Each register has its own gate, open only in the cycle that writes it, so the register
+  // file needs no hold multiplexers.
+  for (genvar register = 0; register < REGISTERS; register++) begin : g_register
+    logic register_clk;
+
+    clock_gate u_register_gate (
+      .clk     (clk),
+      .enable  (busy_i && done.rf_write && done.rd == 5'(register)),
+      .scan_en (scan_en),
+      .gclk    (register_clk)
+    );
+
+    always_ff @(posedge register_clk) registers_q[register] <= result;
   end
 
   // OPERAND SELECT
@@ -113,7 +142,7 @@ module pe
   logic result_valid;
 
   fp32_fma u_fma (
-    .clk            (clk),
+    .clk            (control_clk),
     .rst_n          (rst_n),
     .valid_i        (active),
     .a_i            (a),
@@ -127,7 +156,7 @@ module pe
 
   // DESTINATIONS
   // The destination travels beside the multiply-add so that it meets its result.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= FWD_DISTANCE; stage++) destination_q[stage] <= '0;
     end else begin
@@ -140,12 +169,8 @@ module pe
     end
   end
 
-  destination_t done;
-
-  assign done = destination_q[FWD_DISTANCE];
-
   // EAST OUTPUT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) east_o <= '0;
     else        east_o <= done.east ? result : west_i;
   end
@@ -162,17 +187,17 @@ module pe
   logic       reset_seen_q = 1'b0;
   logic [5:1] read_issued_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) reset_seen_q <= 1'b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) read_issued_q <= '0;
     else        read_issued_q <= {read_issued_q[4:1], rd_en_o};
   end
 
   // The request register adds one cycle to the bank's 4, so data meets the lane 5 cycles after the request.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst_n && reset_seen_q) begin
       assert (read_issued_q[5] == bank_valid_q)
         else $error("pe %0d: bank data not at the input register exactly %0d cycles after its address register",

@@ -1,6 +1,8 @@
 UNITS_DIR := build/units
 UNITS_SEED ?= 1
 ARITH_UNITS := fp32_fma cordic rsqrt_seed mixing_unit
+# The multiply-add gates its own stages.
+UNIT_GATE_FILES := rtl/clock_gate.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.sv
 
 ARITH_VECTORS_fp32_fma    := tests/cases/arith_fma.mem
 ARITH_VECTORS_cordic      := tests/cases/arith_cordic.mem
@@ -39,7 +41,7 @@ units-arith: arith-accuracy arith-vectors-check $(addprefix unit-,$(ARITH_UNITS)
 
 $(addprefix unit-,$(ARITH_UNITS)): unit-%:
 	@mkdir -p $(UNITS_DIR)
-	@printf '%s\n' rtl/$*.sv tests/unit/$*_tb.sv > $(UNITS_DIR)/$*.f
+	@printf '%s\n' $(UNIT_GATE_FILES) rtl/$*.sv tests/unit/$*_tb.sv > $(UNITS_DIR)/$*.f
 	@$(SIMULATE) -f $(UNITS_DIR)/$*.f --top $*_tb --seed $(UNITS_SEED) +vectors=$(ARITH_VECTORS_$*) \
 	    > $(UNITS_DIR)/$*.log 2>&1 \
 	    && tail -n 1 $(UNITS_DIR)/$*.log | grep -qx 'BENCH PASS' \
@@ -52,7 +54,7 @@ units-arith-verilate: $(addprefix unit-verilate-,$(ARITH_UNITS))
 $(addprefix unit-verilate-,$(ARITH_UNITS)): unit-verilate-%:
 	@rm -rf $(UNITS_DIR)/verilate_$*
 	@$(VERILATE) --binary --timing -j $(THREADS) --top-module $*_tb -Mdir $(UNITS_DIR)/verilate_$* -o bench \
-	    rtl/$*.sv tests/unit/$*_tb.sv > $(UNITS_DIR)/verilate_$*.log 2>&1 \
+	    $(UNIT_GATE_FILES) rtl/$*.sv tests/unit/$*_tb.sv > $(UNITS_DIR)/verilate_$*.log 2>&1 \
 	    || { tail -n 30 $(UNITS_DIR)/verilate_$*.log; exit 1; }
 	@$(UNITS_DIR)/verilate_$*/bench +vectors=$(ARITH_VECTORS_$*) > $(UNITS_DIR)/verilate_$*.run 2>&1 \
 	    && grep -qx 'BENCH PASS' $(UNITS_DIR)/verilate_$*.run \

@@ -229,6 +229,7 @@ module dulcimer_imm
     operand_bank u_bank (
       .clk      (clk),
       .rst_n    (core_rst_n),
+      .scan_en  (scan_en),
       .rd_en    (rd_en),
       .rd_addr  (rd_addr),
       .rd_valid (rd_valid),

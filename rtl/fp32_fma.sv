@@ -2,6 +2,8 @@
 module fp32_fma (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        run_i,              // the pipeline holds while low
   input  logic        valid_i,
   input  logic [31:0] a_i,
   input  logic [31:0] b_i,
@@ -36,12 +38,28 @@ module fp32_fma (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
-    end else begin
+    end else if (run_i) begin
       valid_q <= {valid_q[LATENCY-1:0], valid_i};
     end
   end
 
   assign valid_o = valid_q[LATENCY];
+
+  // STAGE CLOCKS
+  // A stage loads only behind a valid operation, and holds what nothing reads otherwise.
+  logic [LATENCY+1:1] stage_load;
+  logic [LATENCY+1:1] stage_clk;
+
+  assign stage_load = {valid_q[LATENCY-1:0], valid_i};
+
+  for (genvar stage = 1; stage <= LATENCY + 1; stage++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk     (clk),
+      .enable  (run_i & stage_load[stage]),
+      .scan_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
 
   // OPERAND CAPTURE
   logic [31:0] a_q;
@@ -50,7 +68,7 @@ module fp32_fma (
   logic        negate_product_q;
   logic        negate_addend_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     a_q <= a_i;
     b_q <= b_i;
     c_q <= c_i;
@@ -204,7 +222,7 @@ module fp32_fma (
   logic               special_2_q;
   logic [31:0]        special_value_2_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int r = 0; r < 4; r++) begin
       rows_q[r] <= rows_1[r] & {ROW{~bypass_1}};
     end
@@ -269,7 +287,7 @@ module fp32_fma (
   logic               special_3_q;
   logic [31:0]        special_value_3_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     sum_q <= sum_2;
     carry_q <= carry_2;
     sticky_3_q <= sticky_2;
@@ -299,7 +317,7 @@ module fp32_fma (
   logic               special_4_q;
   logic [31:0]        special_value_4_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     magnitude_q <= magnitude_3;
     sticky_4_q <= sticky_3_q;
     exponent_4_q <= exponent_3_q;
@@ -361,7 +379,7 @@ module fp32_fma (
   logic               special_5_q;
   logic [31:0]        special_value_5_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     coarse_q <= coarse_4;
     fine_shift_q <= leading_zeros[2:0];
     sticky_5_q <= sticky_4_q;
@@ -402,7 +420,7 @@ module fp32_fma (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     result_o <= result_5;
   end
 

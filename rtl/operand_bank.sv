@@ -4,6 +4,7 @@ module operand_bank
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
   output logic        rd_valid,
@@ -22,7 +23,16 @@ module operand_bank
     else        rd_en_q <= rd_en;
   end
 
-  always_ff @(posedge clk) rd_addr_q <= rd_addr;
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (rd_en),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) rd_addr_q <= rd_addr;
 
   logic north_read, south_read;
 
@@ -51,13 +61,54 @@ module operand_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    wb1_addr_q           <= wr_addr;
-    wb1_data_q           <= wr_data;
-    wb2_addr_q           <= wb1_addr_q;
-    wb2_data_q           <= wb1_data_q;
-    north_pad_addr_q     <= wb2_addr_q[7:0];
-    north_pad_data_q     <= wb2_data_q;
+  // WRITE STAGE CLOCKS
+  // Each stage of the write path loads only behind a write, and the last only for its own row.
+  logic write_clk, write_delay_clk, north_write_clk, south_write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (wr_en),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  clock_gate u_write_delay_gate (
+    .clk     (clk),
+    .enable  (wb1_en_q),
+    .scan_en (scan_en),
+    .gclk    (write_delay_clk)
+  );
+
+  clock_gate u_north_write_gate (
+    .clk     (clk),
+    .enable  (wb2_en_q & ~wb2_addr_q[8]),
+    .scan_en (scan_en),
+    .gclk    (north_write_clk)
+  );
+
+  clock_gate u_south_write_gate (
+    .clk     (clk),
+    .enable  (wb2_en_q & wb2_addr_q[8]),
+    .scan_en (scan_en),
+    .gclk    (south_write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wb1_addr_q <= wr_addr;
+    wb1_data_q <= wr_data;
+  end
+
+  always_ff @(posedge write_delay_clk) begin
+    wb2_addr_q <= wb1_addr_q;
+    wb2_data_q <= wb1_data_q;
+  end
+
+  always_ff @(posedge north_write_clk) begin
+    north_pad_addr_q <= wb2_addr_q[7:0];
+    north_pad_data_q <= wb2_data_q;
+  end
+
+  always_ff @(posedge south_write_clk) begin
     south_channel_addr_q <= wb2_addr_q[7:0];
     south_channel_data_q <= wb2_data_q;
   end
@@ -105,14 +156,47 @@ module operand_bank
 
   // The macro output changes only after a read, so the data flops run without enables.
   always_ff @(posedge clk) begin
-    macro_row_q       <= rd_addr_q[8];
-    capture_row_q     <= macro_row_q;
-    transport_row_q   <= capture_row_q;
-    north_capture_q   <= north_dout;
-    south_capture_q   <= south_dout;
-    north_transport_q <= north_capture_q;
-    south_transport_q <= south_capture_q;
+    macro_row_q     <= rd_addr_q[8];
+    capture_row_q   <= macro_row_q;
+    transport_row_q <= capture_row_q;
   end
+
+  // READ STAGE CLOCKS
+  // Only the row that was read is captured and carried.
+  logic north_capture_clk, south_capture_clk, north_transport_clk, south_transport_clk;
+
+  clock_gate u_north_capture_gate (
+    .clk     (clk),
+    .enable  (macro_valid_q & ~macro_row_q),
+    .scan_en (scan_en),
+    .gclk    (north_capture_clk)
+  );
+
+  clock_gate u_south_capture_gate (
+    .clk     (clk),
+    .enable  (macro_valid_q & macro_row_q),
+    .scan_en (scan_en),
+    .gclk    (south_capture_clk)
+  );
+
+  clock_gate u_north_transport_gate (
+    .clk     (clk),
+    .enable  (capture_valid_q & ~capture_row_q),
+    .scan_en (scan_en),
+    .gclk    (north_transport_clk)
+  );
+
+  clock_gate u_south_transport_gate (
+    .clk     (clk),
+    .enable  (capture_valid_q & capture_row_q),
+    .scan_en (scan_en),
+    .gclk    (south_transport_clk)
+  );
+
+  always_ff @(posedge north_capture_clk)   north_capture_q   <= north_dout;
+  always_ff @(posedge south_capture_clk)   south_capture_q   <= south_dout;
+  always_ff @(posedge north_transport_clk) north_transport_q <= north_capture_q;
+  always_ff @(posedge south_transport_clk) south_transport_q <= south_capture_q;
 
   // BANK SELECT
   assign rd_valid = transport_valid_q;

@@ -77,8 +77,16 @@ module pe
   // BANK INPUT REGISTER
   logic [31:0] bank_q;
   logic        bank_valid_q;
+  logic        bank_clk;
 
-  always_ff @(posedge control_clk) bank_q <= rd_data_i;
+  clock_gate u_bank_input_gate (
+    .clk     (clk),
+    .enable  (busy_i & rd_valid_i),
+    .scan_en (scan_en),
+    .gclk    (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) bank_q <= rd_data_i;
 
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) bank_valid_q <= 1'b0;
@@ -142,8 +150,10 @@ module pe
   logic result_valid;
 
   fp32_fma u_fma (
-    .clk            (control_clk),
+    .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .run_i          (busy_i),
     .valid_i        (active),
     .a_i            (a),
     .b_i            (b),

@@ -6,6 +6,7 @@ module bank_tb;
 
   logic        clk;
   logic        rst_n;
+  logic        scan_en = 1'b0;
   logic        rd_en;
   logic [8:0]  rd_addr;
   logic        rd_valid;

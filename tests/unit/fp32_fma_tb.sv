@@ -6,6 +6,8 @@ module fp32_fma_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        run_i = 1'b1;
   logic        valid_i = 1'b0;
   logic [31:0] a_i;
   logic [31:0] b_i;

@@ -7,6 +7,7 @@ module cordic (
   input  logic [31:0] x_i,
   input  logic [31:0] y_i,
   output logic        valid_o,
+  output logic        active_o,           // an operation is in flight
   output logic [31:0] result0_o,
   output logic [31:0] result1_o
 );
@@ -560,6 +561,8 @@ module cordic (
       valid_o <= round_valid_q && round_second_q;
     end
   end
+
+  assign active_o = busy_q | second_pending_q | round_valid_q | valid_o;
 
   // CHECKS
 `ifndef SYNTHESIS

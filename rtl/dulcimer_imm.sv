@@ -265,25 +265,27 @@ module dulcimer_imm
   );
 
   // SHARED UNITS
+  // A unit's clock runs from the issue of an operation to its result, and only while busy.
   logic cordic_clk, rsqrt_clk, mixing_clk;
+  logic cordic_active, rsqrt_active, mixing_active;
 
   clock_gate u_cordic_gate (
     .clk     (clk),
-    .enable  (busy),
+    .enable  (busy & (cordic_valid | cordic_active)),
     .scan_en (scan_en),
     .gclk    (cordic_clk)
   );
 
   clock_gate u_rsqrt_gate (
     .clk     (clk),
-    .enable  (busy),
+    .enable  (busy & (rsqrt_valid | rsqrt_active)),
     .scan_en (scan_en),
     .gclk    (rsqrt_clk)
   );
 
   clock_gate u_mixing_gate (
     .clk     (clk),
-    .enable  (busy),
+    .enable  (busy & (mixing_valid | mixing_active)),
     .scan_en (scan_en),
     .gclk    (mixing_clk)
   );
@@ -301,6 +303,7 @@ module dulcimer_imm
     .x_i       (cordic_op == UNIT_VECTOR ? hold_value : ring),
     .y_i       (ring),
     .valid_o   (cordic_done),
+    .active_o  (cordic_active),
     .result0_o (cordic_result0),
     .result1_o (cordic_result1)
   );
@@ -312,6 +315,7 @@ module dulcimer_imm
     .op_i     (rsqrt_op == UNIT_RSQRT),
     .x_i      (ring),
     .valid_o  (rsqrt_done),
+    .active_o (rsqrt_active),
     .result_o (rsqrt_result)
   );
 
@@ -324,6 +328,7 @@ module dulcimer_imm
     .a_i      (ring),
     .b_i      (hold_value),
     .valid_o  (mixing_done),
+    .active_o (mixing_active),
     .result_o (mixing_result)
   );
 

@@ -7,6 +7,7 @@ module mixing_unit (
   input  logic [31:0] a_i,
   input  logic [31:0] b_i,
   output logic        valid_o,
+  output logic        active_o,           // an operation is in flight
   output logic [31:0] result_o
 );
 
@@ -176,7 +177,8 @@ module mixing_unit (
     end
   end
 
-  assign valid_o = valid_q[LATENCY];
+  assign valid_o  = valid_q[LATENCY];
+  assign active_o = |valid_q;
 
   // CAPTURE
   logic [1:0]  op_q;

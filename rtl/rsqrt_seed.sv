@@ -6,6 +6,7 @@ module rsqrt_seed (
   input  logic        op_i,
   input  logic [31:0] x_i,
   output logic        valid_o,
+  output logic        active_o,           // an operation is in flight
   output logic [31:0] result_o
 );
 
@@ -61,7 +62,8 @@ module rsqrt_seed (
     end
   end
 
-  assign valid_o = valid_q[LATENCY];
+  assign valid_o  = valid_q[LATENCY];
+  assign active_o = |valid_q;
 
   always_ff @(posedge clk) begin
     op_q <= op_i;

@@ -12,6 +12,7 @@ module cordic_tb;
   logic [31:0] x_i;
   logic [31:0] y_i;
   logic        valid_o;
+  logic        active_o;
   logic [31:0] result0_o;
   logic [31:0] result1_o;
 

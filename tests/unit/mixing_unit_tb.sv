@@ -11,6 +11,7 @@ module mixing_unit_tb;
   logic [31:0] a_i;
   logic [31:0] b_i;
   logic        valid_o;
+  logic        active_o;
   logic [31:0] result_o;
 
   mixing_unit dut (.*);

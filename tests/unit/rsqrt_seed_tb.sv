@@ -10,6 +10,7 @@ module rsqrt_seed_tb;
   logic        op_i;
   logic [31:0] x_i;
   logic        valid_o;
+  logic        active_o;
   logic [31:0] result_o;
 
   rsqrt_seed dut (.*);

@@ -2,6 +2,7 @@
 module detection_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         det_valid_i,
   input  logic [127:0] det_data_i,
   output logic         det_ready_o,
@@ -46,13 +47,37 @@ module detection_buffer (
   end
 
   // DATA
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The head loads on a take, or from the port while it is empty; the spare from the port while
+  // the head is full. Ready stands for the valid port in both enables.
+  logic data_clk, spare_clk;
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  ((det_ready_o & ~valid_o) | take_i),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  clock_gate u_spare_gate (
+    .clk     (clk),
+    .enable  (det_ready_o & valid_o),
+    .scan_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
-      data_o       <= '0;
-      spare_data_q <= '0;
+      data_o <= '0;
     end else begin
       if (pop && spare_valid_q)      data_o <= spare_data_q;
       else if (push && (pop || !valid_o)) data_o <= det_data_i;
+    end
+  end
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_data_q <= '0;
+    end else begin
       if (push && valid_o && !(pop && !spare_valid_q)) spare_data_q <= det_data_i;
     end
   end

@@ -118,6 +118,7 @@ module dulcimer_imm
   detection_buffer u_detection_buffer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .det_valid_i (detection_valid),
     .det_data_i  (detection_data),
     .det_ready_o (detection_ready),
@@ -130,6 +131,7 @@ module dulcimer_imm
   track_buffer #(.DEPTH(TRACK_DEPTH)) u_track_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .push_i        (push),
     .beat_i        (beat),
     .free_o        (free),
@@ -153,6 +155,7 @@ module dulcimer_imm
   sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .det_valid_i       (det_valid),
     .det_data_i        (det_data),
     .det_take_o        (det_take),

@@ -6,6 +6,7 @@ module sequencer
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // detections
   input  logic          det_valid_i,
@@ -100,7 +101,17 @@ module sequencer
 
   assign det_take_o = state_q == IDLE && !cfg_request_i && det_valid_i && free_i >= 4'd3;
 
-  always_ff @(posedge clk) begin
+  // A word is taken only in IDLE, so the gate opens there alone.
+  logic det_clk;
+
+  clock_gate u_det_gate (
+    .clk     (clk),
+    .enable  (state_q == IDLE),
+    .scan_en (scan_en),
+    .gclk    (det_clk)
+  );
+
+  always_ff @(posedge det_clk) begin
     if (det_take_o) det_q <= det_data_i;
   end
 
@@ -450,12 +461,21 @@ module sequencer
 
   // TESTS
   // The threshold is chosen one stage early to keep the select out of the comparison's cycle.
+  // The comparison is read only under a test, so the threshold loads only for one.
   logic [31:0] threshold_q;
   ring_op_t    threshold_op;
+  logic        threshold_clk;
 
   assign threshold_op = ring_q[RING_DELAY-1];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_threshold_gate (
+    .clk     (clk),
+    .enable  (threshold_op.test != TEST_NONE),
+    .scan_en (scan_en),
+    .gclk    (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
     case (threshold_op.test)
       TEST_GATE:  threshold_q <= threshold_op.test_select == 2'd0 ? cfg_i.gate_cv :
                                  threshold_op.test_select == 2'd1 ? cfg_i.gate_ct : cfg_i.gate_ca;
@@ -519,7 +539,27 @@ module sequencer
   end
 
   // RECORD FIELDS
+  // Cleared on CLASSIFY and written by the ring's out operations.
   logic [31:0] fields_q [RECORD_FIELDS];
+  logic        fields_clk;
+
+  clock_gate u_fields_gate (
+    .clk     (clk),
+    .enable  (state_q == CLASSIFY || west_op.out),
+    .scan_en (scan_en),
+    .gclk    (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int field = 0; field < RECORD_FIELDS; field++) fields_q[field] <= '0;
+    end else begin
+      if (state_q == CLASSIFY)
+        for (int field = 0; field < RECORD_FIELDS; field++) fields_q[field] <= '0;
+      if (west_op.out && west_op.out_field < 4'(RECORD_FIELDS) && west_op.out_field != 4'd7)
+        fields_q[west_op.out_field] <= ring_i;
+    end
+  end
 
   // STATE MACHINE
   logic [5:0] wait_q;
@@ -540,9 +580,6 @@ module sequencer
       init_count_q    <= '0;
       wait_q          <= '0;
       beat_q          <= '0;
-      initialised_q   <= '0;
-      for (int track = 0; track < TRACKS; track++) last_tag_q[track] <= 4'd0;
-      for (int field = 0; field < RECORD_FIELDS; field++) fields_q[field] <= '0;
     end else begin
       case (state_q)
         IDLE: begin
@@ -556,8 +593,7 @@ module sequencer
 
         APPLY: begin
           if (track_cmd_valid_i && track_cmd_i.release_track) begin
-            initialised_q[track_cmd_i.track] <= 1'b0;
-            state_q                          <= IDLE;
+            state_q <= IDLE;
           end else if (track_cmd_valid_i) begin
             track_q      <= track_cmd_i.track;
             init_count_q <= '0;
@@ -577,11 +613,7 @@ module sequencer
 
         SETTLE: begin
           wait_q <= wait_q - 6'd1;
-          if (wait_q == 6'd0) begin
-            initialised_q[track_q] <= 1'b1;
-            last_tag_q[track_q]    <= cfg_i.init_tag;
-            state_q                <= IDLE;
-          end
+          if (wait_q == 6'd0) state_q <= IDLE;
         end
 
         CLASSIFY: begin
@@ -591,7 +623,6 @@ module sequencer
           flags_q[FLAG_KZERO]     <= steps == 4'd0;
           steps_q                 <= steps;
           uninitialised_q         <= !initialised_q[det_track];
-          for (int field = 0; field < RECORD_FIELDS; field++) fields_q[field] <= '0;
           beat_q                  <= '0;
           state_q                 <= initialised_q[det_track] ? RUN : RECORD;
         end
@@ -610,24 +641,54 @@ module sequencer
 
         RECORD: begin
           beat_q <= beat_q + 2'd1;
-          if (beat_q == 2'd2) begin
-            state_q <= IDLE;
-            if (!uninitialised_q) last_tag_q[track_q] <= det_tag;
-          end
+          if (beat_q == 2'd2) state_q <= IDLE;
         end
 
         default: state_q <= IDLE;
       endcase
-
-      // ring operations at the west end
-      if (west_op.out && west_op.out_field < 4'(RECORD_FIELDS) && west_op.out_field != 4'd7)
-        fields_q[west_op.out_field] <= ring_i;
 
       case (test_q)
         TEST_GATE:  flags_q[FLAG_GATED + int'(test_select_q)] <=
                       below_q & ~flags_q[FLAG_COAST] & ~flags_q[FLAG_PIVOT_FAIL + int'(test_select_q)];
         TEST_PIVOT: if (!above_q) flags_q[FLAG_PIVOT_FAIL + int'(test_select_q)] <= 1'b1;
         TEST_SMALL: flags_q[FLAG_SMALL + int'(test_select_q)] <= abs_below_q;
+        default: ;
+      endcase
+    end
+  end
+
+  // PER-TRACK STATE UPDATES
+  // Released on APPLY, set at the end of SETTLE, and the tag stored on the last beat of RECORD.
+  logic track_state_clk;
+
+  clock_gate u_track_state_gate (
+    .clk     (clk),
+    .enable  (state_q == APPLY || state_q == SETTLE || state_q == RECORD),
+    .scan_en (scan_en),
+    .gclk    (track_state_clk)
+  );
+
+  always_ff @(posedge track_state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      initialised_q <= '0;
+      for (int track = 0; track < TRACKS; track++) last_tag_q[track] <= 4'd0;
+    end else begin
+      case (state_q)
+        APPLY: begin
+          if (track_cmd_valid_i && track_cmd_i.release_track) initialised_q[track_cmd_i.track] <= 1'b0;
+        end
+
+        SETTLE: begin
+          if (wait_q == 6'd0) begin
+            initialised_q[track_q] <= 1'b1;
+            last_tag_q[track_q]    <= cfg_i.init_tag;
+          end
+        end
+
+        RECORD: begin
+          if (beat_q == 2'd2 && !uninitialised_q) last_tag_q[track_q] <= det_tag;
+        end
+
         default: ;
       endcase
     end

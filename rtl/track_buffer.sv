@@ -4,6 +4,7 @@ module track_buffer #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       push_i,
   input  logic [127:0]               beat_i,
   output logic [$clog2(DEPTH+1)-1:0] free_o,
@@ -40,11 +41,24 @@ module track_buffer #(
 
   // OUTPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)           track_valid_o <= 1'b0;
+    else if (load_output) track_valid_o <= from_store | push_i;
+  end
+
+  // The data loads from the store or on a push; the ready port is left out of the enable.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (push_i || stored_q != '0),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      track_valid_o <= 1'b0;
-      track_data_o  <= '0;
+      track_data_o <= '0;
     end else if (load_output) begin
-      track_valid_o <= from_store | push_i;
       if (from_store)  track_data_o <= store_q[head_q];
       else if (push_i) track_data_o <= beat_i;
     end
@@ -63,8 +77,20 @@ module track_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (into_store) store_q[tail_q] <= beat_i;
+  // One gate per entry, open on a push at the tail; the ready port is left out of the enable.
+  for (genvar entry = 0; entry < STORE; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (push_i && tail_q == PTR_BITS'(entry)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (into_store && tail_q == PTR_BITS'(entry)) store_q[entry] <= beat_i;
+    end
   end
 
   // FREE SLOTS

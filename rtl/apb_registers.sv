@@ -4,6 +4,7 @@ module apb_registers
 (
   input  logic         pclk,
   input  logic         presetn,
+  input  logic         scan_en,
   input  logic         psel,
   input  logic         penable,
   input  logic         pwrite,
@@ -126,47 +127,146 @@ module apb_registers
   end
 
   // WORKING REGISTERS
+  // Each FP32 register has a clock gate of its own, opened by its write strobe, so it needs no
+  // hold multiplexer. The two short fields stay on pclk with an enable.
+  localparam int WORDS = 31;
+
+  localparam logic [11:0] WORD_ADDRESS [WORDS] = '{
+    ADDR_SCAN_INTERVAL,
+    ADDR_TPM + 12'h00,
+    ADDR_TPM + 12'h04,
+    ADDR_TPM + 12'h08,
+    ADDR_TPM + 12'h0C,
+    ADDR_TPM + 12'h10,
+    ADDR_TPM + 12'h14,
+    ADDR_TPM + 12'h18,
+    ADDR_TPM + 12'h1C,
+    ADDR_TPM + 12'h20,
+    ADDR_Q_CV,
+    ADDR_Q_CT,
+    ADDR_Q_TURN,
+    ADDR_Q_CA,
+    ADDR_R_RANGE,
+    ADDR_R_AZIMUTH,
+    ADDR_R_RATE,
+    ADDR_GATE_CV,
+    ADDR_GATE_CT,
+    ADDR_GATE_CA,
+    ADDR_PIVOT_MIN,
+    ADDR_LIKELIHOOD_FLOOR,
+    ADDR_MODE_FLOOR,
+    ADDR_INIT_X,
+    ADDR_INIT_Y,
+    ADDR_INIT_VX,
+    ADDR_INIT_VY,
+    ADDR_INIT_POS_VAR,
+    ADDR_INIT_VEL_VAR,
+    ADDR_INIT_TURN_VAR,
+    ADDR_INIT_ACC_VAR
+  };
+
+  function automatic logic [31:0] word_reset(input int word);
+    case (word)
+      0: return CONFIG_RESET.scan_interval;
+      1: return CONFIG_RESET.tpm[0][0];
+      2: return CONFIG_RESET.tpm[0][1];
+      3: return CONFIG_RESET.tpm[0][2];
+      4: return CONFIG_RESET.tpm[1][0];
+      5: return CONFIG_RESET.tpm[1][1];
+      6: return CONFIG_RESET.tpm[1][2];
+      7: return CONFIG_RESET.tpm[2][0];
+      8: return CONFIG_RESET.tpm[2][1];
+      9: return CONFIG_RESET.tpm[2][2];
+      10: return CONFIG_RESET.q_cv;
+      11: return CONFIG_RESET.q_ct;
+      12: return CONFIG_RESET.q_turn;
+      13: return CONFIG_RESET.q_ca;
+      14: return CONFIG_RESET.r_range;
+      15: return CONFIG_RESET.r_azimuth;
+      16: return CONFIG_RESET.r_rate;
+      17: return CONFIG_RESET.gate_cv;
+      18: return CONFIG_RESET.gate_ct;
+      19: return CONFIG_RESET.gate_ca;
+      20: return CONFIG_RESET.pivot_min;
+      21: return CONFIG_RESET.likelihood_floor;
+      22: return CONFIG_RESET.mode_floor;
+      23: return CONFIG_RESET.init_x;
+      24: return CONFIG_RESET.init_y;
+      25: return CONFIG_RESET.init_vx;
+      26: return CONFIG_RESET.init_vy;
+      27: return CONFIG_RESET.init_pos_var;
+      28: return CONFIG_RESET.init_vel_var;
+      29: return CONFIG_RESET.init_turn_var;
+      30: return CONFIG_RESET.init_acc_var;
+      default: return '0;
+    endcase
+  endfunction
+
+  logic [31:0]  word_q [WORDS];
+  logic [3:0]   init_tag_q;
+  track_cmd_t   track_cmd_q;
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_word_gate (
+      .clk     (pclk),
+      .enable  (write_ok && word_addr == WORD_ADDRESS[word]),
+      .scan_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge presetn) begin
+      if (!presetn) word_q[word] <= word_reset(word);
+      else          word_q[word] <= pwdata;
+    end
+  end
+
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      working_o <= CONFIG_RESET;
+      init_tag_q  <= CONFIG_RESET.init_tag;
+      track_cmd_q <= CONFIG_RESET.track_cmd;
     end else if (write_ok) begin
-      unique0 case (word_addr)
-        ADDR_SCAN_INTERVAL:    working_o.scan_interval    <= pwdata;
-        ADDR_TPM + 12'h00:     working_o.tpm[0][0]        <= pwdata;
-        ADDR_TPM + 12'h04:     working_o.tpm[0][1]        <= pwdata;
-        ADDR_TPM + 12'h08:     working_o.tpm[0][2]        <= pwdata;
-        ADDR_TPM + 12'h0C:     working_o.tpm[1][0]        <= pwdata;
-        ADDR_TPM + 12'h10:     working_o.tpm[1][1]        <= pwdata;
-        ADDR_TPM + 12'h14:     working_o.tpm[1][2]        <= pwdata;
-        ADDR_TPM + 12'h18:     working_o.tpm[2][0]        <= pwdata;
-        ADDR_TPM + 12'h1C:     working_o.tpm[2][1]        <= pwdata;
-        ADDR_TPM + 12'h20:     working_o.tpm[2][2]        <= pwdata;
-        ADDR_Q_CV:             working_o.q_cv             <= pwdata;
-        ADDR_Q_CT:             working_o.q_ct             <= pwdata;
-        ADDR_Q_TURN:           working_o.q_turn           <= pwdata;
-        ADDR_Q_CA:             working_o.q_ca             <= pwdata;
-        ADDR_R_RANGE:          working_o.r_range          <= pwdata;
-        ADDR_R_AZIMUTH:        working_o.r_azimuth        <= pwdata;
-        ADDR_R_RATE:           working_o.r_rate           <= pwdata;
-        ADDR_GATE_CV:          working_o.gate_cv          <= pwdata;
-        ADDR_GATE_CT:          working_o.gate_ct          <= pwdata;
-        ADDR_GATE_CA:          working_o.gate_ca          <= pwdata;
-        ADDR_PIVOT_MIN:        working_o.pivot_min        <= pwdata;
-        ADDR_LIKELIHOOD_FLOOR: working_o.likelihood_floor <= pwdata;
-        ADDR_MODE_FLOOR:       working_o.mode_floor       <= pwdata;
-        ADDR_TRACK_CMD:        working_o.track_cmd        <= '{release_track: pwdata[8], track: pwdata[4:0]};
-        ADDR_INIT_X:           working_o.init_x           <= pwdata;
-        ADDR_INIT_Y:           working_o.init_y           <= pwdata;
-        ADDR_INIT_VX:          working_o.init_vx          <= pwdata;
-        ADDR_INIT_VY:          working_o.init_vy          <= pwdata;
-        ADDR_INIT_POS_VAR:     working_o.init_pos_var     <= pwdata;
-        ADDR_INIT_VEL_VAR:     working_o.init_vel_var     <= pwdata;
-        ADDR_INIT_TURN_VAR:    working_o.init_turn_var    <= pwdata;
-        ADDR_INIT_ACC_VAR:     working_o.init_acc_var     <= pwdata;
-        ADDR_INIT_TAG:         working_o.init_tag         <= pwdata[3:0];
-        default: ;
-      endcase
+      if (word_addr == ADDR_INIT_TAG)  init_tag_q  <= pwdata[3:0];
+      if (word_addr == ADDR_TRACK_CMD) track_cmd_q <= '{release_track: pwdata[8], track: pwdata[4:0]};
     end
+  end
+
+  always_comb begin
+    working_o = '0;
+    working_o.scan_interval    = word_q[0];
+    working_o.tpm[0][0]        = word_q[1];
+    working_o.tpm[0][1]        = word_q[2];
+    working_o.tpm[0][2]        = word_q[3];
+    working_o.tpm[1][0]        = word_q[4];
+    working_o.tpm[1][1]        = word_q[5];
+    working_o.tpm[1][2]        = word_q[6];
+    working_o.tpm[2][0]        = word_q[7];
+    working_o.tpm[2][1]        = word_q[8];
+    working_o.tpm[2][2]        = word_q[9];
+    working_o.q_cv             = word_q[10];
+    working_o.q_ct             = word_q[11];
+    working_o.q_turn           = word_q[12];
+    working_o.q_ca             = word_q[13];
+    working_o.r_range          = word_q[14];
+    working_o.r_azimuth        = word_q[15];
+    working_o.r_rate           = word_q[16];
+    working_o.gate_cv          = word_q[17];
+    working_o.gate_ct          = word_q[18];
+    working_o.gate_ca          = word_q[19];
+    working_o.pivot_min        = word_q[20];
+    working_o.likelihood_floor = word_q[21];
+    working_o.mode_floor       = word_q[22];
+    working_o.init_x           = word_q[23];
+    working_o.init_y           = word_q[24];
+    working_o.init_vx          = word_q[25];
+    working_o.init_vy          = word_q[26];
+    working_o.init_pos_var     = word_q[27];
+    working_o.init_vel_var     = word_q[28];
+    working_o.init_turn_var    = word_q[29];
+    working_o.init_acc_var     = word_q[30];
+    working_o.init_tag          = init_tag_q;
+    working_o.track_cmd         = track_cmd_q;
   end
 
 endmodule

@@ -63,6 +63,7 @@ module dulcimer_imm
   apb_registers u_apb_registers (
     .pclk             (pclk),
     .presetn          (apb_rst_n),
+    .scan_en          (scan_en),
     .psel             (apb_psel),
     .penable          (apb_penable),
     .pwrite           (apb_pwrite),

@@ -55,6 +55,9 @@ module apb_reset_tb;
 
   apb_registers u_apb_registers (
     .pclk, .presetn, .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .pslverr,
+`ifndef RELEASE_12_PORTS
+    .scan_en,
+`endif
     .working_o        (working),
     .commit_o         (commit),
     .commit_track_o   (commit_track),

@@ -19,7 +19,7 @@ module apb_tb;
   reset_sync u_apb_reset (.clk(pclk), .rst_n_i(presetn_pin), .test_mode(1'b0), .rst_n_o(presetn));
 
   apb_registers dut (
-    .pclk, .presetn, .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .pslverr,
+    .pclk, .presetn, .scan_en(1'b0), .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .pslverr,
     .working_o        (working),
     .commit_o         (commit),
     .commit_track_o   (commit_track),

@@ -45,7 +45,7 @@ module crossing_tb;
   track_cmd_t   track_cmd;
 
   apb_registers u_registers (
-    .pclk, .presetn, .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .pslverr,
+    .pclk, .presetn, .scan_en, .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .pslverr,
     .working_o        (working),
     .commit_o         (commit),
     .commit_track_o   (commit_track),

@@ -118,6 +118,8 @@ module operand_bank
 
   sram_256x32 u_sram_north (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (north_pad_en_q),
     .wr_addr (north_pad_addr_q),
     .wr_data (north_pad_data_q),
@@ -128,6 +130,8 @@ module operand_bank
 
   sram_256x32 u_sram_south (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (south_channel_en_q),
     .wr_addr (south_channel_addr_q),
     .wr_data (south_channel_data_q),

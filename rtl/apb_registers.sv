@@ -128,7 +128,9 @@ module apb_registers
 
   // WORKING REGISTERS
   // Each FP32 register has a clock gate of its own, opened by its write strobe, so it needs no
-  // hold multiplexer. The two short fields stay on pclk with an enable.
+  // hold multiplexer. The two short fields stay on pclk with an enable. The gates also run while
+  // the side is in reset, which starts no transfer, so the reset value is clocked in even where a
+  // two-state simulation starts in reset and sees no falling edge of it.
   localparam int WORDS = 31;
 
   localparam logic [11:0] WORD_ADDRESS [WORDS] = '{
@@ -202,24 +204,27 @@ module apb_registers
     endcase
   endfunction
 
-  logic [31:0]  word_q [WORDS];
+  logic [31:0]  words [WORDS];
   logic [3:0]   init_tag_q;
   track_cmd_t   track_cmd_q;
 
   for (genvar word = 0; word < WORDS; word++) begin : g_word
-    logic word_clk;
+    logic        word_clk;
+    logic [31:0] value_q;
 
     clock_gate u_word_gate (
       .clk     (pclk),
-      .enable  (write_ok && word_addr == WORD_ADDRESS[word]),
+      .enable  ((write_ok && word_addr == WORD_ADDRESS[word]) || !presetn),
       .scan_en (scan_en),
       .gclk    (word_clk)
     );
 
     always_ff @(posedge word_clk or negedge presetn) begin
-      if (!presetn) word_q[word] <= word_reset(word);
-      else          word_q[word] <= pwdata;
+      if (!presetn) value_q <= word_reset(word);
+      else          value_q <= pwdata;
     end
+
+    assign words[word] = value_q;
   end
 
   always_ff @(posedge pclk or negedge presetn) begin
@@ -234,37 +239,37 @@ module apb_registers
 
   always_comb begin
     working_o = '0;
-    working_o.scan_interval    = word_q[0];
-    working_o.tpm[0][0]        = word_q[1];
-    working_o.tpm[0][1]        = word_q[2];
-    working_o.tpm[0][2]        = word_q[3];
-    working_o.tpm[1][0]        = word_q[4];
-    working_o.tpm[1][1]        = word_q[5];
-    working_o.tpm[1][2]        = word_q[6];
-    working_o.tpm[2][0]        = word_q[7];
-    working_o.tpm[2][1]        = word_q[8];
-    working_o.tpm[2][2]        = word_q[9];
-    working_o.q_cv             = word_q[10];
-    working_o.q_ct             = word_q[11];
-    working_o.q_turn           = word_q[12];
-    working_o.q_ca             = word_q[13];
-    working_o.r_range          = word_q[14];
-    working_o.r_azimuth        = word_q[15];
-    working_o.r_rate           = word_q[16];
-    working_o.gate_cv          = word_q[17];
-    working_o.gate_ct          = word_q[18];
-    working_o.gate_ca          = word_q[19];
-    working_o.pivot_min        = word_q[20];
-    working_o.likelihood_floor = word_q[21];
-    working_o.mode_floor       = word_q[22];
-    working_o.init_x           = word_q[23];
-    working_o.init_y           = word_q[24];
-    working_o.init_vx          = word_q[25];
-    working_o.init_vy          = word_q[26];
-    working_o.init_pos_var     = word_q[27];
-    working_o.init_vel_var     = word_q[28];
-    working_o.init_turn_var    = word_q[29];
-    working_o.init_acc_var     = word_q[30];
+    working_o.scan_interval    = words[0];
+    working_o.tpm[0][0]        = words[1];
+    working_o.tpm[0][1]        = words[2];
+    working_o.tpm[0][2]        = words[3];
+    working_o.tpm[1][0]        = words[4];
+    working_o.tpm[1][1]        = words[5];
+    working_o.tpm[1][2]        = words[6];
+    working_o.tpm[2][0]        = words[7];
+    working_o.tpm[2][1]        = words[8];
+    working_o.tpm[2][2]        = words[9];
+    working_o.q_cv             = words[10];
+    working_o.q_ct             = words[11];
+    working_o.q_turn           = words[12];
+    working_o.q_ca             = words[13];
+    working_o.r_range          = words[14];
+    working_o.r_azimuth        = words[15];
+    working_o.r_rate           = words[16];
+    working_o.gate_cv          = words[17];
+    working_o.gate_ct          = words[18];
+    working_o.gate_ca          = words[19];
+    working_o.pivot_min        = words[20];
+    working_o.likelihood_floor = words[21];
+    working_o.mode_floor       = words[22];
+    working_o.init_x           = words[23];
+    working_o.init_y           = words[24];
+    working_o.init_vx          = words[25];
+    working_o.init_vy          = words[26];
+    working_o.init_pos_var     = words[27];
+    working_o.init_vel_var     = words[28];
+    working_o.init_turn_var    = words[29];
+    working_o.init_acc_var     = words[30];
     working_o.init_tag          = init_tag_q;
     working_o.track_cmd         = track_cmd_q;
   end

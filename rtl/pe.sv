@@ -94,7 +94,7 @@ module pe
   end
 
   // LOCAL REGISTERS
-  logic [31:0] registers_q [REGISTERS];
+  logic [31:0] registers [REGISTERS];
   logic [31:0] result;
 
   typedef struct packed {
@@ -113,7 +113,8 @@ module pe
   // Each register has its own gate, open only in the cycle that writes it, so the register
   // file needs no hold multiplexers.
   for (genvar register = 0; register < REGISTERS; register++) begin : g_register
-    logic register_clk;
+    logic        register_clk;
+    logic [31:0] value_q;
 
     clock_gate u_register_gate (
       .clk     (clk),
@@ -122,7 +123,9 @@ module pe
       .gclk    (register_clk)
     );
 
-    always_ff @(posedge register_clk) registers_q[register] <= result;
+    always_ff @(posedge register_clk) value_q <= result;
+
+    assign registers[register] = value_q;
   end
 
   // OPERAND SELECT
@@ -142,9 +145,9 @@ module pe
 
   logic [31:0] a, b, c;
 
-  assign a = operand(op_q.a_source, registers_q[op_q.ra], bank_q, west_i, result, op_q.constant);
-  assign b = operand(op_q.b_source, registers_q[op_q.rb], bank_q, west_i, result, op_q.constant);
-  assign c = operand(op_q.c_source, registers_q[op_q.rc], bank_q, west_i, result, op_q.constant);
+  assign a = operand(op_q.a_source, registers[op_q.ra], bank_q, west_i, result, op_q.constant);
+  assign b = operand(op_q.b_source, registers[op_q.rb], bank_q, west_i, result, op_q.constant);
+  assign c = operand(op_q.c_source, registers[op_q.rc], bank_q, west_i, result, op_q.constant);
 
   // MULTIPLY-ADD
   logic result_valid;

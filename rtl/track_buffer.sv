@@ -19,7 +19,7 @@ module track_buffer #(
   localparam int PTR_BITS = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  logic [127:0]          store_q [STORE];
+  logic [127:0]          store [STORE];
   logic [PTR_BITS-1:0]   head_q, tail_q;
   logic [COUNT_BITS-1:0] stored_q;
   logic                  pop, load_output, from_store, into_store;
@@ -50,7 +50,7 @@ module track_buffer #(
 
   clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (push_i || stored_q != '0),
+    .enable  (push_i || stored_q != '0 || !rst_n),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
@@ -59,7 +59,7 @@ module track_buffer #(
     if (!rst_n) begin
       track_data_o <= '0;
     end else if (load_output) begin
-      if (from_store)  track_data_o <= store_q[head_q];
+      if (from_store)  track_data_o <= store[head_q];
       else if (push_i) track_data_o <= beat_i;
     end
   end
@@ -79,7 +79,8 @@ module track_buffer #(
 
   // One gate per entry, open on a push at the tail; the ready port is left out of the enable.
   for (genvar entry = 0; entry < STORE; entry++) begin : g_entry
-    logic entry_clk;
+    logic         entry_clk;
+    logic [127:0] value_q;
 
     clock_gate u_entry_gate (
       .clk     (clk),
@@ -89,8 +90,10 @@ module track_buffer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (into_store && tail_q == PTR_BITS'(entry)) store_q[entry] <= beat_i;
+      if (into_store && tail_q == PTR_BITS'(entry)) value_q <= beat_i;
     end
+
+    assign store[entry] = value_q;
   end
 
   // FREE SLOTS

@@ -106,7 +106,7 @@ early: $(FLOW_PLACED_DEF)
 # floorplan check, the scan flush and the equivalence of the routed netlist. The hand-off
 # checks compare with the sign-off run, so they come after it.
 signoff: all
-	$(MAKE) reset-x check-routed
+	$(MAKE) reset-x check-routed gating-check gating-check-held-open
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_DIR)/8_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt
 	$(MAKE) EQUIV_DIR=build/equiv_routed EQUIV_NETLIST=$(FLOW_DIR)/8_eco.v build/equiv_routed/placed/pass
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG)

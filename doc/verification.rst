@@ -185,17 +185,84 @@ and releases both resets, and then samples ``detection_ready``,
 ``track_valid``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` at every
 edge of either clock for 64 ``pclk`` cycles. Any X or Z fails the run.
 
+Clock gating check
+------------------
+
+A gate held open on a pipeline stage changes no port, because the stage holds
+data that nothing reads while it is invalid, so the testbench cannot see it.
+The gating check counts instead the rising edges that the output of every
+``clock_gate`` instance delivers during the 32-track scan of ``workload``,
+and compares each count with the loads that the program predicts
+(``model/gate_loads.py``).
+
+The window runs from the clock edge that takes the first detection word to the
+edge of the last track beat, as the testbench prints them (``FIGURE
+scan_start_ns`` and ``scan_end_ns``). These figures are known only at the end,
+so the workload is run twice. The first run gives the window, and the second
+one binds a monitor to ``clock_gate`` that counts ``gclk`` edges inside it
+(``tests/gating/gate_monitor.sv``). Both runs must print the same window. The
+figures are rounded to whole ns, so an edge within 0.5 ns of either end is
+counted, which is exact at any period above 1 ns.
+
+Every record of the workload is taken and leaves inside the window, so the
+number of updates is the record count the testbench prints (32, with three
+beats each). A gate passes when its edges lie in
+[updates x least - 2, updates x most + 2]. The model gives the least count with
+only unconditioned kernels and the most with every kernel. The margin of 2
+covers a load on the window's first or last edge, which both count.
+
+====================  =========================================================
+Group                 Loads in one update
+====================  =========================================================
+lane registers        writes of ``laneL.rfR`` (register ``R`` of lane ``L``)
+multiply-add stages   ``laneL.active``, one load per active slot in each stage
+bank reads            ``bankL.reads`` (input, address, capture and transport
+                      gates)
+bank writes           ``bankL.writes`` (write, write delay, north and south
+                      write gates)
+SRAM ports            ``bankL.reads`` for the read ports; ``bankL.writes`` to
+                      twice that for the write ports, which take the edge
+                      after each write
+lane control          at least the program's slots and at most every clock
+                      edge, since the gate runs while busy
+sequencer             record fields: the field writes and CLASSIFY; threshold:
+                      the program's tests; per-track state: the three record
+                      beats; held word: one or two idle cycles, as the
+                      workload offers its next word
+stream buffers        track buffer entries (summed) and output: the three
+                      beats; detection buffer head and spare: at most 64, the
+                      cycles from a take to the next word of the workload,
+                      since their enables leave the valid port out
+shared units          cycles from an issue to the cycle its result leaves,
+                      shared by overlapping operations
+configuration         none, as no commit falls in the scan
+APB registers         none, as no APB write falls in the scan
+====================  =========================================================
+
+North and south halves of a bank gate are summed before the comparison. A
+gate that no row of the mapping matches, a row that finds fewer gates than
+the block has, a missing or unparsed line, a missing window, a rise of
+``gclk`` to X or a testbench run that does not end with ``BENCH PASS`` fails
+the check. ``make gating-check`` then replays the check on copies of the
+passing logs, each damaged in one of these ways, and every copy must fail.
+``make gating-check-held-open`` runs the check on a copy of the RTL in which
+the gate of multiply-add stage 3 is held open. The testbench still passes on
+that copy, and the target passes only when the check fails on that gate in
+all four lanes and on no other.
+
 Running
 -------
 
-===================  ==========================================================
-Target               Runs
-===================  ==========================================================
-``make bench``       every run in the four-state simulator, one log a run
-``make bench-NAME``  one run
-``make bench-fast``  every run from one two-state build, with the total time
-``make reset-x``     the four-state reset check
-===================  ==========================================================
+===============================  =======================================================
+Target                           Runs
+===============================  =======================================================
+``make bench``                   every run in the four-state simulator, one log a run
+``make bench-NAME``              one run
+``make bench-fast``              every run from one two-state build, with the total time
+``make reset-x``                 the four-state reset check
+``make gating-check``            the clock gating check, in ``build/gating/``
+``make gating-check-held-open``  the gating check on a stage gate held open
+===============================  =======================================================
 
 Plusargs: ``+test=NAME`` selects the run and its case, ``+case=NAME`` plays
 another case under the same run, ``+case_file=PATH`` plays a file from

@@ -46,6 +46,8 @@ def count(program, conditioned):
             open_cycles[unit].update(range(slot, slot + UNIT_LATENCY[unit] + 2))
         if kernel["out"]:
             loads["sequencer.field_writes"] += 1
+        if kernel["test"]:
+            loads["sequencer.tests"] += 1
     # A unit's registers see edges from issue to result.
     loads["cordic.busy_cycles"] = loads["cordic.operations"] * CORDIC_INTERVAL
     loads["seed.busy_cycles"] = loads["seed.operations"] * UNIT_LATENCY["seed"]

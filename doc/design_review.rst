@@ -13,8 +13,9 @@ change added R33 to R38, its own reading before design work the rows
 R39 to R44, and the change's sign-off runs R45. The plan of release 1.3
 (clock gating by use, with the 1.2.1 change folded into the RTL) was read
 against the requirements and the released sources, working budget, reset,
-scan and area cases through it (R46 to R50), and read once more with its
-gates in place (from R51). Each row gives the failing case, its
+scan and area cases through it (R46 to R50), and once more by a reader given
+only the requirements and the committed plan, who worked budget, hazard,
+timing, scan and verification cases through it (R51 to R56). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status of each test is
 kept in the verification plan and in the README, not here.
@@ -537,6 +538,85 @@ Findings
        of a buffer, and no gate drives another.
      - Setup at ss in the sign-off run, with the worst path named in the
        layout record.
+   * - R51
+     - The plan took out the hold multiplexers of every gated register,
+       though several enables open more often than their registers load:
+       the stream buffers leave their valid and ready ports out, one gate
+       serves all eleven record fields and opens twelve times an update,
+       and the per-track state gate opens three times for one write. In the
+       track buffer, with beat 0 held on the port and ``track_ready`` low,
+       the output register would take beat 1 and the record would lose
+       beat 0.
+     - serious
+     - A gate replaces a register's hold multiplexer only where its enable
+       equals the register's load (lane registers, APB words, the stages
+       and bank registers). Every other gated register keeps its load
+       condition in the RTL, and the specification says so.
+     - Testbench runs ``backpressure`` and ``workload`` (both pass). An RTL
+       assertion beside each gate that its enable covers the load was not
+       written.
+   * - R52
+     - An SRAM port left selected with its clock stopped. A port registers
+       its select on its own rising edge, so the write port kept a write
+       select after its last write, and a core reset in the cycle after a
+       write would clear the delay flop before the deselect edge. Under 1.2's
+       free clock both ports registered a deselect at the next edge.
+     - serious
+     - The write port takes the edge after each write, and both port clocks
+       run while the core reset is asserted. The read port is left
+       selected after its last read: it acts only on an edge of its own
+       clock, and the next such edge registers a fresh select, so no fix.
+     - Testbench (12 runs), four-state reset check, gating check (write
+       ports within writes to twice the writes). No assertion on stopped
+       port clocks was written.
+   * - R53
+     - The power goal rests on the power check reading a gated clock's
+       activity from the workload rather than from the clock definition,
+       which the 189.0 mW run (every gate open) cannot show. Without the
+       SRAM port clocks the budget comes to 159.9 mW.
+     - minor
+     - Measured. With the lane registers alone gated the sign-off power
+       check reads 168.0 mW (sequential 55.3 to 38.5 mW), and with every
+       group the macros' Liberty power falls from 24.6 to about 1 mW (run
+       records of release 1.3 in runs/).
+     - The sign-off power figure and its split by kind and unit, before
+       and after each group.
+   * - R54
+     - R50's fix (a gate in place of a buffer) does not match a tree that
+       balances the gate's pin as one more sink, which puts the flops below
+       a gate one gate delay after the balanced point, and about 2,700
+       flops move under gates. The documents also disagreed on the gate
+       count.
+     - minor
+     - One count in every document: 259 gates, 227 on ``clk`` and 32 on
+       ``pclk``. The tree is judged as built, by the clock report's spread
+       and offsets and by setup at ss in sign-off, with the worst path named
+       in the layout record.
+     - Clock report at both corners; sign-off setup and the ``rst_n`` path.
+   * - R55
+     - The gating check compares counts, so an enable one edge early or
+       late keeps every count, and an enable that opens twice per write
+       could pass a loose range.
+     - minor
+     - The bounds are per gate, from the register's or stage's own count
+       (register 30 of every lane: exactly 6 writes an update, so 190 to
+       194 edges in the scan). A gate one edge off loads the wrong word
+       into a lane register or stage, which the testbench sees. Per-gate
+       RTL assertions were not written; surviving mutants of gate enables
+       are listed in the verification plan.
+     - Gating check and its held-open run; the sign-off mutant run.
+   * - R56
+     - The plan named the bank stage enables as the stage's own valid,
+       while each stage loads on the valid of the word arriving at it, and
+       did not say where the valid flops are clocked.
+     - minor
+     - The specification names the arriving valid (capture on
+       ``macro_valid_q``, transport on ``capture_valid_q``, the PE input on
+       ``rd_valid``, the first write stage on ``wr_en``), and the valid,
+       pointer and count flops stay on the free clock or the lane's busy
+       clock, as the RTL has them.
+     - Bank unit bench (both rows, 20,000 random cycles); bank read-latency
+       assertions in the testbench.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

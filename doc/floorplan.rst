@@ -433,7 +433,7 @@ netlist, with a mean latency at ss of 5.9 ns against 4.3 ns for the plain
 tree once routed, and the reset port's bound, which counts from the mean
 clock arrival, failed by 0.19 ns (layout record of release 1.1 in runs/).
 From release 1.3 the clocks are gated by use (specification, Clock gating
-plan): 259 gates on ``clk`` and 33 on ``pclk``, 292 in all with the crossing's
+plan): 227 gates on ``clk`` and 32 on ``pclk``, 259 in all with the crossing's
 two. Each gate is a leaf of its tree with its flops or its macro port below
 it, and no gate drives another, so the tree keeps its depth. The placer puts
 a gate among the flops that share its enable and clock net, and the tree

@@ -687,7 +687,9 @@ kernel runs) and the least (none runs).
      - 36, nine a lane
      - about 1,320
      - 162 to 187 reads, 64 to 80 writes a bank
-     - the stage's own valid and row bit (flops)
+     - the valid and row bit of the word arriving at the stage (flops):
+       capture on ``macro_valid_q``, transport on ``capture_valid_q``, the
+       PE input on ``rd_valid``, the first write stage on ``wr_en``
    * - shared units
      - 3
      - 1,107
@@ -726,8 +728,10 @@ Expected saving at the measured power per flop (4.4 uW in the PEs, 3.9 uW
 in the multiply-adds, 3.4 uW in the banks): lane registers 17.8 mW,
 multiply-add stages 6.3 mW, bank stages 3.5 mW, SRAM port clocks 20.6 mW,
 shared units 3.5 mW, sequencer and buffers 5.5 mW, APB 1.1 mW, about 58 mW
-gross. The 249 new gates cost about 36 uW each on clk, about 8.6 mW, which
-leaves about 49 mW, or about 140 mW in all against the goal of 160 mW.
+gross. The 250 new gates (259 with the crossing's two and the units' three,
+227 on ``clk`` and 32 on ``pclk``) cost about 36 uW each on clk, about
+8.6 mW, which leaves about 49 mW, or about 140 mW in all against the goal of
+160 mW.
 
 Rules for the gates:
 
@@ -760,8 +764,12 @@ Spares, revision ties       1% of cell area, 150 um                      kept, t
 Scan                        8 chains, flush passes                       every gate open in shift, flush passes
 ==========================  ===========================================  ===========================================
 
-The gates take out the hold multiplexers of every gated register, so the
-cell area falls and the starting utilization with it (about 43 to 44%
+A gate replaces a register's hold multiplexer only where its enable equals
+the register's load (lane registers, APB words, multiply-add stages, bank
+registers). Where an enable covers more edges than the register loads (the
+sequencer's fields and per-track state, the stream buffers), the register
+keeps its load condition (design review R51). Valid, pointer and count flops
+stay on the free clock or the lane's busy clock. The cell area falls and the starting utilization with it (about 43 to 44%
 against the freeze's 45.9%). The outline stays the one fixed at freeze and
 nothing is added to fill it (floorplan note, Floorplan check; design review
 R46).

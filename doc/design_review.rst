@@ -562,8 +562,11 @@ Findings
        write would clear the delay flop before the deselect edge. Under 1.2's
        free clock both ports registered a deselect at the next edge.
      - serious
-     - The write port takes the edge after each write, and both port clocks
-       run while the core reset is asserted. The read port is left
+     - The write port takes the edge after each write, from a delay flop
+       without reset, so a core reset right after a write keeps that edge.
+       (A first fix ran both port clocks through the core reset; the reset
+       term in the gate enables came with a clock tree 2 ns deeper, release
+       1.3 layout record.) The read port is left
        selected after its last read: it acts only on an edge of its own
        clock, and the next such edge registers a fresh select, so no fix.
      - Testbench (12 runs), four-state reset check, gating check (write

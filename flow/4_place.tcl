@@ -34,6 +34,24 @@ create_blockage -region [list [expr {$west_region_x2 - $mouth_west_width}] [expr
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+
+# RESET PORT LOADS
+# The reset port's budget counts from the mean clock arrival, which the clock gates put later.
+# Timing-driven placement leaves a buffer of its own on the port's net, placed among the loads
+# it drives; the cells on the port's net are moved beside the pin before legalization, so the
+# wire from the pin is driven by that buffer rather than by the port's driving cell.
+foreach port $reset_ports {
+    set bterm [$block findBTerm $port]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set spot_x [expr {[$core xMin] + round($reset_load_offset * $dbu)}]
+    set spot_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set moved 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        [$iterm getInst] setLocation $spot_x $spot_y
+        incr moved
+    }
+    puts "FLOW-INFO $port: $moved loads moved beside the pin"
+}
 estimate_parasitics -placement
 
 # The regions have placed the units. They are dropped before legalization: the band is all

@@ -145,6 +145,8 @@ set revision_tie_pattern {u_apb_registers.u_revision_id.*u_tie}
 
 # PLACEMENT
 set place_density 0.50
+set reset_ports {rst_n}                    ;# loads moved beside the pin after global placement
+set reset_load_offset 10.0                ;# um in from the core's west edge
 set mouth_west_width 30.0
 set mouth_depth 60.0
 # Band and west region as a whole after placement. The 2,620 x 1,310 um floorplan placed

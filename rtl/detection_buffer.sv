@@ -53,14 +53,14 @@ module detection_buffer (
 
   clock_gate u_data_gate (
     .clk     (clk),
-    .enable  ((det_ready_o & ~valid_o) | take_i | ~rst_n),
+    .enable  ((det_ready_o & ~valid_o) | take_i),
     .scan_en (scan_en),
     .gclk    (data_clk)
   );
 
   clock_gate u_spare_gate (
     .clk     (clk),
-    .enable  ((det_ready_o & valid_o) | ~rst_n),
+    .enable  (det_ready_o & valid_o),
     .scan_en (scan_en),
     .gclk    (spare_clk)
   );

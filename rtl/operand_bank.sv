@@ -118,7 +118,6 @@ module operand_bank
 
   sram_256x32 u_sram_north (
     .clk     (clk),
-    .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (north_pad_en_q),
     .wr_addr (north_pad_addr_q),
@@ -130,7 +129,6 @@ module operand_bank
 
   sram_256x32 u_sram_south (
     .clk     (clk),
-    .rst_n   (rst_n),
     .scan_en (scan_en),
     .wr_en   (south_channel_en_q),
     .wr_addr (south_channel_addr_q),

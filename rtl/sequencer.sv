@@ -543,10 +543,9 @@ module sequencer
   logic [31:0] fields_q [RECORD_FIELDS];
   logic        fields_clk;
 
-  // Gates of registers with a reset also run in reset, to load it without a falling edge.
   clock_gate u_fields_gate (
     .clk     (clk),
-    .enable  (state_q == CLASSIFY || west_op.out || !rst_n),
+    .enable  (state_q == CLASSIFY || west_op.out),
     .scan_en (scan_en),
     .gclk    (fields_clk)
   );
@@ -664,7 +663,7 @@ module sequencer
 
   clock_gate u_track_state_gate (
     .clk     (clk),
-    .enable  (state_q == APPLY || state_q == SETTLE || state_q == RECORD || !rst_n),
+    .enable  (state_q == APPLY || state_q == SETTLE || state_q == RECORD),
     .scan_en (scan_en),
     .gclk    (track_state_clk)
   );

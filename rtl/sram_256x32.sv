@@ -1,7 +1,6 @@
 // 256x32 operand memory, written through port 0 and read through port 1.
 module sram_256x32 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
@@ -17,26 +16,22 @@ module sram_256x32 (
   // The macro draws the same energy on every clock edge whether its port is selected or not, so
   // each port's clock runs only in a cycle that uses it. Port 0 gets one more edge after a write
   // to register its deselect, since a select left registered would flag a read of that word as a
-  // collision. Both clocks run through a core reset, which would otherwise clear the delay flop
-  // before that edge.
+  // collision. The delay flop has no reset, so a core reset right after a write keeps that edge.
   logic write_clk, read_clk;
   logic write_tail_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) write_tail_q <= 1'b0;
-    else        write_tail_q <= wr_en;
-  end
+  always_ff @(posedge clk) write_tail_q <= wr_en;
 
   clock_gate u_write_clock_gate (
     .clk     (clk),
-    .enable  (wr_en | write_tail_q | ~rst_n),
+    .enable  (wr_en | write_tail_q),
     .scan_en (scan_en),
     .gclk    (write_clk)
   );
 
   clock_gate u_read_clock_gate (
     .clk     (clk),
-    .enable  (rd_en | ~rst_n),
+    .enable  (rd_en),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );

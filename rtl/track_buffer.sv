@@ -50,7 +50,7 @@ module track_buffer #(
 
   clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (push_i || stored_q != '0 || !rst_n),
+    .enable  (push_i || stored_q != '0),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );

@@ -536,6 +536,22 @@ Changes after freeze
        configuration between scans and to stop the clock
      - the ECO database proven equivalent to the synthesized patched RTL by
        the ECO configuration's sign-off, and the patched testbench
+   * - Release 1.3: the 1.2.1 patch folded into ``rtl/`` and ``tb/`` as it
+       was (commit ``4b551c0``)
+     - release 1.3 builds from the RTL with no patch
+     - the folded files equal the patched copy; the locked testbench passes
+       12 of 12
+   * - Release 1.3: no APB transfer starts while the APB side is in reset
+       (commit ``7c9519a``)
+     - design review R47
+     - unit bench ``apb_reset`` passes and fails on release 1.2's RTL; the
+       locked testbench passes
+   * - Release 1.3: clock gating by use, in six groups with two follow-ups
+       for sign-off (commits ``7c70f50`` to ``92f3a74``)
+     - the power goal of release 1.3 (Release 1.3 above)
+     - the locked testbench, its two-state build and the unit benches pass
+       after each group; the gating check; sign-off equivalence of the routed
+       netlist against the RTL
 
 Release 1.2
 -----------

@@ -438,20 +438,20 @@ and replaced):
        sequencer applies the snapshot again and again and takes no word
        meanwhile, so the word offered after the commit took 2,189 cycles
        against 2,184 with the program of release 1.0.
-   * - ``rsqrt_seed.sv:86``, ``exponent == 8'hFF`` stuck at 0 in
+   * - ``rsqrt_seed.sv:88``, ``exponent == 8'hFF`` stuck at 0 in
        ``seed_nan``
      - survives, equivalent
      - A NaN operand gets a zero seed in place of NaN. Every seed is refined
        by Newton steps whose first product takes the same operand (1 - v s
        for the reciprocal, x s for the inverse root), so the refined value
        is NaN with either seed.
-   * - ``cordic.sv:443``, ``second_angle_q`` stuck at 1
+   * - ``cordic.sv:444``, ``second_angle_q`` stuck at 1
      - survives, equivalent
      - The flag only turns a packed -pi into +pi. The second result is the
        angle of a vectoring (flag already 1), the sine of a rotation, whose
        magnitude stays near 1 or below, or the +0 of a wrap, which is a
        special value and bypasses the packing.
-   * - ``cordic.sv:97``, interval count stuck at 1 in ``start``
+   * - ``cordic.sv:98``, interval count stuck at 1 in ``start``
      - survives, equivalent
      - ``start`` differs only when ``valid_i`` comes while ``busy_q`` is high.
        The program of release 1.1 issues its seven cordic operations at
@@ -470,3 +470,15 @@ and replaced):
 
 The four survivors stay as listed misses. No test at the ports can catch
 them, because no input sequence that the interface allows changes an output.
+
+On release 1.3 (sign-off run ``so_x3``, commit ``92f3a74``) the same check
+caught 28 of 30 and 19 of 20; the survivors are the first three above. It
+drew six mutants of gate enables (a lane register's decode, twice, the
+lane's busy term, an APB word strobe, the track buffer's output enable and a
+bank transport row bit), and the testbench caught all six. A seventh, the
+SRAM write port's delay flop stuck at 1, was set aside by the check's rule
+(it changes only a macro's idle pins). No mutant that holds a stage gate
+open was drawn. Such a mutant changes no port, since the stage holds data
+that nothing reads while invalid, so the testbench cannot catch it; the
+gating check does, and was seen to fail on stage 3 held open in every lane
+(Clock gating check).

@@ -390,6 +390,116 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0 markers
      - 995,375
      - releases 1.2 and 1.2.1 sign-off
+   * - release 1.3 base, folded 1.2.1 (no gating)
+     - ``4b551c0``
+     - 2,620 x 1,310
+     - ECO, GDS; power check: 189.02 mW
+     - ..
+     - ..
+     - ..
+     - 0 / 0
+     - ..
+     - ..
+     - release 1.3 gating by group
+   * - gating group 1, lane registers
+     - ``7c70f50``
+     - 2,620 x 1,310
+     - ECO, GDS; power 167.98 mW
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 707,546 (synth.)
+     - release 1.3 gating by group
+   * - gating groups 1 and 2, stages
+     - ``226fee8``
+     - 2,620 x 1,310
+     - ECO, GDS; power 149.13 mW
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 712,416 (synth.)
+     - release 1.3 gating by group
+   * - gating groups 1 to 3, shared units
+     - ``fead130``
+     - 2,620 x 1,310
+     - ECO, GDS; power 142.63 mW
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 714,344 (synth.)
+     - release 1.3 gating by group
+   * - gating groups 1 to 4, sequencer, buffers
+     - ``d7d2d3e``
+     - 2,620 x 1,310
+     - ECO, GDS; power 135.32 mW
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 714,554 (synth.)
+     - release 1.3 gating by group
+   * - gating groups 1 to 5, APB
+     - ``35841e3``
+     - 2,620 x 1,310
+     - ECO, GDS; power 132.82 mW
+     - ..
+     - ..
+     - ..
+     - ..
+     - ..
+     - 705,263 (synth.)
+     - release 1.3 gating by group
+   * - first gated netlist, all groups
+     - ``084e1f0`` without the SRAM enables' reset (not clean)
+     - 2,620 x 1,310
+     - sign-off: FAIL bench (two-state, 0 of 12), rtl, electrical (54 pins); 108.74 mW
+     - +0.106
+     - 0
+     - +0.115
+     - 0 / 0
+     - 0 markers
+     - ..
+     - release 1.3 layout
+   * - reset terms in clk gate enables
+     - ``4b9095d``
+     - 2,620 x 1,310
+     - ECO; clk tree 16 to 21 levels
+     - -1.022 (flow)
+     - -2.925
+     - +0.110 (flow)
+     - 0 / 0
+     - ..
+     - ..
+     - release 1.3 layout
+   * - the same, rst_n buffer moved
+     - ``4b9095d`` and the placement change
+     - 2,620 x 1,310
+     - clock tree; tree 15 to 19 levels
+     - +0.243 (flow, after CTS)
+     - 0
+     - ..
+     - ..
+     - ..
+     - ..
+     - release 1.3 layout
+   * - release 1.3, no reset term on clk gates
+     - ``92f3a74`` (``so_x3``, recorded)
+     - 2,620 x 1,310
+     - sign-off, OPEN (update goal only), 27 passed; 110.82 mW
+     - +0.726
+     - 0
+     - +0.106
+     - 0 / 0
+     - 0 markers
+     - 983,351
+     - release 1.3 layout
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -402,23 +512,21 @@ after the tree closed it.
 Files
 -----
 
-- ``signoff.csv`` holds the figures of the recorded sign-off runs, written by
-  ``signoff run --record``. The rows of ``dulcimer_imm`` are those recorded
-  for release 1.1, with ``excepted_endpoints`` recorded again for release
-  1.2 (13,818); the rows of ``dulcimer_imm-eco`` were recorded by the run
-  ``so_eco_final`` of release 1.2.1. The clean-checkout run of commit
-  ``39615ef`` compared both configurations with them and passed (19 of 19
-  figures each, within the command's 2% or its absolute bounds; setup
-  +0.491 ns against +0.393 recorded lies within its 0.25 ns bound). They
-  were not recorded again from that run.
-- ``layout.png`` is the routed block of release 1.2 at 2,620 x 1,310 um
-  (layout of commit ``526349b``), made by ``make readme-picture``. Release
-  1.2.1 changes only metal wires of 61 nets and looks the same at this
-  scale.
+- ``signoff.csv`` holds the figures of the recorded sign-off run, written by
+  ``signoff run --record``: release 1.3, run ``so_x3`` on the layout of
+  commit ``92f3a74``. The rows of release 1.2.1's configuration went with it
+  (commit ``d2c6d38`` keeps them).
+- ``layout.png`` is the routed block of release 1.3 at 2,620 x 1,310 um
+  (layout of commit ``92f3a74``), made by the picture script of ``make
+  readme-picture``.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the
   change's table of spares used, written by ``eco/map_spares.py`` (``make
   eco`` leaves it in build/eco/flow/spares_used.txt); ``release_12.rst``
-  records the clean-checkout ``make signoff`` of both releases.
+  records the clean-checkout ``make signoff`` of both releases (the files of
+  the metal-only change are at commit ``d2c6d38``).
+- ``gating_13.rst`` records the power and area of release 1.3 after each
+  gated group, ``layout_13.rst`` its layouts, clock trees and the floorplan
+  check's outline test.
 - ``place_first.png`` and ``route_first.png`` show the layouts of the first
   placement and the first routed layout.

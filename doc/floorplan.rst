@@ -26,7 +26,7 @@ is 1,861,267 um2, so the frozen netlist's starting utilization is 45.9%.
 Release 1.1's netlist comes to 852,764 um2 (45.8%), and release 1.2 with its
 spare cells to 859,762 um2 (46.2%, Spare cells below). Release 1.3, whose
 gated registers need no hold multiplexers, starts lower in the same outline
-(43.9% as first placed, 817,263 um2 with its spares). The floorplan check
+(44.0%, 818,432 um2 with its spares, layout of commit ``92f3a74``). The floorplan check
 holds the die to exactly this outline and reports the utilization beside the
 freeze's 45.9%.
 

@@ -700,7 +700,7 @@ kernel runs) and the least (none runs).
      - busy and the stage's input valid (``valid_q``, or the lane bit of
        ``op_q`` for stage 1)
    * - bank read and write stages, bank input register
-     - 36, nine a lane
+     - 40, ten a lane
      - about 1,320
      - 162 to 187 reads, 64 to 80 writes a bank
      - the valid and row bit of the word arriving at the stage (flops):
@@ -744,10 +744,11 @@ Expected saving at the measured power per flop (4.4 uW in the PEs, 3.9 uW
 in the multiply-adds, 3.4 uW in the banks): lane registers 17.8 mW,
 multiply-add stages 6.3 mW, bank stages 3.5 mW, SRAM port clocks 20.6 mW,
 shared units 3.5 mW, sequencer and buffers 5.5 mW, APB 1.1 mW, about 58 mW
-gross. The 250 new gates (259 with the crossing's two and the units' three,
-227 on ``clk`` and 32 on ``pclk``) cost about 36 uW each on clk, about
-8.6 mW, which leaves about 49 mW, or about 140 mW in all against the goal of
-160 mW.
+gross. The 250 new gates (259 with the crossing's two, the units' three and
+the lanes' four on busy, 227 on ``clk`` and 32 on ``pclk``) cost about 36 uW
+each on clk, about 8.6 mW, which leaves about 49 mW, or about 140 mW in all
+against the goal of 160 mW. The sign-off run of the gated block measured
+110.8 mW (run records of release 1.3 in runs/).
 
 Rules for the gates:
 

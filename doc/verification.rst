@@ -275,10 +275,11 @@ two-state build.
 Release 1.2.1
 -------------
 
-The change of release 1.2.1 is tested by a patch to the testbench,
-``eco/tb.patch``, which the build applies to a copy together with the RTL
-patch. The patched testbench keeps the twelve runs and adds its checks to
-them. It judges STATUS from the ports alone: the core is certainly busy from
+The change of release 1.2.1 was tested by a patch to the testbench, which
+the build of commit ``d2c6d38`` applies to a copy together with the RTL
+patch. From release 1.3 both patches are folded into ``rtl/`` and ``tb/``,
+and the patched testbench is the locked one. It keeps the twelve runs and
+adds its checks to them. It judges STATUS from the ports alone: the core is certainly busy from
 the ``clk`` edge that takes a detection word to the edge that hands out the
 word's last beat, and during a core reset, and certainly idle once neither
 holds and a commit's longest busy time has passed. A STATUS read is judged
@@ -323,8 +324,8 @@ cycle, because the sequencer takes a word at once; a missing reset of
 reset; and nothing within the latency of a change is judged, so a level that
 shows early is not an error.
 
-The netlist of the change is proven equal to the patched RTL in two
-equivalence jobs that chain (``make eco-checks``): the patched RTL against
+At ``d2c6d38`` the netlist of the change is proven equal to the patched RTL
+in two equivalence jobs that chain (``make eco-checks`` there): the patched RTL against
 its own synthesis, with the synthesis stages as hints, and that synthesized
 netlist against the netlist of the change, gate level against gate level.
 The direct proof of the change's netlist against the RTL ended without an

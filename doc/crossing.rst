@@ -199,7 +199,9 @@ First stage                                            Clock   Carries
 ``u_config_crossing/u_core_state_sync/stage1_q[1]``    pclk    acknowledge ``ack_q``
 ``u_config_crossing/u_core_state_sync/stage1_q[0]``    pclk    ``cfg_ready_o`` for STATUS.core_ready
 ``u_config_crossing/u_request_sync/stage1_q``          clk     request ``request_q``
+``u_config_crossing/u_idle_sync/stage1_q``             pclk    ``core_idle_q`` for STATUS.core_idle
 =====================================================  ======  ====================================
 
 Each is followed by its second stage (``stage2_q`` in ``reset_sync``, ``q``
-in ``sync_2ff``) in the same instance.
+in ``sync_2ff``) in the same instance, on a net that the layout flow marks
+dont_touch, so that no repair or hold buffer is put between the stages.

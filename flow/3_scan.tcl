@@ -317,4 +317,12 @@ dict for {net_name count} $reset_pins {
 join_regions
 
 check_supply_pins
+# SYNCHRONIZER STAGES
+# Nothing may sit between the two stages of a synchronizer, and repair and hold fixing once put
+# a buffer there, so each first stage's output net is kept whole from here on.
+dict for {first second} $follower {
+    if {[string match "spare_*" $first]} continue
+    [[[$block findInst $first] findITerm Q] getNet] setDoNotTouch 1
+}
+
 write_db $flow_dir/3_scan.odb

@@ -40,8 +40,17 @@ Clean-checkout runs
   stitching. Its layout (built in a trial folder) passes the chain check
   with 8 first stages, with a tree of 11 to 15 levels (4.44 to 4.77 ns at
   the tree stage) and the flow's ECO at +0.729 ns setup and +0.073 ns hold.
-  Its clean-checkout ``make signoff`` was started and had not finished when
-  this record was written; that layout has no sign-off run on record.
+  Its clean-checkout ``make signoff`` (fresh clone, empty build) rebuilt
+  the same layout and stopped at the clock report of the ECO database::
+
+      CLOCK clk slow register spread     FAIL  0.754 ns against 0.600
+      clk slow registers 14804 latency min 4.379 mean 4.878 max 5.133 spread 0.754
+      clk fast registers 14804 latency min 1.599 mean 1.743 max 1.806 spread 0.207
+
+  The tree of ``92f3a74`` spread the same registers over 0.566 ns. The
+  tree builder's spread moves with the placement, which the dont_touch nets
+  changed; the cause of the wider spread was not looked into. That layout
+  has no sign-off run on record.
 
 CI (``bash .ci/run`` with an empty HOME and a bare environment) passed 12 of
-12 on ``00dbf84`` in 15 minutes.
+12 on ``00dbf84`` (15 minutes) and on ``7290f19``.

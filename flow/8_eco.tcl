@@ -51,13 +51,39 @@ set antennas [check_antennas]
 if {[llength [get_modes]] != $modes} { stage_fail "the mode pins made a new mode" }
 puts [format "FLOW-ECO before: setup %.3f ns, hold %.3f ns, %d limit violations, %d antenna nets" $setup $hold $limits $antennas]
 
+# HOOK
+set design_options [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
+set eco_hook [flow_input ECO_HOOK ""]
+if {$eco_hook ne ""} { source $eco_hook }
+
+# CLOCK TREES
+# Where the hook gives a step that evens out the routed clock trees, it runs first, and the
+# rounds below repair what it leaves. The clock report judges the result. The access stubs of
+# the spares become their nets' own wiring before it, since the step legalizes what it moves and
+# the legality check reads special metal over a cell as a blocked layer.
+set stubs_settled 0
+if {[info procs even_clock_trees] ne ""} {
+    set stubs_settled [settle_stubs]
+    remove_fillers
+    even_clock_trees
+    set markers [detailed_route_num_drvs]
+    if {$markers > 0} { stage_fail "the clock trees' route leaves $markers markers" }
+    filler_placement $filler_masters
+    check_supply_pins
+    check_legal
+    extract_scenes $flow_dir/8_eco_tree
+    set setup [worst_slack max]
+    set hold [worst_slack min]
+    set limits [limit_violations]
+    set antennas [check_antennas]
+    puts [format "FLOW-ECO clock trees: setup %.3f ns, hold %.3f ns, %d limit violations, %d antenna nets" \
+              $setup $hold $limits $antennas]
+}
+
 # ROUNDS
 # Fillers come out, the repairs run on the extracted wires, and only the nets whose pins
 # changed or moved are routed again. Slew and load are repaired with a margin, since the
 # sign-off extraction gives the vias their resistance and reads a little slower.
-set design_options [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
-set eco_hook [flow_input ECO_HOOK ""]
-if {$eco_hook ne ""} { source $eco_hook }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {!($setup < 0 || $hold < 0 || $limits || $antennas)} break
 
@@ -111,8 +137,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # SPARE STUBS
-# The router is done with the block, so the access stubs become their nets' own wiring.
-puts "FLOW-ECO [settle_stubs] access stubs settled as wiring"
+# The router is done with the block, so the access stubs that the clock step left special
+# become their nets' own wiring too.
+incr stubs_settled [settle_stubs]
+puts "FLOW-ECO $stubs_settled access stubs settled as wiring"
 
 # VIEWS
 write_db $flow_dir/8_eco.odb

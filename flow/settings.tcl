@@ -192,7 +192,7 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 # The tree is balanced on estimated wires. Routed and extracted, the clk registers of release
 # 1.3 spread over 0.754 ns at the slow corner (0.237 ns estimated), against the clock report's
-# 0.6 ns: routing lengthened the trunks into the crowded north band and shortened those over the
-# SRAM channels. A hook of the ECO stage may even the routed trees out on extracted wires; this
+# 0.6 ns: each register's routed latency differed from its estimate by -0.21 to +0.43 ns, the
+# latest in the crowded north band. A hook of the ECO stage may even the routed trees out on extracted wires; this
 # is the skew it aims at, below 0.6 ns with room for sign-off's extraction.
 set eco_clock_skew 0.35

@@ -747,8 +747,9 @@ shared units 3.5 mW, sequencer and buffers 5.5 mW, APB 1.1 mW, about 58 mW
 gross. The 250 new gates (259 with the crossing's two, the units' three and
 the lanes' four on busy, 227 on ``clk`` and 32 on ``pclk``) cost about 36 uW
 each on clk, about 8.6 mW, which leaves about 49 mW, or about 140 mW in all
-against the goal of 160 mW. The sign-off run of the gated block measured
-110.8 mW (run records of release 1.3 in runs/).
+against the goal of 160 mW. The sign-off runs of the gated block measured
+110.8 mW and, on the final layout with the routed tree evened out, 108.9 mW
+(run records of release 1.3 in runs/).
 
 Rules for the gates:
 

@@ -8,7 +8,9 @@ commit was then laid out with the flow of release 1.2 in a folder of its own
 the workload's scan window at tt_025C_1v80. The power check runs the workload
 on the routed netlist, so gated clock pins count with their own activity.
 Before is the folded design (commit ``4b551c0``), after is ``92f3a74`` (the
-sign-off run ``so_x3``, with every check).
+sign-off run ``so_x3``, with every check) and the final layout ``a5bf8d1``
+(the sign-off run ``so_13``), which differs only in its synchronizer nets
+and its routed clock tree.
 
 Power and area
 --------------
@@ -25,6 +27,7 @@ folded design, no gating               ``4b551c0`` 189.02   30.47  55.31  14.61 
 5 APB registers (31, pclk)             ``35841e3`` 132.82   16.06  17.74  10.40  88.63  705,263
 6 SRAM port clocks (16), and the       ``92f3a74`` 110.82   17.65  17.74  10.46  64.97  704,238
   sign-off follow-ups
+final layout, routed tree evened out   ``a5bf8d1`` 108.95   15.82  17.74  10.43  64.97  704,238
 =====================================  ==========  =======  =====  =====  =====  =====  ============
 
 Cell area is the synthesized standard-cell area without scan flops

@@ -3,7 +3,7 @@ Release 1.3 layout
 
 Release 1.3 lays out the gated netlist at the frozen outline (2,620 x 1,310
 um) with the flow of release 1.2: spare clusters, revision ties (now drawn
-for 0x02 by synthesis), the 50 um ring strip and the mouth blockage. Four
+for 0x02 by synthesis), the 50 um ring strip and the mouth blockage. Six
 layouts decided something. Each was built by ``make synth eco gds`` in a
 folder of its own, and timed by the flow at the slow corner (func) unless a
 sign-off run is named.
@@ -23,6 +23,10 @@ first gated netlist    groups 1 to 6 as first        11 to 14        4.28 to 4.6
 port buffer move                                                     ns
 ``92f3a74``            no reset term on clk gates;   11 to 16        4.30 to 4.63    +0.726 ns sign-off
                        port buffer move                              ns              (``so_x3``)
+``7290f19``            as above; synchronizer nets   11 to 15        4.44 to 4.77    +0.729 ns flow, 8_eco;
+                       kept whole                                    ns              clock report fails
+``a5bf8d1``            as above; routed tree         11 to 15        4.44 to 4.77    +0.644 ns sign-off
+                       evened out by the ECO stage                   ns              (``so_13``)
 =====================  ============================  ==============  ==============  =====================
 
 Gated tree and the reset bound
@@ -65,26 +69,68 @@ Clock tree before and after
 ---------------------------
 
 From ``scripts/clock_report.tcl`` on the ECO database (register latency at
-each corner; before: the folded design, after: ``92f3a74``):
+each corner; before: the folded design; after: ``92f3a74`` and the final
+layout ``a5bf8d1``):
 
-=========================  ===================  ===================
-Figure                     Before (4b551c0)     After (92f3a74)
-=========================  ===================  ===================
-clk gates                  7 (4 lane, 3 unit)   227
-clk tree buffers (CTS)     1,263                2,422
-clk levels (CTS)           14 to 15             11 to 16
-clk insertion at ss        5.511 to 6.053 ns,   4.454 to 5.020 ns,
-                           mean 5.848           mean 4.799
-clk spread at ss / ff      0.542 / 0.196 ns     0.566 / 0.177 ns
-pclk gates                 1                    32
-pclk tree buffers, levels  154, 7               454, 7 to 8
-pclk insertion at ss       2.357 to 2.450 ns    2.462 to 2.657 ns
-pclk spread at ss / ff     0.093 / 0.040 ns     0.194 / 0.068 ns
-=========================  ===================  ===================
+=========================  ===================  ===================  ===================
+Figure                     Before (4b551c0)     After (92f3a74)      Final (a5bf8d1)
+=========================  ===================  ===================  ===================
+clk gates                  7 (4 lane, 3 unit)   227                  227
+clk tree buffers (CTS)     1,263                2,422                2,269
+clk levels (CTS)           14 to 15             11 to 16             11 to 15
+clk insertion at ss        5.511 to 6.053 ns,   4.454 to 5.020 ns,   4.925 to 5.388 ns,
+                           mean 5.848           mean 4.799           mean 5.128
+clk spread at ss / ff      0.542 / 0.196 ns     0.566 / 0.177 ns     0.463 / 0.128 ns
+clk macro pins from the    (not recorded)       (not recorded)       +0.246 / +0.073 ns
+register mean, ss / ff
+pclk gates                 1                    32                   32
+pclk tree buffers, levels  154, 7               454, 7 to 8          455, 7 to 8
+pclk insertion at ss       2.357 to 2.450 ns    2.462 to 2.657 ns    2.324 to 2.580 ns
+pclk spread at ss / ff     0.093 / 0.040 ns     0.194 / 0.068 ns     0.256 / 0.102 ns
+=========================  ===================  ===================  ===================
 
 The gates were sized by the tree builder: 181 ``sdlclkp_1``, 50
-``sdlclkp_2`` and 28 ``sdlclkp_4`` in the routed netlist. The register
-spread at ss, 0.566 ns, is close to the clock report's 0.6 ns limit.
+``sdlclkp_2`` and 28 ``sdlclkp_4`` in the routed netlist of ``92f3a74``, and
+181, 40 and 38 in that of ``a5bf8d1``. The sign-off run ``so_13`` read the
+clk tree's mean arrival at ss as 5.218 ns with a skew of 0.492 ns, port
+register skew 0.152 ns on clk (limit 0.5) and 0.184 ns on pclk (limit 1.2),
+and the largest clock slew at tt 126.6 ps (limit 150).
+
+Routed tree evened out
+----------------------
+
+The layout of ``7290f19`` (synchronizer nets kept whole) built a tree of 11
+to 15 levels whose registers spread over 0.237 ns at ss as estimated after
+the tree, and over 0.754 ns (4.379 to 5.133 ns) routed and extracted, which
+failed the clock report. Each register's routed latency differed from its
+latency at the tree stage by -0.21 to +0.43 ns. The latest were the track
+buffer's entries and lane 2's lane registers in the north band, on paths
+whose trunk nets carried 20 to 30% more capacitance routed than estimated;
+the earliest were spare flops and lane 1's bank registers to the south. By
+first-level branch the change was +0.26 ns on average (-0.05 to +0.43) for
+the 5,795 registers under ``clkbuf_1_0_0_clk`` and +0.16 ns (-0.21 to +0.35)
+for the 9,009 under ``clkbuf_1_1_0_clk``. The latencies
+estimated after the tree correlate with the routed ones at 0.02, those
+estimated on the first global route at 0.79 (spread 0.841 ns there), so the
+imbalance is made by routing and seen only once routes exist.
+
+Commit ``a5bf8d1`` has the ECO stage even out the routed trees on extracted
+wires before its repair rounds, aiming at 0.35 ns of skew, and settles the
+spares' access stubs as wiring first, since legalization read them as
+blocked layers and the step was undone. The flow then printed::
+
+    FLOW-ECO before: setup 0.764 ns, hold 0.077 ns, 493 limit violations, 0 antenna nets
+    FLOW-ECO clock trees: setup 0.553 ns, hold 0.084 ns, 494 limit violations, 0 antenna nets
+    FLOW-ECO round 5: setup 0.563 ns, hold 0.084 ns, 0 limit violations, 0 antenna nets
+
+and the clock report of the ECO database passed::
+
+    CLOCK clk slow insertion           PASS  registers 4.925 to 5.388 ns, mean 5.128, spread 0.463
+    CLOCK clk slow macro offset        PASS  16 macro pins, worst g_lane[0].u_bank.u_sram_north.u_macro/clk1 at +0.246 ns from the register mean, limit 0.500
+
+The step costs setup slack (+0.729 to +0.644 ns at sign-off), still above
+the +0.4 ns that design review R50 keeps. The same build twice gave the same
+figures.
 
 Floorplan check
 ---------------

@@ -2,19 +2,55 @@ Release 1.3 sign-off
 ====================
 
 Release 1.3 is the folded 1.2.1 function with the APB reset fix and clock
-gating by use. Its figures come from the sign-off run ``so_x3`` of the
-layout of commit ``92f3a74`` (``signoff run -j 4 signoff/dulcimer_imm.toml
---record``, in a folder of its own), which wrote runs/signoff.csv::
+gating by use. Its figures come from the sign-off run ``so_13`` of the
+layout of commit ``a5bf8d1``, whose ECO stage evens out the routed clock
+trees (``signoff run -j 4 signoff/dulcimer_imm.toml --record`` on main's
+build folder), which wrote runs/signoff.csv::
 
-    SIGNOFF OPEN dulcimer_imm (not signed off): 27 passed; open: goals;
-    not applicable: lock, frozen, rebuilt, levels, faults, record
-    figures: bench_scan_cycles=61377 synth_cells=63318 cell_area_um2=9.8335e+05
-             wire_length_um=5.1171e+06 power_mw=110.82 setup_slack_ns=0.72643
-             hold_slack_ns=0.10589
+    SIGNOFF OPEN dulcimer_imm (not signed off): 28 passed; open: goals;
+    not applicable: frozen, rebuilt, levels, faults, record
+    figures: bench_scan_cycles=61377 synth_cells=63318 cell_area_um2=9.7716e+05
+             wire_length_um=5.1239e+06 power_mw=108.95 setup_slack_ns=0.64392
+             hold_slack_ns=0.091205
 
-The lock check reads N/A in that folder, which is not beside the locked
-files; ``signoff lock`` on main passes. The only open item is the update
-goal (signoff/pending); the power goal (160 mW) is met.
+The only open item is the update goal (signoff/pending); the power goal
+(160 mW) is met. Before it, the run ``so_x3`` of the layout of ``92f3a74``
+gave SIGNOFF OPEN with 27 passed (its lock check N/A in a folder away from
+the locked files), 110.82 mW, setup +0.726 ns and hold +0.106 ns.
+
+Figures of ``so_13`` by check:
+
+- Setup WNS, func: ss +0.644 ns (``track_ready`` to
+  ``u_track_buffer.track_data_o[64]``), tt +3.353, ff +4.481; shift: ss
+  +13.656 (recovery from ``rst_n``; setup +20.450), tt +21.089, ff +23.975.
+  TNS 0 in every mode and corner.
+- Hold WNS, func and shift: ss +0.334 ns (``g_lane[1].u_bank.north_pad_data_q[2]``
+  into its SRAM's din0), tt +0.182, ff +0.091 (scan path from lane 3's
+  multiply-add ``rows_q[2][38]`` to a lane register's SCD). TNS 0.
+- Recovery and removal: ss +1.207 / +0.611 ns, ff removal +0.221 ns.
+- Clock: port register skew 0.152 ns on clk (limit 0.5), 0.184 ns on pclk
+  (limit 1.2); clock slew at tt 126.6 ps (limit 150); mean clk arrival at
+  ss 5.218 ns.
+- Electrical: no pin over a slew, capacitance or fanout limit (worst slew at
+  ss 0.918 ns against 1).
+- Power at tt on the workload window: 108.95 mW (clock 15.82, sequential
+  17.74, combinational 10.43, macro 64.97 with the limits' 8 mW a SRAM).
+- IR drop 0.234% on VDD, 0.233% on VSS (estimate; limit 3%).
+- DRC 0 (236 rules), LVS clean (252,201 instances, 88,927 nets), antenna 0
+  nets, router 0 violations, 0 opens and 0 shorts; wire 5.124 m.
+- Coverage 97.1% of lines and 94.9% of branches; mutants 28 of 30 and 19 of
+  20 (one set aside).
+
+Read from the same run's files outside the command: the clock gates' enable
+checks (the GATE pins of the 259 gates, func mode, sign-off's parasitics and
+constraints, one corner a session) are worst +3.528 ns for setup at ss
+(``u_track_buffer.u_output_gate``) and +0.244 ns for hold at ff (lane 1's
+south SRAM write port gate). ``make register-paths`` on the hand-off views
+gives the worst register-to-register setup at ss +0.951 ns
+(``g_lane[2].u_pe.u_fma.magnitude_q[13]`` to ``exponent_5_q[10]``) and hold
+at ff +0.084 ns (the scan path above). The hand-off checks passed: the
+plain SDCs within 0.047 ns of sign-off (limit 0.25), both timing models
+(668 figures each within 5% or 50 ps), the abstract (1,125 items).
 
 Clean-checkout runs
 -------------------

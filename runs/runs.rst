@@ -500,6 +500,28 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0 markers
      - 983,351
      - release 1.3 layout
+   * - synchronizer nets kept whole
+     - ``7290f19`` (clean checkout)
+     - 2,620 x 1,310
+     - make signoff stopped at the clock report (clk spread 0.754 ns at ss)
+     - +0.729 (flow)
+     - 0
+     - +0.073 (flow)
+     - 0 / 0
+     - 0 markers
+     - ..
+     - release 1.3 sign-off
+   * - release 1.3, routed tree evened out
+     - ``a5bf8d1`` (``so_13``, recorded)
+     - 2,620 x 1,310
+     - sign-off, OPEN (update goal only), 28 passed; 108.95 mW; clk spread 0.463 ns
+     - +0.644
+     - 0
+     - +0.091
+     - 0 / 0
+     - 0 markers
+     - 977,165
+     - release 1.3 layout
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -513,11 +535,11 @@ Files
 -----
 
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-  ``signoff run --record``: release 1.3, run ``so_x3`` on the layout of
-  commit ``92f3a74``. The rows of release 1.2.1's configuration went with it
+  ``signoff run --record``: release 1.3, run ``so_13`` on the layout of
+  commit ``a5bf8d1``. The rows of release 1.2.1's configuration went with it
   (commit ``d2c6d38`` keeps them).
 - ``layout.png`` is the routed block of release 1.3 at 2,620 x 1,310 um
-  (layout of commit ``92f3a74``), made by the picture script of ``make
+  (layout of commit ``a5bf8d1``), made by the picture script of ``make
   readme-picture``.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the

@@ -88,5 +88,27 @@ Clean-checkout runs
   changed; the cause of the wider spread was not looked into. That layout
   has no sign-off run on record.
 
+- Commit ``fabd1ae`` (the layout of ``a5bf8d1`` with its records):
+  ``make signoff`` from a fresh clone with an empty build folder took 49
+  minutes and rebuilt the same layout (flow ECO +0.563 ns setup, +0.084 ns
+  hold; clock report of the ECO database 0.463 ns spread at ss). It passed
+  the four-state reset check, the routed floorplan check (44.0%, 78 spare
+  clusters, farthest register 143 um), the gating check and its held-open
+  run, the scan chain check and the flush of the routed netlist (8 chains, 0
+  bits wrong), the equivalence of the routed netlist (EQUIVALENT), then the
+  whole sign-off::
+
+      PASS  record       19 of 19 items passed
+      SIGNOFF OPEN dulcimer_imm (not signed off): 29 passed; open: goals;
+      not applicable: frozen, rebuilt, levels, faults
+
+  with every figure as recorded from ``so_13`` (setup +0.64392 ns, hold
+  +0.091205 ns, 108.95 mW), then the hand-off checks (plain SDCs in both
+  modes at both corners, both timing models with 668 figures each, the
+  abstract with 1,125 items, all PASS) and the register paths (setup +0.951
+  ns at ss, hold +0.084 ns at ff). This is release 1.3's clean-checkout
+  sign-off record.
+
 CI (``bash .ci/run`` with an empty HOME and a bare environment) passed 12 of
-12 on ``00dbf84`` (15 minutes) and on ``7290f19``.
+12 on ``00dbf84`` (15 minutes), on ``7290f19`` and on ``fabd1ae`` (9
+minutes).

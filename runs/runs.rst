@@ -522,6 +522,17 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0 markers
      - 977,165
      - release 1.3 layout
+   * - release 1.3, clean-checkout ``make signoff``
+     - ``fabd1ae``
+     - 2,620 x 1,310
+     - sign-off, OPEN (update goal only), 29 passed, record 19 of 19; hand-off checks pass
+     - +0.644
+     - 0
+     - +0.091
+     - 0 / 0
+     - 0 markers
+     - 977,165
+     - release 1.3 sign-off
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of

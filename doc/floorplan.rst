@@ -26,9 +26,9 @@ is 1,861,267 um2, so the frozen netlist's starting utilization is 45.9%.
 Release 1.1's netlist comes to 852,764 um2 (45.8%), and release 1.2 with its
 spare cells to 859,762 um2 (46.2%, Spare cells below). Release 1.3, whose
 gated registers need no hold multiplexers, starts lower in the same outline
-(44.0%, 818,432 um2 with its spares, layouts of commits ``92f3a74`` and ``a5bf8d1``). The floorplan check
-holds the die to exactly this outline and reports the utilization beside the
-freeze's 45.9%.
+(44.0%, 818,432 um2 with its spares, layouts of commits ``92f3a74`` and
+``a5bf8d1``). The floorplan check holds the die to exactly this outline and
+reports the utilization beside the freeze's 45.9%.
 
 The macro field, the street and the south channel fix every height but the
 band's, which is 412 um. The widths follow from what each region holds. We
@@ -450,11 +450,11 @@ The tree is balanced on wires estimated from the placement, and routing does
 not keep that balance: on release 1.3's layout the ``clk`` registers spread
 over 0.237 ns at ss as estimated and over 0.754 ns routed and extracted;
 each register's routed latency differed from its estimate by -0.21 to +0.43
-ns, the latest in the crowded north band and the earliest to the south. The ECO stage therefore evens out the routed
-trees on extracted wires before its repair rounds (aiming at 0.35 ns of
-skew, ``eco_clock_skew``), and the routed spread is 0.463 ns (4.925 to
-5.388 ns), with every macro pin within 0.25 ns of the register mean (layout
-record of release 1.3 in runs/).
+ns, the latest in the crowded north band and the earliest to the south. The
+ECO stage therefore evens out the routed trees on extracted wires before its
+repair rounds (aiming at 0.35 ns of skew, ``eco_clock_skew``), and the
+routed spread is 0.463 ns (4.925 to 5.388 ns), with every macro pin within
+0.25 ns of the register mean (layout record of release 1.3 in runs/).
 
 Scan
 ----

@@ -472,9 +472,10 @@ and replaced):
 The four survivors stay as listed misses. No test at the ports can catch
 them, because no input sequence that the interface allows changes an output.
 
-On release 1.3 (sign-off runs ``so_x3`` of commit ``92f3a74`` and ``so_13`` of
-``a5bf8d1``) the same check caught 28 of 30 and 19 of 20; the survivors are the first three above. It
-drew six mutants of gate enables (a lane register's decode, twice, the
+On release 1.3 (sign-off runs ``so_x3`` of commit ``92f3a74`` and ``so_13``
+of ``a5bf8d1``) the same check caught 28 of 30 and 19 of 20, and the
+survivors are the first three above. It drew six mutants of gate enables (a
+lane register's decode, twice, the
 lane's busy term, an APB word strobe, the track buffer's output enable and a
 bank transport row bit), and the testbench caught all six. A seventh, the
 SRAM write port's delay flop stuck at 1, was set aside by the check's rule

@@ -15,20 +15,20 @@ and its routed clock tree.
 Power and area
 --------------
 
-=====================================  ==========  =======  =====  =====  =====  =====  ============
-Step                                   Commit      Total    Clock  Seq.   Comb.  Macro  Cells, um2
-                                                   mW       mW     mW     mW     mW     (synthesis)
-=====================================  ==========  =======  =====  =====  =====  =====  ============
-folded design, no gating               ``4b551c0`` 189.02   30.47  55.31  14.61  88.63  746,403
-1 lane registers (128 gates)           ``7c70f50`` 167.98   25.97  38.54  14.84  88.63  707,546
-2 multiply-add, bank stages (64)       ``226fee8`` 149.13   21.20  28.17  11.14  88.63  712,416
-3 shared units (3, on issue)           ``fead130`` 142.63   19.20  24.55  10.26  88.63  714,344
-4 sequencer, stream buffers (11)       ``d7d2d3e`` 135.32   17.55  18.83  10.31  88.63  714,554
-5 APB registers (31, pclk)             ``35841e3`` 132.82   16.06  17.74  10.40  88.63  705,263
-6 SRAM port clocks (16), and the       ``92f3a74`` 110.82   17.65  17.74  10.46  64.97  704,238
+=====================================  ===========  =======  =====  =====  =====  =====  ============
+Step                                   Commit       Total    Clock  Seq.   Comb.  Macro  Cells, um2
+                                                    mW       mW     mW     mW     mW     (synthesis)
+=====================================  ===========  =======  =====  =====  =====  =====  ============
+folded design, no gating               ``4b551c0``  189.02   30.47  55.31  14.61  88.63  746,403
+1 lane registers (128 gates)           ``7c70f50``  167.98   25.97  38.54  14.84  88.63  707,546
+2 multiply-add, bank stages (64)       ``226fee8``  149.13   21.20  28.17  11.14  88.63  712,416
+3 shared units (3, on issue)           ``fead130``  142.63   19.20  24.55  10.26  88.63  714,344
+4 sequencer, stream buffers (11)       ``d7d2d3e``  135.32   17.55  18.83  10.31  88.63  714,554
+5 APB registers (31, pclk)             ``35841e3``  132.82   16.06  17.74  10.40  88.63  705,263
+6 SRAM port clocks (16), and the       ``92f3a74``  110.82   17.65  17.74  10.46  64.97  704,238
   sign-off follow-ups
-final layout, routed tree evened out   ``a5bf8d1`` 108.95   15.82  17.74  10.43  64.97  704,238
-=====================================  ==========  =======  =====  =====  =====  =====  ============
+final layout, routed tree evened out   ``a5bf8d1``  108.95   15.82  17.74  10.43  64.97  704,238
+=====================================  ===========  =======  =====  =====  =====  =====  ============
 
 Cell area is the synthesized standard-cell area without scan flops
 (``cells_by_unit.rpt`` less the eight macros' 1,525,688 um2). Macro power

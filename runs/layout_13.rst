@@ -132,6 +132,21 @@ The step costs setup slack (+0.729 to +0.644 ns at sign-off), still above
 the +0.4 ns that design review R50 keeps. The same build twice gave the same
 figures.
 
+Two placings of the step were tried first, in a trial folder on the same
+tree:
+
+- After the first global route, on global-route estimates: the spread there
+  fell from 0.841 to 0.402 ns, and to 0.463 ns on the route after it. Those
+  estimates read clk latencies about 0.8 ns later than extraction and func
+  setup at -2.48 ns where the routed block reads +0.76 ns, so the step was
+  not judged on them.
+- On the finished ECO database: 0.754 to 0.479 ns in 32 s, setup +0.729 to
+  +0.603 ns, hold +0.073 to +0.083 ns, no marker. Placed after the rounds,
+  nothing would repair what it leaves, so the stage runs it before them.
+
+The first run of the step in the stage, with the stubs still special, undid
+its round (DPL-0033 on the stubs) and left the tree as it was.
+
 Floorplan check
 ---------------
 

@@ -19,6 +19,14 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
 endif
 
+# CLOCK PERIODS
+# The SDCs read their periods from these variables, which the sign-off configurations set per
+# mode: clk at 12.5 ns for the 80 MHz grade and 10.0 ns for the 100 MHz grade, scan shift at
+# 50 ns in both. The one layout is synthesized and closed at the faster grade's period.
+CLK_PERIOD := 10.0
+SHIFT_PERIOD := 50.0
+export CLK_PERIOD SHIFT_PERIOD
+
 TECH_DIR := build/tech
 SYNTH_DIR := build/synth
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -55,7 +63,7 @@ SYNTH_INPUTS = tools/synth.tcl constraints/func.sdc $(RTL_FILES) $(TECH_DIR)/tec
                $(wildcard $(TECH_DIR)/lib/*.lib $(TECH_DIR)/lef/*.lef)
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/tech.tcl FORCE
-	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTHESIZE) $$($(SYNTHESIZE) --version 2>&1 | head -1))
+	$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTHESIZE) $$($(SYNTHESIZE) --version 2>&1 | head -1) CLK_PERIOD=$(CLK_PERIOD))
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages

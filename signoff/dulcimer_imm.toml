@@ -10,3 +10,13 @@ synth = "$layout/1_synth.v"
 def = "$layout/8_eco.def"
 gds = "$layout/8_eco.gds"
 
+# The 80 MHz grade: the mode files take their periods from these variables.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "12.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SHIFT_PERIOD = "50.0" }

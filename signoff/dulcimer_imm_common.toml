@@ -18,14 +18,6 @@ max = 28225
 figure = "power_mw"
 max = 160
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # The run-time LEF adds antenna gate area to the inputs; the slow and fast views are
 # the typical tables scaled by the kit's standard-cell ratios, so they are estimates.
 [[macro]]

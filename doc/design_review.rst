@@ -15,7 +15,11 @@ R39 to R44, and the change's sign-off runs R45. The plan of release 1.3
 against the requirements and the released sources, working budget, reset,
 scan and area cases through it (R46 to R50), and once more by a reader given
 only the requirements and the committed plan, who worked budget, hazard,
-timing, scan and verification cases through it (R51 to R56). Each row gives the failing case, its
+timing, scan and verification cases through it (R51 to R56). The plan of the 100 MHz grade was
+read against the requirements and the released records (R57 to R61), and once more, as the
+specification states it after the trial at 10.0 ns, by a reader given only the requirements and
+that plan, who worked budget, reset, track port, clock tree, sign-off and testbench cases
+through it (R62 to R71). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status of each test is
 kept in the verification plan and in the README, not here.
@@ -620,6 +624,159 @@ Findings
        clock, as the RTL has them.
      - Bank unit bench (both rows, 20,000 random cycles); bank read-latency
        assertions in the testbench.
+   * - R57
+     - The core reset tree of 1.3 takes about 10 ns from
+       ``u_core_reset.stage2_q`` to the farthest RESET_B (recovery +1.207 ns
+       at 12.5 ns), so it fails by about 1.3 ns at 10.0 ns. Launch and
+       capture are both on the clk tree, so a shorter clock tree does not
+       help. The ``rst_n`` bound also fails on the 1.3 tree (10.0 - 4.0 -
+       5.218 - 1.075 = -0.29 ns).
+     - serious
+     - The reset tree is rebuilt on the placed loads as a sized tree from a
+       trunk to the loads' centre, about 7 ns at ss to the farthest pin, and
+       the release stays on the second synchronizer edge. The ``rst_n``
+       bound needs a mean insertion below about 4.9 ns on the 1.3 path.
+     - Recovery and the ``rst_n`` bound at ss in both sign-offs; the reset
+       tree's delay in the layout record.
+   * - R58
+     - A registered ``track_ready`` repeats or changes a beat (beat 0 taken
+       at edge E would stay on ``track_data`` at E+1) and moves
+       ``core_idle`` one clk later. The failing endpoint,
+       ``track_data_o[64]``, takes 5.86 ns inside the block against 4.0 ns.
+     - serious
+     - Ready stays the only late term into the output register's load. The
+       next beat and its select come from flops, and the registers that
+       ready loads and ready's buffer tree are placed under the track pins,
+       with a 4.0 ns budget in the floorplan note.
+     - Testbench back-pressure runs unchanged at 10.0 ns; grade setup on the
+       track ports.
+   * - R59
+     - Stages 1, 3 and 4 of the multiply-add, ``mixing_unit``, ``cordic``
+       and the return path into the sequencer all sit within 0.06 ns of the
+       worst path at 12.5 ns, from a flow that stopped optimizing there, so
+       rebalancing inside one unit cannot be assumed to give 1.5 ns.
+     - serious
+     - The unchanged RTL is first synthesized and placed at 10.0 ns, and
+       each unit still short gets a named change inside its latency. A unit
+       that no such change brings in is a miss of the grade, never a reason
+       to add a cycle.
+     - The trial's table of failing endpoints by unit in the specification.
+   * - R60
+     - A mean-error target on clock latency does not bound the scatter: in
+       1.3 routed minus estimated latency averaged +0.20 ns with a range of
+       -0.21 to +0.43 ns, so an estimated spread of 0.237 ns routed to
+       0.754 ns.
+     - minor
+     - The tree is also judged routed, with a register spread of at most
+       0.4 ns at ss before the ECO stage's tree step, whose setup cost is
+       kept in the budget.
+     - Clock report on the routed database before and after the step.
+   * - R61
+     - At 10.0 and 40 ns every ``pclk`` edge lands 2.3 ns after a ``clk``
+       edge, so the grade's runs exercise commits and STATUS reads in one
+       phase only.
+     - minor
+     - The grade's design file runs the locked testbench at several
+       ``+pclk_phase_ns`` values (offsets of 0.4, 2.3, 4.8, 7.1 and 9.6 ns).
+     - The grade's bench item with those runs.
+   * - R62
+     - The store's pointer, count and free slots, and every store entry's
+       load, also read ready. If only the output register were moved under
+       the pins, about 400 entry flops on the strip would still take ready
+       within 4.0 ns. Added next-beat registers would either leave a bubble
+       or act as a sixth entry.
+     - serious
+     - No register is added. Every push writes the free entry at the tail,
+       and only the tail pointer decides whether the beat stays there, so
+       the entries load without ready. The registers that read ready are
+       the 128 data flops, ``track_valid_o``, head and tail pointers, the
+       stored count and the free count (139 flops). They, their logic and
+       ready's tree are placed in the track port region.
+     - Track buffer unit bench (stalls of 1, 10 and 40 cycles, ready
+       toggling, reset in a burst) at both periods; every ``track_ready``
+       endpoint in the grade's setup report.
+   * - R63
+     - Before the tree the clocks are ideal, so the ``rst_n`` bound allows
+       6.0 ns at placement and repair never sees the 2.5 ns the plan
+       depends on. Which corner's mean arrival enters the SDC is not
+       stated.
+     - serious
+     - The bound is judged after the tree, where repair works on it, and
+       the reset port's loads are moved beside the pin after global
+       placement. The SDC takes the mean arrival of the corner being timed
+       (``at_mean_arrival`` at each corner).
+     - ``rst_n`` bound after the tree and in both sign-offs.
+   * - R64
+     - The insertion falls from about 5.1 ns to at most 3.5 ns, so the
+       block's balance point in the SoC moves by more than 1.4 ns, while the
+       plan calls the interfaces unchanged.
+     - serious
+     - The integration note gives the insertion of the 1.4 layout at each
+       corner, the hand-off timing models carry it, and each grade has its
+       own plain SDC.
+     - Hand-off model and SDC checks for both grades.
+   * - R65
+     - Only the 10.0 ns SDC drives repair. Paths on ``pclk`` and in shift do
+       not relax at 12.5 ns, and a minimum delay derived from the period
+       would give the 80 MHz grade hold checks that were never repaired.
+     - serious
+     - Every minimum delay stays at 0.0 ns in both grades, so hold is the
+       same check under both. The 80 MHz margin of +0.644 ns is func setup
+       on ``clk`` at ss. Both configurations judge the same database and
+       extract it afresh.
+     - Both sign-offs on one layout.
+   * - R66
+     - A copy of the return path's last stage on its own enable, without
+       reset or merged by synthesis, would give the sequencer a value the
+       ring does not hold.
+     - serious
+     - The stages have no gate or enable. The copy ``ring_q`` loads
+       ``stage_q[2]`` on every clk edge with the same reset, synthesis keeps
+       equal registers, and the sequencer and shared units read only the
+       copy. An assertion checks that the copy equals ``stage_q[3]``.
+     - Return path assertion in every testbench run; routed equivalence.
+   * - R67
+     - The plan declared a unit a miss of the grade after one named change,
+       and said nothing of what ships with a missed grade.
+     - serious
+     - A grade is missed only after three different attempts for the
+       failing class (placement, wire estimates and tree, then an RTL
+       change inside the latency). Its setup miss is then listed with the
+       best period reached, and the 80 MHz grade signs off on the same
+       database.
+     - Run records of each attempt; the pending row.
+   * - R68
+     - A calibration fitted on the 1.3 layout agrees with that layout by
+       construction, and agreement of worst slacks can hide different
+       failing endpoints.
+     - minor
+     - The correlation is measured again on the first 1.4 routed layout,
+       and a repair step stays after routing.
+     - Correlation on the 1.4 layout in the layout record.
+   * - R69
+     - At an exact 4:1 ratio the phase is frozen within each run, and a
+       zero-delay synchronizer always resolves the same way.
+     - minor
+     - Five phase offsets are run. The locked testbench reads no ``pclk``
+       period, so a run at 40.01 ns is not possible without changing it,
+       and random synchronizer delay is not modelled.
+     - The grade's bench runs (five offsets).
+   * - R70
+     - "About 7 ns" is not a bound, and repair after placement may
+       rebuffer the reset tree.
+     - minor
+     - The bound is the recovery check itself (10.0 ns less uncertainty,
+       recovery time and OCV, about 8 ns from the synchronizer). The tree is
+       kept from repair until the clock tree stage sizes it, and is timed
+       again on the routed block.
+     - Recovery at ss and removal at ff in both sign-offs.
+   * - R71
+     - Cell current rises with the clock, and the half-cycle SRAM read
+       shrinks from 6.25 to 5.0 ns on a scaled typical macro view.
+     - minor
+     - IR drop and power are reported under both configurations, and the
+       read capture margin is stated as an estimate.
+     - IR and power in the grade's sign-off.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

@@ -791,3 +791,157 @@ stay on the free clock or the lane's busy clock. The cell area falls and the sta
 against the freeze's 45.9%). The outline stays the one fixed at freeze and
 nothing is added to fill it (floorplan note, Floorplan check; design review
 R46).
+
+Release 1.4
+-----------
+
+Release 1.4 adds a 100 MHz speed grade of the same block. The function,
+cycle counts, outline, pins, memories and interfaces are those of release
+1.3, and one layout is closed with ``clk`` at 10.0 ns. That layout is signed
+off twice, by the configuration ``dulcimer_imm`` (the 80 MHz limits, ``clk``
+at 12.5 ns) and by ``dulcimer_imm_100`` (``clk`` at 10.0 ns, the 32-track
+scan within 100,000 cycles). A 32-track scan takes 61,377 cycles, 0.614 ms at
+100 MHz.
+
+Each mode keeps one SDC. The configuration sets its period (``CLK_PERIOD``
+for ``func``, ``SHIFT_PERIOD`` for ``shift``), and every bound that follows
+the period is derived from it in the file: the 40% budget of the other
+ports (4.0 ns at 100 MHz), the ``rst_n`` bound and the crossing bounds of one
+``clk`` period. The detection (5.0 ns), track (5.6 ns) and APB (16 ns)
+budgets are the neighbours' own timing and stay in nanoseconds. Synthesis
+and the layout flow run at ``CLK_PERIOD`` = 10.0 ns. The grade's testbench
+runs put ``pclk`` edges at five offsets from the ``clk`` edges (0.4, 2.3,
+4.8, 7.1 and 9.6 ns, by ``+pclk_phase_ns``), because at 10 and 40 ns every
+``pclk`` edge otherwise lands 2.3 ns after a ``clk`` edge.
+
+Release 1.4 targets
+~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================  ===========================================
+Target                      Release 1.3                                  Release 1.4
+==========================  ===========================================  ===========================================
+Function                    update 1,916 cycles, scan 61,377             identical at the ports, no cycle count
+                                                                         changes, testbench at 12.5 and 10.0 ns
+Setup at ss                 func +0.644 ns at 12.5 ns                    >= 0 at 10.0 ns in both modes and every
+                                                                         corner; 80 MHz margin not below 1.3's
+Hold, recovery, removal     +0.091 ns at ff, recovery +1.207 ns          >= 0 everywhere under both configurations
+Core reset distribution     about 10 ns to the farthest RESET_B          a sized, timed tree, about 7 ns at ss
+Clock tree at ss            11 to 15 levels, 4.9 to 5.4 ns               at most 9 levels with gates, insertion at
+                                                                         most 3.5 ns, routed spread at most 0.4 ns
+Wire estimates              global route -2.48 ns against +0.76 routed   within 0.3 ns of routed; register latency
+                                                                         within 0.15 ns on average
+Power (workload, tt)        108.95 mW                                    at most 160 mW at both periods
+==========================  ===========================================  ===========================================
+
+Trial at 10.0 ns
+~~~~~~~~~~~~~~~~
+
+Two trials were timed at 10.0 ns before any change. The first is the
+release 1.3 routed block (commit a5bf8d1, final database and its slow
+extraction). The second is the unchanged RTL synthesized, placed, given its
+clock tree and repaired by the 1.3 flow with every target at 10.0 ns, and
+timed on placement estimates. The failing setup endpoints at ss, grouped by
+unit and cause by ``scripts/endpoint_table.tcl`` and
+``scripts/endpoint_table.py``, are:
+
+======================================  ===========  =========  ==========  =========
+Class (endpoint unit, from)             1.3 routed   worst ns   10 ns tree  worst ns
+======================================  ===========  =========  ==========  =========
+``rst_n`` bound (pin to synchronizer    2            -0.294     4           -1.459
+and test multiplexers)
+``track_ready`` to ``track_data_o``     424          -1.929     449         -0.444
+``track_data_o`` to the pins            3            -1.472     0
+multiply-add, inside (``u_fma``)        1,043        -1.550     2           -0.076
+sequencer, inside                       80           -1.545     0
+``mixing_unit``, inside                 139          -1.486     18          -0.366
+``cordic``, inside                      233          -1.439     13          -0.105
+return path into the sequencer          3            -1.347     1           -0.152
+core reset recovery (``stage2_q`` to    135          -1.433     0
+RESET_B in banks, PEs, buffers)
+``detection_valid`` to the detection    53           -0.412     0
+buffer
+PE into the multiply-add                2            -0.020     0
+total                                   2,117                   487
+======================================  ===========  =========  ==========  =========
+
+Before its tree the placed trial had 138 failing endpoints with ideal
+clocks, led by the return path into the sequencer (-1.254 ns), the track
+port (-0.615 ns) and ``mixing_unit`` (-0.216 ns). Synthesis at 10.0 ns
+reported the clock met on its own estimate, with 64,919 cells and 16,802
+registers. The clock tree of the placed trial had 14,804 registers on
+``clk`` 16 to 17 levels deep (12 buffer levels before the leaf buffer, the
+gate, then 2 or 3 more), with about 5.9 to 6.5 ns of insertion at ss on the
+late derate. Routed and extracted without the ECO stage, the same trial had
+647 failing endpoints: the ``rst_n`` bound (-1.878 ns), ``mixing_unit``
+(40, -1.055 ns), the track port (531, -0.827 ns), ``cordic`` (41, -0.580
+ns), the return path into the sequencer (3, -0.529 ns) and the detection
+inputs (28, -0.254 ns). Its global-route estimate read -4.63 ns.
+
+The 1.3 routed block fails by about 1.5 ns in every arithmetic unit because
+its flow stopped optimizing at 12.5 ns. Synthesized and repaired at 10.0 ns
+the same RTL is within 0.4 ns inside every unit, so the arithmetic needs no
+new cycle. The misses that remain are of three kinds:
+
+- The clock insertion. The ``rst_n`` bound leaves the pin one period minus
+  4.0 ns outside and the mean insertion, 10.0 - 4.0 - 4.68 = 1.32 ns, and the
+  path from the pin to the synchronizer and the test multiplexers takes more.
+- The track port. Ready passes the load condition, the store select and a
+  four-entry multiplexer before it reaches the 128 output flops, and the
+  flops lie along the ring strip, away from the pins.
+- Wires between units. The return path's last stage at column 0 reaches the
+  sequencer's compare through about 4.5 ns of buffered wire.
+
+The 1.3 routed figures also show the core reset tree, 10 ns long, failing
+recovery by 1.4 ns. The placed trial does not see that miss, because its
+estimates are far from extraction (R60 and the calibration below).
+
+Plan at 10.0 ns
+~~~~~~~~~~~~~~~
+
+Each fix is placed at its cause, and none changes a cycle count.
+
+- Clock tree. A tree designed from the floorplan in its own stage script,
+  with at most 9 levels from the port to any register (gates counted) and an
+  insertion of at most 3.5 ns at ss. The ``rst_n`` budget then leaves
+  10.0 - 4.0 - 3.5 = 2.5 ns from the pin, and the synchronizer and the test
+  multiplexers are placed beside the pin. Every port budget and the OCV on
+  the tree's uncommon part shrink with it. The floorplan note derives the
+  structure.
+- Wire estimates. Resistance and capacitance per micron are calibrated by
+  layer, and for clock nets, against the extraction of the 1.3 routed block,
+  so that repair at placement and global route works on real misses. The
+  tree is also judged routed (spread at most 0.4 ns before the ECO stage's
+  tree step), because calibration removes the mean error and not the
+  scatter.
+- Track port (R58, R62). ``track_ready`` is the only late term into the
+  output register's load. The next beat (the store's head, else the
+  incoming beat) and its select come from flops, so ready meets only the
+  load multiplexer in front of each output flop. Every push writes the free
+  store entry at the tail, and only the tail pointer decides whether the
+  beat stays there, so the 512 entry flops load without ready and no
+  register is added. The registers that read ready are the 128 data flops,
+  ``track_valid_o``, the head and tail pointers, the stored count and the
+  free count (139 flops). They, their logic and ready's buffer tree are
+  placed in a region under the track pins (x 2,244 to 2,600 um, reaching
+  150 um further west). The 4.0 ns inside the block cover the input buffer,
+  the fan-out tree, the multiplexer and the flop's setup (floorplan note,
+  Track port).
+- Core reset (R57). The tree from ``u_core_reset.stage2_q`` to every RESET_B
+  is built after global placement as a sized tree from a central driver,
+  with a target of about 7 ns at ss to the farthest pin. The release stays
+  on the synchronizer's second edge.
+- Return path into the sequencer (R66). The sequencer and the shared units
+  take a copy of the return path's last stage, ``ring_q``, loaded from
+  ``stage_q[2]`` on every edge with the same reset and placed in the west
+  region beside them. The ring, the taps, the entry and the hold register
+  keep the original stage. An assertion checks that the two are equal.
+- ``mixing_unit``, ``cordic`` and the multiply-add. These are short by 0.1
+  to 0.4 ns on estimates. They are judged again on the calibrated estimates
+  of the first 10.0 ns layout. A unit still short then gets a named change
+  inside its latency: for the multiply-add, leading-zero anticipation beside
+  the stage-3 add; for ``cordic``, a registered copy of the step select; for
+  ``mixing_unit``, a split of its scaling product at the existing stage
+  boundary. A class is a miss of the grade only after three different
+  attempts (placement and regions, wire estimates and clock tree, a named
+  RTL change), and its setup miss is then listed with the best period
+  reached, while the 80 MHz grade signs off on the same database (R67).

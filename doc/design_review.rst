@@ -691,7 +691,8 @@ Findings
        the entries load without ready. The registers that read ready are
        the 128 data flops, ``track_valid_o``, head and tail pointers, the
        stored count and the free count (139 flops). They, their logic and
-       ready's tree are placed in the track port region.
+       ready's tree are placed with the rest of the track buffer in the
+       track port region under the pins.
      - Track buffer unit bench (stalls of 1, 10 and 40 cycles, ready
        toggling, reset in a burst) at both periods; every ``track_ready``
        endpoint in the grade's setup report.

@@ -922,8 +922,8 @@ Each fix is placed at its cause, and none changes a cycle count.
   register is added. The registers that read ready are the 128 data flops,
   ``track_valid_o``, the head and tail pointers, the stored count and the
   free count (139 flops). They, their logic and ready's buffer tree are
-  placed in a region under the track pins (x 2,244 to 2,600 um, reaching
-  150 um further west). The 4.0 ns inside the block cover the input buffer,
+  placed with the rest of the track buffer in a region under the track pins
+  (x 2,244 to 2,600 um, reaching 500 um further west). The 4.0 ns inside the block cover the input buffer,
   the fan-out tree, the multiplexer and the flop's setup (floorplan note,
   Track port).
 - Core reset (R57). The tree from ``u_core_reset.stage2_q`` to every RESET_B

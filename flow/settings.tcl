@@ -83,17 +83,28 @@ for {set column 0} {$column < $macro_columns} {incr column} {
         $ring_bottom]]]
 }
 set street_driver_pattern {\.u_bank\.(north|south)_transport_q}
-lappend unit_regions [list ring INCLUSIVE {^u_(track_buffer|return_path)\.} \
-    [list [list $west_region_x2 $ring_bottom $core_right $core_top]]]
-lappend unit_regions [list shared INCLUSIVE {^u_(sequencer|cordic|rsqrt_seed|mixing_unit|detection_buffer)(_gate)?\.} \
+# Track port: the whole track buffer under the track pins, which start 20 um from the east edge
+# at the stream pin pitch (130 pins), and reaching further west. With only the registers that
+# ready loads there, the 512 store outputs converged on the region and the global route found
+# 2,924 congested gcells beside it.
+set stream_pin_pitch 2.76
+set track_port_reach 500.0
+set track_port_west [on_grid [expr {$die_width - 20.0 - 129 * $stream_pin_pitch - $track_port_reach}]]
+lappend unit_regions [list track_port INCLUSIVE {^u_track_buffer\.} \
+    [list [list $track_port_west $ring_bottom $core_right $core_top]]]
+# The return path's copy of its last stage feeds the sequencer and the shared units, so it is
+# placed with them.
+lappend unit_regions [list shared INCLUSIVE \
+    {^(u_(sequencer|cordic|rsqrt_seed|mixing_unit|detection_buffer)(_gate)?\.|u_return_path\.ring_q)} \
     [list [list $core_left $west_split $west_region_x2 $core_top]]]
+lappend unit_regions [list ring INCLUSIVE {^u_return_path\.} \
+    [list [list $west_region_x2 $ring_bottom $track_port_west $core_top]]]
 lappend unit_regions [list apb INCLUSIVE {^u_(apb_registers|config_crossing)\.} \
     [list [list $core_left $core_bottom $west_region_x2 $west_split]]]
 
 set pin_layers {met2 met3 met4}
 set north_pin_layer met2
 set west_pin_layer met3
-set stream_pin_pitch 2.76
 set west_pin_pitch 5.44
 
 # GRID

@@ -66,9 +66,9 @@ $(addprefix unit-verilate-,$(ARITH_UNITS)): unit-verilate-%:
 # presetn alone falls under a pending, requested commit (design review R47). The crossing and APB
 # benches (tests/unit/crossing.f, tests/unit/apb.f) are not listed: they connect no core_idle ports and
 # expect the ID of release 1.2, so they fail on this RTL.
-.PHONY: units-interface unit-apb-reset unit-apb-reset-release12
+.PHONY: units-interface unit-apb-reset unit-apb-reset-release12 unit-track-buffer
 
-units-interface: unit-apb-reset
+units-interface: unit-apb-reset unit-track-buffer
 
 unit-apb-reset:
 	@mkdir -p $(UNITS_DIR)
@@ -105,3 +105,19 @@ unit-apb-reset-release12:
 	    tail -n 20 $$log; \
 	    echo "FAIL apb_reset on release 1.2 ($(RELEASE12_COMMIT)): the bench failed, but not on the fault (see $$log)"; exit 1; \
 	fi
+
+# The track buffer runs at the clk period of each speed grade.
+TRACK_BUFFER_FILES   := $(UNIT_GATE_FILES) rtl/track_buffer.sv tests/unit/track_buffer_tb.sv
+TRACK_BUFFER_PERIODS := 10.0 12.5
+
+unit-track-buffer:
+	@mkdir -p $(UNITS_DIR)
+	@printf '%s\n' $(TRACK_BUFFER_FILES) > $(UNITS_DIR)/track_buffer.f
+	@for period in $(TRACK_BUFFER_PERIODS); do \
+	    log=$(UNITS_DIR)/track_buffer_$$period.log; \
+	    $(SIMULATE) --timescale 1ns/1ps -f $(UNITS_DIR)/track_buffer.f --top track_buffer_tb --seed $(UNITS_SEED) \
+	        +period_ns=$$period > $$log 2>&1 \
+	        && tail -n 1 $$log | grep -qx 'BENCH PASS' \
+	        && echo "PASS track_buffer at $$period ns" \
+	        || { tail -n 20 $$log; echo "FAIL track_buffer at $$period ns (see $$log)"; exit 1; }; \
+	done

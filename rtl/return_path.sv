@@ -44,7 +44,15 @@ module return_path (
   assign tap_o[2] = stage_q[1];
   assign tap_o[1] = stage_q[2];
   assign tap_o[0] = stage_q[3];
-  assign ring_o   = stage_q[3];
+
+  // The shared units and the sequencer take a copy of the last stage, loaded from the same
+  // stage 2 value, so that it can be placed beside them in the west region.
+  logic [31:0] ring_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) ring_q <= '0;
+    else        ring_q <= stage_q[2];
+  end
+  assign ring_o = ring_q;
 
   // UNIT OPERAND
   always_ff @(posedge clk) begin
@@ -88,6 +96,8 @@ module return_path (
     if (rst_n && reset_seen_q) begin
       assert ($countones({cordic_valid_i, rsqrt_valid_i, mixing_valid_i, second_valid_q, loop_i}) <= 1)
         else $error("return_path: two values due at the entry in one slot");
+      assert (ring_q == stage_q[3])
+        else $error("return_path: the units' copy differs from the last stage");
     end
   end
 `endif

@@ -22,18 +22,23 @@ module track_buffer #(
   logic [127:0]          store [STORE];
   logic [PTR_BITS-1:0]   head_q, tail_q;
   logic [COUNT_BITS-1:0] stored_q;
-  logic                  pop, load_output, from_store, into_store;
+  logic                  stored_any, pop, load_output, from_store, into_store;
 
+  // Ready arrives late from the neighbour, so it is the only late term into the output
+  // register's load. The next beat and its select come from flops.
+  assign stored_any  = stored_q != '0;
   assign pop         = track_valid_o & track_ready_i;
   assign load_output = pop | ~track_valid_o;
-  assign from_store  = load_output & (stored_q != '0);
-  assign into_store  = push_i & ~(load_output & stored_q == '0);
+  assign from_store  = load_output & stored_any;
+  assign into_store  = push_i & ~(load_output & ~stored_any);
 
   logic                  valid_d;
   logic [COUNT_BITS-1:0] stored_d;
+  logic [127:0]          next_beat;
 
-  assign valid_d  = load_output ? (from_store | push_i) : track_valid_o;
-  assign stored_d = stored_q + COUNT_BITS'(into_store) - COUNT_BITS'(from_store);
+  assign valid_d   = load_output ? (stored_any | push_i) : track_valid_o;
+  assign stored_d  = stored_q + COUNT_BITS'(into_store) - COUNT_BITS'(from_store);
+  assign next_beat = stored_any ? store[head_q] : beat_i;
 
   function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
     return (ptr == PTR_BITS'(STORE - 1)) ? '0 : ptr + 1'b1;
@@ -41,27 +46,23 @@ module track_buffer #(
 
   // OUTPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)           track_valid_o <= 1'b0;
-    else if (load_output) track_valid_o <= from_store | push_i;
+    if (!rst_n) track_valid_o <= 1'b0;
+    else        track_valid_o <= valid_d;
   end
 
-  // The data loads from the store or on a push; the ready port is left out of the enable.
+  // The gate passes an edge only with a beat stored or pushed, so the data holds otherwise.
   logic output_clk;
 
   clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (push_i || stored_q != '0),
+    .enable  (push_i || stored_any),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
 
   always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      track_data_o <= '0;
-    end else if (load_output) begin
-      if (from_store)  track_data_o <= store[head_q];
-      else if (push_i) track_data_o <= beat_i;
-    end
+    if (!rst_n)           track_data_o <= '0;
+    else if (load_output) track_data_o <= next_beat;
   end
 
   // STORE
@@ -77,7 +78,9 @@ module track_buffer #(
     end
   end
 
-  // One gate per entry, open on a push at the tail; the ready port is left out of the enable.
+  // Every push writes the entry at the tail, which is free. The tail moves only when the beat
+  // stays in the store, so a beat that goes straight to the output register leaves the entry
+  // unused, and the entries load without ready.
   for (genvar entry = 0; entry < STORE; entry++) begin : g_entry
     logic         entry_clk;
     logic [127:0] value_q;
@@ -90,7 +93,7 @@ module track_buffer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (into_store && tail_q == PTR_BITS'(entry)) value_q <= beat_i;
+      value_q <= beat_i;
     end
 
     assign store[entry] = value_q;

@@ -30,6 +30,7 @@ export CLK_PERIOD SHIFT_PERIOD
 TECH_DIR := build/tech
 SYNTH_DIR := build/synth
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG_100 := signoff/$(TOP)_100.toml
 
 # CONTENT STAMPS
 # $(call stamp,FILE,INPUTS,WORDS) rewrites FILE only when the content of the inputs or the words
@@ -111,13 +112,15 @@ early: $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 
 # The project's own checks of the routed block come first: the four-state reset run, the
-# floorplan check, the scan flush and the equivalence of the routed netlist. The hand-off
-# checks compare with the sign-off run, so they come after it.
+# floorplan check, the scan flush and the equivalence of the routed netlist. The one layout is
+# then signed off at both speed grades, one run after the other. The hand-off checks compare
+# with those runs, so they come last.
 signoff: all
 	$(MAKE) reset-x check-routed gating-check gating-check-held-open
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_DIR)/8_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt
 	$(MAKE) EQUIV_DIR=build/equiv_routed EQUIV_NETLIST=$(FLOW_DIR)/8_eco.v build/equiv_routed/placed/pass
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG)
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG_100)
 	$(MAKE) check-handoff check-abstract
 	$(MAKE) register-paths
 

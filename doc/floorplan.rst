@@ -297,13 +297,17 @@ repair and hold buffers) would be pushed out of them into the channels.
        column p to the middle of the channel east of it
      - PE p and its clock gate, and the bank's writeback stages up to the
        north macro's pad registers, which reach its outer face from the band
+   * - ``track_port``
+     - x 1,744.0 to 2,615.1, y 1,252.9 to 1,302.9
+     - track_buffer, under and beside the track pins
    * - ``ring``
-     - x 435.7 to 2,615.1, y 1,262.9 to 1,302.9
-     - track_buffer and return_path, which run east and west along the band
+     - x 435.7 to 1,744.0, y 1,252.9 to 1,302.9
+     - return_path, which runs west along the band
    * - ``shared``
      - x 4.6 to 435.7, y 480 to 1,302.9
      - sequencer, cordic, rsqrt_seed, mixing_unit, detection_buffer and their
-       clock gates, under the detection pins and next to PE 0
+       clock gates, under the detection pins and next to PE 0, and the return
+       path's copy of its last stage that they read
    * - ``apb``
      - x 4.6 to 435.7, y 5.44 to 480
      - apb_registers, config_crossing
@@ -316,6 +320,65 @@ The track buffer takes 128 bits from the sequencer in the west and gives 128
 bits to the pins in the north-east. In the street, where it stood at first,
 both buses crossed the macro field, so it shares a strip along the north edge
 with the return path.
+
+Track port
+~~~~~~~~~~
+
+At 10.0 ns the track port leaves 4.0 ns inside the block between
+``track_ready`` and the flops it loads (10.0 ns less 5.6 ns outside and 0.4 ns
+of uncertainty, both counted from the mean clock arrival). Ready is the only
+late term into those flops: it selects, at the last level of logic, between
+each register's own value and the next beat, which comes from the store's
+head or the incoming beat, both from flops. The 139 registers that read
+ready (128 data flops, ``track_valid_o``, the head and tail pointers, the
+stored count and the free count) are placed with the rest of the track
+buffer in the ``track_port`` region, which starts under the track pins (20
+to 376 um from the east edge) and reaches 500 um further west. The store
+entries load on every push without ready. A first region that held only
+the registers that read ready and their logic, reaching 150 um west, drew
+the 512 store outputs into it, and the global route found 2,924 congested
+gcells beside it.
+
+=======================================  ============
+Step (ss)                                Budget (ns)
+=======================================  ============
+pin to the input buffer                  0.3
+fan-out to 139 loads, two levels         0.7
+load select and multiplexer              1.0
+wire inside the region                   0.3
+scan flop setup                          0.7
+clock skew to the mean arrival           0.4
+total                                    3.4
+=======================================  ============
+
+Reset trees
+~~~~~~~~~~~
+
+The core reset leaves ``u_core_reset`` beside the ``rst_n`` pin on the west
+edge, through the test-mode multiplexer, and reaches every asynchronous
+clear on ``clk`` (3,876 pins), and the APB reset reaches 1,076 pins on
+``pclk``. The scan stage groups these loads before placement, which serves
+global placement only. Once the loads are placed each tree is taken down
+and built again:
+
+- a trunk of ``buf_16`` repeaters at most 400 um apart from the driver to
+  the centre of the loads, along the driver's row and then up or down;
+- groups split at the median of their longer side, four ways a level, each
+  with a ``buf_16`` at its centre, or beside its nearest child where the
+  centre falls on a macro;
+- leaves of at most 32 pins within 150 um, each with a ``buf_8``.
+
+The core tree has 8 levels below a trunk of one repeater and 525 buffers,
+and reaches its farthest clear 6.3 ns after the synchronizer's clock edge
+on placement estimates. The ``rst_n`` pin's cone (the synchronizer, the
+test-mode multiplexers and the buffers between them) is moved beside the pin
+after global placement, so that the trunk starts there.
+The recovery check bounds it: 10.0 ns less 0.4 ns of uncertainty, about
+0.4 ns of recovery time and the OCV on the clock's uncommon part leave
+about 8 ns from the synchronizer's clock pin to the farthest clear, where
+the tree of release 1.3 took about 10 ns. The placement stage reports the
+worst path from ``u_core_reset.stage2_q`` (``FLOW-RESET``), and the tree is
+kept from repair until the clock tree stage sizes it.
 
 Band and west region must stay at or below 68% density after placement,
 before the clock tree. At the frozen outline the band placed at 65.0%, rose

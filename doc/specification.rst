@@ -552,6 +552,21 @@ Changes after freeze
      - the locked testbench, its two-state build and the unit benches pass
        after each group; the gating check; sign-off equivalence of the routed
        netlist against the RTL
+   * - Release 1.4: every push writes the free store entry at the tail,
+       ready meets only the load select of the track buffer's 139
+       registers (commit ``47c41ab``)
+     - the trial at 10.0 ns: ``track_ready`` to ``track_data_o`` -1.929 ns
+       on the 1.3 block, -0.444 ns after the tree; design review R58, R62
+     - the entries differ from 1.3 only while unused, so the change is not
+       register by register; the locked testbench at 12.5 and 10.0 ns, the
+       track buffer unit bench at both periods, coverage and mutant runs
+       pass, and the routed netlist is proven equivalent to the new RTL
+   * - Release 1.4: the sequencer and shared units read ``ring_q``, a copy
+       of the return path's last stage (commit ``47c41ab``)
+     - the trial: return path into the sequencer -1.347 ns on the 1.3
+       block; design review R66
+     - an assertion holds the copy equal to ``stage_q[3]`` in every
+       testbench run; the same runs as above
 
 Release 1.2
 -----------

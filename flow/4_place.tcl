@@ -37,23 +37,43 @@ global_placement -timing_driven -density $place_density
 
 # RESET PORT LOADS
 # The reset port's budget counts from the mean clock arrival, which the clock gates put later.
-# Timing-driven placement leaves a buffer of its own on the port's net, placed among the loads
-# it drives; the cells on the port's net are moved beside the pin before legalization, so the
-# wire from the pin is driven by that buffer rather than by the port's driving cell.
+# Timing-driven placement leaves buffers of its own on the port's net, placed among the loads
+# they drive. The port's cone is followed through buffers and inverters to the first other
+# cells (the synchronizers and the test-mode multiplexers), and all of it is moved beside the
+# pin before legalization, so that the bound from the pin is spent beside it.
 foreach port $reset_ports {
     set bterm [$block findBTerm $port]
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set spot_x [expr {[$core xMin] + round($reset_load_offset * $dbu)}]
     set spot_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set moved 0
-    foreach iterm [[$bterm getNet] getITerms] {
-        [$iterm getInst] setLocation $spot_x $spot_y
-        incr moved
+    set nets [list [$bterm getNet]]
+    set moved {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getName] in $moved} continue
+            $inst setLocation $spot_x $spot_y
+            lappend moved [$inst getName]
+            if {[regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+        }
     }
-    puts "FLOW-INFO $port: $moved loads moved beside the pin"
+    puts "FLOW-INFO $port: [llength $moved] cells of its cone moved beside the pin ([join [lsort $moved] {, }])"
 }
-estimate_parasitics -placement
 
+# RESET TREES
+source flow/reset_tree.tcl
+set reset_prefixes [lsort -unique [lmap inst [$block getInsts] {
+    expr {[regexp {^(reset_buffer_[0-9]+)_} [$inst getName] -> prefix] ? $prefix : [continue]}
+}]]
+foreach prefix $reset_prefixes { reset_tree_build $prefix }
+estimate_parasitics -placement
 # The regions have placed the units. They are dropped before legalization: the band is all
 # regions, and the placer would push every cell that a later step adds (tree, repair and hold
 # buffers) out of them into the channels, far from its loads.
@@ -113,6 +133,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_legal
 estimate_parasitics -placement
+
+# The core reset tree as repaired, on ideal clocks
+set reset_path [lindex [find_timing_paths -from [get_pins -quiet u_core_reset.stage2_q*/CLK] -to [all_registers -async_pins] -path_delay max \
+    -group_path_count 1 -sort_by_slack] 0]
+if {$reset_path eq ""} { stage_fail "no path from the core reset synchronizer" }
+puts [format "FLOW-RESET core reset from u_core_reset.stage2_q: %.3f ns to %s, slack %.3f ns" \
+    [get_property $reset_path arrival] [get_full_name [get_property $reset_path endpoint]] [get_property $reset_path slack]]
 
 write_density 4_place
 write_reports 4_place

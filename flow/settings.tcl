@@ -158,6 +158,12 @@ set revision_tie_pattern {u_apb_registers.u_revision_id.*u_tie}
 set place_density 0.50
 set reset_ports {rst_n}                    ;# loads moved beside the pin after global placement
 set reset_load_offset 10.0                ;# um in from the core's west edge
+# Reset trees rebuilt on the placed loads (floorplan note, Reset trees)
+set reset_leaf_fanout 32
+set reset_leaf_span 150.0
+set reset_leaf_buffer sky130_fd_sc_hd__buf_8
+set reset_branch_buffer sky130_fd_sc_hd__buf_16
+set reset_trunk_step 400.0
 set mouth_west_width 30.0
 set mouth_depth 60.0
 # Band and west region as a whole after placement. The 2,620 x 1,310 um floorplan placed

@@ -43,7 +43,7 @@ $(FLOW_DIR)/4_place.sha256: $(FLOW_DIR)/3_scan.odb FORCE
 
 $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v &: $(FLOW_DIR)/4_place.sha256
 	$(FLOW_RUN) flow/4_place.tcl > $(FLOW_DIR)/4_place.log 2>&1 || $(call flow_log,$(FLOW_DIR)/4_place.log)
-	grep -h 'FLOW-DENSITY\|^wns\|^tns' $(FLOW_DIR)/4_place.log
+	grep -h 'FLOW-DENSITY\|FLOW-RESET\|^wns\|^tns' $(FLOW_DIR)/4_place.log
 
 # The CI stop: the same stage, ended after global placement.
 $(FLOW_DIR)/4_gpl.sha256: $(FLOW_DIR)/3_scan.odb FORCE

@@ -5,7 +5,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .lef .v _pins.csv _scan_chains.txt) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-    $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc
+    $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/func_100.sdc $(HANDOFF_DIR)/shift.sdc
 
 $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/8_eco.gds
 	@mkdir -p $(HANDOFF_DIR)
@@ -21,13 +21,25 @@ $(HANDOFF_DIR)/$(TOP)_scan_chains.txt: $(FLOW_DIR)/3_scan_chains.txt
 
 # PLAIN SDC
 # Each mode's SDC is replayed on the routed block with both corners' parasitics, and written
-# with the mean clock arrival of every clock resolved to a register clock pin.
+# with the mean clock arrival of every clock resolved to a register clock pin. The functional
+# SDC is written once for each speed grade, with the grade's period.
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_MODE_func := func
+HANDOFF_MODE_func_100 := func
+HANDOFF_MODE_shift := shift
+HANDOFF_PERIOD_func := 12.5
+HANDOFF_PERIOD_func_100 := 10.0
+HANDOFF_PERIOD_shift := $(CLK_PERIOD)
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(FLOW_DIR)/8_eco.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* HANDOFF_SDC=$@ THREADS=$(THREADS) $(FLOW_RUN) flow/handoff_sdc.tcl \
-	    > $(HANDOFF_DIR)/$*_sdc.log 2>&1 || $(call flow_log,$(HANDOFF_DIR)/$*_sdc.log)
-	grep -h 'FLOW-INFO' $(HANDOFF_DIR)/$*_sdc.log
+define handoff_plain_sdc
+$(HANDOFF_DIR)/$1.sdc: constraints/$(HANDOFF_MODE_$1).sdc $(FLOW_DIR)/8_eco.odb $(HANDOFF_SPEFS) flow/handoff_sdc.tcl \
+        $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(HANDOFF_MODE_$1) HANDOFF_SDC=$$@ THREADS=$(THREADS) \
+	    CLK_PERIOD=$(HANDOFF_PERIOD_$1) $(FLOW_RUN) flow/handoff_sdc.tcl \
+	    > $(HANDOFF_DIR)/$1_sdc.log 2>&1 || $(call flow_log,$(HANDOFF_DIR)/$1_sdc.log)
+	grep -h 'FLOW-INFO' $(HANDOFF_DIR)/$1_sdc.log
+endef
+$(foreach view,func func_100 shift,$(eval $(call handoff_plain_sdc,$(view))))
 
 # The reset ports keep their removal checks in the models, which show them as clocked recovery
 # and removal; their latency-free bound stays in the SDC for the parent.
@@ -62,10 +74,13 @@ handoff: $(HANDOFF_VIEWS)
 # The SDC check compares with the sign-off report of the same layout, so it runs after sign-off.
 # Each session must end on its own PASS line: an exit status alone passes nothing.
 STA ?= sta
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func_100 shift
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
 HANDOFF_CHECK_TIMEOUT := 1800
 HANDOFF_SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
+HANDOFF_REPORT_func := $(HANDOFF_SIGNOFF_REPORT)
+HANDOFF_REPORT_func_100 := build/signoff/$(TOP)_100/report.json
+HANDOFF_REPORT_shift := $(HANDOFF_SIGNOFF_REPORT)
 HANDOFF_SIGNOFF_LAYOUT = $(FLOW_DIR)/8_eco.def
 HANDOFF_SDC_TOLERANCE_PCT := 2
 HANDOFF_MODEL_TOLERANCE_PCT := 5
@@ -81,11 +96,11 @@ handoff_result = grep -h '^$2' $1 || tail -20 $1; grep -q '^$2 PASS' $1
 
 define handoff_sdc_check
 $(HANDOFF_CHECK_DIR)/sdc_$1_$2.pass: $(HANDOFF_DIR)/$1.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$2.spef \
-        $(HANDOFF_SIGNOFF_REPORT) scripts/check_handoff_sdc.tcl
+        $(HANDOFF_REPORT_$1) scripts/check_handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	CHECK_MODE=$1 CHECK_CORNER=$(call handoff_corner_name,$2) CHECK_SDC=$(HANDOFF_DIR)/$1.sdc \
+	CHECK_MODE=$(HANDOFF_MODE_$1) CHECK_CORNER=$(call handoff_corner_name,$2) CHECK_SDC=$(HANDOFF_DIR)/$1.sdc \
 	    CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$2.spef CHECK_TOP=$(TOP) \
-	    CHECK_LIBERTY="$(HANDOFF_LIBERTY_$2)" CHECK_REPORT=$(HANDOFF_SIGNOFF_REPORT) \
+	    CHECK_LIBERTY="$(HANDOFF_LIBERTY_$2)" CHECK_REPORT=$(HANDOFF_REPORT_$1) \
 	    CHECK_LAYOUT=$(HANDOFF_SIGNOFF_LAYOUT) CHECK_TOLERANCE_PCT=$(HANDOFF_SDC_TOLERANCE_PCT) \
 	    $(HANDOFF_STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_$1_$2.log 2>&1 || true
 	$(call handoff_result,$(HANDOFF_CHECK_DIR)/sdc_$1_$2.log,HANDOFF-SDC)

@@ -15,3 +15,6 @@ FLOW_CTS_HOOK := tools/cts_hook.tcl
 
 # Hook sourced by the ECO stage, for options that only laypnr's repair takes.
 FLOW_ECO_HOOK := tools/eco_hook.tcl
+
+# Hook sourced wherever wires are estimated, for laypnr's crowding factors on layer capacitance.
+FLOW_WIRE_HOOK := tools/wire_hook.tcl

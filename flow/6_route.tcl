@@ -32,6 +32,10 @@ if {[flow_input STOP_AFTER ""] eq "grt"} {
 }
 
 # REPAIR ON GLOBAL ROUTES
+# The estimates are taken on a route without capacity limits. The congested route leads nets far
+# round full gcells where the detailed router does not follow (1,111 um routed globally for
+# 200 um in detail on 1.3's worst path), and repair then chased misses that routing never had.
+global_route -infinite_cap -allow_congestion
 estimate_parasitics -global_routing
 report_scenes 6_grt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
@@ -45,14 +49,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # The repaired placement is routed afresh: an incremental route of the changed nets alone
-# left far more overflow.
+# left far more overflow. The last route is the congested one, whose guides detailed routing takes.
+global_route -infinite_cap -allow_congestion
+estimate_parasitics -global_routing
+report_scenes 6_grt_repair
 file delete -force $congestion_report
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion_report
 set overflow [route_overflow $congestion_report]
 puts "FLOW-ROUTE global route after repair: $overflow congested gcells"
 if {$overflow > $route_overflow_limit} { stage_fail "global routing leaves $overflow congested gcells" }
-estimate_parasitics -global_routing
-report_scenes 6_grt_repair
 
 # ANTENNAS
 # The SRAM inputs carry antenna gate area in the run-time LEF, so nets into them are repaired too.

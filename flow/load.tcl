@@ -51,16 +51,28 @@ proc read_constraints {{file ""} {mode ""}} {
     }
 }
 
-# Wires are estimated with each layer's resistance from the LEF and the capacitance per micron
-# that extraction with the kit's rules gave on the first routed layout, nearly three times the
-# LEF's. Called once the libraries set the units (pF per micron).
+# Wires are estimated with the values that scripts/calibrate_wires.tcl fitted on a routed and
+# extracted layout (flow/wire_rc.tcl). The crowding factors are set through the hook, which holds
+# the router's own option for them. Called once the libraries set the units (kohm and pF).
 proc set_wire_values {} {
-    global wire_layer_signal wire_layer_clock wire_capacitance dont_use
-    foreach layer {met1 met2 met3 met4} {
-        set_layer_rc -layer $layer -capacitance $wire_capacitance
+    global dont_use signal_layers clock_layers
+    source flow/wire_rc.tcl
+    if {$wire_signal_layers ne $signal_layers || $wire_clock_layers ne $clock_layers} {
+        stage_fail "flow/wire_rc.tcl was fitted on $wire_signal_layers and clocks on $wire_clock_layers, the settings route on $signal_layers and $clock_layers"
     }
-    set_wire_rc -signal -layer $wire_layer_signal
-    set_wire_rc -clock -layer $wire_layer_clock
+    foreach {layer values} $wire_layer_rc {
+        lassign $values resistance capacitance
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach {cut resistance} $wire_via_resistance {
+        set_layer_rc -via $cut -resistance $resistance
+    }
+    set_wire_rc -signal -resistance [lindex $wire_signal_rc 0] -capacitance [lindex $wire_signal_rc 1]
+    set_wire_rc -clock -resistance [lindex $wire_clock_rc 0] -capacitance [lindex $wire_clock_rc 1]
+    set crowding_hook [flow_input WIRE_HOOK tools/wire_hook.tcl]
+    if {![file readable $crowding_hook]} { stage_fail "the crowding hook $crowding_hook is missing" }
+    source $crowding_hook
+    set_crowding {*}$wire_crowding
     set_dont_use $dont_use
 }
 

@@ -125,9 +125,6 @@ set tap_distance 14
 set signal_layers met1-met4
 set clock_layers met3-met4
 set supply_layer met5
-set wire_layer_signal met2
-set wire_layer_clock met3
-set wire_capacitance 2.2e-4
 
 # SCAN
 # Chains per clock port, and the synchronizer first stages that no chain may end on.

@@ -2,10 +2,10 @@ FLOW_DIR := build/flow
 FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/func.sdc
 FLOW_SHIFT_SDC := constraints/shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FLOW_SDC) $(TECH_DIR)/tech.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/wire_rc.tcl $(FLOW_WIRE_HOOK) $(FLOW_SDC) $(TECH_DIR)/tech.tcl
 FLOW_TOOL = $(PLACE_ROUTE) $$($(PLACE_ROUTE) -version 2>&1 | head -1) CLK_PERIOD=$(CLK_PERIOD) SHIFT_PERIOD=$(SHIFT_PERIOD)
 FLOW_RUN = FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) \
-    CTS_HOOK=$(FLOW_CTS_HOOK) ECO_HOOK=$(FLOW_ECO_HOOK) $(PLACE_ROUTE) -exit
+    CTS_HOOK=$(FLOW_CTS_HOOK) ECO_HOOK=$(FLOW_ECO_HOOK) WIRE_HOOK=$(FLOW_WIRE_HOOK) $(PLACE_ROUTE) -exit
 
 # CI stops after global placement, so the early sign-off and the equivalence check read that stop.
 FLOW_PLACED_DEF := $(FLOW_DIR)/4_gpl.def

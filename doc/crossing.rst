@@ -94,7 +94,7 @@ APB side leaving reset
    periods after ``presetn`` fell, while the core drops a stale acknowledge
    within four ``clk`` periods of the request falling. This order holds as
    long as four ``clk`` periods are shorter than two ``pclk`` periods (50 ns
-   against 80 ns at the functional clocks), so an old acknowledge is never
+   at 80 MHz and 40 ns at 100 MHz, against 80 ns), so an old acknowledge is never
    taken for a new one.
 
 The crossing testbench runs each reset alone at a random point of the
@@ -126,7 +126,7 @@ one ``clk`` edge after it begins, the first stage at one of the next two
 ``pclk`` edges (the first edge may go metastable), and the second stage at
 the edge after that, so it shows within 1 ``clk`` and 3 ``pclk`` cycles in the RTL. In the layout the
 ``clk`` tree is about 1.4 ns longer than the ``pclk`` tree at ss and the
-crossing's wire may take up to its 12.5 ns maximum delay, so a ``pclk`` edge
+crossing's wire may take up to its maximum delay of one ``clk`` period, so a ``pclk`` edge
 can come too early to capture and the bound at the ports is 1 ``clk`` and 4
 ``pclk`` cycles. A
 shorter level, such as the single ``clk`` cycle of a commit without a track

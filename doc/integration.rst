@@ -5,8 +5,10 @@ Dulcimer-IMM is a flat hard block, ``dulcimer_imm``, of 2,620 x 1,310 um in
 sky130hd, long edge east-west. It holds its eight operand SRAMs, its clock
 trees and its scan chains, and the parent sees only its ports. Signal pins sit
 on the north and west edges, and supply enters at the ends of the met5 straps
-on the west and east edges. The core runs on ``clk`` at 80 MHz and the APB
-registers on ``pclk`` at 25 MHz, asynchronous to each other.
+on the west and east edges. The core runs on ``clk`` at 80 MHz, or at
+100 MHz in the faster speed grade, and the APB registers on ``pclk`` at
+25 MHz, asynchronous to each other. Both grades are the same layout, signed
+off once for each period.
 
 Hand-off views
 --------------
@@ -38,8 +40,9 @@ release in runs/).
      - parasitics of the routed block, extracted with the kit's maximum and
        minimum rules
      - ``flow/handoff.tcl``, one corner a session
-   * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints of each mode, in plain SDC
+   * - ``func.sdc``, ``func_100.sdc``, ``shift.sdc``
+     - the block's constraints of each mode, in plain SDC: functional mode
+       at 80 MHz and at 100 MHz, and scan shift
      - ``flow/handoff_sdc.tcl``
    * - ``dulcimer_imm_pins.csv``
      - one line a pin: port, direction, layer, edge, x_um, y_um
@@ -218,7 +221,7 @@ Clocks
      - Shift period
      - Registers
    * - ``clk``
-     - 12.5 ns (80 MHz)
+     - 12.5 ns (80 MHz) or 10.0 ns (100 MHz)
      - 50 ns (20 MHz)
      - core, banks, stream buffers, core side of the crossing
    * - ``pclk``

@@ -14,7 +14,7 @@ Ports
 ===================  ====  =====  ========  ===========================================
 Port                 Dir   Width  Clock     Function
 ===================  ====  =====  ========  ===========================================
-``clk``              in    1                core clock, 80 MHz
+``clk``              in    1                core clock, 80 MHz or 100 MHz by grade
 ``rst_n``            in    1      async     core reset, active low, released on ``clk``
 ``detection_valid``  in    1      clk       detection word offered
 ``detection_data``   in    128    clk       detection word (below)

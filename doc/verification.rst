@@ -272,6 +272,53 @@ prints every beat and transfer. The clock period comes from
 after ``clk``. All twelve runs must stay under 40 seconds together in the
 two-state build.
 
+Release 1.4
+-----------
+
+The locked testbench runs unchanged at both speed grades. The 80 MHz
+configuration runs its twelve runs at 12.5 ns. The 100 MHz configuration
+runs them at 10.0 ns, and eight of them (the ones that commit, read STATUS
+or reset a side) put ``pclk`` at another phase with ``+pclk_phase_ns``:
+
+==========================  ==========  ==============================
+Runs                        Phase (ns)  ``pclk`` edge after ``clk``
+==========================  ==========  ==============================
+``errors``, ``apb_map``     5.4         0.4 ns
+the other four              7.3         2.3 ns
+``init``, ``reset_apb``     9.8         4.8 ns
+``commit``, ``reset_core``  12.1        7.1 ns
+``turn_gate``, ``cycles``   14.6        9.6 ns
+==========================  ==========  ==============================
+
+With ``clk`` at 10 ns and ``pclk`` at 40 ns the offset of each ``pclk``
+edge from the last ``clk`` edge is the same all through a run, so each run
+sees one phase (design review R61, R69). The testbench reads no ``pclk``
+period, so no run drifts the phase.
+
+The track buffer changed (every push writes the tail entry, and ready meets
+only the load select), so it has a unit bench of its own,
+``tests/unit/track_buffer_tb.sv`` (``make unit-track-buffer``), written from
+the interface note. A queue model checks every beat taken, every stalled
+cycle, ``free_o`` after every edge and the outputs at once on a reset, over
+directed cases (back to back, ready toggling, stalls of 10 and 40 cycles,
+the buffer filled and drained, resets in a burst) and about 20,000 random
+cycles, at 10.0 and 12.5 ns. It was seen to fail on three broken copies
+(``free_o`` off by one, data loaded while stalled, reset taken at the next
+edge).
+
+The return path's copy ``ring_q`` has an assertion that it equals
+``stage_q[3]`` on every edge after reset.
+
+On the RTL of commit ``47c41ab`` the sign-off's coverage reached 97.15% of
+lines and 95.02% of branches, and the mutant check caught 27 of 30 and 19 of
+20. The survivors are the three of release 1.3 and a new one, ``ring_q``
+without its reset, which is equivalent in the same way as ``wb2_en_q``
+below: in functional mode the core reset spans a ``clk`` edge, at which the
+copy takes ``stage_q[2]``, held at 0 by the same reset, and only an
+``rst_n`` pulse between two edges in test mode could leave it unknown, when
+the sequencer, its only reader besides the units, recomputes its compare
+flags from it on the next edge.
+
 Release 1.2.1
 -------------
 

@@ -129,6 +129,19 @@ drop_regions
 # are left out; the scan enable already meets the root of its own buffer tree.
 buffer_ports -inputs -outputs
 repair_design
+
+# Repair after the tree hung the reset pin's test-mode multiplexer on the port net itself, to
+# shorten the pin bound, and sign-off wants a buffer between every port and its logic. The port
+# net is kept as buffered here.
+foreach port $reset_ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            stage_fail "$port drives [[$iterm getInst] getName] with no buffer between"
+        }
+    }
+    $net setDoNotTouch 1
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_legal

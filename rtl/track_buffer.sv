@@ -34,7 +34,10 @@ module track_buffer #(
 
   logic                  valid_d;
   logic [COUNT_BITS-1:0] stored_d;
-  logic [127:0]          next_beat;
+
+  // Kept as a net, so that synthesis leaves ready at the last multiplexer before the output flops
+  // instead of folding the load select into the store's head select.
+  (* keep *) logic [127:0] next_beat;
 
   assign valid_d   = load_output ? (stored_any | push_i) : track_valid_o;
   assign stored_d  = stored_q + COUNT_BITS'(into_store) - COUNT_BITS'(from_store);

@@ -486,38 +486,157 @@ analysis of the routed block is the figure that counts.
 Clocks
 ------
 
-``clk`` and ``pclk`` enter on the west edge. The tree of ``clk`` is built
-after placement and balances the registers, the clock gates and the macros'
-clk0 and clk1 pins together, and ``pclk`` has its own tree for the APB side in
-the west region. The clock wires are estimated on met3 and routed on met3 and met4.
-The trees are built balanced, without the data paths in view. A tree built
-around the data paths came out 16 to 17 levels deep on the release 1.1
-netlist, with a mean latency at ss of 5.9 ns against 4.3 ns for the plain
-tree once routed, and the reset port's bound, which counts from the mean
-clock arrival, failed by 0.19 ns (layout record of release 1.1 in runs/).
-From release 1.3 the clocks are gated by use (specification, Clock gating
-plan): 227 gates on ``clk`` and 32 on ``pclk``, 259 in all with the crossing's
-two. Each gate is a leaf of its tree with its flops or its macro port below
-it, and no gate drives another, so the tree keeps its depth. The placer puts
-a gate among the flops that share its enable and clock net, and the tree
-builder sees the gate's clock pin as one more sink to balance. The SRAM port
-gates sit beside their macros' clock pins, since the macro pins are
-balanced against the register mean like any sink.
+``clk`` and ``pclk`` enter on the west edge. From release 1.3 the clocks are
+gated by use (specification, Clock gating plan): 227 gates on ``clk`` and 32
+on ``pclk``, 259 in all with the crossing's two. Each gate is a sink of its
+clock's trunk with its flops or its macro port below it, and no gate drives
+another. The SRAM port gates sit beside their macros' clock pins, since the
+macro pins are balanced against the register mean like any sink.
 
-``scripts/clock_report.tcl`` gives the insertion delay and spread of each
-clock's registers at both corners and the offset of every macro clock pin
-from the register mean, and fails on a clock without a tree, a spread over
-0.6 ns or a macro pin more than 0.5 ns from the mean.
+Release 1.3 built both trees with the tree builder, balanced without the data
+paths in view: 11 to 15 levels and about 5.1 ns of insertion at ss on
+``clk``. At 10.0 ns that tree is too slow for the ``rst_n`` bound, which
+counts from the mean clock arrival, and its OCV costs every port budget, so
+release 1.4 builds ``clk`` in levels of its own.
 
-The tree is balanced on wires estimated from the placement, and routing does
-not keep that balance: on release 1.3's layout the ``clk`` registers spread
-over 0.237 ns at ss as estimated and over 0.754 ns routed and extracted;
-each register's routed latency differed from its estimate by -0.21 to +0.43
-ns, the latest in the crowded north band and the earliest to the south. The
-ECO stage therefore evens out the routed trees on extracted wires before its
-repair rounds (aiming at 0.35 ns of skew, ``eco_clock_skew``), and the
-routed spread is 0.463 ns (4.925 to 5.388 ns), with every macro pin within
-0.25 ns of the register mean (layout record of release 1.3 in runs/).
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built by ``flow/5_cts.tcl`` in fixed levels that follow
+from the floorplan, and the tree builder only builds ``pclk``. The port sits
+on the west edge at y 1,117 um, level with the band. Its sinks are 14,802
+registers and the 16 macro clock pins. 227 clock gates serve 13,203 of them,
+and 1,615 registers hang on the port itself, 1,281 of these in the shared part
+of the west region and 206 in the ring strip. The farthest sinks lie 2,600 um
+east of the port, at the east end of the band, and 1,100 um south, in the
+south channel.
+
+At ss_100C_1v60 a ``clkbuf_16`` costs about 0.30 ns with 1.0 ns for each pF
+it drives, and a ``clkinv_16`` 0.13 ns with 0.67 ns per pF, for five times the
+input capacitance. The calibrated estimates (``flow/wire_rc.tcl``) price clock
+wire at 0.22 to 0.25 pF per mm, so the spine from the port to the last
+column's hub with its branches is about 0.68 pF. Driven in one step by an
+inverter it costs 0.66 ns, while every repeater on it would add its own
+intrinsic delay again. The trunk is therefore one root inverter that drives
+six hubs, and every level below it drives a short net. Inverters are used in
+pairs (root and hub, branch and leaf), and the tap is a buffer, so that every
+gate sees the true clock.
+
+.. list-table:: Levels of the ``clk`` tree, placed, delays at ss
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Count
+     - Place
+     - Loads
+     - Delay (ns), mean and range
+   * - 1 root
+     - ``clkinv_16``
+     - 1
+     - beside the port
+     - the six hubs
+     - 0.66
+   * - 2 hub
+     - ``clkinv_16``
+     - 6
+     - on the spine at the band's middle (y 1,071 um) over each column's
+       centre, at the west region's taps, at the street's west end (x 434
+       um)
+     - 5 to 11 taps or wide gates
+     - 0.63 (0.58 to 0.75)
+   * - 3 tap
+     - ``clkbuf_16``
+     - 23
+     - at its loads' centre, within one part of the floorplan
+     - up to 12 gates or groups
+     - 0.59 (0.51 to 0.95)
+   * - 4 gate or group
+     - ``sdlclkp``, or a group buffer
+     - 227 and 44
+     - the gate where placement put it, the group at its registers' centre
+     - its branch
+     - 0.55 (0.35 to 0.77) and 0.58 (0.41 to 0.84)
+   * - 5 branch
+     - ``clkinv_16``
+     - 271
+     - beside its gate
+     - up to 10 leaves or sub-branches
+     - 0.28 (0.07 to 0.59)
+   * - 6 leaf
+     - ``clkinv_8``
+     - 1,568
+     - at its registers' centre
+     - up to 16 registers within 140 um
+     - 0.20 (0.04 to 0.36)
+
+Every register and macro pin is six cells from the port, with its gate
+counted. A group of up to 128 ungated registers within 400 um gets a group
+buffer in the place of a gate, so that its branch has the same depth as a
+gated one. A gate or group with more than ten leaves (25 of them, among them
+the mixing unit's and the track buffer's, whose registers span 1,400 um of the
+ring strip) drives its leaves through ``clkbuf_16`` sub-branches (76 in all,
+0.54 ns) and hangs on its hub without a tap, which keeps it at six levels.
+The leaf size bounds the slew at a register clock pin to about 0.20 ns at ss,
+under 150 ps at tt. The sum of the mean stage delays and the 0.17 ns from the
+port's driver to the root is 3.08 ns, and the wires bring the register mean
+to 3.29 ns.
+
+The levels are balanced by size from the hubs down. The target is the arrival
+that 95% of the leaves reach as built (3.30 ns). Each cell takes the size of
+its kind that brings the mean arrival at its leaves nearest the target, as
+long as no leaf ends later than the target and the level's tolerance (0.15 ns
+for the hubs down to 0.04 ns for the leaves) and its slew stays within limits.
+The gates take ``sdlclkp_4``, ``sdlclkp_2`` or ``sdlclkp_1``, and a group
+buffer takes clock delay buffers (``clkdlybuf4s18_2`` to ``clkdlybuf4s50_2``)
+once ``clkbuf_2`` is not slow enough. A leaf starts at ``clkinv_8`` and only
+gets smaller, since a larger leaf slows its siblings more than itself. The
+clock nets are routed on met3 and met4 without wider rules, and the spine runs
+east along met3.
+
+.. list-table:: ``clk`` at ss, before and after (clock report)
+   :header-rows: 1
+
+   * - Tree
+     - Levels
+     - Register mean (ns)
+     - Register spread (ns)
+     - Macro pins from the mean (ns)
+   * - tree builder, placed
+     - 15 to 19
+     - 6.371
+     - 0.240
+     - within +0.094
+   * - tree builder, routed
+     - 15 to 19
+     - 6.645
+     - 0.735
+     - within -0.407
+   * - levels above, placed
+     - 6
+     - 3.287
+     - 0.408
+     - within +0.362
+   * - levels above, routed
+     - 6
+     - 3.352
+     - 0.576
+     - within -0.242
+
+Routing moves the hubs apart. Against the estimates, the street hub's
+registers arrive 0.14 ns earlier (the south channel's 0.32 ns), those of the
+other hubs 0.03 to 0.10 ns later, and the track buffer's gates in the ring
+strip 0.16 to 0.22 ns later. The ECO stage evens out the routed tree before
+its repair rounds.
+
+``pclk`` keeps the tree builder's tree: 7 to 8 levels, with a register mean of
+2.351 ns and a spread of 0.123 ns at ss placed (2.413 and 0.198 ns routed).
+
+``scripts/clock_report.tcl`` gives the insertion delay, spread and levels of
+each clock's registers at both corners and the offset of every macro clock
+pin from the register mean. It fails on a clock without a tree, a spread over
+0.6 ns, a register mean at ss over 3.5 ns, a register more than 9 cells from
+its port, or a macro pin more than 0.5 ns from the mean.
 
 Scan
 ----

@@ -178,12 +178,54 @@ set mode_pin_values {func 0 shift 1}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.15
+
+# clk tree levels (floorplan note, Clock tree)
+set clock_root_cell sky130_fd_sc_hd__clkinv_16
+set clock_hub_cell sky130_fd_sc_hd__clkinv_16
+set clock_spine_cell sky130_fd_sc_hd__clkbuf_16
+set clock_spine_split [expr {$macro_west + 2 * $macro_column_pitch}]   ;# hubs east of it hang on the spine buffer
+set clock_tap_cell sky130_fd_sc_hd__clkbuf_16
+set clock_tap_fanout 12
+set clock_group_cell sky130_fd_sc_hd__clkbuf_16        ;# stands in for a gate over ungated registers
+set clock_group_fanout 128
+set clock_group_span 400.0
+set clock_branch_cell sky130_fd_sc_hd__clkinv_16
+set clock_branch_fanout 10
+set clock_sub_cell sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_cell sky130_fd_sc_hd__clkinv_8
+set clock_leaf_fanout 16
+set clock_leaf_span 140.0
+
+# clk tree balance
+# Sizes of each kind from fast to slow. A group takes clock delay buffers once clkbuf_2 is not
+# slow enough, and a leaf starts in the middle of its list, because a larger leaf slows its
+# siblings more than itself.
+set clock_hub_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+set clock_tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set clock_group_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set clock_branch_sizes {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+set clock_sub_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2}
+set clock_leaf_sizes {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2}
+set clock_balance_share 0.95                   ;# of the leaves, at or under the target
+set clock_balance_tolerances {hub 0.15 tap 0.12 gate 0.10 branch 0.08 sub 0.06 leaf 0.04}
+set clock_balance_rounds 2
+set clock_tree_slew 0.75
+# Routed leaves read 169 ps at tt on 116 register pins with 0.20 ns here, about 12% over the
+# estimate, so the estimate is held lower.
+set clock_leaf_slew 0.16                       ;# at ss, under 150 ps at tt once routed
 set setup_margin 0.2
-set hold_margin 0.15
+# The ECO stage's routed-tree step moved hold by up to 0.23 ns at ff and was taken back with
+# 0.11 ns of hold slack, so placement and routing leave that much more.
+set hold_margin 0.3
 set slew_margin 30
 set cap_margin 30
 set hold_buffer_share 30
 set clock_spread_limit 0.6
+set clock_insertion_limit 3.5                  ;# register mean at ss
+set clock_level_limit 9                        ;# cells from the port to a register, gates counted
 set macro_offset_limit 0.5
 set extraction_rules(slow) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set extraction_rules(fast) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

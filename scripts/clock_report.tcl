@@ -53,6 +53,54 @@ proc result {name passed detail} {
     if {!$passed} { incr failures }
 }
 
+# LEVELS
+# Cells from the port to a clock pin, clock gates counted, traced back through each driver's clock
+# input: the input marked as a clock in the cell's view, or the only input of a buffer. A pin that
+# cannot be traced to its port counts as untraced and fails the level check.
+proc clock_input {inst} {
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $inputs {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return $iterm }
+    }
+    return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
+}
+
+set net_levels [dict create]
+proc net_level {net port} {
+    global net_levels
+    if {[dict exists $net_levels [$net getName]]} { return [dict get $net_levels [$net getName]] }
+    set level ""
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+        set level 0
+    } else {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver ne ""} {
+            set input [clock_input $driver]
+            if {$input ne "" && [$input getNet] ne "NULL"} {
+                set above [net_level [$input getNet] $port]
+                if {$above ne ""} { set level [expr {$above + 1}] }
+            }
+        }
+    }
+    dict set net_levels [$net getName] $level
+    return $level
+}
+
+proc pin_levels {pins port} {
+    set levels {}
+    set untraced 0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set level [expr {[$iterm getNet] eq "NULL" ? "" : [net_level [$iterm getNet] $port]}]
+        if {$level eq ""} { incr untraced; continue }
+        lappend levels $level
+    }
+    return [list $levels $untraced]
+}
+
 set report [open [file rootname $design_file]_clocks.rpt w]
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -73,6 +121,19 @@ foreach clock [all_clocks] {
     }
     # A clock without a tree drives its registers straight from the port.
     result "$name tree" [expr {$root_loads <= 2}] "$port drives $root_loads pins, [llength $registers] register and [llength $macro_pins] macro clock pins"
+    lassign [pin_levels $registers $port] register_levels untraced
+    lassign [pin_levels $macro_pins $port] macro_levels macro_untraced
+    incr untraced $macro_untraced
+    set all_levels [concat $register_levels $macro_levels]
+    if {[llength $register_levels]} {
+        set level_text "registers [tcl::mathfunc::min {*}$register_levels] to [tcl::mathfunc::max {*}$register_levels] cells from $port"
+    } else {
+        set level_text "no register traced to $port"
+    }
+    if {[llength $macro_levels]} {
+        append level_text ", macros [tcl::mathfunc::min {*}$macro_levels] to [tcl::mathfunc::max {*}$macro_levels]"
+    }
+    if {$untraced} { append level_text ", $untraced pins untraced" }
 
     foreach corner $corners {
         set scene func_$corner
@@ -97,6 +158,11 @@ foreach clock [all_clocks] {
                  [expr {$missing ? ", $missing without arrival" : ""}]]
         result "$name $corner register spread" [expr {$high - $low <= $clock_spread_limit}] \
             [format "%.3f ns against %.3f" [expr {$high - $low}] $clock_spread_limit]
+        result "$name $corner insertion mean" [expr {$mean <= $clock_insertion_limit}] \
+            [format "%.3f ns at the register mean against %.3f" $mean $clock_insertion_limit]
+        puts $report "$name $corner levels $level_text"
+        result "$name $corner levels" [expr {[llength $all_levels] && !$untraced && [tcl::mathfunc::max {*}$all_levels] <= $clock_level_limit}] \
+            "$level_text, limit $clock_level_limit"
 
         set worst 0.0
         set worst_pin ""

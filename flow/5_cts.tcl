@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/density.tcl
+source flow/clock_balance.tcl
 set_thread_count $threads
 
 read_db $flow_dir/4_place.odb
@@ -97,13 +98,6 @@ proc clock_spot {centre points} {
         return $best
     }
     return $centre
-}
-
-proc clock_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
 }
 
 # A driver for the loads, at the given spot or at their centre. Returns its input.
@@ -258,72 +252,6 @@ if {![check_setup -verbose -no_clock -loops -generated_clocks]} { stage_fail "th
 # level's tolerance (or later than it did) and its output slew stays within the limit. The
 # target is the arrival that a share of the leaves reach in the tree as built.
 estimate_parasitics -placement
-proc clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene func_slow -digits 4 $pin }
-    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late] ||
-        [regexp {\(clk \^\) r -+:-+ f (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    stage_fail "no clk arrival at $pin"
-}
-
-proc clock_leaves {inst} {
-    if {[string match clk_leaf_* [$inst getName]]} { return [list $inst] }
-    set leaves {}
-    foreach iterm [[[clock_output $inst] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend leaves {*}[clock_leaves [$iterm getInst]] }
-    }
-    return $leaves
-}
-
-# Mean and latest arrival at the outputs of the leaves.
-proc clock_leaf_arrivals {leaves} {
-    set ends [lmap leaf $leaves {clock_arrival [$leaf getName]/Y}]
-    return [list [expr {[tcl::mathop::+ {*}$ends] / [llength $ends]}] [tcl::mathfunc::max {*}$ends]]
-}
-
-proc clock_slew {inst} {
-    return [get_property [get_pins [$inst getName]/[[[clock_output $inst] getMTerm] getName]] slew_max]
-}
-
-proc clock_balance {insts size_lists target tolerance slew_limit} {
-    set db [ord::get_db]
-    set before {}
-    set after {}
-    set resized 0
-    foreach inst $insts {
-        set leaves [clock_leaves $inst]
-        lassign [clock_leaf_arrivals $leaves] mean latest
-        lappend before $mean
-        set bound [expr {max($target + $tolerance, $latest)}]
-        set best [[$inst getMaster] getName]
-        set best_mean $mean
-        set sizes [lindex [lmap list $size_lists {expr {$best in $list ? $list : [continue]}}] 0]
-        if {abs($mean - $target) > $tolerance} {
-            foreach size $sizes {
-                if {$size eq [[$inst getMaster] getName]} continue
-                $inst swapMaster [$db findMaster $size]
-                lassign [clock_leaf_arrivals $leaves] next next_latest
-                if {abs($next - $target) < abs($best_mean - $target) && $next_latest <= $bound &&
-                    [clock_slew $inst] <= $slew_limit} {
-                    set best $size
-                    set best_mean $next
-                }
-            }
-            if {$best ne [[$inst getMaster] getName]} { $inst swapMaster [$db findMaster $best] }
-            if {$best_mean != $mean} { incr resized }
-        }
-        lappend after $best_mean
-    }
-    puts [format "FLOW-INFO clk balance of %d cells from %s: %.3f to %.3f ns, %d resized, then %.3f to %.3f ns" \
-        [llength $insts] [[lindex $insts 0] getName] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
-        $resized [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
-}
-
-proc clock_cells {pattern} {
-    lmap inst [[ord::get_db_block] getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}
-}
-
 set leaf_cells [clock_cells clk_leaf_*]
 set arrivals [lsort -real [lmap leaf $leaf_cells {clock_arrival [$leaf getName]/Y}]]
 set target [lindex $arrivals [expr {int(ceil($clock_balance_share * [llength $arrivals])) - 1}]]

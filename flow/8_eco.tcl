@@ -56,13 +56,43 @@ set design_options [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_marg
 set eco_hook [flow_input ECO_HOOK ""]
 if {$eco_hook ne ""} { source $eco_hook }
 
+# CLK BALANCE ON EXTRACTED WIRES
+# The levelled clk tree is balanced on estimates, and routing moved whole branches against them
+# (the street's groups and bank gates 0.3 ns early, some lane register gates 0.35 ns late). Its
+# cells are sized again on the extracted wires toward the median leaf, since a late branch is
+# already at its fastest sizes, and the hubs and taps may take slower cells than at the tree
+# stage. The rounds below legalize the resized cells and route their nets again.
+source flow/clock_balance.tcl
+set clock_resized 0
+set balance_passes [clock_balance_passes $eco_clock_hub_sizes $eco_clock_tap_sizes]
+set leaf_cells [dict get $balance_passes leaf]
+if {[llength $leaf_cells]} {
+    set masters [dict create]
+    foreach {level cells sizes slew} $balance_passes {
+        foreach inst $cells { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    }
+    set arrivals [lsort -real [lmap leaf $leaf_cells {clock_arrival [$leaf getName]/Y}]]
+    set target [lindex $arrivals [expr {int(ceil($eco_clock_share * [llength $arrivals])) - 1}]]
+    puts [format "FLOW-ECO clk leaves at %.3f to %.3f ns routed, target %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] $target]
+    foreach {level cells sizes slew} $balance_passes {
+        clock_balance $cells $sizes $target [dict get $clock_balance_tolerances $level] $slew
+    }
+    dict for {name master} $masters {
+        if {[[[$block findInst $name] getMaster] getName] ne $master} { incr clock_resized }
+    }
+    puts "FLOW-ECO clk balance: $clock_resized cells resized"
+}
+
 # CLOCK TREES
 # Where the hook gives a step that evens out the routed clock trees, it runs first, and the
 # rounds below repair what it leaves. The clock report judges the result. The access stubs of
 # the spares become their nets' own wiring before it, since the step legalizes what it moves and
 # the legality check reads special metal over a cell as a blocked layer.
 set stubs_settled 0
-if {[info procs even_clock_trees] ne ""} {
+# The step retunes the tree builder's trees only, so it is left out once the levelled clk tree
+# has been sized here: its round on that tree was taken back every time, and it would route the
+# resized cells before they are legalized.
+if {[info procs even_clock_trees] ne "" && !$clock_resized} {
     set stubs_settled [settle_stubs]
     remove_fillers
     even_clock_trees
@@ -85,7 +115,8 @@ if {[info procs even_clock_trees] ne ""} {
 # changed or moved are routed again. Slew and load are repaired with a margin, since the
 # sign-off extraction gives the vias their resistance and reads a little slower.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    if {!($setup < 0 || $hold < 0 || $limits || $antennas)} break
+    if {!($setup < 0 || $hold < 0 || $limits || $antennas || $clock_resized)} break
+    set clock_resized 0
 
     remove_fillers
     set unchanged [dict create]

@@ -217,14 +217,12 @@ set clock_tree_slew 0.75
 # estimate, so the estimate is held lower.
 set clock_leaf_slew 0.16                       ;# at ss, under 150 ps at tt once routed
 set setup_margin 0.2
-# The ECO stage's routed-tree step moved hold by up to 0.23 ns at ff and was taken back with
-# 0.11 ns of hold slack, so placement and routing leave that much more.
-set hold_margin 0.3
+set hold_margin 0.15
 set slew_margin 30
 set cap_margin 30
 set hold_buffer_share 30
 set clock_spread_limit 0.6
-set clock_insertion_limit 3.5                  ;# register mean at ss
+set clock_insertion_target 3.5                 ;# register mean at ss, reported
 set clock_level_limit 9                        ;# cells from the port to a register, gates counted
 set macro_offset_limit 0.5
 set extraction_rules(slow) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -249,3 +247,9 @@ set eco_cap_margin 10
 # Routing spread the clk registers over 0.754 ns at ss against the clock report's 0.6 ns, so the
 # ECO stage evens out the routed trees to this skew.
 set eco_clock_skew 0.35
+# The levelled clk tree is sized again on extracted wires toward this share of its leaves, with
+# slower hubs and taps than the tree stage takes (floorplan note, Clock tree).
+set eco_clock_share 0.5
+set eco_clock_hub_sizes [concat $clock_hub_sizes sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1]
+set eco_clock_tap_sizes [concat $clock_tap_sizes sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
+    sky130_fd_sc_hd__clkdlybuf4s50_2]

@@ -84,7 +84,7 @@ $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 
 # CLOCK TREE
 $(FLOW_DIR)/5_cts.sha256: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$@,flow/5_cts.tcl flow/density.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_CTS_HOOK) $<,$(FLOW_TOOL))
+	$(call stamp,$@,flow/5_cts.tcl flow/clock_balance.tcl flow/density.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_CTS_HOOK) $<,$(FLOW_TOOL))
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha256
 	$(FLOW_RUN) flow/5_cts.tcl > $(FLOW_DIR)/5_cts.log 2>&1 || $(call flow_log,$(FLOW_DIR)/5_cts.log)
@@ -94,7 +94,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha256
 # Skew and insertion delay of each clock at both corners, macros included, of any database.
 $(FLOW_DIR)/%_clocks.pass: $(FLOW_DIR)/%.odb scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
 	CHECK_INPUT=$< $(FLOW_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/$*_clock_report.log 2>&1 \
-	    && status=0 || status=$$?; grep -h '^CLOCK .*\(PASS\|FAIL\)\|^CLOCK report' $(FLOW_DIR)/$*_clock_report.log \
+	    && status=0 || status=$$?; grep -h '^CLOCK .*\(PASS\|FAIL\|MET\|MISSED\)\|^CLOCK report' $(FLOW_DIR)/$*_clock_report.log \
 	    || tail -20 $(FLOW_DIR)/$*_clock_report.log; exit $$status
 	touch $@
 
@@ -116,7 +116,7 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_
 
 # ECO
 $(FLOW_DIR)/8_eco.sha256: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$@,flow/8_eco.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_ECO_HOOK) $<,$(FLOW_TOOL))
+	$(call stamp,$@,flow/8_eco.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_ECO_HOOK) $<,$(FLOW_TOOL))
 
 $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(FLOW_DIR)/8_eco.sha256
 	$(FLOW_RUN) flow/8_eco.tcl > $(FLOW_DIR)/8_eco.log 2>&1 || $(call flow_log,$(FLOW_DIR)/8_eco.log)

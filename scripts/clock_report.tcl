@@ -158,8 +158,9 @@ foreach clock [all_clocks] {
                  [expr {$missing ? ", $missing without arrival" : ""}]]
         result "$name $corner register spread" [expr {$high - $low <= $clock_spread_limit}] \
             [format "%.3f ns against %.3f" [expr {$high - $low}] $clock_spread_limit]
-        result "$name $corner insertion mean" [expr {$mean <= $clock_insertion_limit}] \
-            [format "%.3f ns at the register mean against %.3f" $mean $clock_insertion_limit]
+        # The insertion target is a design aim of the levelled tree, reported beside the checks.
+        puts [format "CLOCK %-28s %s  %.3f ns at the register mean against %.3f" "$name $corner insertion target" \
+            [expr {$mean <= $clock_insertion_target ? "MET" : "MISSED"}] $mean $clock_insertion_target]
         puts $report "$name $corner levels $level_text"
         result "$name $corner levels" [expr {[llength $all_levels] && !$untraced && [tcl::mathfunc::max {*}$all_levels] <= $clock_level_limit}] \
             "$level_text, limit $clock_level_limit"

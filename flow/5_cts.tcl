@@ -23,7 +23,8 @@ if {[$scan_enable getITermCount] > $scan_top_fanout} {
 # band, one for the west region and one for the street, and each hub drives its taps. Below
 # every clock gate, or a group buffer over ungated registers, an inverter drives the leaf
 # inverters, through sub-branch buffers where a gate has more leaves than one branch takes.
-# Such wide gates hang on their hub directly, so that every register is six cells from the port.
+# Such wide gates hang on their hub directly, so that every register is six cells from the port,
+# seven behind the spine buffer of the eastern hubs.
 # pclk is left to the tree builder.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement

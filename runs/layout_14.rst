@@ -124,3 +124,20 @@ On the 1.3 block, where the values were fitted, the same figures were
 tree of 1.4 the placement estimate of clock latency is 0.23 ns low on
 average and the setup estimate misses one routed path by 1.1 ns, so both
 targets of the plan are missed on the release layout (design review R68).
+
+Clock pin slew
+--------------
+
+The sign-off runs of run 12 (``dulcimer_imm_100`` and ``dulcimer_imm``, both
+``--record``) failed only the clock slew at tt beside the update goal:
+176.3 ps against 150 on 204 of 16,918 clock pins (worst
+``g_lane[0].u_pe.u_fma.carry_q[70]``). The worst pin at ss read 0.306 ns:
+its leaf is a ``clkinv_8`` fed by a branch that the balance had slowed to
+``clkinv_4`` (0.559 ns at the leaf's input), under a hub slowed to
+``clkinv_4`` (0.681 ns), both within the balance's 0.75 ns bound. An ECO
+step that sized branches up to 0.30 ns at the leaves' inputs and leaves up
+to 0.20 ns at the pins was tried on run 12's routed database: 147 and 68
+steps up, branches still at 0.425 ns and pins at 0.253 ns behind gates at
+their slowest size, and the rounds ended with 27 slew and load misses and
+hold +0.143 ns. It was not kept. The miss is listed in signoff/pending for
+both configurations.

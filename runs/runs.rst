@@ -533,6 +533,50 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0 markers
      - 977,165
      - release 1.3 sign-off
+   * - release 1.4 trial, unchanged RTL at 10.0 ns
+     - ``d4d3c80``
+     - 2,620 x 1,310
+     - routed, no ECO
+     - -1.878
+     - -185
+     - +0.118
+     - 0 / 0
+     - 0 markers (router)
+     - n/a
+     - release 1.4 trial
+   * - release 1.4, calibrated wires, tree builder (run 7)
+     - ``c101846``
+     - 2,620 x 1,310
+     - ECO; sign-off timing at 10.0 ns
+     - +0.027
+     - 0
+     - +0.074
+     - 0 / 0
+     - 0 markers (router)
+     - n/a
+     - release 1.4 layout
+   * - release 1.4, levelled clk tree (run 9)
+     - ``5263268``
+     - 2,620 x 1,310
+     - ECO; sign-off timing at 10.0 ns
+     - +0.151
+     - 0
+     - +0.119
+     - 0 / 0
+     - 0 markers (router)
+     - n/a
+     - release 1.4 layout
+   * - release 1.4 (run 12)
+     - ``b4720c3``
+     - 2,620 x 1,310
+     - sign-off at 10.0 and 12.5 ns, clock slew and update goal open
+     - +0.315
+     - 0
+     - +0.077
+     - 0 / 0
+     - 0
+     - 972,310
+     - release 1.4 sign-off
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -549,8 +593,8 @@ Files
   ``signoff run --record``: release 1.3, run ``so_13`` on the layout of
   commit ``a5bf8d1``. The rows of release 1.2.1's configuration went with it
   (commit ``d2c6d38`` keeps them).
-- ``layout.png`` is the routed block of release 1.3 at 2,620 x 1,310 um
-  (layout of commit ``a5bf8d1``), made by the picture script of ``make
+- ``layout.png`` is the routed block of release 1.4 at 2,620 x 1,310 um
+  (run 12, flow of commit ``b4720c3``), made by the picture script of ``make
   readme-picture``.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the
@@ -563,3 +607,8 @@ Files
   check's outline test.
 - ``place_first.png`` and ``route_first.png`` show the layouts of the first
   placement and the first routed layout.
+- ``restate_14.rst`` shows the restated SDCs on the 1.3 layout,
+  ``trial_14.rst`` the trial at 10.0 ns, ``calibration_14.rst`` the wire
+  calibration, ``layout_14.rst`` the runs of release 1.4 with its track
+  port, reset trees, clock tree and correlation, and ``release_14.rst`` its
+  sign-off.

@@ -38,13 +38,13 @@ Figures by check (100 MHz, then 80 MHz where they differ):
   sequential 22.30, combinational 13.07, macro 65.19), 107.40 mW at 12.5 ns
   (14.12, 17.86, 10.46, 64.97).
 
-By unit (``scripts/power_split.py`` on both runs' instance tables, without
-the SRAMs' fixed 64 mW), at 10.0 and 12.5 ns in mW: clock trees and top
-level 22.88 and 18.36, sequencer 6.99 and 5.59, four multiply-adds 15.05 and
-12.03, four PEs with their lane registers 5.04 and 4.03, four banks 1.90 and
-1.53, return path 1.19 and 0.95, cordic 0.57 and 0.45, mixing unit 0.24 and
-0.19, the APB side, crossing, stream buffers and seed unit 0.27 and 0.24;
-54.14 and 43.40 in all.
+- Power by unit (``scripts/power_split.py`` on both runs' instance tables, without
+  the SRAMs' fixed 64 mW), at 10.0 and 12.5 ns in mW: clock trees and top
+  level 22.88 and 18.36, sequencer 6.99 and 5.59, four multiply-adds 15.05 and
+  12.03, four PEs with their lane registers 5.04 and 4.03, four banks 1.90 and
+  1.53, return path 1.19 and 0.95, cordic 0.57 and 0.45, mixing unit 0.24 and
+  0.19, the APB side, crossing, stream buffers and seed unit 0.27 and 0.24;
+  54.14 and 43.40 in all.
 - IR drop 0.242% at 10.0 ns and 0.230% at 12.5 ns (estimate; limit 3%).
 - DRC 0, LVS clean, antenna 0 nets, router 0 violations; wire 5.517 m;
   cell area 972,310 um2.

@@ -55,6 +55,22 @@ Clean-checkout run
 ------------------
 
 ``make signoff`` of commit ``a09bcdd`` in a fresh clone with an empty build
-folder was started after these runs. It rebuilds the layout, runs the
-project's checks of the routed block, both sign-offs, the hand-off checks
-and the register paths. Its result is recorded below when it has ended.
+folder (82 minutes) rebuilt the layout with the same figures as run 12
+(ECO setup +0.055 ns, hold +0.070 ns; clock report 3.619 ns mean, 0.530 ns
+spread), passed the project's checks of the routed block and gave::
+
+    SIGNOFF OPEN dulcimer_imm (not signed off): 28 passed; open: clocks, goals
+    SIGNOFF OPEN dulcimer_imm_100 (not signed off): 28 passed; open: clocks, goals
+
+with the record check 19 of 19 in each. It then failed the hand-off SDC
+check of the 80 MHz functional SDC at ss::
+
+    HANDOFF-SDC func  ss_100C_1v60 setup    2.556 ns, sign-off    2.815, difference 0.260 (at most 0.250) FAIL
+
+The reference pin nearest the mean of both corners together lay 0.26 ns
+from the ss mean on the levelled tree. The fix of commit ``cc77a01`` (the
+hand-off SDC writer picks the pin nearest its corner's mean at the worse
+corner) was pulled into the same clone and the hand-off checks, abstract
+check and register paths were started on its build; their result was not
+recorded before the session ended, so the hand-off checks of release 1.4
+stay open.

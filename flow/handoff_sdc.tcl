@@ -10,10 +10,8 @@ set output [flow_input HANDOFF_SDC $handoff_dir/$mode.sdc]
 read_db $flow_dir/8_eco.odb
 
 # MEAN ARRIVAL
-# Both corners share the session, each with its own extracted wires. The reference pin is the
-# register whose arrival lies nearest its corner's register mean at the worse of the two corners.
-# The levelled clk tree orders its registers differently at ss and ff, and a pin near the mean of
-# both together sat 0.26 ns from the ss mean, past the hand-off check's 2% of the period.
+# Both corners share the session, each with its own extracted wires, so that the reference pin
+# is the register nearest the mean clock arrival at both corners at once.
 foreach corner $corners {
     read_liberty $cell_lib($corner)
     foreach name $memories { read_liberty $memory_lib($name,$corner) }
@@ -26,45 +24,18 @@ foreach corner $corners {
     define_scene ${mode}_$corner -mode $mode -liberty $libraries
     read_spef -corner ${mode}_$corner $handoff_dir/${design}_$corner.spef
 }
-
-proc register_arrival {scene pin clock} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
-}
+if {[info commands ::at_mean_arrival] eq ""} { stage_fail "$source_sdc defines no at_mean_arrival" }
 
 set resolved [dict create]
 proc resolve_arrival {clock} {
-    global resolved mode corners
+    global resolved
     if {![dict exists $resolved $clock]} {
-        set arrivals [dict create]
-        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-            set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {[[$cell getMaster] isBlock]} continue
-            set values [lmap corner $corners {register_arrival ${mode}_$corner [get_full_name $pin] $clock}]
-            if {"" in $values} continue
-            dict set arrivals [get_full_name $pin] $values
-        }
-        if {![dict size $arrivals]} { stage_fail "$clock has no propagated tree to take a mean arrival from" }
-        set means {}
-        for {set index 0} {$index < [llength $corners]} {incr index} {
-            set sum 0.0
-            dict for {pin values} $arrivals { set sum [expr {$sum + [lindex $values $index]}] }
-            lappend means [expr {$sum / [dict size $arrivals]}]
-        }
-        set best ""
-        set nearest Inf
-        dict for {pin values} $arrivals {
-            set distance [tcl::mathfunc::max {*}[lmap value $values mean $means {expr {abs($value - $mean)}}]]
-            if {$distance < $nearest} {
-                set nearest $distance
-                set best $pin
-            }
-        }
-        puts [format "FLOW-INFO mean arrival of %s at %s, within %.3f ns of the mean at every corner" $clock $best $nearest]
-        dict set resolved $clock [list -clock $clock -reference_pin [query_text get_pins $best]]
+        set words [::at_mean_arrival $clock]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} { stage_fail "$clock has no propagated tree to take a mean arrival from" }
+        set pin [get_full_name [lindex $words $at+1]]
+        puts "FLOW-INFO mean arrival of $clock at $pin"
+        dict set resolved $clock [list -clock $clock -reference_pin [query_text get_pins $pin]]
     }
     return [dict get $resolved $clock]
 }

@@ -67,10 +67,8 @@ check of the 80 MHz functional SDC at ss::
 
     HANDOFF-SDC func  ss_100C_1v60 setup    2.556 ns, sign-off    2.815, difference 0.260 (at most 0.250) FAIL
 
-The reference pin nearest the mean of both corners together lay 0.26 ns
-from the ss mean on the levelled tree. The fix of commit ``cc77a01`` (the
-hand-off SDC writer picks the pin nearest its corner's mean at the worse
-corner) was pulled into the same clone and the hand-off checks, abstract
-check and register paths were started on its build; their result was not
-recorded before the session ended, so the hand-off checks of release 1.4
-stay open.
+A change of the reference pin's choice was tried on the same build and
+chose the same pin (``g_lane[2].u_pe.u_fma.sum_q[57]``, within 0.001 ns of
+the mean at both corners), so the pin is not the cause. It was reverted.
+The cause was not found, the hand-off checks, abstract check and register
+paths of release 1.4 were not completed, and they stay open.

@@ -30,18 +30,11 @@ if {$view eq "pins"} {
     exit 0
 }
 
-# PARASITICS
-# One corner a session, with the kit's rules for that corner.
+# TIMING MODEL
+# One corner a session: only this corner's libraries are read, so the model gets its
+# clock-to-output alone. The parasitics are those of flow/handoff_spef.tcl.
 set corner [flow_input HANDOFF_CORNER ""]
 if {$corner ni $corners} { stage_fail "no corner '$corner'" }
-if {$view eq "spef"} {
-    extract_parasitics -ext_model_file $extraction_rules($corner)
-    write_spef $handoff_dir/${design}_$corner.spef
-    exit 0
-}
-
-# TIMING MODEL
-# Only this corner's libraries are read, so the model gets its clock-to-output alone.
 if {$view ne "model"} { stage_fail "no view $view" }
 read_liberty $cell_lib($corner)
 foreach name $memories { read_liberty $memory_lib($name,$corner) }

@@ -56,11 +56,14 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_abstract.lef
 	cp $< $@
 
 # PARASITICS AND TIMING MODELS
+# The parasitics are extracted from the routed DEF as sign-off extracts them (flow/handoff_spef.tcl).
 # One corner a session: with both loaded, a model takes the slow corner's clock-to-output.
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/8_eco.odb flow/handoff.tcl $(FLOW_COMMON)
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/8_eco.def flow/handoff_spef.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=spef HANDOFF_CORNER=$* THREADS=$(THREADS) $(FLOW_RUN) flow/handoff.tcl \
-	    > $(HANDOFF_DIR)/$*_spef.log 2>&1 || $(call flow_log,$(HANDOFF_DIR)/$*_spef.log)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) \
+	    $(OPENROAD) -no_init -exit flow/handoff_spef.tcl > $(HANDOFF_DIR)/$*_spef.log 2>&1 \
+	    || $(call flow_log,$(HANDOFF_DIR)/$*_spef.log)
+	grep -h 'FLOW-INFO' $(HANDOFF_DIR)/$*_spef.log
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/8_eco.odb $(HANDOFF_DIR)/model.sdc $(HANDOFF_DIR)/$(TOP)_%.spef flow/handoff.tcl $(FLOW_COMMON)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/model.sdc THREADS=$(THREADS) \

@@ -56,6 +56,38 @@ set design_options [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_marg
 set eco_hook [flow_input ECO_HOOK ""]
 if {$eco_hook ne ""} { source $eco_hook }
 
+# The slowest edge at the register pins of a clk leaf.
+proc clock_leaf_edge {leaf} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [[[clock_output $leaf] getNet] getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# The next faster size in the first list that holds the cell's master, or none.
+proc clock_faster_size {inst size_lists} {
+    set master [[$inst getMaster] getName]
+    foreach sizes $size_lists {
+        set at [lsearch -exact $sizes $master]
+        if {$at > 0} { return [lindex $sizes [expr {$at - 1}]] }
+        if {$at == 0} { return "" }
+    }
+    return ""
+}
+
+# The clk tree cell that drives a cell's clock input, or none above the tree's own cells.
+proc clock_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { return [$other getInst] }
+        }
+    }
+    return ""
+}
+
 # CLK BALANCE ON EXTRACTED WIRES
 # The levelled clk tree is balanced on estimates, and routing moved whole branches against them
 # (the street's groups and bank gates 0.3 ns early, some lane register gates 0.35 ns late). Its
@@ -77,6 +109,36 @@ if {[llength $leaf_cells]} {
     foreach {level cells sizes slew} $balance_passes {
         clock_balance $cells $sizes $target [dict get $clock_balance_tolerances $level] $slew
     }
+
+    # LEAF EDGES
+    # The balance slows early branches with smaller drivers, and the leaves under the slowest of
+    # them pass slow edges on to their registers. Such a leaf takes a faster size, and once it has
+    # the fastest of its list, the cell that drives it takes one, then that cell's driver.
+    set size_lists {}
+    foreach {level cells sizes slew} $balance_passes { lappend size_lists {*}$sizes }
+    set leaf_over 0
+    set leaf_left {}
+    foreach leaf $leaf_cells {
+        if {[clock_leaf_edge $leaf] <= $eco_clock_leaf_slew} continue
+        incr leaf_over
+        for {set step 0} {$step < $eco_clock_leaf_steps && [clock_leaf_edge $leaf] > $eco_clock_leaf_slew} {incr step} {
+            set cell $leaf
+            set size [clock_faster_size $cell $size_lists]
+            for {set up 0} {$size eq "" && $up < 2} {incr up} {
+                set cell [clock_driver $cell]
+                if {$cell eq ""} break
+                if {![dict exists $masters [$cell getName]]} {
+                    dict set masters [$cell getName] [[$cell getMaster] getName]
+                }
+                set size [clock_faster_size $cell $size_lists]
+            }
+            if {$size eq ""} break
+            $cell swapMaster [[ord::get_db] findMaster $size]
+        }
+        if {[clock_leaf_edge $leaf] > $eco_clock_leaf_slew} { lappend leaf_left [$leaf getName] }
+    }
+    puts [format "FLOW-ECO clk leaf edges: %d leaves over %.3f ns at ss, %d left over (%s)" \
+              $leaf_over $eco_clock_leaf_slew [llength $leaf_left] [join [lrange $leaf_left 0 9]]]
     dict for {name master} $masters {
         if {[[[$block findInst $name] getMaster] getName] ne $master} { incr clock_resized }
     }

@@ -253,3 +253,9 @@ set eco_clock_share 0.5
 set eco_clock_hub_sizes [concat $clock_hub_sizes sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1]
 set eco_clock_tap_sizes [concat $clock_tap_sizes sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
     sky130_fd_sc_hd__clkdlybuf4s50_2]
+# After that balance, a leaf whose edge at its registers is slower than this at ss on the
+# extracted wires takes a faster size, and then its driver does. On the first 1.4 layout the
+# leaves at 0.232 ns and over here read 151 to 176 ps at tt in sign-off (204 register pins over
+# the 150 ps limit), and those at 0.224 ns and under 141 ps at most.
+set eco_clock_leaf_slew 0.20
+set eco_clock_leaf_steps 4

@@ -607,7 +607,18 @@ again on the extracted wires, toward the median leaf, with the hubs allowed
 down to ``clkinv_1`` and the taps to clock delay buffers. A late branch is
 already at its fastest sizes, so the early ones are brought up to it.
 
-.. list-table:: ``clk`` at ss (clock report, run 12 of the layout record)
+That sizing slows early branches with smaller drivers, and the leaves under
+the slowest of them pass slow edges on: on run 12, 204 register clock pins
+read 151 to 176 ps at tt in sign-off, over the 150 ps limit, behind leaves
+whose edge at ss on the flow's extraction was 0.232 to 0.306 ns (those at
+0.224 ns and under read 141 ps at most). The ECO stage therefore takes each
+leaf whose edge at its registers is over 0.20 ns at ss after the sizing, and
+gives it a faster size, then its driver, then that driver's driver, until
+the edge is within 0.20 ns (run 13: 136 leaves, none left over). The
+branches brought up so arrive a little earlier, and the spread after the
+stage fell from 0.530 to 0.515 ns.
+
+.. list-table:: ``clk`` at ss (clock report, runs 12 and 13 of the layout record)
    :header-rows: 1
 
    * - Tree
@@ -635,14 +646,20 @@ already at its fastest sizes, so the early ones are brought up to it.
      - 3.640
      - 0.842
      - within -0.529
-   * - after the ECO stage's sizing (``8_eco``)
+   * - after the ECO stage's sizing (``8_eco``, run 12)
      - 6 to 7
      - 3.619
      - 0.530
      - within -0.395
+   * - after sizing and leaf edges (``8_eco``, run 13, the release)
+     - 6 to 7
+     - 3.613
+     - 0.515
+     - within -0.386
 
 The routed spread before the ECO stage misses the 0.4 ns that the plan
-asked for, and the register mean misses 3.5 ns by 0.12 ns. The clock report
+asked for, and the register mean misses 3.5 ns by 0.11 ns. Runs 12 and 13
+are the same layout up to the ECO stage. The clock report
 prints the mean against that target beside its checks.
 
 ``pclk`` keeps the tree builder's tree: 7 to 9 levels, with a register mean

@@ -37,9 +37,10 @@ release in runs/).
      - timing models at ss_100C_1v60 and ff_n40C_1v95, functional mode
      - ``flow/handoff.tcl``, one corner a session
    * - ``dulcimer_imm_slow.spef``, ``dulcimer_imm_fast.spef``
-     - parasitics of the routed block, extracted with the kit's maximum and
-       minimum rules
-     - ``flow/handoff.tcl``, one corner a session
+     - parasitics of the routed block, extracted from the routed DEF with
+       the kit's maximum and minimum rules by the extraction that sign-off
+       runs
+     - ``flow/handoff_spef.tcl``, one corner a session
    * - ``func.sdc``, ``func_100.sdc``, ``shift.sdc``
      - the block's constraints of each mode, in plain SDC: functional mode
        at 80 MHz and at 100 MHz, and scan shift

@@ -31,10 +31,14 @@ A, A2     tree builder for clk (a worktree of          -1.877 ns (A2)      -2.00
 11, 12    next beat kept as a net; hold margin 0.15    +0.339 ns           -0.738 ns             +0.055 ns, hold
           ns; ECO sizing of the levelled tree on                                                 +0.070 ns, spread
           extracted wires                                                                        0.530 ns
+13        ECO stage: faster leaves and drivers where   +0.339 ns           -0.738 ns             +0.063 ns, hold
+          a leaf's edge is over 0.20 ns at ss                                                    +0.021 ns, spread
+                                                                                                 0.515 ns
 ========  ===========================================  ==================  ====================  ==========================
 
-Run 12 is the release layout (commit ``b4720c3``, whose later commits change
-comments, documents and records only).
+Run 13 is the release layout (flow of commit ``d9363aa``). It is run 12 (commit
+``b4720c3``) with one more step in the ECO stage; every stage before it gave
+the same database and the same figures as run 12.
 
 Track port
 ----------
@@ -80,6 +84,7 @@ Run 12, clk at ss (clock report)         Levels     Mean     Spread   Macro offs
 placed (5_cts)                           6 to 7     3.424    0.380    -0.182
 routed (6_route)                         6 to 7     3.640    0.842    -0.529
 after the ECO stage's sizing (8_eco)     6 to 7     3.619    0.530    -0.395
+run 13, after sizing and leaf edges      6 to 7     3.613    0.515    -0.386
 =======================================  =========  =======  =======  ==============
 
 By hub on run 9, routed: the street hub's registers averaged 3.259 ns

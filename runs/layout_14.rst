@@ -144,5 +144,27 @@ step that sized branches up to 0.30 ns at the leaves' inputs and leaves up
 to 0.20 ns at the pins was tried on run 12's routed database: 147 and 68
 steps up, branches still at 0.425 ns and pins at 0.253 ns behind gates at
 their slowest size, and the rounds ended with 27 slew and load misses and
-hold +0.143 ns. It was not kept. The miss is listed in signoff/pending for
-both configurations.
+hold +0.143 ns. It was not kept, and the miss was listed in signoff/pending
+for both configurations.
+
+Run 13 reads the failing pins through their drivers. Timed with the
+sign-off run's typical parasitics, all 204 pins sat behind 16 leaves, 15 of
+them ``clkinv_8`` with 9 to 17 pins, whose inputs came at 0.31 to 0.49 ns at
+tt from branches at ``clkinv_4`` or ``clkinv_2`` and sub-branches at
+``clkbuf_8``. On the flow's own slow extraction those leaves' edges read
+0.232 to 0.306 ns, and leaves at 0.224 ns and under read 141 ps at tt at
+most. The flow's extraction also reads the clock nets lighter than sign-off
+does (up to 16% less capacitance on the branch nets), so the bound is set
+below the crossing: after the ECO stage's sizing, each leaf whose edge at
+its registers is over 0.20 ns at ss takes a faster size, then its driver,
+then that driver's driver (at most four steps a leaf). On run 13 this took
+136 leaves, with none left over; the first ECO round routed 749 nets again
+and left 14 limit misses, the second 4 and the third none. The ECO stage
+ended at setup +0.063 ns and hold +0.021 ns on its own extraction, the
+clock report at a 0.515 ns spread, and sign-off at 144.7 ps at tt
+(``g_lane[1].u_pe.u_fma.exponent_4_q[6]``), with no pin over the limit.
+The rows of signoff/pending were removed. Hold at ff fell from +0.077 ns to
++0.023 ns on a lane 1 multiply-add pair (``special_value_3_q[15]`` to
+``special_value_4_q[15]``): at ff its launch clock arrives 0.024 ns earlier
+and its capture clock 0.085 ns later than on run 12 (1.210 and 1.445 ns,
+against 1.234 and 1.360), and the ECO stage repairs hold only below zero.

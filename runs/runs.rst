@@ -577,6 +577,39 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 972,310
      - release 1.4 sign-off
+   * - release 1.4, clean-checkout ``make signoff`` (run 12)
+     - ``a09bcdd``
+     - 2,620 x 1,310
+     - sign-off OPEN at both grades (clock slew, update goal), 28 passed, record 19 of 19; hand-off SDC check failed (SPEF)
+     - +0.315
+     - 0
+     - +0.077
+     - 0 / 0
+     - 0
+     - 972,310
+     - release 1.4 sign-off
+   * - release 1.4 (run 13), leaf edges in the ECO stage
+     - ``d9363aa``
+     - 2,620 x 1,310
+     - sign-off at 10.0 and 12.5 ns, OPEN (update goal only), 28 passed each
+     - +0.314
+     - 0
+     - +0.023
+     - 0 / 0
+     - 0
+     - 974,377
+     - release 1.4 sign-off
+   * - release 1.4, clean-checkout ``make signoff`` (run 13)
+     - ``70f6896``
+     - 2,620 x 1,310
+     - sign-off OPEN at both grades (update goal only), 29 passed each, record 19 of 19; hand-off checks pass
+     - +0.314
+     - 0
+     - +0.023
+     - 0 / 0
+     - 0
+     - 974,377
+     - release 1.4 sign-off
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -590,11 +623,12 @@ Files
 -----
 
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-  ``signoff run --record``: release 1.3, run ``so_13`` on the layout of
-  commit ``a5bf8d1``. The rows of release 1.2.1's configuration went with it
-  (commit ``d2c6d38`` keeps them).
+  ``signoff run --record``: release 1.4, both configurations on run 13's
+  layout (flow of commit ``d9363aa``, recorded at ``70f6896``). The rows of
+  release 1.2.1's configuration went with release 1.3 (commit ``d2c6d38``
+  keeps them).
 - ``layout.png`` is the routed block of release 1.4 at 2,620 x 1,310 um
-  (run 12, flow of commit ``b4720c3``), made by the picture script of ``make
+  (run 13, flow of commit ``d9363aa``), made by the picture script of ``make
   readme-picture``.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the

@@ -48,7 +48,7 @@ FORCE:
 KIT_VIEWS = $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/*.lef) \
             $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/*.lib) \
             $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__, \
-                tt_025C_1v80.lib ss_100C_1v60.lib ff_n40C_1v95.lib)
+                tt_025C_1v80.lib ss_100C_1v60.lib ss_n40C_1v60.lib ff_n40C_1v95.lib ff_100C_1v95.lib)
 
 $(TECH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$@,flow/tech_setup.tcl $(KIT_VIEWS),$(PDK_ROOT))

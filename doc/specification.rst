@@ -186,10 +186,25 @@ The program never reads a bank word at the edge at which it is written. An
 assertion in the bank checks this.
 
 Each macro is taken at 8 mW when active. The macro has a typical Liberty
-view only. At the slow and fast corners we use views whose tables are the
-typical ones scaled by the ratio that the kit's standard cells show between
-the corners, and add the 10% derate of the limits on top, so all figures on
-macro paths are estimates. The 0.04 ns transition limit on the macro's
+view only. At every other corner we use a view whose tables are the typical
+ones scaled by the ratio that the kit's standard cells show between that
+corner's cells and the typical ones, and add the 10% derate of the limits on
+top, so all figures on macro paths are estimates. The ratio is the mean over
+490 table points of five arcs (``buf_2``, ``buf_4`` and ``clkbuf_4`` A to X,
+``dfxtp_1`` and ``dfrtp_1`` CLK to Q, both edges), each corner's table read
+at the typical table's slew and load by bilinear interpolation; hold and
+removal checks keep the larger of the typical and the scaled value:
+
+=================  =======  ===================================
+Cells              Ratio    Corners that take the view
+=================  =======  ===================================
+``ss_100C_1v60``   1.7879   ``ss_100C_1v60``, ``ss_100C_1v60_rcmin``
+``ss_n40C_1v60``   1.9527   ``ss_n40C_1v60``
+``ff_n40C_1v95``   0.6506   ``ff_n40C_1v95``, ``ff_n40C_1v95_rcmax``
+``ff_100C_1v95``   0.6622   ``ff_100C_1v95``
+=================  =======  ===================================
+
+The flow's technology step writes the views and prints these ratios. The 0.04 ns transition limit on the macro's
 address and mask pins, which no cell meets, is listed in the sign-off
 configuration with its reason.
 

@@ -42,8 +42,13 @@ set cell_lefs [list $cell_dir/lef/sky130_fd_sc_hd.lef $cell_dir/lef/sky130_ef_sc
 set cell_lib(typical) $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set cell_lib(slow) $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set cell_lib(fast) $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# The far ends of the kit's temperature range at the same voltages: at 1.60 V the cells are
+# slower cold than hot, and at 1.95 V the two ends move edges apart.
+set cell_lib(cold) $cell_dir/lib/sky130_fd_sc_hd__ss_n40C_1v60.lib
+set cell_lib(hot) $cell_dir/lib/sky130_fd_sc_hd__ff_100C_1v95.lib
 set cell_gds $cell_dir/gds/sky130_fd_sc_hd.gds
-foreach path [concat $cell_tech_lef $cell_lefs $cell_lib(typical) $cell_lib(slow) $cell_lib(fast) $cell_gds] {
+set library_corners {slow cold fast hot}
+foreach path [concat $cell_tech_lef $cell_lefs $cell_lib(typical) $cell_lib(slow) $cell_lib(fast) $cell_lib(cold) $cell_lib(hot) $cell_gds] {
     if {![file readable $path]} { fail "the kit lacks $path" }
 }
 
@@ -162,7 +167,7 @@ set arcs {
     sky130_fd_sc_hd__dfrtp_1   Q CLK
 }
 set typical_text [read_file $cell_lib(typical)]
-foreach corner {slow fast} {
+foreach corner $library_corners {
     set corner_text [read_file $cell_lib($corner)]
     set sum 0.0
     set count 0
@@ -190,11 +195,16 @@ unset typical_text corner_text
 
 # MACRO VIEWS
 set corner_name(slow) ss_100C_1v60
+set corner_name(cold) ss_n40C_1v60
 set corner_name(fast) ff_n40C_1v95
-set corner_voltage(slow) 1.60
-set corner_voltage(fast) 1.95
-set corner_temperature(slow) 100
-set corner_temperature(fast) -40
+set corner_name(hot) ff_100C_1v95
+foreach corner $library_corners {
+    if {![regexp {_(n?)([0-9]+)C_([0-9])v([0-9]+)$} $corner_name($corner) -> minus degrees volts hundredths]} {
+        fail "cannot read the temperature and voltage of $corner_name($corner)"
+    }
+    set corner_temperature($corner) [expr {($minus eq "n" ? -1 : 1) * $degrees}]
+    set corner_voltage($corner) $volts.$hundredths
+}
 
 # LEF copy with an antenna gate area on every input pin, so that the router repairs nets into the macro.
 proc lef_with_antenna {text} {
@@ -317,7 +327,7 @@ foreach name $memories {
     write_file $out_dir/lib/${name}_tt_025C_1v80.lib $typical
     foreach {bus limit} $removed { lappend pin_limits $name $bus $limit }
 
-    foreach corner {slow fast} {
+    foreach corner $library_corners {
         write_file $out_dir/lib/${name}_$corner_name($corner)_estimate.lib \
             [lib_scaled $typical $name $ratio($corner) $corner_name($corner) \
                  $corner_voltage($corner) $corner_temperature($corner) $ratio_points($corner)]
@@ -329,17 +339,21 @@ set tcl {}
 lappend tcl "set kit_root $kit"
 lappend tcl "set cell_tech_lef $cell_tech_lef"
 lappend tcl "set cell_lefs [list $cell_lefs]"
-foreach corner {typical slow fast} { lappend tcl "set cell_lib($corner) $cell_lib($corner)" }
+lappend tcl "set library_corners [list $library_corners]"
+foreach corner [concat typical $library_corners] { lappend tcl "set cell_lib($corner) $cell_lib($corner)" }
 lappend tcl "set cell_gds $cell_gds"
-lappend tcl "set corner_ratio(slow) [format %.4f $ratio(slow)]"
-lappend tcl "set corner_ratio(fast) [format %.4f $ratio(fast)]"
+foreach corner $library_corners {
+    lappend tcl "set corner_ratio($corner) [format %.4f $ratio($corner)]"
+    lappend tcl "set library_corner_name($corner) $corner_name($corner)"
+}
 lappend tcl "set withdrawn_memories [list [dict keys $withdrawn]]"
 lappend tcl "set memories [list $memories]"
 foreach name $memories {
     lappend tcl "set memory_lef($name) $out_dir/lef/$name.lef"
     lappend tcl "set memory_lib($name,typical) $out_dir/lib/${name}_tt_025C_1v80.lib"
-    lappend tcl "set memory_lib($name,slow) $out_dir/lib/${name}_$corner_name(slow)_estimate.lib"
-    lappend tcl "set memory_lib($name,fast) $out_dir/lib/${name}_$corner_name(fast)_estimate.lib"
+    foreach corner $library_corners {
+        lappend tcl "set memory_lib($name,$corner) $out_dir/lib/${name}_$corner_name($corner)_estimate.lib"
+    }
     lappend tcl "set memory_gds($name) $sram_dir/gds/$name.gds"
     lappend tcl "set memory_verilog($name) $sram_dir/verilog/$name.v"
 }
@@ -354,19 +368,21 @@ lappend mk "KIT_ROOT := $kit"
 lappend mk "CELL_TECH_LEF := $cell_tech_lef"
 lappend mk "CELL_LEFS := $cell_lefs"
 lappend mk "CELL_LIB_TYPICAL := $cell_lib(typical)"
-lappend mk "CELL_LIB_SLOW := $cell_lib(slow)"
-lappend mk "CELL_LIB_FAST := $cell_lib(fast)"
+foreach corner $library_corners { lappend mk "CELL_LIB_[string toupper $corner] := $cell_lib($corner)" }
 lappend mk "CELL_GDS := $cell_gds"
 lappend mk "WITHDRAWN_MEMORIES := [dict keys $withdrawn]"
 lappend mk "MEMORIES := $memories"
 lappend mk "MEMORY_LEFS := [paths $out_dir/lef/%s.lef $memories]"
 lappend mk "MEMORY_LIBS_TYPICAL := [paths $out_dir/lib/%s_tt_025C_1v80.lib $memories]"
-lappend mk "MEMORY_LIBS_SLOW := [paths $out_dir/lib/%s_$corner_name(slow)_estimate.lib $memories]"
-lappend mk "MEMORY_LIBS_FAST := [paths $out_dir/lib/%s_$corner_name(fast)_estimate.lib $memories]"
+foreach corner $library_corners {
+    lappend mk "MEMORY_LIBS_[string toupper $corner] := [paths $out_dir/lib/%s_$corner_name($corner)_estimate.lib $memories]"
+}
 lappend mk "MEMORY_GDS := [paths $sram_dir/gds/%s.gds $memories]"
 lappend mk "MEMORY_VERILOG := [paths $sram_dir/verilog/%s.v $memories]"
 write_file $out_dir/tech.mk "[join $mk \n]\n"
 
 puts "tech_setup: memories $memories"
 puts "tech_setup: left out [dict keys $withdrawn]"
-puts [format "tech_setup: typical-to-slow ratio %.4f, typical-to-fast %.4f" $ratio(slow) $ratio(fast)]
+foreach corner $library_corners {
+    puts [format "tech_setup: typical-to-%s (%s) ratio %.4f over %d table points" $corner $corner_name($corner) $ratio($corner) $ratio_points($corner)]
+}

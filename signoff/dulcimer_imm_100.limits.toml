@@ -1,7 +1,6 @@
 # Dulcimer-IMM tracker block, 100 MHz speed grade: the specification's sign-off limits,
 # those of the 80 MHz block with the core clock at 10.0 ns.
-# Corners are sky130hd's defaults: ss_100C_1v60 (setup and hold, max RC),
-# tt_025C_1v80 (power and IR drop), ff_n40C_1v95 (hold, min RC).
+# Corners: seven, listed below the goals; every mode is timed at each.
 # Modes: "func" (functional) and "shift" (scan shift).
 kind = "block"
 kit = "sky130hd"
@@ -88,3 +87,41 @@ min = 1525000
 [[goal]]
 figure = "die_area_um2"        # outline fixed at RTL freeze: 2:1 at 46% starting utilization of the frozen netlist
 max = 3432500                  # 2,620 x 1,310 um (854,800 um2 of cells with scan flops, eight macros)
+
+# Corners: the kit's characterized temperature range at both voltage extremes, with the RC
+# extremes. At 1.60 V the kit's gates are slower at -40 C than at 100 C, and at 1.95 V some
+# are faster at 100 C than at -40 C, so each temperature end is a corner of its own.
+[[corner]]
+name = "ss_100C_1v60"          # setup: slow cells, hot, max RC
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "ss_n40C_1v60"          # setup: slow cells, cold (temperature inversion), max RC
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "ss_100C_1v60_rcmin"    # slow cells with min RC: clock wires shorter than the data's
+role = "slow"
+rc = "min"
+
+[[corner]]
+name = "tt_025C_1v80"          # typical: power, IR drop, clock-pin slew
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "ff_n40C_1v95"          # hold: fast cells, cold, min RC
+role = "fast"
+rc = "min"
+
+[[corner]]
+name = "ff_100C_1v95"          # hold: fast cells, hot, min RC
+role = "fast"
+rc = "min"
+
+[[corner]]
+name = "ff_n40C_1v95_rcmax"    # hold: fast cells with max RC on long clock wires
+role = "fast"
+rc = "max"

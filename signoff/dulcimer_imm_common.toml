@@ -18,12 +18,14 @@ max = 28225
 figure = "power_mw"
 max = 160
 
-# The run-time LEF adds antenna gate area to the inputs; the slow and fast views are
-# the typical tables scaled by the kit's standard-cell ratios, so they are estimates.
+# The run-time LEF adds antenna gate area to the inputs. The SRAM has a typical view only: the
+# view of each other corner is the typical tables scaled by the kit's standard-cell ratio at
+# that corner's cells (specification, Corners), so it is an estimate. The RC corners take the
+# view of their cells.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/tech/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-lib = { slow = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60_estimate.lib", typical = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", fast = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95_estimate.lib" }
+lib = { ss_100C_1v60 = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60_estimate.lib", ss_n40C_1v60 = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_n40C_1v60_estimate.lib", ss_100C_1v60_rcmin = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ss_100C_1v60_estimate.lib", tt_025C_1v80 = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_tt_025C_1v80.lib", ff_n40C_1v95 = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95_estimate.lib", ff_100C_1v95 = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_100C_1v95_estimate.lib", ff_n40C_1v95_rcmax = "build/tech/lib/sky130_sram_1kbyte_1rw1r_32x256_8_ff_n40C_1v95_estimate.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[inserted]]

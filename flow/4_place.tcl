@@ -4,8 +4,7 @@ source flow/density.tcl
 set_thread_count $threads
 
 read_db $flow_dir/3_scan.odb
-read_libs
-read_constraints
+read_scenes $setup_corners
 check_constraints
 set_wire_values
 set block [ord::get_db_block]
@@ -61,6 +60,32 @@ foreach port $reset_ports {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
                 }
+            }
+        }
+    }
+    # The synchronizer's own output buffers follow it. Synthesis for the cold corner put a
+    # buffer on its output that also feeds the APB side, the placer left that buffer there, and
+    # repair strung 13 slew buffers between the synchronizer and the test-mode multiplexer beside
+    # the pin (4.0 ns of the reset tree's 10.3 ns at ss).
+    set nets {}
+    foreach name $moved {
+        set inst [$block findInst $name]
+        if {![regexp {__s?df[a-z]*_[0-9]+$} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[$inst getName] in $moved || ![regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} continue
+            $inst setLocation $spot_x $spot_y
+            lappend moved [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
             }
         }
     }

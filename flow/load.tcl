@@ -60,15 +60,34 @@ proc set_wire_values {} {
     if {$wire_signal_layers ne $signal_layers || $wire_clock_layers ne $clock_layers} {
         stage_fail "flow/wire_rc.tcl was fitted on $wire_signal_layers and clocks on $wire_clock_layers, the settings route on $signal_layers and $clock_layers"
     }
-    foreach {layer values} $wire_layer_rc {
-        lassign $values resistance capacitance
-        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    # The values were fitted at max RC. A scene of another RC corner takes them scaled by the
+    # ratio of that corner's extraction rules (flow/wire_rc_corners.tcl); one session of a
+    # single corner (read_libs) takes the max values.
+    source flow/wire_rc_corners.tcl
+    set targets {{}}
+    if {[info exists ::scene_corners]} {
+        set targets {}
+        foreach {mode file} $::mode_constraints {
+            foreach corner $::scene_corners { lappend targets [list ${mode}_$corner [dict get $::corner_rc $corner]] }
+        }
     }
-    foreach {cut resistance} $wire_via_resistance {
-        set_layer_rc -via $cut -resistance $resistance
+    foreach target $targets {
+        lassign $target scene rc
+        set where [expr {$scene eq "" ? {} : [list -corner $scene]}]
+        lassign [expr {$rc eq "" ? {1.0 1.0} : [dict get $wire_rc_scale $rc]}] r_scale c_scale
+        foreach {layer values} $wire_layer_rc {
+            lassign $values resistance capacitance
+            set_layer_rc -layer $layer -resistance [expr {$resistance * $r_scale}] \
+                -capacitance [expr {$capacitance * $c_scale}] {*}$where
+        }
+        foreach {cut resistance} $wire_via_resistance {
+            set_layer_rc -via $cut -resistance [expr {$resistance * $r_scale}] {*}$where
+        }
+        set_wire_rc -signal -resistance [expr {[lindex $wire_signal_rc 0] * $r_scale}] \
+            -capacitance [expr {[lindex $wire_signal_rc 1] * $c_scale}] {*}$where
+        set_wire_rc -clock -resistance [expr {[lindex $wire_clock_rc 0] * $r_scale}] \
+            -capacitance [expr {[lindex $wire_clock_rc 1] * $c_scale}] {*}$where
     }
-    set_wire_rc -signal -resistance [lindex $wire_signal_rc 0] -capacitance [lindex $wire_signal_rc 1]
-    set_wire_rc -clock -resistance [lindex $wire_clock_rc 0] -capacitance [lindex $wire_clock_rc 1]
     set crowding_hook [flow_input WIRE_HOOK tools/wire_hook.tcl]
     if {![file readable $crowding_hook]} { stage_fail "the crowding hook $crowding_hook is missing" }
     source $crowding_hook
@@ -100,22 +119,31 @@ proc check_supply_pins {} {
     if {$open_pins} { stage_fail "$open_pins supply pins are on no net" }
 }
 
-# Both corners and both modes in one session: a scene for each pair. Setup is repaired at the
-# slow corner and hold at both, in functional mode and in scan shift.
-proc read_scenes {} {
-    global cell_lib memories memory_lib corners mode_constraints
-    foreach corner $corners {
-        read_liberty $cell_lib($corner)
-        foreach name $memories { read_liberty $memory_lib($name,$corner) }
+# The corners and both modes in one session: a scene for each pair, named MODE_CORNER. Setup
+# and hold are repaired at every scene, in functional mode and in scan shift. The stages before
+# the tree take the slow corners alone (setup_corners).
+proc read_scenes {{chosen {}}} {
+    global cell_lib memories memory_lib corners corner_cells mode_constraints scene_corners
+    if {![llength $chosen]} { set chosen $corners }
+    set read {}
+    foreach corner $chosen {
+        if {![dict exists $corner_cells $corner]} { stage_fail "no corner '$corner'" }
+        set cells [dict get $corner_cells $corner]
+        if {$cells in $read} continue
+        lappend read $cells
+        read_liberty $cell_lib($cells)
+        foreach name $memories { read_liberty $memory_lib($name,$cells) }
     }
     foreach {mode file} $mode_constraints { read_constraints $file $mode }
     foreach {mode file} $mode_constraints {
-        foreach corner $corners {
-            set libraries [list $cell_lib($corner)]
-            foreach name $memories { lappend libraries $memory_lib($name,$corner) }
+        foreach corner $chosen {
+            set cells [dict get $corner_cells $corner]
+            set libraries [list $cell_lib($cells)]
+            foreach name $memories { lappend libraries $memory_lib($name,$cells) }
             define_scene ${mode}_$corner -mode $mode -liberty $libraries
         }
     }
+    set scene_corners $chosen
 }
 
 # Worst setup and hold slack and the setup TNS of every scene, one line each.
@@ -190,14 +218,23 @@ proc join_regions {} {
     puts "FLOW-INFO $joined cells joined a region"
 }
 
-# Extracted parasitics for every scene, with the kit's rules of each corner. The router's
-# patches are dropped by extraction, so the database is written before this is called.
+# Extracted parasitics for every scene, with the kit's rules of each RC corner: one extraction
+# and one file for each RC corner, read by the scenes of that corner. The router's patches are
+# dropped by extraction, so the database is written before this is called.
 proc extract_scenes {spef_stem} {
-    global corners extraction_rules mode_constraints
-    foreach corner $corners {
-        extract_parasitics -ext_model_file $extraction_rules($corner)
-        write_spef ${spef_stem}_$corner.spef
-        foreach {mode file} $mode_constraints { read_spef -corner ${mode}_$corner ${spef_stem}_$corner.spef }
+    global scene_corners corner_rc extraction_rules mode_constraints
+    set rcs {}
+    foreach corner $scene_corners {
+        set rc [dict get $corner_rc $corner]
+        if {$rc ni $rcs} { lappend rcs $rc }
+    }
+    foreach rc $rcs {
+        extract_parasitics -ext_model_file $extraction_rules($rc)
+        write_spef ${spef_stem}_$rc.spef
+        foreach corner $scene_corners {
+            if {[dict get $corner_rc $corner] ne $rc} continue
+            foreach {mode file} $mode_constraints { read_spef -corner ${mode}_$corner ${spef_stem}_$rc.spef }
+        }
     }
 }
 

@@ -11,7 +11,24 @@ set sdc_file [flow_input SDC constraints/func.sdc]
 source $tech_dir/tech.tcl
 
 set threads 8
+# Library corner of the stages that time at one corner (floorplan, scan, calibration).
 set corner slow
+
+# CORNERS
+# Every sign-off corner but the typical one is a scene of the stages from the clock tree on,
+# in both modes: the cells' library corner (tech.tcl) and the RC corner of the extraction
+# rules. The cold slow corner binds setup, slew and the reset's recovery, and the fast and
+# min-RC corners bind hold (specification, Release 1.5).
+set corners {slow cold slow_rcmin fast hot fast_rcmax}
+set corner_cells {slow slow cold cold slow_rcmin slow fast fast hot hot fast_rcmax fast}
+set corner_rc {slow max cold max slow_rcmin min fast min hot min fast_rcmax max}
+set corner_signoff_name {slow ss_100C_1v60 cold ss_n40C_1v60 slow_rcmin ss_100C_1v60_rcmin
+    fast ff_n40C_1v95 hot ff_100C_1v95 fast_rcmax ff_n40C_1v95_rcmax}
+# Placement times the two slow corners of max RC, where setup and slew bind.
+set setup_corners {slow cold}
+set extraction_rules(max) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_rules(nom) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set extraction_rules(min) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # FLOORPLAN
 # The die height and the channel widths are derived in the floorplan note. Everything else
@@ -171,7 +188,6 @@ set density_bin 50.0
 set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 
 # CLOCK TREE
-set corners {slow fast}
 set mode_constraints [list func $sdc_file shift [flow_input SHIFT_SDC constraints/shift.sdc]]
 set mode_pins {scan_en test_mode}                  ;# held by case analysis in each mode
 set mode_pin_values {func 0 shift 1}
@@ -225,8 +241,6 @@ set clock_spread_limit 0.6
 set clock_insertion_target 3.5                 ;# register mean at ss, reported
 set clock_level_limit 9                        ;# cells from the port to a register, gates counted
 set macro_offset_limit 0.5
-set extraction_rules(slow) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set extraction_rules(fast) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # ROUTING
 set route_adjustments {}

@@ -2,7 +2,7 @@ FLOW_DIR := build/flow
 FLOW_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC := constraints/func.sdc
 FLOW_SHIFT_SDC := constraints/shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/wire_rc.tcl $(FLOW_WIRE_HOOK) $(FLOW_SDC) $(TECH_DIR)/tech.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/wire_rc.tcl flow/wire_rc_corners.tcl $(FLOW_WIRE_HOOK) $(FLOW_SDC) $(TECH_DIR)/tech.tcl
 FLOW_TOOL = $(PLACE_ROUTE) $$($(PLACE_ROUTE) -version 2>&1 | head -1) CLK_PERIOD=$(CLK_PERIOD) SHIFT_PERIOD=$(SHIFT_PERIOD)
 FLOW_RUN = FLOW_DIR=$(FLOW_DIR) TECH_DIR=$(TECH_DIR) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC) SHIFT_SDC=$(FLOW_SHIFT_SDC) \
     CTS_HOOK=$(FLOW_CTS_HOOK) ECO_HOOK=$(FLOW_ECO_HOOK) WIRE_HOOK=$(FLOW_WIRE_HOOK) $(PLACE_ROUTE) -exit
@@ -39,7 +39,7 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_scan.sha256
 
 # PLACEMENT
 $(FLOW_DIR)/4_place.sha256: $(FLOW_DIR)/3_scan.odb FORCE
-	$(call stamp,$@,flow/4_place.tcl flow/density.tcl $(FLOW_COMMON) $<,$(FLOW_TOOL))
+	$(call stamp,$@,flow/4_place.tcl flow/density.tcl flow/reset_tree.tcl $(FLOW_COMMON) $<,$(FLOW_TOOL))
 
 $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v &: $(FLOW_DIR)/4_place.sha256
 	$(FLOW_RUN) flow/4_place.tcl > $(FLOW_DIR)/4_place.log 2>&1 || $(call flow_log,$(FLOW_DIR)/4_place.log)
@@ -47,7 +47,7 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place.def $(FLOW_DIR)/4_place.v &: $(FLOW_
 
 # The CI stop: the same stage, ended after global placement.
 $(FLOW_DIR)/4_gpl.sha256: $(FLOW_DIR)/3_scan.odb FORCE
-	$(call stamp,$@,flow/4_place.tcl flow/density.tcl $(FLOW_COMMON) $<,$(FLOW_TOOL) stop after gpl)
+	$(call stamp,$@,flow/4_place.tcl flow/density.tcl flow/reset_tree.tcl $(FLOW_COMMON) $<,$(FLOW_TOOL) stop after gpl)
 
 $(FLOW_DIR)/4_gpl.odb $(FLOW_DIR)/4_gpl.def $(FLOW_DIR)/4_gpl.v &: $(FLOW_DIR)/4_gpl.sha256
 	STOP_AFTER=gpl $(FLOW_RUN) flow/4_place.tcl > $(FLOW_DIR)/4_gpl.log 2>&1 || $(call flow_log,$(FLOW_DIR)/4_gpl.log)
@@ -84,14 +84,14 @@ $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.def flow/picture.tcl
 
 # CLOCK TREE
 $(FLOW_DIR)/5_cts.sha256: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,$@,flow/5_cts.tcl flow/clock_balance.tcl flow/density.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_CTS_HOOK) $<,$(FLOW_TOOL))
+	$(call stamp,$@,flow/5_cts.tcl flow/clock_balance.tcl flow/density.tcl flow/reset_tree.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_CTS_HOOK) $<,$(FLOW_TOOL))
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha256
 	$(FLOW_RUN) flow/5_cts.tcl > $(FLOW_DIR)/5_cts.log 2>&1 || $(call flow_log,$(FLOW_DIR)/5_cts.log)
-	grep -h 'FLOW-SLACK 5_cts\|FLOW-DENSITY' $(FLOW_DIR)/5_cts.log
+	grep -h 'FLOW-SLACK 5_cts\|FLOW-DENSITY\|FLOW-RESET' $(FLOW_DIR)/5_cts.log
 
 # CLOCK REPORT
-# Skew and insertion delay of each clock at both corners, macros included, of any database.
+# Skew and insertion delay of each clock at every corner, macros included, of any database.
 $(FLOW_DIR)/%_clocks.pass: $(FLOW_DIR)/%.odb scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
 	CHECK_INPUT=$< $(FLOW_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/$*_clock_report.log 2>&1 \
 	    && status=0 || status=$$?; grep -h '^CLOCK .*\(PASS\|FAIL\|MET\|MISSED\)\|^CLOCK report' $(FLOW_DIR)/$*_clock_report.log \

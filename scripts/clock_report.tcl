@@ -11,14 +11,14 @@ if {[file extension $design_file] eq ".def"} {
 }
 set block [ord::get_db_block]
 
-# The functional mode alone, at both corners; the tree is the same in scan shift.
+# The functional mode alone, at every corner; the tree is the same in scan shift.
 set mode_constraints [lrange $mode_constraints 0 1]
 set ::clock_tree_built 1
 read_scenes
 set_wire_values
 
 # PARASITICS
-# A routed clock is extracted with the kit's rules for each corner, a placed one is estimated.
+# A routed clock is extracted with the kit's rules for each RC corner, a placed one is estimated.
 set routed 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk pclk}} {
@@ -26,12 +26,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {$routed} {
-    foreach corner $corners {
-        extract_parasitics -ext_model_file $extraction_rules($corner)
-        set spef [file rootname $design_file]_clock_$corner.spef
-        write_spef $spef
-        read_spef -corner func_$corner $spef
-    }
+    extract_scenes [file rootname $design_file]_clock
 } else {
     estimate_parasitics -placement
 }

@@ -3,10 +3,11 @@ source $tech_tcl
 set_thread_count 8
 
 # LIBRARIES
-# The cold slow standard cells come first, since the first library sets the units. Setup binds
-# at ss_n40C_1v60, where the cells are slower than hot (specification, Release 1.5).
-read_liberty $cell_lib(cold)
-foreach name $memories { read_liberty $memory_lib($name,cold) }
+# The slow standard cells come first, since the first library sets the units. Mapped at the cold
+# slow corner, the netlist grew by 2.6% of cells and 58,000 um2, repair at that corner added as
+# much again, and the first global route overflowed (specification, Release 1.5).
+read_liberty $cell_lib(slow)
+foreach name $memories { read_liberty $memory_lib($name,slow) }
 read_lef $cell_tech_lef
 read_lef {*}$cell_lefs
 foreach name $memories { read_lef $memory_lef($name) }

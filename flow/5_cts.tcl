@@ -5,7 +5,7 @@ source flow/clock_balance.tcl
 set_thread_count $threads
 
 read_db $flow_dir/4_place.odb
-read_scenes
+read_scenes $repair_corners
 check_constraints
 set_wire_values
 set block [ord::get_db_block]
@@ -292,26 +292,12 @@ foreach pattern {scan_en_buffer_* reset_buffer_*} {
     unset_dont_touch [get_nets -quiet ${pattern}_net]
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# Then the reset trees are held as built and as repaired for slew, to the end of the flow. On
-# the release 1.4 layout, timing repair had taken out the core tree's trunk and upper levels
-# and strung its lower buffers and slew buffers into a chain of 28 cells from the synchronizer
-# to the farthest clear (recovery -0.632 ns at ss_n40C_1v60 at 10 ns, against 8 levels and a
-# trunk repeater as built).
-source flow/reset_tree.tcl
-foreach prefix [lsort -unique [lmap inst [$block getInsts] {
-    expr {[regexp {^(reset_buffer_[0-9]+)_} [$inst getName] -> prefix] ? $prefix : [continue]}
-}]] {
-    lassign [reset_tree_members $prefix] tree_cells tree_nets
-    set_dont_touch $tree_cells
-    set_dont_touch $tree_nets
-    puts "FLOW-INFO $prefix: [llength $tree_cells] buffers held after slew repair"
-}
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 check_legal
 estimate_parasitics -placement
-foreach {scene_name} {func_slow func_cold} {
+foreach {scene_name} {func_slow} {
     set reset_path [lindex [find_timing_paths -scenes [get_scenes $scene_name] -from [get_pins -quiet u_core_reset.stage2_q*/CLK] \
         -to [all_registers -async_pins] -path_delay max -group_path_count 1 -sort_by_slack] 0]
     if {$reset_path eq ""} { stage_fail "no path from the core reset synchronizer in $scene_name" }

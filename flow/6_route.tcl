@@ -4,7 +4,7 @@ set_thread_count $threads
 
 read_db $flow_dir/5_cts.odb
 set ::clock_tree_built 1
-read_scenes
+read_scenes $repair_corners
 set_wire_values
 set block [ord::get_db_block]
 

@@ -20,7 +20,7 @@ write_verilog -remove_cells $physical_masters $flow_dir/6_final.v
 
 # ROUTED TIMING
 set ::clock_tree_built 1
-read_scenes
+read_scenes $repair_corners
 set_wire_values
 extract_scenes $flow_dir/6_final
 report_scenes 6_final

@@ -194,33 +194,3 @@ proc reset_tree_build {prefix} {
     set_dont_touch [lmap name $names {string cat $name _net}]
     puts "FLOW-INFO [$root getName]: reset tree of $reset_tree_depth levels below a trunk of [expr {$steps - 1}] repeaters, [llength $names] buffers, [llength $members] loads"
 }
-
-# The buffers of a rebuilt tree and those that repair has put on its nets since, found from the
-# tree's cells through every buffer that they drive. Returns {cells nets}.
-proc reset_tree_members {prefix} {
-    set block [ord::get_db_block]
-    set cells {}
-    set nets {}
-    set queue [lmap inst [$block getInsts] {
-        expr {[string match ${prefix}_* [$inst getName]] ? $inst : [continue]}
-    }]
-    set seen [dict create]
-    while {[llength $queue]} {
-        set inst [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$inst getName]]} continue
-        dict set seen [$inst getName] 1
-        lappend cells [$inst getName]
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set net [$output getNet]
-        lappend nets [$net getName]
-        foreach iterm [$net getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} {
-                lappend queue $load
-            }
-        }
-    }
-    return [list $cells $nets]
-}

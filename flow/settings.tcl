@@ -24,8 +24,12 @@ set corner_cells {slow slow cold cold slow_rcmin slow fast fast hot hot fast_rcm
 set corner_rc {slow max cold max slow_rcmin min fast min hot min fast_rcmax max}
 set corner_signoff_name {slow ss_100C_1v60 cold ss_n40C_1v60 slow_rcmin ss_100C_1v60_rcmin
     fast ff_n40C_1v95 hot ff_100C_1v95 fast_rcmax ff_n40C_1v95_rcmax}
-# Placement times the two slow corners of max RC, where setup and slew bind.
-set setup_corners {slow cold}
+# Placement times the slow corner. The stages from the clock tree to the finish repair at every
+# corner but the cold one, and the ECO stage repairs at all six. Repaired at the cold corner from
+# placement on, the block grew by 181,000 um2 of cells (19%) by the clock tree and the first
+# global route overflowed in 6,599 gcells (specification, Release 1.5).
+set setup_corners {slow}
+set repair_corners {slow slow_rcmin fast hot fast_rcmax}
 set extraction_rules(max) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set extraction_rules(nom) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 set extraction_rules(min) $kit_root/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -4,7 +4,7 @@ set_thread_count [flow_input THREADS 4]
 
 # INPUTS
 set routed_db [flow_input ROUTED_DB $flow_dir/6_route.odb]
-set routed_spef [flow_input ROUTED_SPEF $flow_dir/6_route_slow.spef]
+set routed_spef [flow_input ROUTED_SPEF $flow_dir/6_route_max.spef]
 set wire_rc_file [flow_input WIRE_RC flow/wire_rc.tcl]
 set layer_table $flow_dir/calibrate_wires_layers.tsv
 foreach input [list $routed_db $routed_spef] {

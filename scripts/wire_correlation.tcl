@@ -9,8 +9,10 @@ set stage [flow_input CORRELATION_STAGE ""]
 set label [flow_input CORRELATION_LABEL $stage]
 set tree_db [flow_input TREE_DB $flow_dir/5_cts.odb]
 set routed_db [flow_input ROUTED_DB $flow_dir/6_route.odb]
-set routed_spef [flow_input ROUTED_SPEF $flow_dir/6_route_slow.spef]
-set routed_latencies $flow_dir/latency_routed.tsv
+set corner [flow_input CORRELATION_CORNER $corner]
+if {![dict exists $corner_rc $corner]} { stage_fail "no corner '$corner'" }
+set routed_spef [flow_input ROUTED_SPEF $flow_dir/6_route_[dict get $corner_rc $corner].spef]
+set routed_latencies $flow_dir/latency_routed_$corner.tsv
 set wire_values [flow_input WIRE_VALUES ""]
 if {$stage ni {routed placed global}} { stage_fail "CORRELATION_STAGE must be routed, placed or global, not '$stage'" }
 set inputs [expr {$stage eq "routed" ? [list $routed_db $routed_spef] : [list $tree_db $routed_latencies]}]
@@ -109,7 +111,7 @@ proc report_worst {file} {
 if {$stage eq "routed"} {
     read_db $routed_db
     set ::clock_tree_built 1
-    read_scenes
+    read_scenes [list $corner]
     set_wire_values
     read_spef -corner $scene_name $routed_spef
     puts [format "CORRELATION %s setup_wns %.3f" $label [worst_setup $scene_name]]
@@ -121,7 +123,7 @@ if {$stage eq "routed"} {
 # PLACED
 read_db $tree_db
 set ::clock_tree_built 1
-read_scenes
+read_scenes [list $corner]
 set_wire_values
 if {$stage eq "placed"} {
     estimate_parasitics -placement

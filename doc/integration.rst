@@ -33,14 +33,20 @@ release in runs/).
    * - ``dulcimer_imm.v``
      - routed netlist
      - ECO stage
-   * - ``dulcimer_imm_slow.lib``, ``dulcimer_imm_fast.lib``
-     - timing models at ss_100C_1v60 and ff_n40C_1v95, functional mode
+   * - ``dulcimer_imm_ss_100C_1v60.lib``, ``dulcimer_imm_ss_n40C_1v60.lib``,
+       ``dulcimer_imm_ss_100C_1v60_rcmin.lib``, ``dulcimer_imm_tt_025C_1v80.lib``,
+       ``dulcimer_imm_ff_n40C_1v95.lib``, ``dulcimer_imm_ff_100C_1v95.lib``,
+       ``dulcimer_imm_ff_n40C_1v95_rcmax.lib``
+     - timing models at the seven sign-off corners, functional mode, each
+       from that corner's cell and SRAM views and the SPEF of its RC corner
+       (table below)
      - ``flow/handoff.tcl``, one corner a session
-   * - ``dulcimer_imm_slow.spef``, ``dulcimer_imm_fast.spef``
-     - parasitics of the routed block, extracted from the routed DEF with
-       the kit's maximum and minimum rules by the extraction that sign-off
-       runs
-     - ``flow/handoff_spef.tcl``, one corner a session
+   * - ``dulcimer_imm_max.spef``, ``dulcimer_imm_nom.spef``,
+       ``dulcimer_imm_min.spef``
+     - parasitics of the routed block at each RC corner, extracted from the
+       routed DEF with the kit's maximum, nominal and minimum rules by the
+       extraction that sign-off runs
+     - ``flow/handoff_spef.tcl``, one RC corner a session
    * - ``func.sdc``, ``func_100.sdc``, ``shift.sdc``
      - the block's constraints of each mode, in plain SDC: functional mode
        at 80 MHz and at 100 MHz, and scan shift
@@ -53,6 +59,36 @@ release in runs/).
        ``scan_out``
      - scan stage
 
+The sign-off corners and the views that each one is timed with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off corner
+     - Cells and SRAM views
+     - SPEF
+   * - ss_100C_1v60
+     - ss_100C_1v60
+     - ``dulcimer_imm_max.spef``
+   * - ss_n40C_1v60
+     - ss_n40C_1v60
+     - ``dulcimer_imm_max.spef``
+   * - ss_100C_1v60_rcmin
+     - ss_100C_1v60
+     - ``dulcimer_imm_min.spef``
+   * - tt_025C_1v80
+     - tt_025C_1v80
+     - ``dulcimer_imm_nom.spef``
+   * - ff_n40C_1v95
+     - ff_n40C_1v95
+     - ``dulcimer_imm_min.spef``
+   * - ff_100C_1v95
+     - ff_100C_1v95
+     - ``dulcimer_imm_min.spef``
+   * - ff_n40C_1v95_rcmax
+     - ff_n40C_1v95
+     - ``dulcimer_imm_max.spef``
+
 The pin file gives the centre of every pin shape in um and the die edge it
 stands on. ``VDD`` and ``VSS`` have one line at each end of every met5 strap.
 
@@ -64,15 +100,22 @@ every strap is an obstruction, so the parent connects only where the drop
 analysis feeds the grid. The abstract has no antenna figures.
 
 The SDCs are the constraints of ``constraints/`` replayed on the routed
-block, with the mean clock arrival resolved to the register clock pin
-nearest the mean at both corners. In release 1.1 these are
-``u_cordic.z_start_q[2]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_apb_registers.working_o[603]$_DFFE_PP1P_/CLK`` for ``pclk``. The pins
-follow the clock tree, so a new layout names others. They
+block, with the mean clock arrival resolved to one register clock pin for
+each clock: the one whose arrival is nearest the mean at all seven sign-off
+corners at once (the largest of its seven distances from the mean is the
+smallest), each corner timed with its views and SPEF as in the table above.
+Sign-off times each corner in a session of its own and takes the register
+nearest that corner's mean, so its pin differs from corner to corner; on
+release 1.4's layout the hand-off SDCs' slacks are within 0.021 ns of
+sign-off's at every corner. On that layout the pins are
+``g_lane[0].u_pe.u_fma.rows_q[3][4]$_DFF_P_/CLK`` for ``clk`` and
+``u_apb_registers.g_word[7].value_q[9]$_DFF_PP0_/CLK`` for ``pclk``. The
+pins follow the clock tree, so a new layout names others. They
 hold no variable, condition, sourced file or machine path.
 
 Each timing model is written in a session of its own, which reads only that
-corner's libraries, so the model holds that corner's delays alone. The models
+corner's libraries and its RC corner's SPEF, so the model holds that
+corner's delays alone. The models
 are made from the functional SDC with propagated clocks and without the
 driving cells, which would otherwise count into every arc. Their
 clock-to-output arcs are nominal, while their setup and hold arcs hold the
@@ -89,7 +132,8 @@ parent applies the bound from the hand-off SDC.
 Checks
 ~~~~~~
 
-``make signoff`` runs three checks on the views after the sign-off run:
+``make signoff`` runs three checks on the views after the sign-off runs of
+both speed grades, and then writes down the register paths:
 
 .. list-table::
    :header-rows: 1
@@ -98,23 +142,44 @@ Checks
      - What it does
      - Seen to fail on
    * - ``check-handoff-sdc``
-     - reads each plain SDC in a fresh OpenSTA session with only the
-       hand-off netlist, one corner's SPEF and the Liberty views, and
-       compares worst setup and hold with sign-off's within 2% of the period
+     - reads each plain SDC (``func.sdc`` against the 80 MHz sign-off report,
+       ``func_100.sdc`` against the 100 MHz one, ``shift.sdc``) at each of the
+       seven sign-off corners, 21 fresh OpenSTA sessions, with only the
+       hand-off netlist, the corner's SPEF and its Liberty views, and
+       compares worst setup and hold with sign-off's figures of the same
+       corner within 2% of the period. The Liberty files must be named by the
+       corner's cells, and the SPEF's wire capacitance must be sign-off's at
+       the corner within 0.1%, which tells the RC corners apart where the
+       slacks do not (hold at ff_n40C_1v95 reads 0.023 ns at min RC and
+       0.022 ns at max RC)
      - an SDC that calls ``at_mean_arrival`` without its source, a wrong
-       reference pin, a changed budget
+       reference pin, a changed budget (setup uncertainty 0.4 to 0.8 ns), the
+       100 MHz report against the 80 MHz SDC, the ff_100C_1v95 views at
+       ff_n40C_1v95, the min SPEF at ff_n40C_1v95_rcmax, a missing SPEF
    * - ``check-handoff-models``
-     - times every port with each model and with the routed netlist and SPEF
-       under the same budgets; input setup and hold and output delays must
-       agree within 5% or 50 ps, and the reset ports are compared as clocked
-       recovery and removal
-     - the fast model against the slow netlist, a setup table raised by
-       0.5 ns, a renamed pin, an edited recovery table
+     - times every port with each of the seven models and with the routed
+       netlist, the corner's Liberty views and its SPEF under the same
+       budgets; input setup and hold and output delays must agree within 5%
+       or 50 ps, and the reset ports are compared as clocked recovery and
+       removal. The model must be the one written for the corner (its
+       library name) and the netlist's Liberty files named by the corner's
+       cells
+     - the fast model against the slow netlist, the ss_100C_1v60 model
+       renamed and checked against the ss_n40C_1v60 netlist, the
+       ff_100C_1v95 model at ff_n40C_1v95, a setup table raised by 0.5 ns, a
+       renamed pin, an edited recovery table
    * - ``check-abstract``
      - reads the abstract back against the pin file and the routed DEF
        (names, directions, layers, positions within 0.01 um, size, supply
        pins), lets openroad read it and find access to every pin
      - a pin moved by 0.5 um, an unparsed line, a renamed pin
+
+``make register-paths`` writes the worst register-to-register setup path at
+ss_100C_1v60 and ss_n40C_1v60 and the worst hold path at ff_n40C_1v95,
+ff_100C_1v95 and ff_n40C_1v95_rcmax, each in a fresh OpenSTA session on the
+hand-off views of the corner, into ``register_paths.txt`` (80 MHz SDC) and
+``register_paths_100.txt`` (100 MHz SDC); a session that cannot read its
+views, such as a missing SPEF, fails it.
 
 The model check times the routed netlist with the place-and-route tool's own
 timer, the one that writes the models, because that timer lets inputs of one

@@ -31,14 +31,31 @@ if {$view eq "pins"} {
 }
 
 # TIMING MODEL
-# One corner a session: only this corner's libraries are read, so the model gets its
-# clock-to-output alone. The parasitics are those of flow/handoff_spef.tcl.
+# One sign-off corner a session: only this corner's libraries are read, so the model gets its
+# clock-to-output alone. The parasitics are those of flow/handoff_spef.tcl at the corner's RC.
+# The flow's corners name their library key and RC corner (flow/settings.tcl); the typical
+# corner, which no stage times, takes the typical libraries and nominal RC.
+set handoff_corners [dict create]
+foreach flow_corner $corners {
+    dict set handoff_corners [dict get $corner_signoff_name $flow_corner] \
+        [list [dict get $corner_cells $flow_corner] [dict get $corner_rc $flow_corner]]
+}
+dict set handoff_corners tt_025C_1v80 {typical nom}
 set corner [flow_input HANDOFF_CORNER ""]
-if {$corner ni $corners} { stage_fail "no corner '$corner'" }
+if {![dict exists $handoff_corners $corner]} { stage_fail "no sign-off corner '$corner'" }
 if {$view ne "model"} { stage_fail "no view $view" }
-read_liberty $cell_lib($corner)
-foreach name $memories { read_liberty $memory_lib($name,$corner) }
+lassign [dict get $handoff_corners $corner] cells rc
+if {[file tail $cell_lib($cells)] ne "sky130_fd_sc_hd__[regsub {_rc(min|max)$} $corner {}].lib"} {
+    stage_fail "$corner takes the library key $cells, whose cells are $cell_lib($cells)"
+}
+set requested_rc [flow_input HANDOFF_RC $rc]
+if {$requested_rc ne $rc} { stage_fail "$corner is of $rc RC in flow/settings.tcl, not $requested_rc" }
+set spef $handoff_dir/${design}_$rc.spef
+if {![file readable $spef]} { stage_fail "no parasitics $spef" }
+read_liberty $cell_lib($cells)
+foreach name $memories { read_liberty $memory_lib($name,$cells) }
 read_constraints [flow_input HANDOFF_MODEL_SDC $handoff_dir/model.sdc]
-read_spef $handoff_dir/${design}_$corner.spef
+read_spef $spef
+puts "FLOW-INFO model at $corner: cells $cell_lib($cells), parasitics $spef"
 report_checks -path_delay min_max -format end -group_path_count 3
 write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib

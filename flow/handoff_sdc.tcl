@@ -10,20 +10,38 @@ set output [flow_input HANDOFF_SDC $handoff_dir/$mode.sdc]
 read_db $flow_dir/8_eco.odb
 
 # MEAN ARRIVAL
-# Both corners share the session, each with its own extracted wires, so that the reference pin
-# is the register nearest the mean clock arrival at both corners at once.
-foreach corner $corners {
-    read_liberty $cell_lib($corner)
-    foreach name $memories { read_liberty $memory_lib($name,$corner) }
+# Every sign-off corner that the SDC is checked at shares the session, each with its cells and
+# SRAM views and the extracted wires of its RC corner, so that the reference pin is the register
+# nearest the mean clock arrival at all seven corners at once. Sign-off times each corner in a
+# session of its own and takes the register nearest that corner's mean; the hand-off SDC holds
+# one pin for all of them. The flow's corners name their library key and RC corner
+# (flow/settings.tcl); the typical corner, which no stage times, takes the typical libraries
+# and nominal RC.
+set handoff_corners [dict create]
+foreach flow_corner $corners {
+    dict set handoff_corners [dict get $corner_signoff_name $flow_corner] \
+        [list [dict get $corner_cells $flow_corner] [dict get $corner_rc $flow_corner]]
+}
+dict set handoff_corners tt_025C_1v80 {typical nom}
+set read {}
+dict for {corner key} $handoff_corners {
+    lassign $key cells rc
+    if {![file readable $handoff_dir/${design}_$rc.spef]} { stage_fail "no parasitics $handoff_dir/${design}_$rc.spef for $corner" }
+    if {$cells in $read} continue
+    lappend read $cells
+    read_liberty $cell_lib($cells)
+    foreach name $memories { read_liberty $memory_lib($name,$cells) }
 }
 set ::clock_tree_built 1
 read_constraints $source_sdc $mode
-foreach corner $corners {
-    set libraries [list $cell_lib($corner)]
-    foreach name $memories { lappend libraries $memory_lib($name,$corner) }
+dict for {corner key} $handoff_corners {
+    lassign $key cells rc
+    set libraries [list $cell_lib($cells)]
+    foreach name $memories { lappend libraries $memory_lib($name,$cells) }
     define_scene ${mode}_$corner -mode $mode -liberty $libraries
-    read_spef -corner ${mode}_$corner $handoff_dir/${design}_$corner.spef
+    read_spef -corner ${mode}_$corner $handoff_dir/${design}_$rc.spef
 }
+puts "FLOW-INFO mean arrivals over [dict size $handoff_corners] corners: [dict keys $handoff_corners]"
 if {[info commands ::at_mean_arrival] eq ""} { stage_fail "$source_sdc defines no at_mean_arrival" }
 
 set resolved [dict create]

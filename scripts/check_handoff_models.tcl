@@ -20,6 +20,25 @@ foreach file [concat [input CHECK_LIBERTY] $budgets] {
     if {![file readable $file]} { fail "cannot read $file" }
 }
 
+# CORNER
+# The netlist is timed with the views of the corner's cells (the sign-off name without its RC
+# suffix), and the model must be the one written for the corner.
+if {$view eq "netlist"} {
+    set cells_corner [regsub {_rc(min|max)$} $corner {}]
+    foreach library [input CHECK_LIBERTY] {
+        if {![regexp "_${cells_corner}\[_.\]" [file tail $library]]} {
+            fail "$library is no view of $cells_corner, the cells of $corner"
+        }
+    }
+} elseif {$view eq "model"} {
+    set fh [open [lindex [input CHECK_LIBERTY] 0]]
+    set head [read $fh 4096]
+    close $fh
+    if {![regexp {library\s*\(\s*"?([^")\s]+)"?\s*\)} $head -> library_name] || $library_name ne "${top}_$corner"} {
+        fail "[lindex [input CHECK_LIBERTY] 0] is not the model ${top}_$corner"
+    }
+}
+
 # VIEWS
 # The routed netlist with its parasitics, or the model alone in a wrapper with the same ports.
 foreach library [input CHECK_LIBERTY] { read_liberty $library }

@@ -16,8 +16,38 @@ set sdc [input CHECK_SDC]
 set report [input CHECK_REPORT]
 set layout [input CHECK_LAYOUT]
 set tolerance_pct [input CHECK_TOLERANCE_PCT]
+set spef_tolerance_pct [input CHECK_SPEF_TOLERANCE_PCT]
 foreach file [concat [input CHECK_LIBERTY] [input CHECK_NETLIST] [input CHECK_SPEF] $sdc $report $layout] {
     if {![file readable $file]} { fail "cannot read $file" }
+}
+
+# CORNER
+# The views must be the corner's: every Liberty file is named by the corner of its cells (the
+# sign-off name without its RC suffix), and the SPEF holds the wire capacitance that sign-off
+# extracted at the corner, which tells the RC corners apart (some 10% between them) where the
+# slacks alone do not, as at the fast corners.
+set cells_corner [regsub {_rc(min|max)$} $corner {}]
+foreach library [input CHECK_LIBERTY] {
+    if {![regexp "_${cells_corner}\[_.\]" [file tail $library]]} {
+        fail "$library is no view of $cells_corner, the cells of $corner"
+    }
+}
+proc spef_wire_capacitance {file} {
+    set fh [open $file]
+    set total 0.0
+    set unit ""
+    while {[gets $fh line] >= 0} {
+        if {[regexp {^\*D_NET\s+\S+\s+(\S+)} $line -> cap]} {
+            set total [expr {$total + $cap}]
+        } elseif {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value scale]} {
+            set scales {PF 1.0 FF 1e-3 NF 1e3}
+            if {![dict exists $scales [string toupper $scale]]} { fail "$file gives capacitance in $scale" }
+            set unit [expr {$value * [dict get $scales [string toupper $scale]]}]
+        }
+    }
+    close $fh
+    if {$unit eq ""} { fail "$file has no *C_UNIT" }
+    return [expr {$total * $unit}]
 }
 
 # SIGN-OFF FIGURES
@@ -37,6 +67,17 @@ foreach side {setup hold} {
 }
 if {![dict exists $signoff figures period_ns]} { fail "$report has no period_ns" }
 set limit [expr {[dict get $signoff figures period_ns] * $tolerance_pct / 100.0}]
+
+set key wire_capacitance_${corner}_pf
+if {![dict exists $signoff figures $key]} { fail "$report has no $key" }
+set signoff_capacitance [dict get $signoff figures $key]
+set spef_capacitance [spef_wire_capacitance [input CHECK_SPEF]]
+set difference [expr {abs($spef_capacitance - $signoff_capacitance)}]
+set spef_limit [expr {$signoff_capacitance * $spef_tolerance_pct / 100.0}]
+puts [format "HANDOFF-SDC %-5s %-18s wire capacitance %.3f pF in %s, sign-off %.3f, difference %.3f (at most %.3f) %s" \
+    $mode $corner $spef_capacitance [file tail [input CHECK_SPEF]] $signoff_capacitance $difference $spef_limit \
+    [expr {$difference <= $spef_limit ? "PASS" : "FAIL"}]]
+if {$difference > $spef_limit} { fail "[input CHECK_SPEF] is not the parasitics that sign-off extracted at $corner" }
 
 # PLAIN SDC
 # The file runs in an interpreter that knows only SDC commands, so a variable, a condition, a
@@ -119,7 +160,7 @@ foreach {side delay} {setup max hold min} {
     set difference [expr {abs($slack - $reference)}]
     set verdict [expr {$difference <= $limit ? "PASS" : "FAIL"}]
     if {$verdict eq "FAIL"} { incr failures }
-    puts [format "HANDOFF-SDC %-5s %-12s %-5s %8.3f ns, sign-off %8.3f, difference %.3f (at most %.3f) %s" \
+    puts [format "HANDOFF-SDC %-5s %-18s %-5s %8.3f ns, sign-off %8.3f, difference %.3f (at most %.3f) %s" \
         $mode $corner $side $slack $reference $difference $limit $verdict]
 }
 if {$failures} { fail "$failures slacks of $sdc differ from sign-off" }

@@ -95,6 +95,7 @@ proc clock_driver {inst} {
 # already at its fastest sizes, and the hubs and taps may take slower cells than at the tree
 # stage. The rounds below legalize the resized cells and route their nets again.
 source flow/clock_balance.tcl
+source flow/clock_corners.tcl
 set clock_resized 0
 set balance_passes [clock_balance_passes $eco_clock_hub_sizes $eco_clock_tap_sizes]
 set leaf_cells [dict get $balance_passes leaf]
@@ -103,11 +104,16 @@ if {[llength $leaf_cells]} {
     foreach {level cells sizes slew} $balance_passes {
         foreach inst $cells { dict set masters [$inst getName] [[$inst getMaster] getName] }
     }
-    set arrivals [lsort -real [lmap leaf $leaf_cells {clock_arrival [$leaf getName]/Y}]]
-    set target [lindex $arrivals [expr {int(ceil($eco_clock_share * [llength $arrivals])) - 1}]]
-    puts [format "FLOW-ECO clk leaves at %.3f to %.3f ns routed, target %.3f ns" [lindex $arrivals 0] [lindex $arrivals end] $target]
+    set targets {}
+    foreach corner $eco_clock_corners {
+        set arrivals [lsort -real [lmap leaf $leaf_cells {clock_corner_arrival [$leaf getName]/Y func_$corner}]]
+        set target [lindex $arrivals [expr {int(ceil($eco_clock_share * [llength $arrivals])) - 1}]]
+        dict set targets func_$corner $target
+        puts [format "FLOW-ECO clk leaves at %.3f to %.3f ns routed at %s, target %.3f ns" \
+                  [lindex $arrivals 0] [lindex $arrivals end] $corner $target]
+    }
     foreach {level cells sizes slew} $balance_passes {
-        clock_balance $cells $sizes $target [dict get $clock_balance_tolerances $level] $slew
+        clock_corner_balance $cells $sizes $targets [dict get $clock_balance_tolerances $level] $slew
     }
 
     # LEAF EDGES

@@ -268,6 +268,8 @@ set eco_clock_skew 0.35
 # The levelled clk tree is sized again on extracted wires toward this share of its leaves, with
 # slower hubs and taps than the tree stage takes (floorplan note, Clock tree).
 set eco_clock_share 0.5
+# Both slow max-RC corners, where the spread is widest (flow/clock_corners.tcl).
+set eco_clock_corners {slow cold}
 set eco_clock_hub_sizes [concat $clock_hub_sizes sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1]
 set eco_clock_tap_sizes [concat $clock_tap_sizes sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 \
     sky130_fd_sc_hd__clkdlybuf4s50_2]

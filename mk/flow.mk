@@ -116,7 +116,7 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v &: $(FLOW_
 
 # ECO
 $(FLOW_DIR)/8_eco.sha256: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$@,flow/8_eco.tcl flow/clock_balance.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_ECO_HOOK) $<,$(FLOW_TOOL))
+	$(call stamp,$@,flow/8_eco.tcl flow/clock_balance.tcl flow/clock_corners.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC) $(FLOW_ECO_HOOK) $<,$(FLOW_TOOL))
 
 $(FLOW_DIR)/8_eco.odb $(FLOW_DIR)/8_eco.def $(FLOW_DIR)/8_eco.v &: $(FLOW_DIR)/8_eco.sha256
 	$(FLOW_RUN) flow/8_eco.tcl > $(FLOW_DIR)/8_eco.log 2>&1 || $(call flow_log,$(FLOW_DIR)/8_eco.log)

@@ -975,3 +975,169 @@ Each fix is placed at its cause, and none changes a cycle count.
   attempts (placement and regions, wire estimates and clock tree, a named
   RTL change), and its setup miss is then listed with the best period
   reached, while the 80 MHz grade signs off on the same database (R67).
+
+Release 1.5
+-----------
+
+Release 1.5 signs the release 1.4 block off over the kit's characterized
+range, -40 to 100 C at both voltage extremes, with the extraction rules' RC
+extremes. Function, cycle counts, outline, pins, memories and interfaces are
+those of release 1.4, and one layout is still closed with ``clk`` at 10.0 ns
+and signed off at both grades. Every mode is timed at seven corners:
+
+========================  =========  ======  ====================================
+Corner                    Cells      RC      Binds
+========================  =========  ======  ====================================
+``ss_100C_1v60``          slow, hot  max     setup where wire delay dominates
+``ss_n40C_1v60``          slow, cold max     setup, slew and the reset's recovery
+``ss_100C_1v60_rcmin``    slow, hot  min     setup and hold with short clock wires
+``tt_025C_1v80``          typical    nominal power, IR drop, clock-pin slew
+``ff_n40C_1v95``          fast, cold min     hold
+``ff_100C_1v95``          fast, hot  min     hold with the hot scan-flop hold time
+``ff_n40C_1v95_rcmax``    fast, cold max     hold where clock wire dominates skew
+========================  =========  ======  ====================================
+
+The SRAM views of the new corners are estimates, as at the others (Memories
+and sizing).
+
+Release 1.5 targets
+~~~~~~~~~~~~~~~~~~~
+
+==========================  ===========================================  ===========================================
+Target                      Release 1.4                                  Release 1.5
+==========================  ===========================================  ===========================================
+Function                    testbench at 12.5 and 10.0 ns, update 1,916  the same testbench, no cycle count changes
+Setup, func and shift       +0.314 ns (10 ns), +2.814 ns (12.5 ns) at    >= 0 and TNS 0 at every corner, both grades
+                            ss_100C_1v60
+Hold, recovery, removal     hold +0.023 ns at ff_n40C_1v95, recovery     >= 0 at every corner, both grades
+                            +0.847 ns at ss_100C_1v60 (10 ns)
+Core reset tree             about 8.3 ns from the synchronizer's clock   about 1 ns less at ss_n40C_1v60 than 1.4's
+                            to the farthest RESET_B at ss_100C_1v60      10.0 ns there, release on the second edge
+Clock tree                  spread 0.515 ns at ss after the ECO stage    spread and macro offsets within the clock
+                                                                         report's limits at every corner
+Power, IR drop (tt)         118.41 mW, 0.242%                            at most 160 mW, below 3%, both grades
+Hand-off                    Liberty at ss and ff, SPEF at max and min    Liberty at every corner, SPEF at max,
+                                                                         nominal and min RC, SDC checked at every
+                                                                         corner
+==========================  ===========================================  ===========================================
+
+Trial at seven corners
+~~~~~~~~~~~~~~~~~~~~~~
+
+Before any change the release 1.4 routed block (the clean-checkout layout
+of 70f6896) was timed by sign-off at the seven corners, timing group only,
+under both configurations (run trial_15, runs/trial_15.rst). At 12.5 ns
+every slack is met at every corner, with setup at +1.240 ns at
+``ss_n40C_1v60``. At 10.0 ns:
+
+========================  ==========  ==========  =========  ==========
+Corner                    func setup  shift setup hold       recovery
+========================  ==========  ==========  =========  ==========
+``ss_100C_1v60``          +0.314      +17.683     +0.312     +0.847
+``ss_n40C_1v60``          -1.260      +15.883     +0.101     -0.632
+``ss_100C_1v60_rcmin``    +0.520      +18.744     +0.299     +1.514
+``tt_025C_1v80``          +2.198      +23.301     +0.099
+``ff_n40C_1v95``          +2.871      +24.304     +0.023
+``ff_100C_1v95``          +2.875      +24.273     +0.035
+``ff_n40C_1v95_rcmax``    +2.840      +24.296     +0.022
+========================  ==========  ==========  =========  ==========
+
+Both grades also fail the slew limit (1.0 ns in the SDC) at
+``ss_n40C_1v60`` on 561 pins, up to 1.241 ns, while no pin is over at the
+other corners. The 820 failing endpoints at ``ss_n40C_1v60`` in functional
+mode at 10.0 ns, grouped by ``scripts/endpoint_table.tcl`` and
+``scripts/endpoint_table.py`` on sign-off's cold parasitics, are:
+
+======================================  =====  =========  ====================================
+Class (endpoint unit, from)             Count  Worst ns   Worst path
+======================================  =====  =========  ====================================
+sequencer, inside                       71     -1.262     ``kernel_q[232]`` to ``next_q[171]``
+``mixing_unit``, inside                 108    -1.002     ``slope_5_q`` to ``total_6_q``
+``cordic``, inside                      153    -0.806     ``x_q`` to ``align_y_q``
+multiply-add, inside (four lanes)       283    -0.728     ``shift_q`` to ``carry_q``
+PE into the multiply-add                7      -0.233     ``op_q`` to ``c_q``
+sequencer to the track buffer           8      -0.787     ``beat_q`` to ``track_data_o``
+track buffer, inside                    5      -0.619     ``stored_q`` to ``track_data_o``
+``track_ready`` to the track buffer     27     -0.548     to ``track_data_o[88]``
+return path and track buffer into the   18     -0.383     ``ring_q`` to ``abs_below_q``
+sequencer
+detection inputs                        4      -0.181     ``detection_data[27]``
+core reset recovery (banks, crossing,   136    -0.633     ``stage2_q`` to a bank's RESET_B
+track and detection buffers, sequencer,
+PEs)
+total                                   820
+======================================  =====  =========  ====================================
+
+The register-to-register classes are the 1.4 paths, which met 10.0 ns at
+``ss_100C_1v60`` with 0.3 ns or more, slowed by the colder cells (measured
+below). Synthesis and every repair
+of the 1.4 flow saw only the hot corner, so nothing was bought at the cold
+one. The reset's recovery miss has a second cause, found in the routed
+path: timing repair after the tree stage had taken out the core reset
+tree's trunk and upper levels, and its lower buffers, strung with slew
+buffers, formed a chain of 28 cells from the synchronizer to the farthest
+clear, 9.99 ns from the synchronizer's clock pin at ``ss_n40C_1v60``. The tree as built
+had 8 levels and a trunk repeater. Hold is met at every corner, closest at
+``ff_n40C_1v95_rcmax`` (+0.022 ns, lane 1 multiply-add stage 3 to 4).
+
+The slowdown by arc class was measured on the same database with sign-off's
+parasitics of every corner (``scripts/arc_slowdown.tcl``). The 500 worst
+setup paths at ``ss_n40C_1v60`` were timed again through the same pins at
+each corner, and each stage's delay summed by class. The SRAM rows come from
+the 25 worst paths launched by the SRAMs and the 25 worst SRAM input checks.
+Ratios are against ``ss_100C_1v60`` for the slow corners and
+``ff_n40C_1v95`` for the fast ones:
+
+========================  ======  =======  =====  ==========  =====  ======  ============
+Corner                    Gates   Buffers  Flops  Scan setup  Wires  Launch  SRAM clock
+                                                                     clock   to ``dout``
+========================  ======  =======  =====  ==========  =====  ======  ============
+``ss_n40C_1v60``          1.166   1.171    1.041  1.381       0.967  1.113   1.089
+``ss_100C_1v60_rcmin``    0.969   0.930    0.980  0.997       0.651  0.890   0.993
+``ff_100C_1v95``          1.012   1.001    1.050  0.961       1.020  1.011   1.019
+``ff_n40C_1v95_rcmax``    1.034   1.071    1.021  1.009       1.526  1.138   1.007
+========================  ======  =======  =====  ==========  =====  ======  ============
+
+The paths hold 7,796 gate, 2,236 buffer and 494 flop arcs, 500 scan-flop
+setup checks and 10,532 nets. On the paths as placed, cells are about 17%
+slower cold, not the 9% that the tables give at equal slew and load, since
+slews grow with them. The data path of an average failing path gains about
+1.4 ns cold and its capture clock about 0.4 ns, so a path needs about 1.0
+ns more than at ``ss_100C_1v60``. The SRAM's estimated views scale with the
+cells' ratio by construction (1.089 against the table ratio 1.092).
+
+The clock report on the same database gives the register spread of
+``clk`` at each corner: 0.515 ns at ``ss_100C_1v60``, 0.780 ns at
+``ss_n40C_1v60`` (over its 0.6 ns limit), 0.483 ns at
+``ss_100C_1v60_rcmin`` and 0.224 to 0.280 ns at the fast corners. The
+groups of ungated registers are slowed by delay cells to meet the gated
+branches at ``ss_100C_1v60``, and their cell delay grows more cold than the
+wire-long branches' does.
+
+Plan at seven corners
+~~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis at ``ss_n40C_1v60``, the corner that binds setup. Placement
+  times both slow max-RC corners, and from the clock tree on every corner
+  but the typical one is a scene of its own in both modes (12 scenes), so
+  that slew, setup and hold are repaired at every corner where they bind.
+- Wire estimates for each RC corner (R75). The calibrated values are fitted
+  at max RC, and a min-RC scene takes them scaled by the ratio of the kit's
+  rules on one routed layout: resistance x0.7661, capacitance x0.7933
+  (nominal x0.8629 and x0.9065). The routed stages extract each RC corner
+  once with the kit's rules and read it into every scene of that corner.
+- Core reset (R74). The trees are held from timing repair once they are
+  repaired for slew, and the synchronizer's output buffers are placed beside
+  the pin with it. The target is 9.0 ns at ``ss_n40C_1v60`` from the
+  synchronizer's clock to the farthest clear. The release stays on the
+  second synchronizer edge.
+- ``track_ready`` (R73). Ready stays unregistered (R58). Its fan-out is
+  repaired at the cold corner with the rest. The output flops without reset
+  (about 0.39 ns less setup cold) are not taken, because the track buffer's
+  unit testbench holds ``track_data`` clear in reset.
+- Register to register. A unit still short after synthesis and repair at
+  the cold corner gets the structural change named for it in the release
+  1.4 plan, inside the same latency.
+- Clock tree. The levelled tree is kept. Its spread and macro offsets are
+  reported at every corner by the clock report, on the routed block before
+  and after the ECO stage.

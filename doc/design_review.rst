@@ -19,7 +19,11 @@ timing, scan and verification cases through it (R51 to R56). The plan of the 100
 read against the requirements and the released records (R57 to R61), and once more, as the
 specification states it after the trial at 10.0 ns, by a reader given only the requirements and
 that plan, who worked budget, reset, track port, clock tree, sign-off and testbench cases
-through it (R62 to R71). Each row gives the failing case, its
+through it (R62 to R71). The plan of release 1.5 (seven corners) was read against the
+requirements and the 1.4 records (R72 to R75), and once more, as the specification states it
+after the trial at seven corners, by a reader given only the requirements and that plan, who
+worked corner, reset, slew, track port, clock tree, SRAM, power and sign-off cases through it
+(R76 to R86). Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status of each test is
 kept in the verification plan and in the README, not here.
@@ -778,6 +782,165 @@ Findings
      - IR drop and power are reported under both configurations, and the
        read capture margin is stated as an estimate.
      - IR and power in the grade's sign-off.
+   * - R72
+     - The plan's first figures for the cold and hot cells were read at
+       unequal table points (``nand2_1`` +25%, ``buf_4`` 2% faster cold).
+       At equal slew and load the 1.60 V cells are about 9% slower at
+       -40 C, buffers 11 to 18%.
+     - serious
+     - The specification gives the slowdown by arc class measured on the
+       worst 500 cold paths of the 1.4 block through the same pins at
+       every corner: gates 1.166, buffers 1.171, flops 1.041, scan-flop
+       setup 1.381 at ``ss_n40C_1v60`` against ``ss_100C_1v60``.
+     - ``scripts/arc_slowdown.tcl`` on the trial database; the trial's
+       table of failing endpoints (runs/trial_15.rst).
+   * - R73
+     - The cold setup loss includes the scan flops' larger setup, and
+       ``track_ready`` (+0.453 ns hot, about 3 ns of cells in 4.0 ns) and
+       the worst register path (+0.314 ns hot) fail cold at 10.0 ns.
+       Ready cannot be registered (R58).
+     - serious
+     - Three cold classes are named before the trial. Measured on the 1.4
+       block: register to register -1.262 ns, ``track_ready`` -0.548 ns,
+       reset recovery -0.632 ns. Synthesis and repair at the cold corner
+       were tried first. The output flops without reset were not taken,
+       because the track buffer's unit testbench holds ``track_data``
+       clear in reset.
+     - Setup at ``ss_n40C_1v60`` in the 100 MHz sign-off; the layout
+       record's worst register and ``track_ready`` paths.
+   * - R74
+     - Core reset recovery at ``ss_n40C_1v60`` was expected at -0.1 to
+       -0.35 ns at 10.0 ns while the plan kept the reset trees.
+     - serious
+     - The trial found -0.632 ns, the routed tree restrung by timing
+       repair into 28 cells. The synchronizer's output buffers now stand
+       beside the pin with it. Holding the tree from repair was tried and
+       read -2.136 ns at the tree stage, so repair keeps it.
+     - Recovery and removal at every corner in both sign-offs; the tree's
+       delay at both slow corners in the layout record.
+   * - R75
+     - The calibrated wire estimates have one value a layer, so before
+       routing the min-RC and max-RC scenes equal their base corners.
+     - minor
+     - The min-RC and nominal scenes take the calibrated values scaled by
+       the kit's rules' ratio on the 1.4 block (resistance x0.7661,
+       capacitance x0.7933 at min RC), from ``scripts/rc_ratio.py``.
+     - Global-route against routed slack at each RC corner in the layout
+       record.
+   * - R76
+     - The cold miss was put down to colder cells without a measurement.
+       The kit's table ratio between the two slow corners is 1.092, and
+       the worst path lost 1.574 ns from hot to cold (+0.314 to -1.260
+       ns), about 17% of its data path.
+     - serious
+     - The slowdown by arc class is measured on the 500 worst cold paths
+       through the same pins at every corner: gates 1.166, buffers 1.171,
+       flops 1.041, scan-flop setup 1.381, launch clock 1.113. An average
+       failing path gains about 1.4 ns of data delay and 0.4 ns of capture
+       clock. The trial's slew misses are repaired at the cold corner too.
+     - ``scripts/arc_slowdown.tcl`` on the trial database; specification,
+       Trial at seven corners.
+   * - R77
+     - Only three units had a named structural change, sized for misses of
+       0.1 to 0.4 ns, and six cold classes had none, so the 100 MHz grade
+       could neither close nor be listed after three attempts.
+     - serious
+     - No structural change is made in this release. The attempts are
+       synthesis and placement at the cold corner (given up for
+       congestion), repair at every other corner before routing, and
+       repair at all six on the routed block. The cold setup miss at
+       10.0 ns stays listed in the pending file with its figure, and the
+       80 MHz grade must pass at every corner on the same layout.
+     - Sign-off setup at ``ss_n40C_1v60`` under both configurations; the
+       layout record's run table.
+   * - R78
+     - The closest hold pair (+0.022 ns at ``ff_n40C_1v95_rcmax``, lane 1
+       multiply-add stage 3 to 4) lies in the unit whose planned change
+       would reshape that stage, and hold repair at the fast corners can
+       take setup from the cold corner.
+     - serious
+     - The multiply-add is not changed. Hold is repaired with the flow's
+       0.15 ns margin at every scene before routing and below zero in the
+       ECO stage, and setup repair at the cold corner runs after it in the
+       same rounds.
+     - Sign-off hold at the three fast corners and setup at
+       ``ss_n40C_1v60`` under both configurations.
+   * - R79
+     - The reset tree's 9.0 ns target was not derived, the tree as built
+       was never timed, and holding it from repair leaves nothing to mend
+       a recovery miss.
+     - serious
+     - The held tree was timed: after the tree stage it read -2.136 ns of
+       recovery at ``ss_n40C_1v60`` (16.014 ns from the clock edge to the
+       farthest clear). Timing repair keeps the tree, and the bound is the
+       recovery check itself at every corner.
+     - Recovery and removal at every corner in both sign-offs; the layout
+       record's reset figures.
+   * - R80
+     - The trial's 561 slew misses at ``ss_n40C_1v60`` are the 80 MHz
+       grade's only failure, and pins on the clock or reset trees could be
+       out of reach of repair.
+     - serious
+     - Neither tree is held from repair, and the ECO stage repairs slew at
+       all six corners on extracted wires, the cold one included. The
+       clock-pin limit of 150 ps is the typical corner's, bound by the ECO
+       stage's leaf step at ``ss_100C_1v60``.
+     - Sign-off slew at every corner under both configurations.
+   * - R81
+     - ``track_ready`` has one attempt against its -0.548 ns cold miss, and
+       the output flops without reset were rejected for a testbench, not a
+       requirement.
+     - serious
+     - The output flops keep their reset, since the track buffer's unit
+       testbench holds ``track_data`` clear in reset and that test is
+       kept. A ``track_ready`` miss at the cold corner at 10.0 ns is
+       listed with the setup miss.
+     - Sign-off setup at ``ss_n40C_1v60`` under ``dulcimer_imm_100``; the
+       track buffer unit testbench.
+   * - R82
+     - The clock tree target had no number, and a tree balanced at one
+       corner is skewed at another.
+     - minor
+     - The targets are the clock report's own, a register spread of at
+       most 0.6 ns and macros within 0.5 ns of the register mean, at every
+       corner. The ECO stage sizes the routed tree at both slow max-RC
+       corners at once.
+     - Clock report at every corner before and after the ECO stage.
+   * - R83
+     - The min-RC estimates take one resistance and one capacitance ratio,
+       while hold at three corners is repaired on them.
+     - minor
+     - The ratios come from the kit's rules on the 1.4 block (totals over
+       89,243 nets). Hold is judged again on extracted wires in the routed
+       stages with the 0.15 ns margin taken before routing.
+     - Global-route against routed slack at each RC corner in the layout
+       record.
+   * - R84
+     - The trial table gave no removal figures, no recovery at the fast
+       corners and no mode for hold, and the endpoint table's worst figures
+       differed from sign-off's by 1 to 2 ps.
+     - minor
+     - The trial record gives removal at every corner (+0.362 ns and more),
+       hold that is the same in both modes, and the cause of the small
+       difference (the endpoint script times sign-off's parasitics in the
+       flow's own session).
+     - runs/trial_15.rst.
+   * - R85
+     - The SRAM's views are scaled from the cells at every corner but
+       typical, so its figures track the cells by construction.
+     - minor
+     - The SRAM figures stay estimates at every corner, and the
+       integration note says so for the hand-off models. The plain SDCs
+       are checked at every corner against sign-off's slack by
+       ``scripts/check_handoff_sdc.tcl``.
+     - Hand-off model and SDC checks at every corner.
+   * - R86
+     - The release 1.4 power figure named no period.
+     - minor
+     - The targets table gives 118.41 mW at 10.0 ns and 107.62 mW at
+       12.5 ns, and power is measured again on the 1.5 layout at both.
+     - Sign-off power and IR drop at ``tt_025C_1v80`` under both
+       configurations.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

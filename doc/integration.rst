@@ -432,13 +432,15 @@ SRAM timing views
 -----------------
 
 The ``sky130_sram_1kbyte_1rw1r_32x256_8`` macro has a typical Liberty view
-only. At the slow and fast corners we use views whose timing tables are the
+only. At every other corner we use views whose timing tables are the
 typical ones scaled by the mean typical-to-corner ratio of the kit's buffer
 and flop arcs, with hold and removal checks kept at no less than their typical
 value. On top of that the macros take a 10% derate. All figures on macro paths
-are therefore estimates (specification, Memories and sizing). On the
-installed kit the technology set-up logs a ratio of 1.7879 to the slow and
-0.6506 to the fast corner. The SRAM's own estimated minimum period at the
+are therefore estimates at six of the seven corners, and so are the SRAM arcs
+inside the block's hand-off models there (specification, Memories and
+sizing). On the installed kit the technology set-up logs ratios of 1.7879
+(``ss_100C_1v60``), 1.9527 (``ss_n40C_1v60``), 0.6506 (``ff_n40C_1v95``) and
+0.6622 (``ff_100C_1v95``). The RC corners take the view of their cells. The SRAM's own estimated minimum period at the
 slow corner is 3.20 ns, and the block's worst hold path at the slow corner
 ends on an SRAM data input.
 

@@ -985,17 +985,17 @@ extremes. Function, cycle counts, outline, pins, memories and interfaces are
 those of release 1.4, and one layout is still closed with ``clk`` at 10.0 ns
 and signed off at both grades. Every mode is timed at seven corners:
 
-========================  =========  ======  ====================================
-Corner                    Cells      RC      Binds
-========================  =========  ======  ====================================
-``ss_100C_1v60``          slow, hot  max     setup where wire delay dominates
-``ss_n40C_1v60``          slow, cold max     setup, slew and the reset's recovery
-``ss_100C_1v60_rcmin``    slow, hot  min     setup and hold with short clock wires
-``tt_025C_1v80``          typical    nominal power, IR drop, clock-pin slew
-``ff_n40C_1v95``          fast, cold min     hold
-``ff_100C_1v95``          fast, hot  min     hold with the hot scan-flop hold time
-``ff_n40C_1v95_rcmax``    fast, cold max     hold where clock wire dominates skew
-========================  =========  ======  ====================================
+========================  ===========  =======  ====================================
+Corner                    Cells        RC       Binds
+========================  ===========  =======  ====================================
+``ss_100C_1v60``          slow, hot    max      setup where wire delay dominates
+``ss_n40C_1v60``          slow, cold   max      setup, slew and the reset's recovery
+``ss_100C_1v60_rcmin``    slow, hot    min      setup and hold with short clock wires
+``tt_025C_1v80``          typical      nominal  power, IR drop, clock-pin slew
+``ff_n40C_1v95``          fast, cold   min      hold
+``ff_100C_1v95``          fast, hot    min      hold with the hot scan-flop hold time
+``ff_n40C_1v95_rcmax``    fast, cold   max      hold where clock wire dominates skew
+========================  ===========  =======  ====================================
 
 The SRAM views of the new corners are estimates, as at the others (Memories
 and sizing).
@@ -1015,7 +1015,8 @@ Core reset tree             about 8.3 ns from the synchronizer's clock   about 1
                             to the farthest RESET_B at ss_100C_1v60      10.0 ns there, release on the second edge
 Clock tree                  spread 0.515 ns at ss after the ECO stage    spread and macro offsets within the clock
                                                                          report's limits at every corner
-Power, IR drop (tt)         118.41 mW, 0.242%                            at most 160 mW, below 3%, both grades
+Power, IR drop (tt)         118.41 mW at 10.0 ns, 107.62 mW at 12.5 ns;  at most 160 mW, below 3%, both grades
+                            IR 0.242%
 Hand-off                    Liberty at ss and ff, SPEF at max and min    Liberty at every corner, SPEF at max,
                                                                          nominal and min RC, SDC checked at every
                                                                          corner
@@ -1030,17 +1031,17 @@ under both configurations (run trial_15, runs/trial_15.rst). At 12.5 ns
 every slack is met at every corner, with setup at +1.240 ns at
 ``ss_n40C_1v60``. At 10.0 ns:
 
-========================  ==========  ==========  =========  ==========
-Corner                    func setup  shift setup hold       recovery
-========================  ==========  ==========  =========  ==========
-``ss_100C_1v60``          +0.314      +17.683     +0.312     +0.847
-``ss_n40C_1v60``          -1.260      +15.883     +0.101     -0.632
-``ss_100C_1v60_rcmin``    +0.520      +18.744     +0.299     +1.514
-``tt_025C_1v80``          +2.198      +23.301     +0.099
-``ff_n40C_1v95``          +2.871      +24.304     +0.023
-``ff_100C_1v95``          +2.875      +24.273     +0.035
-``ff_n40C_1v95_rcmax``    +2.840      +24.296     +0.022
-========================  ==========  ==========  =========  ==========
+========================  ===========  ===========  =========  ==========
+Corner                    func setup   shift setup  hold       recovery
+========================  ===========  ===========  =========  ==========
+``ss_100C_1v60``          +0.314       +17.683      +0.312     +0.847
+``ss_n40C_1v60``          -1.260       +15.883      +0.101     -0.632
+``ss_100C_1v60_rcmin``    +0.520       +18.744      +0.299     +1.514
+``tt_025C_1v80``          +2.198       +23.301      +0.099
+``ff_n40C_1v95``          +2.871       +24.304      +0.023
+``ff_100C_1v95``          +2.875       +24.273      +0.035
+``ff_n40C_1v95_rcmax``    +2.840       +24.296      +0.022
+========================  ===========  ===========  =========  ==========
 
 Both grades also fail the slew limit (1.0 ns in the SDC) at
 ``ss_n40C_1v60`` on 561 pins, up to 1.241 ns, while no pin is over at the
@@ -1063,8 +1064,7 @@ return path and track buffer into the   18     -0.383     ``ring_q`` to ``abs_be
 sequencer
 detection inputs                        4      -0.181     ``detection_data[27]``
 core reset recovery (banks, crossing,   136    -0.633     ``stage2_q`` to a bank's RESET_B
-track and detection buffers, sequencer,
-PEs)
+stream buffers, sequencer, PEs)
 total                                   820
 ======================================  =====  =========  ====================================
 
@@ -1079,6 +1079,10 @@ buffers, formed a chain of 28 cells from the synchronizer to the farthest
 clear, 9.99 ns from the synchronizer's clock pin at ``ss_n40C_1v60``. The tree as built
 had 8 levels and a trunk repeater. Hold is met at every corner, closest at
 ``ff_n40C_1v95_rcmax`` (+0.022 ns, lane 1 multiply-add stage 3 to 4).
+
+Removal is met at every corner. The endpoint script times the sign-off
+parasitics in the flow's own session, so its worst figures are 1 to 2 ps
+from sign-off's (-1.262 against -1.260 ns).
 
 The slowdown by arc class was measured on the same database with sign-off's
 parasitics of every corner (``scripts/arc_slowdown.tcl``). The 500 worst
@@ -1099,9 +1103,8 @@ Corner                    Gates   Buffers  Flops  Scan setup  Wires  Launch  SRA
 ========================  ======  =======  =====  ==========  =====  ======  ============
 
 The paths hold 7,796 gate, 2,236 buffer and 494 flop arcs, 500 scan-flop
-setup checks and 10,532 nets. On the paths as placed, cells are about 17%
-slower cold, not the 9% that the tables give at equal slew and load, since
-slews grow with them. The data path of an average failing path gains about
+setup checks and 10,532 nets. On these paths the gates and buffers are about
+17% slower cold, where the tables give about 9% at equal slew and load. The data path of an average failing path gains about
 1.4 ns cold and its capture clock about 0.4 ns, so a path needs about 1.0
 ns more than at ``ss_100C_1v60``. The SRAM's estimated views scale with the
 cells' ratio by construction (1.089 against the table ratio 1.092).
@@ -1117,27 +1120,43 @@ wire-long branches' does.
 Plan at seven corners
 ~~~~~~~~~~~~~~~~~~~~~
 
-- Synthesis at ``ss_n40C_1v60``, the corner that binds setup. Placement
-  times both slow max-RC corners, and from the clock tree on every corner
-  but the typical one is a scene of its own in both modes (12 scenes), so
-  that slew, setup and hold are repaired at every corner where they bind.
+- Corners in the flow. From the clock tree on, every corner but the typical
+  one is a scene in both modes. The stages from the tree to the finish
+  repair slew, setup and hold at five of them, every one but
+  ``ss_n40C_1v60``, and the ECO stage repairs at all six on the routed and
+  extracted block, so the last violations at the cold corner are fixed
+  there.
+- Synthesis and placement at the cold corner were tried first and given up.
+  Mapped at ``ss_n40C_1v60`` the netlist grew by 2.6% of cells (67,883
+  against 65,039) and 58,000 um2, and with repair at that corner from
+  placement on the block grew by 181,000 um2 of cells (19%) by the end of the
+  tree stage. The band's density after the tree rose from 65.4% to 74.8%
+  and the first global route left 6,599 congested gcells. Synthesis maps at
+  ``ss_100C_1v60`` again and placement times that corner.
 - Wire estimates for each RC corner (R75). The calibrated values are fitted
   at max RC, and a min-RC scene takes them scaled by the ratio of the kit's
-  rules on one routed layout: resistance x0.7661, capacitance x0.7933
-  (nominal x0.8629 and x0.9065). The routed stages extract each RC corner
-  once with the kit's rules and read it into every scene of that corner.
-- Core reset (R74). The trees are held from timing repair once they are
-  repaired for slew, and the synchronizer's output buffers are placed beside
-  the pin with it. The target is 9.0 ns at ``ss_n40C_1v60`` from the
-  synchronizer's clock to the farthest clear. The release stays on the
-  second synchronizer edge.
+  rules on the 1.4 block: resistance x0.7661, capacitance x0.7933. The
+  routed stages extract each RC corner once with the kit's rules and read it
+  into every scene of that corner.
+- Clock tree. The levelled tree is kept, and the ECO stage sizes its routed
+  cells against the leaves' arrivals at ``ss_100C_1v60`` and
+  ``ss_n40C_1v60`` at once, each toward its own median leaf, so that the
+  register spread holds at both. The clock report gives spread and macro
+  offsets at every corner, before and after the ECO stage.
+- Core reset (R74). The synchronizer's output buffers are placed beside the
+  pin with it. On the first cold-corner placement a buffer that also feeds
+  the APB side had been left near its other load, and repair put 13 slew
+  buffers between the synchronizer and the test-mode multiplexer. Holding
+  the tree from timing repair after its slew repair was tried and read
+  -2.136 ns of recovery at the tree stage at ``ss_n40C_1v60``, so timing
+  repair keeps the tree as in release 1.4. The release stays on the second
+  synchronizer edge.
 - ``track_ready`` (R73). Ready stays unregistered (R58). Its fan-out is
-  repaired at the cold corner with the rest. The output flops without reset
-  (about 0.39 ns less setup cold) are not taken, because the track buffer's
-  unit testbench holds ``track_data`` clear in reset.
-- Register to register. A unit still short after synthesis and repair at
-  the cold corner gets the structural change named for it in the release
-  1.4 plan, inside the same latency.
-- Clock tree. The levelled tree is kept. Its spread and macro offsets are
-  reported at every corner by the clock report, on the routed block before
-  and after the ECO stage.
+  repaired with the rest. The output flops without reset (about 0.39 ns less
+  setup cold) are not taken, because the track buffer's unit testbench holds
+  ``track_data`` clear in reset.
+- Register to register at 10.0 ns. The failing paths need about 1.0 ns more
+  at ``ss_n40C_1v60`` than at ``ss_100C_1v60`` (arc classes above), against
+  +0.3 ns of slack there, and no cycle may be added. The ECO stage's repair
+  at the cold corner is the attempt of this release. A miss that remains is
+  listed in the pending file with its figure.

@@ -145,6 +145,26 @@ if {[llength $leaf_cells]} {
     }
     puts [format "FLOW-ECO clk leaf edges: %d leaves over %.3f ns at ss, %d left over (%s)" \
               $leaf_over $eco_clock_leaf_slew [llength $leaf_left] [join [lrange $leaf_left 0 9]]]
+
+    # SLEW AT EVERY CORNER
+    # A cell above the leaves whose output edge is over the tree's bound at any corner takes a
+    # faster size. Sized at both slow corners, the first 1.5 layout kept 14 leaf inputs over the
+    # 1.0 ns limit at ss_n40C_1v60 (up to 1.055 ns), behind branches that the balance had slowed.
+    set slow_edges 0
+    foreach {level cells sizes slew} $balance_passes {
+        if {$level eq "leaf"} continue
+        foreach inst $cells {
+            if {[clock_slew $inst] <= $slew} continue
+            incr slow_edges
+            if {![dict exists $masters [$inst getName]]} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+            while {[clock_slew $inst] > $slew} {
+                set size [clock_faster_size $inst $sizes]
+                if {$size eq ""} break
+                $inst swapMaster [[ord::get_db] findMaster $size]
+            }
+        }
+    }
+    puts "FLOW-ECO clk edges: $slow_edges cells over their bound at some corner"
     dict for {name master} $masters {
         if {[[[$block findInst $name] getMaster] getName] ne $master} { incr clock_resized }
     }

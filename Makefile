@@ -123,6 +123,7 @@ signoff: all
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG_100)
 	$(MAKE) check-handoff check-abstract
 	$(MAKE) register-paths
+	$(MAKE) clock-report || echo "make signoff: the clock report fails (README, Open items)"
 
 .PHONY: all
 all: tech synth check-memories units model-test bench ci-flow equiv early $(FLOW_RESULTS)

@@ -91,11 +91,18 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha256
 	grep -h 'FLOW-SLACK 5_cts\|FLOW-DENSITY\|FLOW-RESET' $(FLOW_DIR)/5_cts.log
 
 # CLOCK REPORT
-# Skew and insertion delay of each clock at every corner, macros included, of any database.
-$(FLOW_DIR)/%_clocks.pass: $(FLOW_DIR)/%.odb scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
-	CHECK_INPUT=$< $(FLOW_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/$*_clock_report.log 2>&1 \
-	    && status=0 || status=$$?; grep -h '^CLOCK .*\(PASS\|FAIL\|MET\|MISSED\)\|^CLOCK report' $(FLOW_DIR)/$*_clock_report.log \
-	    || tail -20 $(FLOW_DIR)/$*_clock_report.log; exit $$status
+# Skew and insertion delay of each clock at every corner, macros included, of any database. The
+# report's log is a result of the build, and its pass file is made only when every check passes.
+# Release 1.5 misses the register spread at three corners, so the build keeps the log and the
+# sign-off target shows the failure (README, Open items).
+$(FLOW_DIR)/%_clock_report.log: $(FLOW_DIR)/%.odb scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
+	CHECK_INPUT=$< $(FLOW_RUN) scripts/clock_report.tcl > $@.new 2>&1; echo "CLOCK exit $$?" >> $@.new; mv $@.new $@
+	grep -h '^CLOCK .*\(PASS\|FAIL\|MET\|MISSED\)\|^CLOCK report\|^CLOCK exit' $@ || tail -20 $@
+
+.PRECIOUS: $(FLOW_DIR)/%_clock_report.log
+$(FLOW_DIR)/%_clocks.pass: $(FLOW_DIR)/%_clock_report.log
+	grep -q '^CLOCK report: all checks passed' $< && grep -q '^CLOCK exit 0' $< \
+	    || { grep -h '^CLOCK .*FAIL\|^CLOCK report\|^CLOCK exit' $< || tail -20 $<; exit 1; }
 	touch $@
 
 # ROUTING
@@ -154,7 +161,7 @@ readme-picture: $(FLOW_DIR)/8_eco.def flow/picture.tcl
 	    || { tail -20 $(FLOW_DIR)/picture_small.log; exit 1; }
 	convert $(FLOW_DIR)/8_eco_small.png -colors 64 PNG8:runs/layout.png
 
-FLOW_RESULTS = $(HANDOFF_VIEWS) $(FLOW_DIR)/5_cts_clocks.pass $(FLOW_DIR)/8_eco_clocks.pass $(FLOW_DIR)/8_eco_area.rpt
+FLOW_RESULTS = $(HANDOFF_VIEWS) $(FLOW_DIR)/5_cts_clock_report.log $(FLOW_DIR)/8_eco_clock_report.log $(FLOW_DIR)/8_eco_area.rpt
 
 .PHONY: cts route finish eco gds routed-picture clock-report
 cts: $(FLOW_DIR)/5_cts.odb

@@ -662,12 +662,27 @@ asked for, and the register mean misses 3.5 ns by 0.11 ns. Runs 12 and 13
 are the same layout up to the ECO stage. The clock report
 prints the mean against that target beside its checks.
 
+At seven corners (release 1.5) the tree balanced at ``ss_100C_1v60`` is
+skewed at ``ss_n40C_1v60``: the ungated groups are slowed to the gated
+branches with clock delay buffers, whose delay grows more cold than that of
+the long wires of other branches. On the 1.4 layout the spread was 0.515 ns
+at ss and 0.780 ns cold. The ECO stage therefore sizes the routed tree
+against the leaves' arrivals at both slow corners at once, each toward its
+own median (``flow/clock_corners.tcl``), and afterwards gives a faster size
+to any cell above the leaves whose edge is over 0.75 ns at any corner, which
+the 1.0 ns slew limit needs cold. On the release 1.5 layout the spread after
+the stage is 0.983 ns at ss, 1.153 ns cold and 0.827 ns at
+``ss_100C_1v60_rcmin``, over the report's limit, and 0.381 to 0.483 ns at the
+fast corners, with macro pins within 0.440 ns of the mean (layout record of
+release 1.5). Sizing to every corner's bound before the balance, and groups
+that match the gated branches in wire and buffer depth, are not yet done.
+
 ``pclk`` keeps the tree builder's tree: 7 to 9 levels, with a register mean
 of 2.467 ns and a spread of 0.125 ns at ss placed (2.499 and 0.172 ns after
 the ECO stage).
 
 ``scripts/clock_report.tcl`` gives the insertion delay, spread and levels of
-each clock's registers at both corners and the offset of every macro clock
+each clock's registers at every corner and the offset of every macro clock
 pin from the register mean. It fails on a clock without a tree, a spread over
 0.6 ns, a register more than 9 cells from its port or not traced to it, or a
 macro pin more than 0.5 ns from the mean, and it reports the register mean

@@ -119,3 +119,37 @@ fast_rcmax, hold        +0.150         +0.091
 At max RC the routed setup is within 0.27 ns of its estimate (1.13 ns on
 1.4, one ``mixing_unit`` path). At min RC the estimate is 0.28 ns low on
 setup, and hold moves by 0.015 to 0.059 ns.
+
+Failing endpoints at ss_n40C_1v60
+---------------------------------
+
+The release layout at 10.0 ns, func, on sign-off's cold parasitics
+(``scripts/endpoint_table.tcl``, setup and recovery together; sign-off counts
+763 setup and 128 recovery endpoints):
+
+.. code-block:: text
+
+   889 failing endpoints of build/flow15d/8_eco.odb at func_cold, clock tree built: 1, parasitics: build/rec15/s100/parasitics/ss_n40C_1v60.spef
+   endpoint unit                      from                                count    worst  worst path
+   u_mixing_unit                      u_mixing_unit                          97   -0.996  u_mixing_unit.a_q[27]$_DFF_P_/Q -> u_mixing_unit.scaled_2_q[16]$_DFF_P_/D
+   u_sequencer                        u_return_path                           3   -0.851  u_return_path.ring_q[24]$_DFF_PP0_/Q -> u_sequencer.above_q$_DFF_PP0_/D
+   u_cordic                           u_cordic                              127   -0.838  u_cordic.x_q[24]$_DFFE_PP_/Q -> u_cordic.align_y_q[0]$_DFFE_PP_/D
+   u_sequencer                        u_sequencer                            43   -0.774  u_sequencer.kernel_q[228]$_DFFE_PP0P_/Q -> u_sequencer.next_q[179]$_DFF_P_/D
+   g_lane[*].u_pe                     u_core_reset                           39   -0.673  u_core_reset.stage2_q$_DFF_PN0_/Q -> g_lane[0].u_pe.op_q[22]$_DFF_PP0_/RESET_B
+   g_lane[*].u_pe.u_fma               g_lane[*].u_pe.u_fma                  386   -0.619  g_lane[0].u_pe.u_fma.b_q[7]$_DFF_P_/Q -> g_lane[0].u_pe.u_fma.rows_q[2][29]$_DFF_P_/D
+   u_track_buffer                     u_core_reset                           84   -0.507  u_core_reset.stage2_q$_DFF_PN0_/Q -> u_track_buffer.track_data_o[15]$_DFFE_PP0P_/RESET_B
+   g_lane[*].u_bank                   u_core_reset                            3   -0.468  u_core_reset.stage2_q$_DFF_PN0_/Q -> g_lane[2].u_bank.south_channel_en_q$_DFF_PP0_/RESET_B
+   u_detection_buffer                 u_track_buffer                         98   -0.403  u_track_buffer.free_o[1]$_DFF_PP0_/Q -> u_detection_buffer.data_o[4]$_DFFE_PP0P_/D
+   u_track_buffer                     u_track_buffer                          1   -0.346  u_track_buffer.stored_q[1]$_DFF_PP0_/Q -> u_track_buffer.track_data_o[13]$_DFFE_PP0P_/D
+   u_sequencer                        u_track_buffer                          3   -0.339  u_track_buffer.free_o[1]$_DFF_PP0_/Q -> u_sequencer.track_q[1]$_DFFE_PP0P_/D
+   u_track_buffer                     port track_ready                        1   -0.186  track_ready -> u_track_buffer.track_data_o[58]$_DFFE_PP0P_/D
+   u_track_buffer                     u_config_crossing                       1   -0.066  u_config_crossing.cfg_o[1]$_DFF_PP0_/Q -> u_track_buffer.track_data_o[113]$_DFFE_PP0P_/D
+   g_lane[*].u_pe.u_fma               u_core_reset                            3   -0.027  u_core_reset.stage2_q$_DFF_PN0_/Q -> g_lane[0].u_pe.u_fma.valid_q[3]$_DFFE_PP0P_/RESET_B
+   total 889 endpoints in 14 groups
+
+Against the 1.4 block (runs/trial_15.rst) the sequencer gained 0.49 ns and
+``track_ready`` 0.36 ns (27 endpoints to 1), the multiply-add 0.11 ns, and
+``mixing_unit`` and ``cordic`` stayed within 0.03 ns. The return path into
+the sequencer and the track buffer's free count into the detection buffer
+got worse (-0.383 to -0.851 ns, and 98 new endpoints at -0.403 ns). At
+80 MHz every one of these paths has 1.5 ns or more.

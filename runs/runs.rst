@@ -610,6 +610,39 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 974,377
      - release 1.4 sign-off
+   * - release 1.5 trial: the 1.4 block at seven corners (``--only timing``)
+     - ``70f6896``
+     - 2,620 x 1,310
+     - sign-off timing at seven corners
+     - -1.260 at ss_n40C_1v60 (100 MHz); +1.240 (80 MHz)
+     - -191 (100 MHz)
+     - +0.022
+     - n/a
+     - n/a
+     - 974,377
+     - runs/trial_15.rst
+   * - release 1.5, synthesis and repair at the cold corner (run 15b)
+     - ``16365a9``
+     - 2,620 x 1,310
+     - global route
+     - -2.136 (tree stage, cold)
+     - -275.9
+     - +0.053
+     - 6,599
+     - n/a
+     - 1,178,000 (tree stage, estimate)
+     - runs/layout_15.rst
+   * - release 1.5 (run 15d)
+     - ``a513596``
+     - 2,620 x 1,310
+     - ECO; sign-off timing, size, placement, routing, power (``--record``)
+     - -0.995 at ss_n40C_1v60 (100 MHz); +1.505 (80 MHz); +0.291 at ss_100C_1v60
+     - -180.9 (100 MHz); 0 (80 MHz)
+     - +0.028
+     - 0 / 0
+     - n/a
+     - 1,016,743
+     - runs/layout_15.rst
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -623,13 +656,15 @@ Files
 -----
 
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-  ``signoff run --record``: release 1.4, both configurations on run 13's
-  layout (flow of commit ``d9363aa``, recorded at ``70f6896``). The rows of
+  ``signoff run --record``: release 1.5, both configurations on run 15d's
+  layout (flow of commit ``a513596``, recorded at ``ff3146f`` with the
+  timing, size, placement, routing and power groups; the bench figures are
+  release 1.4's, from the same locked testbench). The rows of
   release 1.2.1's configuration went with release 1.3 (commit ``d2c6d38``
   keeps them).
-- ``layout.png`` is the routed block of release 1.4 at 2,620 x 1,310 um
-  (run 13, flow of commit ``d9363aa``), made by the picture script of ``make
-  readme-picture``.
+- ``layout.png`` is the routed block of release 1.5 at 2,620 x 1,310 um
+  (run 15d, flow of commit ``a513596``), made by the picture script of
+  ``make readme-picture``.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the
   change's table of spares used, written by ``eco/map_spares.py`` (``make
@@ -646,3 +681,6 @@ Files
   calibration, ``layout_14.rst`` the runs of release 1.4 with its track
   port, reset trees, clock tree and correlation, and ``release_14.rst`` its
   sign-off.
+- ``trial_15.rst`` shows the 1.4 block timed at seven corners,
+  ``layout_15.rst`` the runs of release 1.5 with its clock tree, reset tree
+  and wire correlation by corner, and ``release_15.rst`` its sign-off.

@@ -116,6 +116,23 @@ hot, hold               +0.151         +0.136
 fast_rcmax, hold        +0.150         +0.091
 ======================  =============  =================  ===============
 
+After the ECO stage the flow's own extraction against sign-off's, on run
+15d (100 MHz), in ns:
+
+======================  ===============  ========
+Scene                   Flow             Sign-off
+======================  ===============  ========
+slow, setup             +0.156           +0.291
+cold, setup             -1.163           -0.995
+slow_rcmin, setup       +0.387           +0.453
+fast, hold              +0.053           +0.051
+hot, hold               +0.069           +0.068
+fast_rcmax, hold        +0.028           +0.028
+======================  ===============  ========
+
+The flow reads setup 0.07 to 0.17 ns low at every slow corner, as release 1.4
+found at ss, and hold within 2 ps at the three fast corners.
+
 At max RC the routed setup is within 0.27 ns of its estimate (1.13 ns on
 1.4, one ``mixing_unit`` path). At min RC the estimate is 0.28 ns low on
 setup, and hold moves by 0.015 to 0.059 ns.

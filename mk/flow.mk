@@ -96,7 +96,8 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.sha256
 # Release 1.5 misses the register spread at three corners, so the build keeps the log and the
 # sign-off target shows the failure (README, Open items).
 $(FLOW_DIR)/%_clock_report.log: $(FLOW_DIR)/%.odb scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
-	CHECK_INPUT=$< $(FLOW_RUN) scripts/clock_report.tcl > $@.new 2>&1; echo "CLOCK exit $$?" >> $@.new; mv $@.new $@
+	CHECK_INPUT=$< $(FLOW_RUN) scripts/clock_report.tcl > $@.new 2>&1 && status=0 || status=$$?; \
+	    echo "CLOCK exit $$status" >> $@.new; mv $@.new $@
 	grep -h '^CLOCK .*\(PASS\|FAIL\|MET\|MISSED\)\|^CLOCK report\|^CLOCK exit' $@ || tail -20 $@
 
 .PRECIOUS: $(FLOW_DIR)/%_clock_report.log

@@ -319,6 +319,23 @@ copy takes ``stage_q[2]``, held at 0 by the same reset, and only an
 the sequencer, its only reader besides the units, recomputes its compare
 flags from it on the next edge.
 
+Release 1.5
+-----------
+
+The RTL and the locked testbench are those of release 1.4, so the runs,
+coverage and mutants above stand, and the testbench lock has no pending row.
+The new checks of release 1.5 are in the flow and the hand-off, and each
+was seen to fail once on a bad input:
+
+- ``scripts/rc_ratio.py`` on a SPEF cut off after 29,234 of 89,243 nets and
+  on one with no net.
+- ``scripts/arc_slowdown.tcl`` with one corner's parasitics missing.
+- The clock report's pass rule on a log with a failed check, and its log
+  rule on a failing command under the build's shell flags.
+- The hand-off checks at seven corners (integration note, Checks):
+  a min-RC SPEF given at a max-RC corner, another corner's views, a missing
+  SPEF, a raised uncertainty, and a model renamed to another corner.
+
 Release 1.2.1
 -------------
 

@@ -643,6 +643,17 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - n/a
      - 1,016,743
      - runs/layout_15.rst
+   * - release 1.5, clean-checkout ``make signoff`` (run 15d)
+     - ``5a99795``
+     - 2,620 x 1,310
+     - sign-off OPEN at both grades (80 MHz: update goal only, 29 passed; 100 MHz: update goal and two slack items at ss_n40C_1v60, 28 passed), record 19 of 19 each; hand-off checks pass at every corner; clock report fails its spread at three corners
+     - -0.995 (100 MHz), +1.505 (80 MHz)
+     - -180.9 (100 MHz); 0 (80 MHz)
+     - +0.028
+     - 0 / 0
+     - 0
+     - 1,016,743
+     - runs/release_15.rst
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of

@@ -25,6 +25,7 @@ BOUNDS = {
     "vector theta (absolute)": 2e-7,
     "rotate cos and sin (absolute)": 1e-7,
     "wrap (absolute)": 2e-7,
+    "turn terms cos and sin (absolute)": 4e-7,
     "reciprocal seed (relative)": 2 ** -8.8,
     "inverse square root seed (relative)": 2 ** -8.8,
     "ln (absolute, x in [0.5, 2])": 1.5e-6,
@@ -111,6 +112,27 @@ def rotate_error(angle):
     return max(abs(V(cos) - math.cos(af)), abs(V(sin) - math.sin(af)))
 
 
+def turn_error(w, dt):
+    """The CT program's reduction of theta = w dt and its rotation, against the FP32 theta."""
+    inverse_two_pi, rounding, two_pi_hi, two_pi_lo = 0x3E22F983, 0x4B400000, 0x40C90FDB, 0xB43BBD2E
+    w, dt = F(w), F(dt)
+    theta = arith.fma(w, dt, 0)
+    dt_turns = arith.fma(dt, inverse_two_pi, 0)
+    turns = arith.fma(w, dt_turns, rounding)
+    turns = arith.fma(turns, F(1.0), rounding, negate_addend=True)
+    angle = arith.fma(turns, two_pi_hi, theta, negate_product=True)
+    angle = arith.fma(turns, two_pi_lo, angle, negate_product=True)
+    cos, sin = arith.cordic_rotate(angle)
+    exact = V(theta)
+    return max(abs(V(cos) - math.cos(exact)), abs(V(sin) - math.sin(exact)))
+
+
+def turn_sample(g):
+    theta = g.choice([-1, 1]) * 2 ** g.uniform(0, 24)
+    dt = 2 ** g.uniform(-5, 9)
+    return theta / dt, dt
+
+
 def ln_error(x, near_one):
     xf = V(F(x))
     error = abs(V(arith.ln(F(x))) - math.log(xf))
@@ -131,6 +153,7 @@ def main():
                                          lambda p: vector_errors(*p)[1]),
         "rotate cos and sin (absolute)": worst(rng, n, lambda g: g.uniform(-250, 250), rotate_error),
         "wrap (absolute)": worst(rng, n, lambda g: g.uniform(-250, 250), wrap_error),
+        "turn terms cos and sin (absolute)": worst(rng, n, turn_sample, lambda p: turn_error(*p)),
         "reciprocal seed (relative)": worst(
             rng, n, lambda g: math.exp(g.uniform(-80, 80)),
             lambda x: abs(V(arith.recip_seed(F(x))) * V(F(x)) - 1)),

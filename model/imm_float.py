@@ -4,6 +4,7 @@ import struct
 MODELS = ("cv", "ct", "ca")
 SIZES = {"cv": 4, "ct": 5, "ca": 6}
 THETA_SWITCH = 1.0
+TURN_LIMIT = 2.0 ** 24     # FP32 steps of theta reach 2 rad
 RANGE_MIN = 1.0
 
 # Terms a_0 to a_6 of sin(theta) / theta in u = theta^2
@@ -165,8 +166,11 @@ def ct_terms(w, dt):
         aw = -dt * dt * theta * (rest + half)
         bw = dt * dt * (sine - half)
         return a, b, aw, bw, w * a, 1.0 - w * b
-    s = math.sin(theta)
-    c = math.cos(theta)
+    if abs(theta) < TURN_LIMIT:
+        s = math.sin(theta)
+        c = math.cos(theta)
+    else:
+        s, c = 0.0, 1.0
     a = s / w
     b = (1.0 - c) / w
     return a, b, (dt * c - a) / w, (dt * s - b) / w, s, c

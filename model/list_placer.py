@@ -4,7 +4,7 @@ import placer
 from placer import FLAG_OF_TEST, OWN_WRITE_DISTANCE, REGISTER_DISTANCE, condition_flags, tested_flags
 
 # A slot of delay beyond the earliest candidate weighs as much as this many slots of height. Taken
-# from a sweep of 0 to 100 in steps of 2 on the block's program (make placement-sweep): 1,890 slots
+# from a sweep of 0 to 100 in steps of 2 on the block's program (make placement-sweep): 1,881 slots
 # at 50 and 52, 1,898 at 26, 1,934 at 22.
 DELAY_WEIGHT = 50
 

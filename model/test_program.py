@@ -122,8 +122,9 @@ check("program coast mode probabilities agree with the float model", difference 
 
 # EVERY CONDITIONED KERNEL RUNS
 # The scenarios take the series for the turn terms and never come near the sensor. One record with
-# a turn of 3 rad/s over 15 scans takes the closed form, and one with every model 0.36 m from the
-# sensor takes the range clamp, so that the timing rules are checked on both arms of every condition.
+# a turn of 3 rad/s over 15 scans takes the closed form, one with a turn of 2^30 rad/s takes c = 1
+# and s = 0 above the turn limit, and one with every model 0.36 m from the sensor takes the range
+# clamp, so that the timing rules are checked on both arms of every condition.
 
 class PathTracker(Tracker):
     ran = set()
@@ -145,14 +146,19 @@ def turn(banks):
     banks[ct_w[0]][ct_w[1]] = f32(3.0)
 
 
+def wide_turn(banks):
+    banks[ct_w[0]][ct_w[1]] = f32(2.0 ** 30)
+
+
 def near_sensor(banks):
     for model in range(3):
         banks[0][model] = f32(0.3)
         banks[1][model] = f32(0.2)
 
 
-for label, change, steps in (("turn of 3 rad/s over 15 scans", turn, 15), ("target 0.36 m from the sensor",
-                                                                            near_sensor, 1)):
+for label, change, steps in (("turn of 3 rad/s over 15 scans", turn, 15),
+                             ("turn of 2^30 rad/s over one scan", wide_turn, 1),
+                             ("target 0.36 m from the sensor", near_sensor, 1)):
     tracker = PathTracker()
     tracker.initialise(0, config)
     tracker.update(words[0], config)

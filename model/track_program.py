@@ -12,6 +12,9 @@ ONE_TWENTIETH = 0x3D4CCCCD
 # Terms a_0 to a_6 of sin(theta) / theta in u = theta^2, FP32 nearest
 SINE_TERMS = (0x3F800000, 0xBE2AAAAB, 0x3C088889, 0xB9500D01, 0x3638EF1D, 0xB2D7322B, 0x2F309231)
 THETA_SWITCH = 0x3F800000
+TURN_LIMIT_INVERSE = 0x33800000     # 2^-24, tested against threshold 2 (1.0)
+TURN_LIMIT_SELECT = 2
+TWO_PI_HI, TWO_PI_LO, INVERSE_TWO_PI, ROUNDING = 0x40C90FDB, 0xB43BBD2E, 0x3E22F983, 0x4B400000
 RANGE_MIN_SQUARED = 0x3F800000
 
 # BANK LAYOUT
@@ -425,14 +428,29 @@ def turn_terms(p):
                   [(0b1111, 0, 3)])
     p.op(a="rf", ra=15, b="rf", rb=15, rd=14)
 
+    # theta less n 2 pi on the PEs, with n the nearest integer to w (dt / 2 pi), so that the
+    # rotation gets an angle well inside the cordic's 256 rad. From 2^24 rad on, where FP32 steps
+    # of theta are 2 rad or more, c = 1 and s = 0 replace the rotation's results.
+    p.op(a="rf", ra=15, b="const", constant=p.literal(INVERSE_TWO_PI), rd=6)
+    p.op(a="rf", ra=0, b="rf", rb=15, rd=3, east=1, test="small", select=0)
+    p.op(a="rf", ra=0, b="rf", rb=6, c="const", constant=p.literal(ROUNDING), rd=4)
+    p.op(a="rf", ra=4, b="one", c="const", constant=p.literal(ROUNDING), negate_addend=1, rd=4)
+    p.op(a="rf", ra=4, b="const", constant=p.literal(TWO_PI_HI), c="rf", rc=3, negate_product=1, rd=5)
+    p.op(a="rf", ra=3, b="const", constant=p.literal(TURN_LIMIT_INVERSE), east=1, test="small",
+         select=TURN_LIMIT_SELECT)
+
     def rotation():
-        angle = p.op(a="rf", ra=0, b="rf", rb=15, rd=3, east=1, unit="rotate", test="small", select=0)
+        angle = p.op(a="rf", ra=4, b="const", constant=p.literal(TWO_PI_LO), c="rf", rc=5, negate_product=1,
+                     east=1, unit="rotate")
         recip = p.op(at=angle + 1, lanes=0b0001, a="rf", ra=0, b="one", negate_addend=1, east=1, unit="recip")
         p.defer(recip + SEED_RESULT, a="west", b="one", negate_addend=1, rd=13)
         p.defer(angle + CORDIC_RESULT, a="west", b="one", negate_addend=1, rd=4)
         p.defer(angle + CORDIC_RESULT + 1, a="west", b="one", negate_addend=1, rd=5)
 
     p.bundle(rotation)
+    outside = dict(when={SMALL_TURN + TURN_LIMIT_SELECT: 0})
+    copy(p, "one", rd=4, **outside)
+    copy(p, "zero", rd=5, **outside)
     newton_reciprocal(p, value=0, seed=13, scratch=13, result=13, n=1)
 
     yield
@@ -645,7 +663,6 @@ def likelihoods(p):
 # lane's column of H, then r7-r12 S (00, 01, 11, 12, 22, 02) with the pivot reciprocals taking the
 # places of S00, S11 and S22, r13-r15 the lane's row of P H^T and then of U.
 
-TWO_PI_HI, TWO_PI_LO, INVERSE_TWO_PI, ROUNDING = 0x40C90FDB, 0xB43BBD2E, 0x3E22F983, 0x4B400000
 EXTRA_ROWS = {0: (), 1: ((0, word(4, 1)),), 2: ((0, word(4, 2)), (1, 15))}
 EXTRA_STATE = {1: (("ct_w", "ct_ww"),), 2: (("ca_ax", "ca_axax"), ("ca_ay", "ca_ayay"))}
 GATED = 0
@@ -995,7 +1012,26 @@ def place(order=None, placer=Placer, windows=2, method=None):
     return p, choices
 
 
+# The update is held at 1,916 cycles across releases. Idle slots after the last kernel fill the
+# placed program up to this length, and a program that no longer fits is an error.
+PROGRAM_SLOTS = 1890
+
+
+def hold_length(p):
+    short = PROGRAM_SLOTS - p.slot
+    if short < 0:
+        raise ValueError(f"the program takes {p.slot} slots, more than {PROGRAM_SLOTS}")
+    if p.kernels[-1]["pad"] + short <= 63:
+        p.kernels[-1]["pad"] += short
+    else:
+        p.idle(short)
+    p.slot = PROGRAM_SLOTS
+
+
 def build():
     p, _ = place()
+    hold_length(p)
     thresholds = [THETA_SWITCH, RANGE_MIN_SQUARED, RANGE_MIN_SQUARED]
+    if thresholds[TURN_LIMIT_SELECT] != 0x3F800000:
+        raise ValueError("the turn limit test needs a threshold of 1.0")
     return render(p, p.init, thresholds)

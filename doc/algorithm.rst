@@ -454,6 +454,7 @@ Configuration
 -------------
 
 The transition matrix must have a positive entry in every column, so that
-``c_j`` stays positive under the mode floor. The filter assumes that the
-floors and thresholds are positive and that the noise densities and
+``c_j`` stays positive under the mode floor. The filter assumes that
+MODE_FLOOR, PIVOT_MIN and the gates are positive (LIKELIHOOD_FLOOR is a
+log-likelihood and may be negative) and that the noise densities and
 variances are positive, as their reset values are.

@@ -63,8 +63,9 @@ Core reset (``rst_n``)
    clocked by ``pclk``, at once. Its output is synchronized again by
    ``u_core_state_sync``, because it falls at any time within a ``pclk``
    cycle. STATUS.core_reset therefore rises two ``pclk`` edges after the core
-   reset, and stays high until two edges after the core's own reset has been
-   released. Even a core reset of a single ``clk`` cycle is seen for at least
+   reset, and falls at the fourth ``pclk`` edge after the core's own reset has
+   been released (two edges in ``u_core_reset_stretch``, two in
+   ``u_core_state_sync``). Even a core reset of a single ``clk`` cycle is seen for at least
    one ``pclk`` cycle. While it is high, ``request_q`` is cleared and commits
    are refused. The generation keeps its value.
 

@@ -41,8 +41,12 @@ Port                 Dir   Width  Clock     Function
 Both streams follow the usual valid/ready rule. A transfer happens on a rising
 edge of ``clk`` where valid and ready are both high. Once ``track_valid`` is
 high it stays high, with ``track_data`` unchanged, until the beat is taken.
-``detection_ready`` may fall without a transfer. The source of a detection may
-hold ``detection_valid`` high for any time and may withdraw it.
+``detection_ready`` may fall without a transfer. It is low from ``rst_n``
+until the first commit after it has been applied (Configuration commit). From
+then on, ``detection_ready`` is high whenever the two-word detection buffer
+holds fewer than two words. The source of a detection may hold
+``detection_valid`` high for any time and may withdraw it or change the word
+until it is taken. The block takes the word on the bus at the transfer edge.
 
 Every port is registered inside the block and no combinational path runs from
 an input to an output.
@@ -124,7 +128,9 @@ APB registers
 -------------
 
 All registers are 32 bits wide. FP32 registers hold IEEE single precision
-values. Working registers can be read back. A write to a read-only register,
+values. Working registers can be read back. Bits outside the fields of
+TRACK_CMD and INIT_TAG read 0. A read of COMMIT returns 0 without
+``apb_pslverr``. A write to a read-only register,
 or any access to an address not in the table, ends with ``apb_pslverr`` high,
 reads return 0 and nothing changes. Every transfer ends in its first access
 cycle (``apb_pready`` high with ``apb_penable``), except while the APB side is
@@ -256,9 +262,11 @@ it starts the next update. Initialisation writes the three models' states
 variances, and mode probabilities of 1/3, and sets the track's last tag from
 INIT_TAG.
 
-A COMMIT write while ``pending`` is high, while the acknowledge of the
-previous commit has not yet fallen, or while ``core_reset`` is high, is
-refused with ``apb_pslverr`` and changes nothing.
+A COMMIT write with bit 0 set while ``pending`` is high, while the
+acknowledge of the previous commit has not yet fallen, or while
+``core_reset`` is high, is refused with ``apb_pslverr`` and changes nothing.
+A COMMIT write with bit 0 clear does nothing and ends without
+``apb_pslverr``.
 
 After ``rst_n`` the core holds ``detection_ready`` low until it has applied
 a first commit. ``core_ready`` shows this.
@@ -312,8 +320,10 @@ and beats held in the track buffer are lost. Every track becomes
 uninitialised, and the core configuration returns to its reset values. The
 APB side sees ``core_reset`` within three ``pclk`` cycles, drops a pending
 commit without applying it (the generation is not taken back) and refuses
-commits until the core has left reset. After ``rst_n`` rises the core accepts
-no detection until the first commit after the reset has been applied.
+commits until the core has left reset. A commit taken after ``rst_n`` falls
+and before STATUS.core_reset rises may be applied or dropped, and
+STATUS.core_ready shows which. After ``rst_n`` rises the core accepts no
+detection until the first commit after the reset has been applied.
 
 ``presetn`` low resets the APB side: the working registers return to their
 reset values, ``pending`` and the generation clear, and ``apb_pready`` stays

@@ -426,8 +426,10 @@ Sequencing
 Between records the sequencer is idle. In an idle cycle it serves, in this
 order:
 
-1. a waiting configuration: it pulses ``cfg_apply`` and the new configuration
-   holds from the next cycle;
+1. a waiting configuration: it pulses ``cfg_apply``, the new configuration
+   holds from the next cycle, and that cycle is busy with the track command
+   (item 2), so the sequencer is idle again two cycles after the pulse, or 90
+   after it when a track is initialised;
 2. the track command of the configuration just applied: a release clears the
    track's ``initialised`` flag; an initialisation issues 64 instructions,
    one per bank word, in lane order within each word
@@ -439,7 +441,8 @@ For a detection taken in cycle a, the sequencer classifies the word in cycle
 a + 1 (``BAD``, ``COAST``, ``KZERO``, ``k``, ``initialised``). If the track is
 not initialised, it pushes the three beats of a record that holds zeros and
 a status word with ``track_id``, ``uninitialised``, ``generation`` and
-``scan_tag``, in cycles a + 2 to a + 4, and nothing else changes.
+``scan_tag``, in cycles a + 2 to a + 4, returns to idle in cycle a + 5, and
+nothing else changes.
 
 Otherwise slot 0 of the program is cycle a + 10 and slot x is cycle a + 10 +
 x. With S the total number of program slots, the sequencer pushes beats 0,

@@ -255,9 +255,15 @@ For CT the program forms ``theta = w dt`` and both ways of computing
   only series literals.
 
 - Closed form, at or above ``theta_s``. ``s`` and ``c`` come from the CORDIC
-  rotation of ``theta`` wrapped to (-pi, pi], ``1/w`` is a reciprocal seed
-  refined on the PEs, and ``A, B, A_w, B_w`` follow from the model
-  section.
+  rotation of ``theta - n twopi_hi - n twopi_lo``, where ``n`` is the
+  nearest integer to ``w (dt / 2 pi)``, formed on the PEs with the rounding
+  constant of the innovation's outer wrap (step 4), and the rotation wraps
+  the rest to (-pi, pi]. Below 2^24 rad, ``s`` and ``c`` are within 4e-7 of
+  the sine and cosine of the FP32 ``theta`` (``model/check_arith.py``), and
+  because ``theta`` is itself rounded, within a further ``abs(theta) 2^-24``
+  of those of ``w dt``. From 2^24 rad on, where FP32 steps of ``theta`` are 2
+  rad or more, ``c = 1`` and ``s = 0`` are used. ``1/w`` is a reciprocal seed
+  refined on the PEs, and ``A, B, A_w, B_w`` follow from the model section.
 
 The switch point follows from two errors. The closed form loses accuracy as
 theta falls, because ``1 - c`` and ``dt c - A`` cancel. At theta = 1 its
@@ -432,6 +438,8 @@ Special cases
      - No time passes and no mixing takes place. The measurement is applied.
    * - abs(w dt) below ``theta_s``, including ``w = 0``
      - CT uses the series terms.
+   * - abs(w dt) of 2^24 rad or more
+     - CT uses ``c = 1`` and ``s = 0`` in the closed form.
    * - Range below ``r_min``
      - ``1/r`` and the Jacobian use ``r_min``. The range innovation uses the
        unclamped r.

@@ -381,11 +381,15 @@ probabilities and the combined estimate in window 0.
   readers. One-slot kernels that continue the previous kernel's strides are
   merged into it.
 
-The program uses 14 of the 16 literals. ``TEST_THRESHOLD`` is 1.0 for
+The program uses 15 of the 16 literals. ``TEST_THRESHOLD`` is 1.0 for
 ``SMALL`` 0 (the CT series switch on ``abs(w dt)``) and 1.0 for ``SMALL`` 1
-and 2 (the range clamp on ``x^2 + y^2``). It has 748 kernels and 1,890 slots,
-so a record takes 1,916 cycles and a 32-track scan takes 61,377 of the
-80,000 cycles, which allow 2,497 per record (32 (U + 2) + 1 cycles a scan).
+and 2 (the range clamp on ``x^2 + y^2``). CT's prediction also tests
+``theta 2^-24`` against ``SMALL`` 2 for its turn limit, before CT's own range
+clamp tests it again. The program has 754 kernels. Its list placement takes
+1,881 slots, and idle slots after the last kernel hold it at 1,890, so that
+the update keeps the cycle count of earlier releases. A record therefore
+takes 1,916 cycles and a 32-track scan takes 61,377 of the 80,000 cycles,
+which allow 2,497 per record (32 (U + 2) + 1 cycles a scan).
 
 List placement
 ~~~~~~~~~~~~~~
@@ -418,7 +422,7 @@ bundle written in a loop must bind its loop variables, because it is built
 again after the loop has moved on, and the writer refuses a call whose
 variables have changed since the first placement. The weight of 50 came
 from ``make placement-sweep`` (0 to 100 in steps of 2: 2,015 slots at 0,
-1,890 at 50 and 52, 1,931 at 100).
+1,881 at 50 and 52, 1,933 at 100).
 
 Sequencing
 ----------

@@ -519,9 +519,10 @@ and replaced):
    * - ``cordic.sv:98``, interval count stuck at 1 in ``start``
      - survives, equivalent
      - ``start`` differs only when ``valid_i`` comes while ``busy_q`` is high.
-       The program of release 1.1 issues its seven cordic operations at
-       slots 299, 425, 495, 723, 889, 981 and 1,226 of 1,890, at least
-       70 cycles apart (release 1.0: 75), and
+       The program issues its seven cordic operations at slots 374, 415,
+       486, 714, 880, 972 and 1,217 of 1,890, at least 41 cycles apart
+       (release 1.1: 70, release 1.0: 75), so none arrives while
+       ``busy_q`` is high, and
        the last one is done long before the record ends and the unit's clock
        gate closes. A core reset clears ``busy_q`` in both.
    * - ``operand_bank.sv:40``, ``wb2_en_q`` of lane 2 without reset

@@ -71,6 +71,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=cycles",
+      "+test=wide_turn",
       "+test=apb_map"
     ]
   },

@@ -115,8 +115,8 @@ def measure(state, generator):
     return scenarios.noisy(state, generator)
 
 
-def start_case(name):
-    case = Case(name, ProgramTracker())
+def start_case(name, tracker=None):
+    case = Case(name, tracker or ProgramTracker())
     case.read(ID)
     case.read(STATUS)
     return case
@@ -394,9 +394,59 @@ def cycles():
     return case
 
 
+TWO_DETECTION_TRACK = 10
+SETTLED_TRACK = 3
+
+
+def circling(time, centre=(150.0, 120.0), speed=15.0, rate=0.5):
+    """Truth of a target turning left at a steady rate, at a time in seconds."""
+    angle = rate * time
+    radius = speed / rate
+    return (centre[0] + radius * math.sin(angle), centre[1] - radius * math.cos(angle),
+            speed * math.cos(angle), speed * math.sin(angle))
+
+
+def wide_turn(tracker=None):
+    case = start_case("wide_turn", tracker)
+
+    # turn rate from two detections, then a coast of 15 scans of 20 s
+    case.write(ADDRESSES["scan_interval"], 0x41A00000)
+    case.commit()
+    case.write(ADDRESSES["track_cmd"], TWO_DETECTION_TRACK)
+    case.configure(init_x=0x42480000, init_vy=0x41200000, init_tag=0)
+    case.write(COMMIT, 3)
+    case.idle(SETTLE)
+    case.read(STATUS)
+    near, far = (0x4360772C, 0x3F926C03, 0x402D300D), (0x43522875, 0xBF543EBB, 0xC1A3FC2B)
+    for tag, coast, fields in ((10, False, near), (11, False, far), (10, True, (0, 0, 0)), (11, False, near)):
+        case.detection(detection_word(TWO_DETECTION_TRACK, *fields, scan_tag=tag, coast=coast))
+    case.wait()
+
+    # Noise-free detections of a 0.5 rad/s turn settle the turn rate at 0.5 s scans. A coast of 15
+    # scans of 40 s then turns by 300 rad, and a scan of 40,000,000 s by more than 2^24 rad.
+    interval, time, tag = 0.5, 0.0, 0
+    case.configure(scan_interval=fp32(interval))
+    case.commit()
+    r, az, rr = scenarios.polar(circling(time))
+    case.initialise(SETTLED_TRACK, r * math.cos(az), r * math.sin(az), rr * math.cos(az), rr * math.sin(az))
+    schedule = [(0.5, 1, False)] * 24 + [(40.0, 15, True), (40.0, 1, False), (40.0, 1, False),
+                                         (4.0e7, 1, False), (0.5, 1, False)]
+    for step_interval, scans, coast in schedule:
+        if step_interval != interval:
+            interval = step_interval
+            case.configure(scan_interval=fp32(interval))
+            case.commit()
+        time += scans * interval
+        tag = (tag + scans) % 16
+        r, az, rr = scenarios.polar(circling(time))
+        case.detection(detection_word(SETTLED_TRACK, fp32(r), fp32(az), fp32(rr), scan_tag=tag, coast=coast))
+    case.wait()
+    return case
+
+
 CASES = {function.__name__: function for function in
          (workload, init, backpressure, commit, turn_gate, ct_zero, errors, azimuth_wrap, reset_core,
-          reset_apb, cycles)}
+          reset_apb, cycles, wide_turn)}
 
 
 def main(directory):

@@ -1,9 +1,12 @@
 import math
 import sys
 
+import gen_cases
+import imm_float
 import scenarios
 from imm_float import bits_to_float, detection_word, fp32
 from program import Program, ProgramError, ProgramTracker, f32
+from track_program import MISC, MU, word as bank_word
 
 # Largest accepted difference of the program from the float64 model, relative to the quantity's scale
 POSITION_TOLERANCE = 1e-3     # m
@@ -11,7 +14,7 @@ VELOCITY_TOLERANCE = 1e-3     # m/s
 PROBABILITY_TOLERANCE = 1e-4
 
 failures = []
-program = Program()
+program = Program(sys.argv[1] if len(sys.argv) > 1 else None)
 
 
 def check(name, condition, detail=""):
@@ -171,6 +174,176 @@ for label, change, steps in (("turn of 3 rad/s over 15 scans", turn, 15),
         check(f"program keeps the timing rules, {label}", False, str(error)[:300])
 check("every conditioned kernel runs in some record", conditioned <= PathTracker.ran,
       f"{len(conditioned - PathTracker.ran)} of {len(conditioned)} never run")
+
+# WIDE TURNS
+# The wide_turn case runs on the program and on the float model side by side. Position and velocity
+# are held to the scenario tolerances plus 2^-17 of the largest model position or velocity that the
+# float model has reached on the track so far. Over the coast of 600 s CA carries the turn's 7.5 m/s^2,
+# so the models spread to 1e6 m and 3.4e3 m/s, and an FP32 rounding of a term that size is worth
+# 2^-24 of it. 2^-17 covers 128 such roundings, and 1.4e-6 of the reach (24 roundings) was seen. Mode
+# probabilities are held to 2e-5. After the coast the log-likelihoods are near -24, where an FP32 ulp
+# is 1.9e-6, and a_j - a_k off by 40 ulp moves mu_j by at most a quarter of that. The largest
+# difference seen was 4.7e-6.
+
+WIDE_RELATIVE = 2.0 ** -17
+WIDE_PROBABILITY = 2e-5
+
+
+def float_state(banks, last_tag):
+    """A float-model track holding the program's bank words."""
+    def value(bank, position):
+        return bits_to_float(banks[bank][position])
+
+    track = imm_float.Track()
+    track.initialised, track.last_tag = True, last_tag
+    track.mu = [value(*MISC[name]) for name in MU]
+    extras = {"cv": (), "ct": ("ct_w",), "ca": ("ca_ax", "ca_ay")}
+    blocks = {"cv": (), "ct": ((4, 4, "ct_ww"),),
+              "ca": ((4, 4, "ca_axax"), (5, 5, "ca_ayay"), (4, 5, "ca_axay"))}
+    for model, name in enumerate(imm_float.MODELS):
+        size = imm_float.SIZES[name]
+        P = [[0.0] * size for _ in range(size)]
+
+        def put(a, b, number):
+            P[a][b] = P[b][a] = number
+
+        for a in range(4):
+            put(a, a, value(a, bank_word(1, model)))
+            put(a, (a - 1) % 4, value(a, bank_word(2, model)))
+            if a >= 2:
+                put(a, a - 2, value(a, bank_word(3, model)))
+            for extra in range(size - 4):
+                put(a, 4 + extra, value(a, bank_word(4, model) + extra))
+        for a, b, item in blocks[name]:
+            put(a, b, value(*MISC[item]))
+        track.x[name] = [value(a, bank_word(0, model)) for a in range(4)]
+        track.x[name] += [value(*MISC[item]) for item in extras[name]]
+        track.P[name] = P
+    return track
+
+
+class PairedTracker(ProgramTracker):
+    """The program tracker with the float model on the same words, run freely and restarted from the
+    program's banks before every record."""
+
+    def __init__(self):
+        self.pairs = []
+        super().__init__(program)
+
+    def reset(self):
+        super().reset()
+        self.reference = scenarios.FloatTracker()
+
+    def initialise(self, track, config):
+        super().initialise(track, config)
+        self.reference.initialise(track, config)
+
+    def release(self, track):
+        super().release(track)
+        imm_float.release(self.reference.tracks[track])
+
+    def beats(self, word, config, generation=0):
+        track = (word >> 96) & 31
+        state = self.reference.tracks[track]
+        turn = 0.0
+        restart = None
+        if state.initialised:
+            steps = ((word >> 102 & 15) - state.last_tag) % 16
+            turn = abs(state.x["ct"][4] * steps * config.scan_interval)
+            restart = float_state(self.banks[track], self.last_tag[track])
+        beats, cycles = super().beats(word, config, generation)
+        pair = dict(track=track, turn=turn, record=BeatRecord(beats),
+                    expected=self.reference.update(word, config, generation))
+        pair["largest"] = largest(state)
+        if restart is not None:
+            pair["restarted"] = imm_float.update(restart, word, config, generation)
+            pair["restarted_largest"] = largest(restart)
+        self.pairs.append(pair)
+        return beats, cycles
+
+
+def largest(state):
+    return [max(abs(value) for model in imm_float.MODELS for value in state.x[model][part])
+            for part in (slice(0, 2), slice(2, 4))]
+
+
+def flags(record):
+    return record.gated_in, record.coasted, record.bad_measurement, record.pivot_fail
+
+
+def excess(differences, limit):
+    """Largest difference as a multiple of its limit, a NaN counting as infinite."""
+    return max(math.inf if math.isnan(value) else value / limit for value in differences)
+
+
+def agreement(pairs, expected="expected", reach_of="largest"):
+    """Largest shares of the position, velocity and probability tolerances over the records."""
+    reach = [0.0, 0.0]
+    worst = [0.0, 0.0, 0.0]
+    for pair in pairs:
+        record, reference = pair["record"], pair[expected]
+        reach = [max(old, new) for old, new in zip(reach, pair[reach_of])]
+        limits = (POSITION_TOLERANCE + WIDE_RELATIVE * reach[0], VELOCITY_TOLERANCE + WIDE_RELATIVE * reach[1])
+        for group, part in enumerate((slice(0, 2), slice(2, 4))):
+            worst[group] = max(worst[group], excess([abs(a - b) for a, b in zip(record.x[part], reference.x[part])],
+                                                    limits[group]))
+        worst[2] = max(worst[2], excess([abs(a - b) for a, b in zip(record.mu, reference.mu)], WIDE_PROBABILITY))
+    return worst
+
+
+def shares(pairs, worst):
+    return (f"{len(pairs)} records, largest share of the tolerance: position {worst[0]:.2f} "
+            f"velocity {worst[1]:.2f} probability {worst[2]:.2f}")
+
+
+paired = PairedTracker()
+try:
+    gen_cases.wide_turn(paired)
+    check("program wide_turn keeps the timing rules", True)
+except ProgramError as error:
+    check("program wide_turn keeps the timing rules", False, str(error)[:300])
+pairs = paired.pairs
+
+unfinished = [index for index, pair in enumerate(pairs)
+              if not all(math.isfinite(value) for value in pair["record"].x + pair["record"].mu + pair["record"].P)]
+check("wide_turn records are finite", pairs and not unfinished,
+      f"{len(pairs)} records" + (f", not finite: {unfinished[:8]}" if unfinished else ""))
+
+# Flags must equal the float model's up to a step of 2^24 rad or more. The second record fails CA's
+# pivot in both: mixing keeps CA's own covariances with ax and ay beside a common block that comes
+# mostly from CV, and the mixed CA covariance is indefinite. The step of 4e7 s takes CA's leading
+# minors of S to 1e43 and CT's det S to 1e55, past the FP32 range, so flags from there on are not
+# compared.
+beyond = set()
+compared = []
+for index, pair in enumerate(pairs):
+    if pair["turn"] >= imm_float.TURN_LIMIT:
+        beyond.add(pair["track"])
+    if pair["track"] not in beyond:
+        compared.append(index)
+differing = [index for index in compared if flags(pairs[index]["record"]) != flags(pairs[index]["expected"])]
+check("wide_turn flags agree with the float model before the turn limit", compared and not differing,
+      f"{len(compared)} records compared" + (f", differing: {differing[:8]}" if differing else ""))
+
+settled = [pairs[index] for index in compared if pairs[index]["track"] == gen_cases.SETTLED_TRACK]
+worst = agreement(settled)
+check("wide_turn settled track agrees with the float model", settled and max(worst) <= 1, shares(settled, worst))
+
+# The two-detection track is compared with the float model restarted before each record, because the
+# free-running models part for a reason other than the turn. The first word comes 200 s after the
+# initialisation (k = 10), and its update takes a position variance near 1e7 m^2 down to a few
+# hundred. In FP32 that cancellation leaves the program's CT position block twice the float model's
+# (P_xx 811 against 400 m^2), and the second word's turn rate, gained through it, is -1.00822 against
+# -1.00924 rad/s. Over the 300 s coast the 1.0e-3 rad/s puts the third record 27 m apart in x. The
+# fourth is a linearised update across 2.5 rad of azimuth, from predictions 1.1 to 21 km out in range,
+# which turns that into 4.5 km.
+two_detection = [pair for pair in pairs if pair["track"] == gen_cases.TWO_DETECTION_TRACK and "restarted" in pair]
+worst = agreement(two_detection, "restarted", "restarted_largest")
+check("wide_turn two-detection track agrees with the restarted float model", two_detection and max(worst) <= 1,
+      shares(two_detection, worst))
+print("     wide_turn two-detection track, free-running position difference: " + ", ".join(
+    f"{math.hypot(pair['record'].x[0] - pair['expected'].x[0], pair['record'].x[1] - pair['expected'].x[1]):.3g} m"
+    for pair in two_detection))
 
 # HAZARD CHECKS CATCH A BROKEN PROGRAM
 

@@ -366,11 +366,15 @@ and built again:
 - groups split at the median of their longer side, four ways a level, each
   with a ``buf_16`` at its centre, or beside its nearest child where the
   centre falls on a macro;
-- leaves of at most 32 pins within 150 um, each with a ``buf_8``.
+- leaves of at most 32 pins within 150 um, each with a ``buf_8``;
+- on every branch longer than 400 um, ``buf_16`` repeaters at most 400 um
+  apart, placed as on the trunk.
 
-The core tree has 8 levels below a trunk of one repeater and 525 buffers,
-and reaches its farthest clear 6.3 ns after the synchronizer's clock edge
-on placement estimates. The ``rst_n`` pin's cone (the synchronizer, the
+The core tree has 8 levels below a trunk of one repeater and 510 buffers,
+and reaches its farthest clear 7.5 ns after the synchronizer's clock edge
+on placement estimates. Without the branch repeaters the clock tree stage's
+repair had to take the tree apart to meet recovery, and routing then lost
+about 1 ns on the chains it left. The ``rst_n`` pin's cone (the synchronizer, the
 test-mode multiplexers and the buffers between them) is moved beside the pin
 after global placement, so that the trunk starts there.
 The recovery check bounds it: 10.0 ns less 0.4 ns of uncertainty, about
@@ -705,8 +709,10 @@ chains are stitched by place:
 - each synchronizer first stage (``stage1_q`` of ``sync_2ff`` and
   ``reset_sync``) is followed in its chain by its own second stage, so its
   output reaches no other flop and no chain ends on it;
-- the last flop of a chain drives its ``scan_out`` port through a buffer,
-  which replaces the tie cell of the RTL.
+- the last flop of a chain drives its ``scan_out`` port through an AND gate
+  with ``test_mode``, which replaces the tie cell of the RTL. The chains end
+  on flops without reset, so the gate holds ``scan_out`` at 0 in functional
+  mode, where those flops are unknown after reset.
 
 ``scan_en`` reaches every SCE pin, the clock gates' included, through a buffer
 tree built by place, and so does each asynchronous reset net with more than

@@ -49,7 +49,8 @@ holds fewer than two words. The source of a detection may hold
 until it is taken. The block takes the word on the bus at the transfer edge.
 
 Every port is registered inside the block and no combinational path runs from
-an input to an output.
+an input to an output, except the AND with ``test_mode`` in front of each
+``scan_out``, which holds the scan outputs at 0 while ``test_mode`` is low.
 
 Detection word
 --------------

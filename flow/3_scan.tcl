@@ -148,6 +148,9 @@ for {set chain 0} {$chain < $chain_total} {incr chain} {
         if {[$block findBTerm $port] eq "NULL"} { stage_fail "the design has no port $port" }
     }
 }
+set test_mode_term [$block findBTerm $test_mode_port]
+if {$test_mode_term eq "NULL" || [$test_mode_term getNet] eq "NULL"} { stage_fail "the design has no net on $test_mode_port" }
+set test_mode_net [$test_mode_term getNet]
 set chain_index 0
 set chain_report [open $flow_dir/3_scan_chains.txt w]
 foreach {clock_port chain_count} $scan_clocks {
@@ -201,9 +204,12 @@ foreach {clock_port chain_count} $scan_clocks {
             odb::dbNet_destroy $tied_net
             foreach driver $drivers { remove_unloaded $driver }
         }
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_buffer_$chain_index"]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $out_net
+        # The last flop reaches the port through an AND with test_mode, so that scan_out is 0 in
+        # functional mode: the chain ends on flops without reset, which are unknown after reset.
+        set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$chain_index"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $test_mode_net
+        [$gate findITerm X] connect $out_net
         puts $chain_report "chain $chain_index $clock_port [llength $flops] [join [lmap inst $flops {$inst getName}]]"
         incr chain_index
     }

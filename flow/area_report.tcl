@@ -21,7 +21,7 @@ set classes {
     ANTENNA   "antenna diodes"
     antbuf    "antenna repair buffers"
     antload   "antenna repair load buffers"
-    scan      "scan enable tree and scan_out buffers"
+    scan      "scan enable tree and scan_out gates"
     reset     "reset buffer trees"
 }
 set counts [dict create]

@@ -4,7 +4,7 @@
 # the driver: a trunk of repeaters to the loads' centre, then groups split at the median of
 # their longer side, four ways at each level, down to leaves of a few dozen pins within a
 # small box. Each buffer stands at its loads' centre, or beside the nearest of its children
-# where that centre falls on a macro.
+# where that centre falls on a macro, and a branch longer than the trunk step gets repeaters.
 
 proc reset_tree_remove {prefix} {
     set block [ord::get_db_block]
@@ -92,6 +92,31 @@ proc reset_tree_buffer {name master spot} {
     return $buffer
 }
 
+# Repeaters from one point to another, at most a step apart, first along the row and then up or
+# down. One that falls on a macro moves to the macro's edge. Returns the net that reaches the far
+# end.
+proc reset_tree_chain {name from to net} {
+    global reset_trunk_step reset_branch_buffer dbu
+    lassign $from x y
+    lassign $to to_x to_y
+    set length [expr {abs($to_x - $x) + abs($to_y - $y)}]
+    set steps [expr {int(ceil($length / ($reset_trunk_step * $dbu)))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set along [expr {$length * double($step) / $steps}]
+        set across [expr {abs($to_x - $x)}]
+        if {$along <= $across} {
+            set spot [list [expr {round($x + ($to_x > $x ? $along : -$along))}] $y]
+        } else {
+            set rise [expr {$along - $across}]
+            set spot [list $to_x [expr {round($y + ($to_y > $y ? $rise : -$rise))}]]
+        }
+        set buffer [reset_tree_buffer ${name}_$step $reset_branch_buffer [reset_tree_edge $spot]]
+        [$buffer findITerm A] connect $net
+        set net [[$buffer findITerm X] getNet]
+    }
+    return $net
+}
+
 # Splits a list of {x y item} at the median of its longer side.
 proc reset_tree_halves {members} {
     set xs [lmap member $members {lindex $member 0}]
@@ -136,12 +161,15 @@ proc reset_tree_group {prefix members level} {
     set spot [reset_tree_spot [reset_tree_centre $points] $points]
     set buffer [reset_tree_buffer $name $master $spot]
     set net [[$buffer findITerm X] getNet]
-    foreach child $children { [lindex $child 2] connect $net }
+    set index 0
+    foreach child $children {
+        [lindex $child 2] connect [reset_tree_chain ${name}_[incr index] $spot [lrange $child 0 1] $net]
+    }
     return [list {*}$spot [$buffer findITerm A]]
 }
 
 proc reset_tree_build {prefix} {
-    global reset_trunk_step reset_branch_buffer reset_tree_count reset_tree_depth reset_tree_macros dbu
+    global reset_tree_count reset_tree_depth reset_tree_macros dbu
     set block [ord::get_db_block]
     set reset_tree_macros {}
     foreach inst [$block getInsts] {
@@ -167,30 +195,14 @@ proc reset_tree_build {prefix} {
     lassign [reset_tree_group $prefix $members 1] top_x top_y top_input
 
     # TRUNK
-    # Repeaters from the driver to the top buffer, at most a trunk step apart, first along the
-    # driver's row and then up or down. One that falls on a macro moves to the macro's edge.
-    lassign [reset_tree_point $driver] x y
-    set length [expr {abs($top_x - $x) + abs($top_y - $y)}]
-    set steps [expr {int(ceil($length / ($reset_trunk_step * $dbu)))}]
-    set previous $root
-    for {set step 1} {$step < $steps} {incr step} {
-        set along [expr {$length * double($step) / $steps}]
-        set across [expr {abs($top_x - $x)}]
-        if {$along <= $across} {
-            set spot [list [expr {round($x + ($top_x > $x ? $along : -$along))}] $y]
-        } else {
-            set rise [expr {$along - $across}]
-            set spot [list $top_x [expr {round($y + ($top_y > $y ? $rise : -$rise))}]]
-        }
-        set buffer [reset_tree_buffer ${prefix}_0_$step $reset_branch_buffer [reset_tree_edge $spot]]
-        [$buffer findITerm A] connect $previous
-        set previous [[$buffer findITerm X] getNet]
-    }
+    # Repeaters from the driver to the top buffer, as on the branches.
+    set previous [reset_tree_chain ${prefix}_0 [reset_tree_point $driver] [list $top_x $top_y] $root]
+    set steps [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] ${prefix}_0_*]]
     $top_input connect $previous
     set names [lmap inst [[ord::get_db_block] getInsts] {
         expr {[string match ${prefix}_* [$inst getName]] ? [$inst getName] : [continue]}
     }]
     set_dont_touch $names
     set_dont_touch [lmap name $names {string cat $name _net}]
-    puts "FLOW-INFO [$root getName]: reset tree of $reset_tree_depth levels below a trunk of [expr {$steps - 1}] repeaters, [llength $names] buffers, [llength $members] loads"
+    puts "FLOW-INFO [$root getName]: reset tree of $reset_tree_depth levels below a trunk of $steps repeaters, [llength $names] buffers, [llength $members] loads"
 }

@@ -152,7 +152,8 @@ set supply_layer met5
 set scan_clocks {clk 7 pclk 1}
 set scan_en_port scan_en
 set scan_buffer sky130_fd_sc_hd__buf_4
-set scan_out_buffer sky130_fd_sc_hd__buf_2
+set scan_out_gate sky130_fd_sc_hd__and2_2
+set test_mode_port test_mode
 set scan_leaf_fanout 40
 set scan_top_fanout 12
 set tree_root_buffer sky130_fd_sc_hd__buf_16
@@ -258,8 +259,9 @@ set physical_masters [concat $tap_master $filler_masters]
 
 # ECO
 # Antenna repair in a round can leave a new slew miss for the next one. Three rounds left two
-# misses on the first release 1.1 layout (441, 25, 8, 2); the loop stops as soon as it is clean.
-set eco_rounds 5
+# misses on the first release 1.1 layout (441, 25, 8, 2), and five left four on the first
+# release 1.5.1 layout (157, 124, 54, 8, 4); the loop stops as soon as it is clean.
+set eco_rounds 8
 set eco_slew_margin 10
 set eco_cap_margin 10
 # Routing spread the clk registers over 0.754 ns at ss against the clock report's 0.6 ns, so the

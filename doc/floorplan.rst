@@ -372,9 +372,9 @@ and built again:
 
 The core tree has 8 levels below a trunk of one repeater and 510 buffers,
 and reaches its farthest clear 7.5 ns after the synchronizer's clock edge
-on placement estimates. Without the branch repeaters the clock tree stage's
-repair had to take the tree apart to meet recovery, and routing then lost
-about 1 ns on the chains it left. The ``rst_n`` pin's cone (the synchronizer, the
+on placement estimates. The branch repeaters keep the tree whole through the
+clock tree stage's repair, which otherwise takes long branches apart to meet
+recovery and leaves chains that routing slows further. The ``rst_n`` pin's cone (the synchronizer, the
 test-mode multiplexers and the buffers between them) is moved beside the pin
 after global placement, so that the trunk starts there.
 The recovery check bounds it: 10.0 ns less 0.4 ns of uncertainty, about

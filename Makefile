@@ -111,12 +111,14 @@ placed: $(FLOW_PLACED_DEF)
 early: $(FLOW_PLACED_DEF)
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF)
 
-# The project's own checks of the routed block come first: the four-state reset run, the
-# floorplan check, the scan flush and the equivalence of the routed netlist. The one layout is
-# then signed off at both speed grades, one run after the other. The hand-off checks compare
-# with those runs, so they come last.
+# The project's own checks come first. The four-state reset check, the scan flush and the
+# equivalence check read the routed netlist, and the floorplan check reads the routed database.
+# The clock gating check and its held-open run simulate the RTL. The one layout is then signed
+# off at both speed grades, one run after the other. The hand-off checks compare with those
+# runs, so they come last.
 signoff: all
-	$(MAKE) reset-x check-routed gating-check gating-check-held-open
+	$(MAKE) reset-x-routed RESET_X_NETLIST=$(FLOW_DIR)/8_eco.v
+	$(MAKE) check-routed gating-check gating-check-held-open
 	$(MAKE) scan-flush SCAN_NETLIST=$(FLOW_DIR)/8_eco.v SCAN_CHAIN_LIST=$(FLOW_DIR)/3_scan_chains.txt
 	$(MAKE) EQUIV_DIR=build/equiv_routed EQUIV_NETLIST=$(FLOW_DIR)/8_eco.v build/equiv_routed/placed/pass
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_CONFIG)

@@ -149,6 +149,14 @@ the record's first beat is valid at the port.
        word is offered two cycles after a COMMIT write, when the core has
        applied the commit, so it must not wait for the acknowledge to cross.
      - R3, R8, S5, commit
+   * - ``wide_turn``
+     - one at a time
+     - Constant-turn steps beyond the cordic's 256 rad: a turn rate from two
+       detections with a coast of 300 s (about -302 rad), a settled 0.5 rad/s
+       turn with a coast of 600 s (300 rad), and a scan of 4e7 s (beyond
+       2^24 rad). The model tests hold the same records finite and compare
+       them with the float model.
+     - CT closed form, cordic limits
    * - ``apb_map``
      - one at a time
      - Every register's reset value, refused accesses (unmapped, read-only),
@@ -184,6 +192,18 @@ Four-state reset check
 and releases both resets, and then samples ``detection_ready``,
 ``track_valid``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` at every
 edge of either clock for 64 ``pclk`` cycles. Any X or Z fails the run.
+
+``make reset-x`` runs it on the RTL, where ``scan_out`` is tied to 0 and an
+``if`` or ``case`` on an unknown takes one branch, so an unknown that the
+netlist would carry can stay hidden. ``make reset-x-routed`` runs the same
+testbench on the routed netlist (``build/flow/8_eco.v``, or the netlist that
+``RESET_X_NETLIST`` names), whose scan chains are stitched and run in
+functional mode, since the testbench holds ``scan_en`` and ``test_mode`` at 0.
+The netlist is simulated in four states with the kit's functional cell models
+and the SRAM model. Every flop starts unknown, and flops and latches switch
+1 ns after their clock edge. A missing netlist, a netlist that does not build
+and a run that does not end within 600 s fail the check. ``make signoff`` runs
+the check on the routed netlist, and CI runs it on the RTL.
 
 Clock gating check
 ------------------
@@ -259,7 +279,8 @@ Target                           Runs
 ``make bench``                   every run in the four-state simulator, one log a run
 ``make bench-NAME``              one run
 ``make bench-fast``              every run from one two-state build, with the total time
-``make reset-x``                 the four-state reset check
+``make reset-x``                 the four-state reset check on the RTL
+``make reset-x-routed``          the same check on the routed netlist
 ``make gating-check``            the clock gating check, in ``build/gating/``
 ``make gating-check-held-open``  the gating check on a stage gate held open
 ===============================  =======================================================
@@ -269,22 +290,22 @@ another case under the same run, ``+case_file=PATH`` plays a file from
 elsewhere, ``+seed=N`` seeds the random ready pattern, and ``+verbose``
 prints every beat and transfer. The clock period comes from
 ``+period_ns`` (12.5 by default). ``pclk`` runs at 40 ns, starting 7.3 ns
-after ``clk``. All twelve runs must stay under 40 seconds together in the
+after ``clk``. All thirteen runs must stay under 40 seconds together in the
 two-state build.
 
 Release 1.4
 -----------
 
 The locked testbench runs unchanged at both speed grades. The 80 MHz
-configuration runs its twelve runs at 12.5 ns. The 100 MHz configuration
-runs them at 10.0 ns, and eight of them (the ones that commit, read STATUS
-or reset a side) put ``pclk`` at another phase with ``+pclk_phase_ns``:
+configuration runs its thirteen runs at 12.5 ns. The 100 MHz configuration
+runs them at 10.0 ns, and eight of the runs that commit, read STATUS or
+reset a side put ``pclk`` at another phase with ``+pclk_phase_ns``:
 
 ==========================  ==========  ==============================
 Runs                        Phase (ns)  ``pclk`` edge after ``clk``
 ==========================  ==========  ==============================
 ``errors``, ``apb_map``     5.4         0.4 ns
-the other four              7.3         2.3 ns
+the other five              7.3         2.3 ns
 ``init``, ``reset_apb``     9.8         4.8 ns
 ``commit``, ``reset_core``  12.1        7.1 ns
 ``turn_gate``, ``cycles``   14.6        9.6 ns

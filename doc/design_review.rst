@@ -23,7 +23,9 @@ through it (R62 to R71). The plan of release 1.5 (seven corners) was read agains
 requirements and the 1.4 records (R72 to R75), and once more, as the specification states it
 after the trial at seven corners, by a reader given only the requirements and that plan, who
 worked corner, reset, slew, track port, clock tree, SRAM, power and sign-off cases through it
-(R76 to R86). Each row gives the failing case, its
+(R76 to R86). A fault of the constant-turn prediction found on the RTL after
+release 1.5 added R87, the case written for it R88, and a reading of the
+README against the build's rules R89. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. The status of each test is
 kept in the verification plan and in the README, not here.
@@ -941,6 +943,47 @@ Findings
        12.5 ns, and power is measured again on the 1.5 layout at both.
      - Sign-off power and IR drop at ``tt_025C_1v80`` under both
        configurations.
+   * - R87
+     - With a scan interval of 20 s, two detections that give a turn rate
+       of about -1 rad/s and a coast of 15 scans, CT's prediction asked the
+       cordic to rotate -302.5 rad. The unit returns NaN from 256 rad, so
+       CT failed its pivots and the next mixing carried the NaN into every
+       model, and the track stayed lost.
+     - serious
+     - The program takes ``n twopi`` off ``theta`` on the PEs before the
+       rotation (n the nearest integer to ``w (dt / 2 pi)``), and uses
+       ``c = 1`` and ``s = 0`` from 2^24 rad, where FP32 steps of theta are
+       2 rad (algorithm note, Prediction). The update keeps 1,916 cycles.
+     - Testbench run ``wide_turn``; model tests (wide turns, the turn
+       limit's kernels); ``check_arith`` (turn terms within 4e-7).
+   * - R88
+     - In the first record of ``wide_turn`` (a word 200 s after the
+       initialisation), mixing gives CA the common block taken mostly from
+       CV beside CA's own acceleration terms, and the mixed CA covariance
+       has an eigenvalue of -4.3e3. CA then fails its pivot, in the float
+       model as in the program.
+     - moderate
+     - None in this release. A failed pivot only gates the model out, so no
+       NaN enters the state, and CA recovers at its next update. Mixing the
+       extra components as well would change the filter of the
+       specification (algorithm note, Mixing).
+     - Model tests compare the pivot flags of ``wide_turn`` with the float
+       model.
+   * - R89
+     - The README and the build's comment counted the four-state reset
+       check and the clock gating check among the checks of the routed
+       block, while both simulate the RTL, where ``scan_out`` is tied to 0
+       and a branch on an unknown is optimistic.
+       Run on the routed netlist, the check found ``scan_out`` unknown
+       after reset on six of the eight chains, which end on flops without
+       reset.
+     - serious
+     - ``make signoff`` runs the four-state reset check on the routed
+       netlist (``make reset-x-routed``), and the documents say that the
+       clock gating check and its held-open run simulate the RTL. Each
+       chain's last flop reaches ``scan_out`` through an AND with
+       ``test_mode`` (floorplan note, Scan).
+     - ``make reset-x-routed`` in the clean-checkout ``make signoff``.
    * - S1
      - A track with no detection in a scan was not predicted, so its next
        update used one scan interval on a state two intervals old, and two

@@ -65,13 +65,12 @@
       "+test=backpressure",
       "+test=commit",
       "+test=turn_gate",
-      "+test=ct_zero",
+      "+test=ct_turns",
       "+test=errors",
       "+test=azimuth_wrap",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=cycles",
-      "+test=wide_turn",
       "+test=apb_map"
     ]
   },

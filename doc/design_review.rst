@@ -99,7 +99,7 @@ Findings
      - serious
      - Series terms below a fixed abs(wT), pivots tested as ``p > p_min``,
        range clamped before 1/r.
-     - Testbench run ``ct_zero`` (w = 0, +-1e-7 rad/s and the switch point
+     - Testbench run ``ct_turns`` (w = 0, +-1e-7 rad/s and the switch point
        +-1 ulp); reference model tests of the same cases.
    * - R7
      - A target entering a 0.3 g turn leaves the CV gate first. Coasting the
@@ -954,11 +954,11 @@ Findings
        rotation (n the nearest integer to ``w (dt / 2 pi)``), and uses
        ``c = 1`` and ``s = 0`` from 2^24 rad, where FP32 steps of theta are
        2 rad (algorithm note, Prediction). The update keeps 1,916 cycles.
-     - Testbench run ``wide_turn``; model tests (wide turns, the turn
+     - Testbench run ``ct_turns``; model tests (wide turns, the turn
        limit's kernels); ``check_arith`` (turn terms within 4e-7).
    * - R88
-     - In the first record of ``wide_turn`` (a word 200 s after the
-       initialisation), mixing gives CA the common block taken mostly from
+     - In the first record of track 10 in ``ct_turns`` (a word 200 s after
+       the initialisation), mixing gives CA the common block taken mostly from
        CV beside CA's own acceleration terms, and the mixed CA covariance
        has an eigenvalue of -4.3e3. CA then fails its pivot, in the float
        model as in the program.
@@ -967,7 +967,7 @@ Findings
        NaN enters the state, and CA recovers at its next update. Mixing the
        extra components as well would change the filter of the
        specification (algorithm note, Mixing).
-     - Model tests compare the pivot flags of ``wide_turn`` with the float
+     - Model tests compare the pivot flags of ``ct_turns`` with the float
        model.
    * - R89
      - The README and the build's comment counted the four-state reset

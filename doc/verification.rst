@@ -116,11 +116,15 @@ the record's first beat is valid at the port.
      - A 0.4 rad/s turn in which CV leaves its gate while CT and CA stay
        inside, then a word outside all three gates.
      - R7, S3
-   * - ``ct_zero``
+   * - ``ct_turns``
      - one at a time
      - CT at zero turn rate with k = 0 and k = 1, and scan intervals that make
-       dt tiny and large.
-     - R6
+       dt tiny and large. Then constant-turn steps beyond the cordic's 256
+       rad: a turn rate from two detections with a coast of 300 s (about
+       -302 rad), a settled 0.5 rad/s turn with a coast of 600 s (300 rad),
+       and a scan of 4e7 s (beyond 2^24 rad). The model tests hold the wide
+       turns' records finite and compare them with the float model.
+     - R6, R87
    * - ``errors``
      - one at a time
      - Uninitialised track, NaN and infinity, a coast word, unmapped and
@@ -149,14 +153,6 @@ the record's first beat is valid at the port.
        word is offered two cycles after a COMMIT write, when the core has
        applied the commit, so it must not wait for the acknowledge to cross.
      - R3, R8, S5, commit
-   * - ``wide_turn``
-     - one at a time
-     - Constant-turn steps beyond the cordic's 256 rad: a turn rate from two
-       detections with a coast of 300 s (about -302 rad), a settled 0.5 rad/s
-       turn with a coast of 600 s (300 rad), and a scan of 4e7 s (beyond
-       2^24 rad). The model tests hold the same records finite and compare
-       them with the float model.
-     - CT closed form, cordic limits
    * - ``apb_map``
      - one at a time
      - Every register's reset value, refused accesses (unmapped, read-only),
@@ -290,14 +286,14 @@ another case under the same run, ``+case_file=PATH`` plays a file from
 elsewhere, ``+seed=N`` seeds the random ready pattern, and ``+verbose``
 prints every beat and transfer. The clock period comes from
 ``+period_ns`` (12.5 by default). ``pclk`` runs at 40 ns, starting 7.3 ns
-after ``clk``. All thirteen runs must stay under 40 seconds together in the
+after ``clk``. All twelve runs must stay under 40 seconds together in the
 two-state build.
 
 Release 1.4
 -----------
 
 The locked testbench runs unchanged at both speed grades. The 80 MHz
-configuration runs its thirteen runs at 12.5 ns. The 100 MHz configuration
+configuration runs its twelve runs at 12.5 ns. The 100 MHz configuration
 runs them at 10.0 ns, and eight of the runs that commit, read STATUS or
 reset a side put ``pclk`` at another phase with ``+pclk_phase_ns``:
 
@@ -305,7 +301,7 @@ reset a side put ``pclk`` at another phase with ``+pclk_phase_ns``:
 Runs                        Phase (ns)  ``pclk`` edge after ``clk``
 ==========================  ==========  ==============================
 ``errors``, ``apb_map``     5.4         0.4 ns
-the other five              7.3         2.3 ns
+the other four              7.3         2.3 ns
 ``init``, ``reset_apb``     9.8         4.8 ns
 ``commit``, ``reset_core``  12.1        7.1 ns
 ``turn_gate``, ``cycles``   14.6        9.6 ns

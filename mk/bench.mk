@@ -1,8 +1,8 @@
 BENCH_DIR := build/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 12.5
-BENCH_RUNS := workload init backpressure commit turn_gate ct_zero errors azimuth_wrap \
-              reset_core reset_apb cycles wide_turn apb_map
+BENCH_RUNS := workload init backpressure commit turn_gate ct_turns errors azimuth_wrap \
+              reset_core reset_apb cycles apb_map
 # The RTL list is the top Makefile's, or every file in rtl/ with the packages first.
 BENCH_RTL = $(or $(RTL_FILES),$(sort $(wildcard rtl/*_pkg.sv)) \
             $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))

@@ -1,6 +1,6 @@
 MODEL_DIR := build/model
-MODEL_CASES := workload init backpressure commit turn_gate ct_zero errors azimuth_wrap reset_core \
-               reset_apb cycles wide_turn
+MODEL_CASES := workload init backpressure commit turn_gate ct_turns errors azimuth_wrap reset_core \
+               reset_apb cycles
 
 .PHONY: model-test cases schedule cases-check schedule-check bound bound-levers step-order placement-sweep
 

@@ -221,8 +221,14 @@ def turn_gate():
     return case
 
 
-def ct_zero():
-    case = start_case("ct_zero")
+def ct_turns(tracker=None):
+    case = start_case("ct_turns", tracker)
+    zero_turn(case)
+    wide_turns(case)
+    return case
+
+
+def zero_turn(case):
     case.commit()
     case.initialise(3, 80.0, 0.0, 0.0, 12.0, tag=4)
     for scan, tag in enumerate((5, 5, 6, 6, 5)):
@@ -235,7 +241,6 @@ def ct_zero():
         tag += 1
         case.detection(detection_word(3, fp32(80.2), fp32(0.06), fp32(0.0), scan_tag=tag))
     case.wait()
-    return case
 
 
 def errors():
@@ -395,7 +400,7 @@ def cycles():
 
 
 TWO_DETECTION_TRACK = 10
-SETTLED_TRACK = 3
+SETTLED_TRACK = 12
 
 
 def circling(time, centre=(150.0, 120.0), speed=15.0, rate=0.5):
@@ -406,9 +411,7 @@ def circling(time, centre=(150.0, 120.0), speed=15.0, rate=0.5):
             speed * math.cos(angle), speed * math.sin(angle))
 
 
-def wide_turn(tracker=None):
-    case = start_case("wide_turn", tracker)
-
+def wide_turns(case):
     # turn rate from two detections, then a coast of 15 scans of 20 s
     case.write(ADDRESSES["scan_interval"], 0x41A00000)
     case.commit()
@@ -441,12 +444,11 @@ def wide_turn(tracker=None):
         r, az, rr = scenarios.polar(circling(time))
         case.detection(detection_word(SETTLED_TRACK, fp32(r), fp32(az), fp32(rr), scan_tag=tag, coast=coast))
     case.wait()
-    return case
 
 
 CASES = {function.__name__: function for function in
-         (workload, init, backpressure, commit, turn_gate, ct_zero, errors, azimuth_wrap, reset_core,
-          reset_apb, cycles, wide_turn)}
+         (workload, init, backpressure, commit, turn_gate, ct_turns, errors, azimuth_wrap, reset_core,
+          reset_apb, cycles)}
 
 
 def main(directory):

@@ -176,9 +176,9 @@ check("every conditioned kernel runs in some record", conditioned <= PathTracker
       f"{len(conditioned - PathTracker.ran)} of {len(conditioned)} never run")
 
 # WIDE TURNS
-# The wide_turn case runs on the program and on the float model side by side. Position and velocity
-# are held to the scenario tolerances plus 2^-17 of the largest model position or velocity that the
-# float model has reached on the track so far. Over the coast of 600 s CA carries the turn's 7.5 m/s^2,
+# The wide turns of the ct_turns case (its last two tracks) run on the program and on the float
+# model side by side. Position and velocity are held to the scenario tolerances plus 2^-17 of the
+# largest model position or velocity that the float model has reached on the track so far. Over the coast of 600 s CA carries the turn's 7.5 m/s^2,
 # so the models spread to 1e6 m and 3.4e3 m/s, and an FP32 rounding of a term that size is worth
 # 2^-24 of it. 2^-17 covers 128 such roundings, and 1.4e-6 of the reach (24 roundings) was seen. Mode
 # probabilities are held to 2e-5. After the coast the log-likelihoods are near -24, where an FP32 ulp
@@ -298,15 +298,15 @@ def shares(pairs, worst):
 
 paired = PairedTracker()
 try:
-    gen_cases.wide_turn(paired)
-    check("program wide_turn keeps the timing rules", True)
+    gen_cases.ct_turns(paired)
+    check("program ct_turns keeps the timing rules", True)
 except ProgramError as error:
-    check("program wide_turn keeps the timing rules", False, str(error)[:300])
-pairs = paired.pairs
+    check("program ct_turns keeps the timing rules", False, str(error)[:300])
+pairs = [pair for pair in paired.pairs if pair["track"] in (gen_cases.TWO_DETECTION_TRACK, gen_cases.SETTLED_TRACK)]
 
 unfinished = [index for index, pair in enumerate(pairs)
               if not all(math.isfinite(value) for value in pair["record"].x + pair["record"].mu + pair["record"].P)]
-check("wide_turn records are finite", pairs and not unfinished,
+check("ct_turns records are finite", pairs and not unfinished,
       f"{len(pairs)} records" + (f", not finite: {unfinished[:8]}" if unfinished else ""))
 
 # Flags must equal the float model's up to a step of 2^24 rad or more. The second record fails CA's
@@ -322,12 +322,12 @@ for index, pair in enumerate(pairs):
     if pair["track"] not in beyond:
         compared.append(index)
 differing = [index for index in compared if flags(pairs[index]["record"]) != flags(pairs[index]["expected"])]
-check("wide_turn flags agree with the float model before the turn limit", compared and not differing,
+check("ct_turns flags agree with the float model before the turn limit", compared and not differing,
       f"{len(compared)} records compared" + (f", differing: {differing[:8]}" if differing else ""))
 
 settled = [pairs[index] for index in compared if pairs[index]["track"] == gen_cases.SETTLED_TRACK]
 worst = agreement(settled)
-check("wide_turn settled track agrees with the float model", settled and max(worst) <= 1, shares(settled, worst))
+check("ct_turns settled track agrees with the float model", settled and max(worst) <= 1, shares(settled, worst))
 
 # The two-detection track is compared with the float model restarted before each record, because the
 # free-running models part for a reason other than the turn. The first word comes 200 s after the
@@ -339,9 +339,9 @@ check("wide_turn settled track agrees with the float model", settled and max(wor
 # which turns that into 4.5 km.
 two_detection = [pair for pair in pairs if pair["track"] == gen_cases.TWO_DETECTION_TRACK and "restarted" in pair]
 worst = agreement(two_detection, "restarted", "restarted_largest")
-check("wide_turn two-detection track agrees with the restarted float model", two_detection and max(worst) <= 1,
+check("ct_turns two-detection track agrees with the restarted float model", two_detection and max(worst) <= 1,
       shares(two_detection, worst))
-print("     wide_turn two-detection track, free-running position difference: " + ", ".join(
+print("     ct_turns two-detection track, free-running position difference: " + ", ".join(
     f"{math.hypot(pair['record'].x[0] - pair['expected'].x[0], pair['record'].x[1] - pair['expected'].x[1]):.3g} m"
     for pair in two_detection))
 

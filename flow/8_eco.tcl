@@ -201,9 +201,14 @@ if {[info procs even_clock_trees] ne "" && !$clock_resized} {
 # ROUNDS
 # Fillers come out, the repairs run on the extracted wires, and only the nets whose pins
 # changed or moved are routed again. Slew and load are repaired with a margin, since the
-# sign-off extraction gives the vias their resistance and reads a little slower.
+# sign-off extraction gives the vias their resistance and reads a little slower. Hold is
+# repaired up to a small margin for the same reason. Once setup repair gains nothing, a
+# failing setup alone starts no further round.
+set previous_setup -Inf
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-    if {!($setup < 0 || $hold < 0 || $limits || $antennas || $clock_resized)} break
+    set setup_open [expr {$setup < 0 && $setup - $previous_setup >= $eco_setup_gain}]
+    if {!($setup_open || $hold < $eco_hold_margin || $limits || $antennas || $clock_resized)} break
+    set previous_setup $setup
     set clock_resized 0
 
     remove_fillers
@@ -219,7 +224,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         hold_mode_pins
     }
     if {$setup < 0} { repair_timing -setup -skip_pin_swap }
-    if {$hold < 0} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share }
+    if {$hold < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_share
+    }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     set touched 0

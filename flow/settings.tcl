@@ -264,6 +264,11 @@ set physical_masters [concat $tap_master $filler_masters]
 set eco_rounds 8
 set eco_slew_margin 10
 set eco_cap_margin 10
+# The routed block of release 1.5.1 read hold +0.004 ns at ff_n40C_1v95_rcmax on the stage's own
+# extraction and -0.013 ns at sign-off, so hold is repaired up to 0.03 ns. Its last four rounds
+# moved setup by -0.003 ns in all, so rounds stop once a round gains less than 0.01 ns.
+set eco_hold_margin 0.03
+set eco_setup_gain 0.01
 # Routing spread the clk registers over 0.754 ns at ss against the clock report's 0.6 ns, so the
 # ECO stage evens out the routed trees to this skew.
 set eco_clock_skew 0.35

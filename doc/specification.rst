@@ -1022,6 +1022,17 @@ Hand-off                    Liberty at ss and ff, SPEF at max and min    Liberty
                                                                          corner
 ==========================  ===========================================  ===========================================
 
+Release 1.5.1
+~~~~~~~~~~~~~
+
+Release 1.5.1 keeps the targets of release 1.5 and its cycle counts. The
+program reduces CT's turn angle before the rotation (algorithm note,
+Prediction), and the block is laid out again with three changes to the
+flow: ``scan_out`` leaves through an AND with ``test_mode``, so that it is
+known after reset in functional mode (floorplan note, Scan), the core reset
+tree gets repeaters on its long branches (floorplan note, Reset trees), and
+the ECO stage repairs hold up to 0.03 ns on its own extraction.
+
 Trial at seven corners
 ~~~~~~~~~~~~~~~~~~~~~~
 

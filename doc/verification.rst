@@ -353,6 +353,28 @@ was seen to fail once on a bad input:
   a min-RC SPEF given at a max-RC corner, another corner's views, a missing
   SPEF, a raised uncertainty, and a model renamed to another corner.
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 changes the program (the CT turn reduction), the scan stage
+(``scan_out`` gated by ``test_mode``) and the reset tree and ECO stage of
+the flow. The locked testbench is unchanged. The new checks, each seen to
+fail once on a bad input:
+
+- Run ``ct_turns`` on the program of release 1.5: NaN beats from record 10
+  on (BENCH FAIL, 20 errors). The model tests' four wide-turn checks on the
+  same program: records not finite, flags and both agreements.
+- ``check_arith``'s turn terms without the ``twopi_lo`` step: 0.46 against
+  the bound of 4e-7.
+- ``make reset-x-routed`` on the first routed netlist of the release
+  (``scan_out`` unknown on six chains after reset) and on netlist copies
+  with one track buffer flop's ``RESET_B`` tied high.
+
+On the RTL of the release (clean-checkout run of the release record) the
+sign-off's coverage reached 97.88% of lines and 95.88% of branches, the
+mutant check caught 27 of 30 and 19 of 20 with the survivors above, and the
+gate-level runs passed 24 of 24.
+
 Release 1.2.1
 -------------
 

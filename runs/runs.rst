@@ -654,6 +654,61 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 1,016,743
      - runs/release_15.rst
+   * - release 1.5.1, first layout (run 16a)
+     - ``536618a``
+     - 2,620 x 1,310
+     - ECO; sign-off timing group only
+     - -1.394 at ss_n40C_1v60, recovery -0.699 at ss_100C_1v60 (100 MHz); slack met (80 MHz)
+     - n/a
+     - +0.069
+     - 0 / 0
+     - n/a
+     - n/a
+     - runs/release_151.rst (slew fails at ss_n40C_1v60, ``scan_out`` unknown after reset)
+   * - release 1.5.1, branch repeaters (runs 16b, 16c)
+     - working tree of ``928577a``
+     - 2,620 x 1,310
+     - finish (trials from 16a's scan database)
+     - routed recovery +0.192 (16b) and -0.656 (16c) at ss_100C_1v60
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/release_151.rst
+   * - release 1.5.1 (run 16d)
+     - ``95f9095``
+     - 2,620 x 1,310
+     - ECO; sign-off timing, size, placement, routing, power (``--record``)
+     - -1.118 at ss_n40C_1v60 (100 MHz)
+     - n/a
+     - -0.013 at ff_n40C_1v95_rcmax (4 endpoints)
+     - 0 / 0
+     - n/a
+     - n/a
+     - runs/release_151.rst
+   * - release 1.5.1 (run 16e)
+     - ``eb08c1c``
+     - 2,620 x 1,310
+     - ECO; sign-off timing, size, placement, routing, power (``--record``)
+     - -1.101 at ss_n40C_1v60 (100 MHz); +1.399 (80 MHz); +0.155 at ss_100C_1v60
+     - -186.2 (100 MHz); 0 (80 MHz)
+     - +0.088
+     - 0 / 0
+     - n/a
+     - 994,807
+     - runs/release_151.rst
+   * - release 1.5.1, clean-checkout ``make signoff`` (run 16e)
+     - ``eb08c1c`` to ``e5e14fc``
+     - 2,620 x 1,310
+     - sign-off OPEN at both grades (80 MHz: update goal only, 29 passed; 100 MHz: update goal and setup and recovery at ss_n40C_1v60, 28 passed), record 19 of 19 each; hand-off checks pass at every corner; clock report fails its spread at two corners
+     - -1.101 (100 MHz), +1.399 (80 MHz)
+     - -186.2 (100 MHz); 0 (80 MHz)
+     - +0.088
+     - 0 / 0
+     - 0
+     - 994,807
+     - runs/release_151.rst
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -667,14 +722,15 @@ Files
 -----
 
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-  ``signoff run --record``: release 1.5, both configurations on run 15d's
-  layout (flow of commit ``a513596``, recorded at ``ff3146f`` with the
-  timing, size, placement, routing and power groups; the bench figures are
-  release 1.4's, from the same locked testbench). The rows of
+  ``signoff run --record``: release 1.5.1, both configurations on run 16e's
+  layout (flow of commit ``eb08c1c``, recorded at that commit with the
+  timing, size, placement, routing and power groups, committed in
+  ``9a771a5``; the bench figures are those of release 1.5, which the design
+  and bench checks of ``71877de`` gave again). The rows of
   release 1.2.1's configuration went with release 1.3 (commit ``d2c6d38``
   keeps them).
-- ``layout.png`` is the routed block of release 1.5 at 2,620 x 1,310 um
-  (run 15d, flow of commit ``a513596``), made by the picture script of
+- ``layout.png`` is the routed block of release 1.5.1 at 2,620 x 1,310 um
+  (run 16e, flow of commit ``eb08c1c``), made by the picture script of
   ``make readme-picture``.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the
@@ -695,3 +751,5 @@ Files
 - ``trial_15.rst`` shows the 1.4 block timed at seven corners,
   ``layout_15.rst`` the runs of release 1.5 with its clock tree, reset tree
   and wire correlation by corner, and ``release_15.rst`` its sign-off.
+- ``release_151.rst`` records release 1.5.1: the constant-turn fault and
+  its test, the layouts 16a to 16e and the clean-checkout sign-off.

@@ -178,8 +178,8 @@ check("every conditioned kernel runs in some record", conditioned <= PathTracker
 # WIDE TURNS
 # The wide turns of the ct_turns case (its last two tracks) run on the program and on the float
 # model side by side. Position and velocity are held to the scenario tolerances plus 2^-17 of the
-# largest model position or velocity that the float model has reached on the track so far. Over the coast of 600 s CA carries the turn's 7.5 m/s^2,
-# so the models spread to 1e6 m and 3.4e3 m/s, and an FP32 rounding of a term that size is worth
+# largest model position or velocity that the float model has reached on the track so far. Over
+# the coast of 600 s CA carries the turn's 7.5 m/s^2, so the models spread to 1e6 m and 3.4e3 m/s, and an FP32 rounding of a term that size is worth
 # 2^-24 of it. 2^-17 covers 128 such roundings, and 1.4e-6 of the reach (24 roundings) was seen. Mode
 # probabilities are held to 2e-5. After the coast the log-likelihoods are near -24, where an FP32 ulp
 # is 1.9e-6, and a_j - a_k off by 40 ulp moves mu_j by at most a quarter of that. The largest

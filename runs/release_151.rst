@@ -4,7 +4,8 @@ Release 1.5.1
 Release 1.5.1 corrects the constant-turn prediction for turns of 256 rad or
 more, lays the block out again and signs it off at 80 MHz and 100 MHz at the
 seven corners of release 1.5. Ports, registers, cycle counts, outline, pins
-and memories are those of release 1.5.
+and memories are those of release 1.5, and ``scan_out`` now reads 0 while
+``test_mode`` is low.
 
 The fault
 ---------
@@ -24,19 +25,23 @@ rotation, and uses ``c = 1`` and ``s = 0`` from 2^24 rad, where FP32 steps of
 ``theta`` are 2 rad (algorithm note, Prediction). ``check_arith`` holds the
 reduction and rotation to 4e-7 of the cosine and sine of the FP32 ``theta``
 (2.1e-7 over 20,000 turns up to 2^24 rad). The list placement of the new
-program takes 1,881 slots, and idle slots at its end hold it at 1,890, so
-the update keeps its 1,916 cycles.
+program takes 1,881 slots. Nine idle slots at its end pad it to 1,890, so
+that the update keeps its 1,916 cycles, as the specification holds the
+cycle counts of a release; without them an update would take 1,907 cycles.
 
-The testbench run ``wide_turn`` (commit ``697273e``) plays the sequence
-above and a settled 0.5 rad/s turn with a 600 s coast (300 rad) and a 4e7 s
-scan (beyond 2^24 rad). On the program of release 1.5 it fails::
+The testbench run ``ct_turns`` (commit ``71877de``) plays the zero-turn
+case of release 1.5 on track 3, then the sequence above on track 10 and a
+settled 0.5 rad/s turn with a 600 s coast (300 rad) and a 4e7 s scan
+(beyond 2^24 rad) on track 12. The wide turns first went in as a run of
+their own (``697273e``), which the sign-off command refused as a thirteenth
+run. On the program of release 1.5 the run fails::
 
-    ERROR: ... wide_turn: record 2 beat 0 (step 23): expected c2af9a14c294f85ac5881160446e5ef6
-           seen 7fc000007fc000007fc000007fc00000
+    ERROR: tb/dulcimer_imm_tb.sv:120: ct_turns: record 10 beat 0 (step 85):
+           expected c2af9a14c294f85ac5881160446e5ef6 seen 7fc000007fc000007fc000007fc00000
     BENCH FAIL (20 errors, stopped)
 
-and the model tests fail four checks (records 2, 3 and 28 to 32 not
-finite). On the new program both pass. The two-detection track differs
+and the model tests fail four checks (records 2, 3 and 28 to 32 of the wide
+turns' 33 are not finite). On the new program both pass. The two-detection track differs
 from the float model by 27 m on its third record, because FP32 cancellation
 in its first update (a word 200 s after the initialisation) leaves CT's
 turn rate at -1.00822 against -1.00924 rad/s, which 300 s turns into 27 m.

@@ -359,30 +359,45 @@ edge, through the test-mode multiplexer, and reaches every asynchronous
 clear on ``clk`` (3,876 pins), and the APB reset reaches 1,076 pins on
 ``pclk``. The scan stage groups these loads before placement, which serves
 global placement only. Once the loads are placed each tree is taken down
-and built again:
+and built again in fixed levels, as the ``clk`` tree is, every group within
+one part of the floorplan (band, west region, street with the column
+channels, south channel):
 
-- a trunk of ``buf_16`` repeaters at most 400 um apart from the driver to
-  the centre of the loads, along the driver's row and then up or down;
-- groups split at the median of their longer side, four ways a level, each
-  with a ``buf_16`` at its centre, or beside its nearest child where the
-  centre falls on a macro;
-- leaves of at most 32 pins within 150 um, each with a ``buf_8``;
-- on every branch longer than 400 um, ``buf_16`` repeaters at most 400 um
-  apart, placed as on the trunk.
+- leaves of at most 32 pins within 150 um, each with a ``buf_12``;
+- a level of ``buf_16`` over at most six leaves within 500 um, and a top
+  level of ``buf_16`` over at most six of those within 1,200 um;
+- each buffer at the centre of what it drives, or beside the nearest of
+  them where the centre falls on a macro;
+- a spine of ``buf_16`` repeaters 600 um apart along the driver's row, from
+  a ``buf_16`` beside the driver to the farthest top buffer; each top buffer
+  hangs on the nearest spine repeater through a tap ``buf_16`` beside it,
+  so that the spine carries only its next repeater and the tap;
+- ``buf_16`` repeaters at most 600 um apart on every wire longer than that,
+  along the row and then up or down, moved to a macro's edge where one
+  falls on it.
 
-The core tree has 8 levels below a trunk of one repeater and 510 buffers,
-and reaches its farthest clear 7.5 ns after the synchronizer's clock edge
-on placement estimates. The branch repeaters keep the tree whole through the
-clock tree stage's repair, which otherwise takes long branches apart to meet
-recovery and leaves chains that routing slows further. The ``rst_n`` pin's cone (the synchronizer, the
-test-mode multiplexers and the buffers between them) is moved beside the pin
-after global placement, so that the trunk starts there.
-The recovery check bounds it: 10.0 ns less 0.4 ns of uncertainty, about
-0.4 ns of recovery time and the OCV on the clock's uncommon part leave
-about 8 ns from the synchronizer's clock pin to the farthest clear, where
-the tree of release 1.3 took about 10 ns. The placement stage reports the
-worst path from ``u_core_reset.stage2_q`` (``FLOW-RESET``), and the tree is
-kept from repair until the clock tree stage sizes it.
+The core tree has 262 leaves, 68 and 17 buffers above them and a spine of
+five repeaters (366 buffers on the release netlist), and reaches its
+farthest clear 5.6 ns after the synchronizer's clock edge on placement
+estimates at ``ss_100C_1v60`` with ideal clocks. The tree of
+release 1.5.1 split its loads at the median four ways a level, down to 8
+levels, and took 7.5 ns there; its groups mixed the band with the street
+and its centres ran back and forth.
+
+The trees are kept from every repair, the ECO stage's included: they meet
+the slew limit by construction (0.707 ns at worst, routed, at
+``ss_n40C_1v60``). Left to the tree stage's repair, the tree's nets ahead of the clears were buffered against
+crosstalk and its buffers sized down for area where recovery had slack,
+which took the farthest clear from 4.8 to 8.3 ns on placement estimates,
+through twice as many cells; routing slowed such chains further. The
+``rst_n`` pin's cone (the synchronizer, the test-mode multiplexers and the
+buffers between them) is moved beside the pin after global placement, so
+that the spine starts there. The recovery check bounds the tree: 10.0 ns
+less 0.4 ns of uncertainty, about 0.4 ns of recovery time and the OCV on
+the clock's uncommon part leave about 8 ns from the synchronizer's clock pin
+to the farthest clear at the 100 MHz grade. The placement stage and the
+tree stage report the worst path from ``u_core_reset.stage2_q``
+(``FLOW-RESET``).
 
 Band and west region must stay at or below 68% density after placement,
 before the clock tree. At the frozen outline the band placed at 65.0%, rose

@@ -285,12 +285,13 @@ set_dont_touch $clock_nets
 # routing, when they can only go where the rows are free. Setup, then hold in both modes at
 # every corner with a margin for what routing and extraction change.
 estimate_parasitics -placement
-# The scan enable and reset trees were kept whole through placement. Their leaves are sized now,
-# with the rest, to the slew limit.
-foreach pattern {scan_en_buffer_* reset_buffer_*} {
-    unset_dont_touch [get_cells -quiet $pattern]
-    unset_dont_touch [get_nets -quiet ${pattern}_net]
-}
+# The scan enable tree was kept whole through placement. Its leaves are sized now, with the
+# rest, to the slew limit. The reset trees stay whole in every stage that follows: freed here,
+# repair buffered their nets ahead of the clears against crosstalk and then sized their buffers
+# down for area where recovery had slack, which took the core tree's farthest clear from 4.8 to
+# 8.3 ns at ss on placement estimates, through twice as many cells (floorplan note, Reset trees).
+unset_dont_touch [get_cells -quiet scan_en_buffer_*]
+unset_dont_touch [get_nets -quiet scan_en_buffer_*_net]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share

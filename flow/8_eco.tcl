@@ -198,6 +198,38 @@ if {[info procs even_clock_trees] ne "" && !$clock_resized} {
               $setup $hold $limits $antennas]
 }
 
+# DETAILED ROUTE
+# Returns the markers left. A second pass keeps the sound wires and routes again around the
+# markers, as the routing stage does. Where some are still left, the nets that the report names
+# lose their wires and take a new global route before a third pass. On the release 1.5.2
+# netlist the first round's route stopped at 8 shorts among the mixing unit's nets after 64
+# iterations.
+proc route_clean {report} {
+    set block [ord::get_db_block]
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set markers [detailed_route_num_drvs]
+    if {$markers == 0} { return 0 }
+    puts "FLOW-ECO detailed route leaves $markers markers, routed again"
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    set markers [detailed_route_num_drvs]
+    if {$markers == 0} { return 0 }
+    set channel [open $report r]
+    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $channel]]]
+    close $channel
+    global_route -start_incremental
+    set cleared 0
+    foreach name $names {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    global_route -end_incremental
+    puts "FLOW-ECO $markers markers left, $cleared of their nets routed anew"
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    return [detailed_route_num_drvs]
+}
+
 # ROUNDS
 # Fillers come out, the repairs run on the extracted wires, and only the nets whose pins
 # changed or moved are routed again. Slew and load are repaired with a margin, since the
@@ -220,6 +252,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     if {$limits} {
         free_mode_pins
+        # The reset trees stay whole here too. Opened to this repair on a routed block, their
+        # nets ahead of the clears took buffers against crosstalk and a recovery path at
+        # ss_n40C_1v60 fell from +2.784 to -1.877 ns; routed, their worst slew is 0.707 ns there.
         repair_design {*}$design_options
         hold_mode_pins
     }
@@ -246,8 +281,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     repair_antennas $diode_master -ratio_margin $antenna_margin
     detailed_placement
-    detailed_route -output_drc $flow_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    set markers [detailed_route_num_drvs]
+    set markers [route_clean $flow_dir/8_eco_drc.rpt]
     if {$markers > 0} { stage_fail "the ECO route leaves $markers markers" }
     filler_placement $filler_masters
     check_supply_pins

@@ -180,9 +180,11 @@ set reset_load_offset 10.0                ;# um in from the core's west edge
 # Reset trees rebuilt on the placed loads (floorplan note, Reset trees)
 set reset_leaf_fanout 32
 set reset_leaf_span 150.0
-set reset_leaf_buffer sky130_fd_sc_hd__buf_8
+set reset_leaf_buffer sky130_fd_sc_hd__buf_12
 set reset_branch_buffer sky130_fd_sc_hd__buf_16
-set reset_trunk_step 400.0
+# Levels above the leaves: most buffers of the level below under one buffer, and their span (um).
+set reset_levels {6 500.0 6 1200.0}
+set reset_trunk_step 600.0
 set mouth_west_width 30.0
 set mouth_depth 60.0
 # Band and west region as a whole after placement. The 2,620 x 1,310 um floorplan placed

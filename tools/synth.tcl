@@ -3,11 +3,14 @@ source $tech_tcl
 set_thread_count 8
 
 # LIBRARIES
-# The slow standard cells come first, since the first library sets the units. Mapped at the cold
-# slow corner, the netlist grew by 2.6% of cells and 58,000 um2, repair at that corner added as
-# much again, and the first global route overflowed (specification, Release 1.5).
-read_liberty $cell_lib(slow)
-foreach name $memories { read_liberty $memory_lib($name,slow) }
+# The cold slow cells and SRAM views come first, since the first library sets the units and the
+# mapping. The 100 MHz grade's setup misses are in the gates at ss_n40C_1v60 (8.5 of the mixing
+# unit's 10 ns there), and mapped at ss_100C_1v60 the arithmetic was built for that corner
+# alone. Mapped cold, with placement and the tree stage's repair still at the hot slow corner,
+# the netlist has 2.6% more cells and the cold misses at the tree stage fell from -1.09 to
+# -0.54 ns (specification, Release 1.5.2).
+read_liberty $cell_lib(cold)
+foreach name $memories { read_liberty $memory_lib($name,cold) }
 read_lef $cell_tech_lef
 read_lef {*}$cell_lefs
 foreach name $memories { read_lef $memory_lef($name) }

@@ -200,34 +200,82 @@ if {[info procs even_clock_trees] ne "" && !$clock_resized} {
 
 # DETAILED ROUTE
 # Returns the markers left. A second pass keeps the sound wires and routes again around the
-# markers, as the routing stage does. Where some are still left, the nets that the report names
-# lose their wires and take a new global route before a third pass. On the release 1.5.2
-# netlist the first round's route stopped at 8 shorts among the mixing unit's nets after 64
-# iterations.
+# markers, as the routing stage does. The markers that outlast it sit where setup repair has
+# sized up a tight cluster of cells (on the release 1.5.2 netlist, 30 x 20 um of the mixing
+# unit's adders, where the second round left 15 markers and rerouting their nets alone still
+# 16 to 21 after 64 iterations): the pins there are too close for the tracks. The cells within
+# eco_marker_reach of a marker get eco_marker_padding sites each side and are legalised again,
+# the nets of every cell that moved and of the markers lose their wires and take a new global
+# route, and a further pass routes them. That repeats with twice the reach while markers stay.
+set eco_marker_reach 3.0           ;# um around a marker
+set eco_marker_padding 2          ;# sites each side
+set eco_marker_spreads 2          ;# times, the reach doubling
 proc route_clean {report} {
+    global eco_marker_reach eco_marker_padding eco_marker_spreads
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     set markers [detailed_route_num_drvs]
     if {$markers == 0} { return 0 }
     puts "FLOW-ECO detailed route leaves $markers markers, routed again"
     detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     set markers [detailed_route_num_drvs]
-    if {$markers == 0} { return 0 }
-    set channel [open $report r]
-    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $channel]]]
-    close $channel
-    global_route -start_incremental
-    set cleared 0
-    foreach name $names {
-        set net [$block findNet [string range $name 4 end]]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    set reach $eco_marker_reach
+    for {set spread 1} {$markers > 0 && $spread <= $eco_marker_spreads} {incr spread} {
+        set channel [open $report r]
+        set text [read $channel]
+        close $channel
+        set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]]
+        set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+        if {[llength $boxes] == 0} { stage_fail "the route's marker report $report gives no box for $markers markers" }
+        set areas {}
+        foreach {all x0 y0 x1 y1} $boxes {
+            lappend areas [list [expr {round(($x0 - $reach) * $dbu)}] [expr {round(($y0 - $reach) * $dbu)}] \
+                               [expr {round(($x1 + $reach) * $dbu)}] [expr {round(($y1 + $reach) * $dbu)}]]
+        }
+        set padded {}
+        set unchanged [dict create]
+        foreach inst [$block getInsts] {
+            lassign [$inst getLocation] x y
+            dict set unchanged [$inst getName] [list $x $y]
+            if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+            set box [$inst getBBox]
+            foreach area $areas {
+                lassign $area ax0 ay0 ax1 ay1
+                if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+                    lappend padded [$inst getName]
+                    break
+                }
+            }
+        }
+        global_route -start_incremental
+        set_placement_padding -instances [get_cells $padded] -left $eco_marker_padding -right $eco_marker_padding
+        detailed_placement
+        set nets [dict create]
+        foreach name $names { dict set nets [string range $name 4 end] 1 }
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[dict get $unchanged [$inst getName]] eq [$inst getLocation]} continue
+            incr moved
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} { dict set nets [$net getName] 1 }
+            }
+        }
+        set cleared 0
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        global_route -end_incremental
+        puts "FLOW-ECO $markers markers left: [llength $padded] cells within $reach um padded, $moved moved, $cleared nets routed anew"
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+        set markers [detailed_route_num_drvs]
+        set reach [expr {2 * $reach}]
     }
-    global_route -end_incremental
-    puts "FLOW-ECO $markers markers left, $cleared of their nets routed anew"
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-    return [detailed_route_num_drvs]
+    return $markers
 }
 
 # ROUNDS

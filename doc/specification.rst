@@ -1033,6 +1033,31 @@ known after reset in functional mode (floorplan note, Scan), the core reset
 tree gets repeaters on its long branches (floorplan note, Reset trees), and
 the ECO stage repairs hold up to 0.03 ns on its own extraction.
 
+Release 1.5.2
+~~~~~~~~~~~~~
+
+Release 1.5.2 keeps the targets, cycle counts, RTL and program of release
+1.5.1 and lays the block out again with four changes to the flow, the
+first three against causes read on the 1.5.1 layout at ``ss_n40C_1v60``
+(release record 1.5.2 in runs/):
+
+- Synthesis maps with the cold slow cells and SRAM views first
+  (``ss_n40C_1v60``). The 100 MHz grade's setup misses are in the gates
+  there (8.5 of the mixing unit's 10 ns), mapped for ``ss_100C_1v60``
+  alone. Placement and the tree stage's repair still time the hot slow
+  corner, and the ECO stage all six, as in release 1.5: repaired cold from
+  placement on, the block of release 1.5 overflowed.
+- The reset trees are built in fixed levels within each part of the
+  floorplan, on a spine of repeaters from the driver (floorplan note, Reset
+  trees), where release 1.5.1 split the loads four ways a level down to 8
+  levels.
+- The reset trees are kept from every repair after they are built: the
+  tree stage's repair had buffered their nets ahead of the clears and sized
+  their buffers down where recovery had slack, and the ECO stage's slew
+  repair did the same on the routed block.
+- The ECO stage's route takes a second pass, and the cells around markers
+  that outlast it are padded apart and their nets routed anew.
+
 Trial at seven corners
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1142,8 +1167,10 @@ Plan at seven corners
   against 65,039) and 58,000 um2, and with repair at that corner from
   placement on the block grew by 181,000 um2 of cells (19%) by the end of the
   tree stage. The band's density after the tree rose from 65.4% to 74.8%
-  and the first global route left 6,599 congested gcells. Synthesis maps at
-  ``ss_100C_1v60`` again and placement times that corner.
+  and the first global route left 6,599 congested gcells. Release 1.5
+  mapped at ``ss_100C_1v60`` again; release 1.5.2 maps at ``ss_n40C_1v60``
+  with placement and the tree stage's repair at ``ss_100C_1v60`` (Release
+  1.5.2 above).
 - Wire estimates for each RC corner (R75). The calibrated values are fitted
   at max RC, and a min-RC scene takes them scaled by the ratio of the kit's
   rules on the 1.4 block: resistance x0.7661, capacitance x0.7933. The
@@ -1159,9 +1186,10 @@ Plan at seven corners
   the APB side had been left near its other load, and repair put 13 slew
   buffers between the synchronizer and the test-mode multiplexer. Holding
   the tree from timing repair after its slew repair was tried and read
-  -2.136 ns of recovery at the tree stage at ``ss_n40C_1v60``, so timing
-  repair keeps the tree as in release 1.4. The release stays on the second
-  synchronizer edge.
+  -2.136 ns of recovery at the tree stage at ``ss_n40C_1v60``, so in
+  release 1.5 timing repair kept the tree as in release 1.4. Release 1.5.2
+  builds a faster tree and holds it from every repair (Release 1.5.2
+  above). The release stays on the second synchronizer edge.
 - ``track_ready`` (R73). Ready stays unregistered (R58). Its fan-out is
   repaired with the rest. The output flops without reset (about 0.39 ns less
   setup cold) are not taken, because the track buffer's unit testbench holds

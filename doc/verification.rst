@@ -375,6 +375,20 @@ sign-off's coverage reached 97.88% of lines and 95.88% of branches, the
 mutant check caught 27 of 30 and 19 of 20 with the survivors above, and the
 gate-level runs passed 24 of 24.
 
+Release 1.5.2
+-------------
+
+Release 1.5.2 changes only the flow: synthesis maps with the cold slow
+cells, the reset trees are built in levels and kept from repair, and the
+ECO stage's route takes a second pass. RTL, program and the locked
+testbench are those of release 1.5.1. The clean-checkout sign-off of the
+release record ran them again: coverage 97.88% of lines and 95.88% of
+branches, mutants 27 of 30 and 19 of 20 with the same survivors, and the
+gate-level runs 24 of 24 on the new synthesis and routed netlists. The new
+netlist is checked as every netlist is: the equivalence check and the
+four-state reset check on the routed netlist and the scan flush, all
+passed in that run. No new check was written.
+
 Release 1.2.1
 -------------
 

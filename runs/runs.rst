@@ -709,6 +709,39 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - 0
      - 994,807
      - runs/release_151.rst
+   * - release 1.5.2 (runs 17a to 17e, stopped or flow only)
+     - 17e at ``fa6a6bf``; 17a to 17d uncommitted trials of the flow
+     - 2,620 x 1,310
+     - see the release record
+     - flow's own figures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/release_152.rst
+   * - release 1.5.2 (run 17f)
+     - ``c82357b``
+     - 2,620 x 1,310
+     - ECO; sign-off timing, size, placement, routing, power (``--record``)
+     - -0.718 at ss_n40C_1v60 (100 MHz); +1.159 (80 MHz); +0.353 at ss_100C_1v60
+     - -66.0 (100 MHz); 0 (80 MHz)
+     - +0.085
+     - 0 / 0
+     - n/a
+     - 1,012,396
+     - runs/release_152.rst
+   * - release 1.5.2, clean-checkout ``make signoff`` (run 17f)
+     - ``c82357b`` to ``a2856d4``
+     - 2,620 x 1,310
+     - sign-off OPEN at both grades (80 MHz: update goal only, 29 passed; 100 MHz: update goal and setup at ss_n40C_1v60, 28 passed), record 19 of 19 each; hand-off checks pass at every corner; clock report fails its spread at three corners and one macro offset
+     - -0.718 (100 MHz), +1.159 (80 MHz)
+     - -66.0 (100 MHz); 0 (80 MHz)
+     - +0.085
+     - 0 / 0
+     - 0
+     - 1,012,396
+     - runs/release_152.rst
 
 At the frozen outline the placed run of commit ``9c0a3de`` had no negative
 slack before the clock tree (ideal clocks, slow corner). The placed slack of
@@ -722,15 +755,14 @@ Files
 -----
 
 - ``signoff.csv`` holds the figures of the recorded sign-off run, written by
-  ``signoff run --record``: release 1.5.1, both configurations on run 16e's
-  layout (flow of commit ``eb08c1c``, recorded at that commit with the
-  timing, size, placement, routing and power groups, committed in
-  ``9a771a5``; the bench figures are those of release 1.5, which the design
-  and bench checks of ``71877de`` gave again). The rows of
-  release 1.2.1's configuration went with release 1.3 (commit ``d2c6d38``
-  keeps them).
-- ``layout.png`` is the routed block of release 1.5.1 at 2,620 x 1,310 um
-  (run 16e, flow of commit ``eb08c1c``), made by the picture script of
+  ``signoff run --record``: release 1.5.2, both configurations on run 17f's
+  layout (flow of commit ``c82357b``, recorded with the timing, size,
+  placement, routing and power groups, committed in ``a2856d4``; the bench
+  figures are those of release 1.5, which the locked testbench gives again
+  on the unchanged RTL and program). The rows of release 1.2.1's
+  configuration went with release 1.3 (commit ``d2c6d38`` keeps them).
+- ``layout.png`` is the routed block of release 1.5.2 at 2,620 x 1,310 um
+  (run 17f, flow of commit ``c82357b``), made by the picture script of
   ``make readme-picture``.
 - ``layout_12.rst`` and ``eco_121.rst`` record the layout of release 1.2 and
   the metal-only change of release 1.2.1; ``eco_121_spares.txt`` is the
@@ -753,3 +785,6 @@ Files
   and wire correlation by corner, and ``release_15.rst`` its sign-off.
 - ``release_151.rst`` records release 1.5.1: the constant-turn fault and
   its test, the layouts 16a to 16e and the clean-checkout sign-off.
+- ``release_152.rst`` records release 1.5.2: the causes read on run 16e,
+  runs 17a to 17f, their sign-off and clock report, and the clean-checkout
+  sign-off.

@@ -101,11 +101,10 @@ source flow/clock_balance.tcl
 source flow/clock_corners.tcl
 set eco_clock_spread_corners [concat $eco_clock_corners slow_rcmin]
 # The window about each scene's median leaf in which a leaf costs nothing. On the routed block
-# of release 1.5.2 a window of 0.4 ns left the spread at 0.714 ns at ss_100C_1v60, with the
-# latest registers (the track buffer's entries at the north-east edge, whose chain is at its
-# fastest sizes) above the window and the earliest inside it: 0.3 ns asks the early leaves to
-# close up toward the report's 0.6 ns.
-set eco_clock_spread_window 0.3
+# of release 1.5.2, before the rounds below, 0.4 ns left the registers spread over 0.714,
+# 0.725 and 0.590 ns at the three slow corners, and 0.3 ns over 0.760, 0.787 and 0.668 ns: with
+# more leaves costing, the chains of the costliest stopped gaining after 11 sizes, not 46.
+set eco_clock_spread_window 0.4
 set eco_clock_spread_sram 0.4      ;# ns from the register mean that an SRAM clock pin may lie at no cost
 # The spread step's edge bounds: above the leaves 10% under the 1.0 ns slew limit at the worst
 # corner, the rounds' repair margin, since the wires are now extracted; at the leaves' registers

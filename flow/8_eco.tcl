@@ -88,33 +88,14 @@ proc clock_driver {inst} {
     return ""
 }
 
-# CLK SIZING ON EXTRACTED WIRES
-# The levelled clk tree is balanced on estimates, and routing moves it against them, mostly at
-# the hubs and taps (on the 1.5.2 layout the street's groups and bank gates 0.3 ns early, column
-# 0's taps up to 0.15 ns late). Its cells are sized again on the extracted wires: first the
-# leaves and cells whose edges are slow, then the spread step of flow/clock_corners.tcl, which
-# sizes the tree against the clock report's measures at the slow corners, where the registers
-# lie widest apart, about the median leaf (eco_clock_share) of each. The hubs and taps may take
-# slower cells than at the tree stage. The rounds below legalize the resized cells and route
-# their nets again.
+# CLK BALANCE ON EXTRACTED WIRES
+# The levelled clk tree is balanced on estimates, and routing moved whole branches against them
+# (the street's groups and bank gates 0.3 ns early, some lane register gates 0.35 ns late). Its
+# cells are sized again on the extracted wires toward the median leaf, since a late branch is
+# already at its fastest sizes, and the hubs and taps may take slower cells than at the tree
+# stage. The rounds below legalize the resized cells and route their nets again.
 source flow/clock_balance.tcl
 source flow/clock_corners.tcl
-set eco_clock_spread_corners [concat $eco_clock_corners slow_rcmin]
-# The window about each scene's median leaf in which a leaf costs nothing. On the routed block
-# of release 1.5.2, before the rounds below, 0.4 ns left the registers spread over 0.714,
-# 0.725 and 0.590 ns at the three slow corners, and 0.3 ns over 0.760, 0.787 and 0.668 ns: with
-# more leaves costing, the chains of the costliest stopped gaining after 11 sizes, not 46.
-set eco_clock_spread_window 0.4
-set eco_clock_spread_sram 0.4      ;# ns from the register mean that an SRAM clock pin may lie at no cost
-# The spread step's edge bounds: above the leaves 10% under the 1.0 ns slew limit at the worst
-# corner, the rounds' repair margin, since the wires are now extracted; at the leaves' registers
-# 0.22 ns, under the 0.224 ns up to which the 1.4 layout's leaves read 141 ps at most at tt in
-# sign-off.
-set eco_clock_spread_slew 0.9
-set eco_clock_spread_leaf_slew 0.22
-set eco_clock_spread_rounds 1
-set eco_clock_spread_chains 4      ;# latest and earliest leaves whose chains are tried
-set eco_clock_spread_moves 400     ;# sizes along those chains at most
 set clock_resized 0
 set balance_passes [clock_balance_passes $eco_clock_hub_sizes $eco_clock_tap_sizes]
 set leaf_cells [dict get $balance_passes leaf]
@@ -123,15 +104,22 @@ if {[llength $leaf_cells]} {
     foreach {level cells sizes slew} $balance_passes {
         foreach inst $cells { dict set masters [$inst getName] [[$inst getMaster] getName] }
     }
+    set targets {}
     foreach corner $eco_clock_corners {
         set arrivals [lsort -real [lmap leaf $leaf_cells {clock_corner_arrival [$leaf getName]/Y func_$corner}]]
-        puts [format "FLOW-ECO clk leaves at %.3f to %.3f ns routed at %s" [lindex $arrivals 0] [lindex $arrivals end] $corner]
+        set target [lindex $arrivals [expr {int(ceil($eco_clock_share * [llength $arrivals])) - 1}]]
+        dict set targets func_$corner $target
+        puts [format "FLOW-ECO clk leaves at %.3f to %.3f ns routed at %s, target %.3f ns" \
+                  [lindex $arrivals 0] [lindex $arrivals end] $corner $target]
+    }
+    foreach {level cells sizes slew} $balance_passes {
+        clock_corner_balance $cells $sizes $targets [dict get $clock_balance_tolerances $level] $slew
     }
 
     # LEAF EDGES
-    # Slowed with smaller drivers, early branches pass slow edges on to their registers. A leaf
-    # whose edge is over its bound takes a faster size, and once it has the fastest of its list,
-    # the cell that drives it takes one, then that cell's driver.
+    # The balance slows early branches with smaller drivers, and the leaves under the slowest of
+    # them pass slow edges on to their registers. Such a leaf takes a faster size, and once it has
+    # the fastest of its list, the cell that drives it takes one, then that cell's driver.
     set size_lists {}
     foreach {level cells sizes slew} $balance_passes { lappend size_lists {*}$sizes }
     set leaf_over 0
@@ -177,15 +165,6 @@ if {[llength $leaf_cells]} {
         }
     }
     puts "FLOW-ECO clk edges: $slow_edges cells over their bound at some corner"
-
-    # SPREAD
-    # Sized instead so that each cell's mean leaf came near each slow corner's median leaf, the
-    # first 1.5.2 layout spread its registers over 1.022 ns at ss_100C_1v60 after this stage,
-    # where its routed leaves had spread over 0.82 ns.
-    clock_spread $balance_passes [lmap corner $eco_clock_spread_corners {string cat func_ $corner}] \
-        [list $eco_clock_spread_window $eco_clock_share $clock_spread_limit $macro_offset_limit $eco_clock_spread_sram] \
-        $eco_clock_spread_slew $eco_clock_spread_leaf_slew $eco_clock_spread_rounds $eco_clock_spread_chains \
-        $eco_clock_spread_moves
     dict for {name master} $masters {
         if {[[[$block findInst $name] getMaster] getName] ne $master} { incr clock_resized }
     }

@@ -96,6 +96,14 @@ Run    What changed                            Placement and tree stage         
                                                                                     +0.096, 0 limit violations, 0
                                                                                     antenna nets: the release
                                                                                     layout
+17g    as 17f, the ECO stage sizes the routed  as 17f (a clean build's stages up    clk sizing before the rounds:
+       clk tree against the clock report's     to the finish, the same DEF as       registers 0.714 / 0.725 /
+       spread and SRAM offsets at the three    17f's)                               0.590 ns slow / cold / rcmin;
+       slow corners (commit ``ecd81de``),                                           rounds: setup -2.015, -1.083,
+       not toward a median leaf                                                     -1.243, -1.200, -1.221 cold;
+                                                                                    after: hold +0.092, 0 limit
+                                                                                    violations, 0 antenna nets.
+                                                                                    Signed off (below); not taken
 =====  ======================================  ===================================  ==============================
 
 Two trials on run 16e's routed block were stopped and are not part of the
@@ -110,6 +118,76 @@ round's setup repair, at -1.211 ns on the track port's output flops from
 ``track_ready``, changed no cell; later rounds reached the cordic and the
 mixing unit. The flow's own extraction read -0.961 ns at ``ss_n40C_1v60``
 at the end, sign-off -0.718 ns.
+
+Run 17g: the clock tree sized against its spread
+------------------------------------------------
+
+Run 17g tried to bring the routed clock spread back to release 1.5.1's. On
+run 17f's routed block (``6_final``) the clock report reads 0.808 / 1.028
+/ 0.639 ns at ``ss_100C_1v60`` / ``ss_n40C_1v60`` /
+``ss_100C_1v60_rcmin``, one SRAM clock 0.516 ns from the register mean;
+placed, the tree had 0.493 / 0.697 / 0.392 ns. Against the placement
+estimates the routed tree moved mostly at its taps (a tap's stage -0.08 to
++0.15 ns at ``ss_100C_1v60``) and hubs (+0.01 to +0.12 ns), and hardly
+below its gates (about 0.02 ns a stage); the street's leaves came out
+about 0.35 ns before the band's. The ECO stage's sizing toward each slow
+corner's median leaf then widened the spread to 1.022 ns: it sized each
+cell by the mean of its leaves, so a cell whose leaves lay apart moved its
+early ones with its late ones; column hub 1 went from ``clkinv_4`` to
+``clkinv_8``, which its edge at the cold corner needs, and lane 1's
+multiply-add result registers came 0.6 ns earlier.
+
+Commit ``5ed8e1d`` replaced that sizing by a step that prices the whole
+tree at the three slow corners: a leaf costs the square of the time by
+which its registers lie outside a 0.4 ns window about the scene's median
+leaf, an SRAM clock pin a hundred times the square of its distance beyond
+0.4 ns from the register mean; level by level from the hubs to the leaves'
+drivers, then along the chains of the costliest late and early leaves, a
+cell takes the size that lowers the cost most, while no scene's spread or
+SRAM offset grows past the worst and the edges stay within 0.9 ns (0.22 ns
+at the leaves' registers). Commit ``ecd81de`` holds it as built. The
+clean build of a fresh clone (stages up to the finish the same as run
+17f's, DEF SHA-256 equal) ran it; two variants were stopped in the first
+round of the ECO stage (a 0.3 ns window: 0.760 / 0.787 / 0.668 ns before
+the rounds, the chains stopped gaining after 11 sizes against 46; and level
+passes that size the leaves too with the chains of eight late and eight
+early leaves: 0.738 / 0.743 / 0.616 ns).
+
+The clock report on run 17g's routed block::
+
+    CLOCK clk slow register spread     FAIL  0.739 ns against 0.600
+    CLOCK clk slow macro offset        PASS  16 macro pins, worst g_lane[2].u_bank.u_sram_north.u_macro/clk0
+                                             at -0.407 ns from the register mean, limit 0.500
+    CLOCK clk cold register spread     FAIL  0.723 ns against 0.600
+    CLOCK clk slow_rcmin register spread FAIL  0.609 ns against 0.600
+
+and 0.305 to 0.391 ns at the fast corners. The latest registers are still
+the track buffer's entries at the north-east edge (3.94 ns at
+``ss_100C_1v60``), whose chain is at its fastest sizes: each entry's 128
+registers span about 740 um of the ring strip, and its branch stands by
+its gate near one end, up to 700 um from its far leaves.
+
+Signed off with ``--record`` on the clean build (timing, size, placement,
+routing and power groups; the figures were not committed), the 100 MHz
+grade failed::
+
+    OPEN  slack        104 of 105 items passed
+      fail setup/func/ss_n40C_1v60: -1.0717 ns (at least 0), u_sequencer.beat_q[0]$_DFFE_PP0P_/Q to
+           u_track_buffer.track_data_o[47]$_DFFE_PP0P_/D; 391 of 34421 endpoints miss, by 110.8 ns in all
+
+Setup at 100 MHz (80 MHz): +0.235 (+2.573), -1.072 (+1.428), +0.619
+(+3.119), tt +2.141 (+4.641), +2.837 (+5.195), +2.840 (+5.216), +2.680
+(+5.136) ns in the order of the table below; hold +0.349, +0.155, +0.332,
++0.170, +0.091, +0.083, +0.076 ns; recovery at 100 MHz +2.155, +1.750,
++2.582 ns at the three slow corners; power 119.88 / 108.79 mW; electrical
+limits met. Against run 17f, on the flow's extraction at ``ss_n40C_1v60``,
+the 400 worst paths lost most in the detection buffer (median -0.164 ns,
+its capture clocks 0.14 ns earlier), the track port's flops (-0.159) and
+the mixing unit (-0.127 with the same clock skew: the ECO rounds repaired
+another placement); the PEs gained 0.117 ns. The setup miss would grow from
+-0.718 ns past release 1.5's -0.995 ns, which a listed miss may not do, and
+hold fell from +0.085 to +0.076 ns, so run 17g is not the release layout:
+commit ``01e39dc`` puts the flow back to that of run 17f.
 
 Sign-off of run 17f
 -------------------
@@ -187,7 +265,9 @@ registers are the track buffer's entries 1 and 2 at the north-east edge
 hub 2 and the spine), and the first are lane 1's gated multiply-add result
 registers (2.91 ns, behind column hub 1, which the root drives straight).
 The ECO stage's sizing stays 0.484 ns from its targets there. This is wider
-than release 1.5.1 and is listed as open; no change to the tree was made.
+than release 1.5.1 and is listed as open; run 17g (above) narrowed it to
+0.739 / 0.723 / 0.609 ns at the cost of 0.35 ns of setup cold and was not
+taken.
 
 Clean-checkout run
 ------------------
@@ -235,7 +315,10 @@ What was not checked
 --------------------
 
 - Runs 17a to 17e were not signed off; their figures are the flow's own.
-- The cause of the wider routed clock spread was read on the two ends of
-  the distribution only; the tree was not changed or tried again.
+- Run 17g's sizing was judged at the three slow corners and by sign-off's
+  timing; its variants were not tried against setup, and no sizing that
+  holds the setup paths' clock skew was written. The tree's structure (the
+  track buffer's long branches, column hub 1 on the root against the spine)
+  was not changed.
 - The fast corners' setup and the 80 MHz grade's slack fell (by up to
   0.24 ns at 80 MHz cold) and stay met; their paths were not read.

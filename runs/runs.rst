@@ -731,6 +731,17 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - n/a
      - 1,012,396
      - runs/release_152.rst
+   * - release 1.5.2, trial (run 17g, not taken)
+     - ``ecd81de``
+     - 2,620 x 1,310
+     - ECO with the clk tree sized against its spread; sign-off timing, size, placement, routing, power (``--record``, figures not committed); clock report 0.739 / 0.723 / 0.609 ns at the slow corners
+     - -1.072 at ss_n40C_1v60 (100 MHz); +1.428 (80 MHz); +0.235 at ss_100C_1v60
+     - -110.8 (100 MHz); 0 (80 MHz)
+     - +0.076
+     - 0 / 0
+     - n/a
+     - about 1,011,400
+     - runs/release_152.rst
    * - release 1.5.2, clean-checkout ``make signoff`` (run 17f)
      - ``c82357b`` to ``a2856d4``
      - 2,620 x 1,310
@@ -786,5 +797,5 @@ Files
 - ``release_151.rst`` records release 1.5.1: the constant-turn fault and
   its test, the layouts 16a to 16e and the clean-checkout sign-off.
 - ``release_152.rst`` records release 1.5.2: the causes read on run 16e,
-  runs 17a to 17f, their sign-off and clock report, and the clean-checkout
+  runs 17a to 17g, their sign-off and clock report, and the clean-checkout
   sign-off.

@@ -189,6 +189,25 @@ another placement); the PEs gained 0.117 ns. The setup miss would grow from
 hold fell from +0.085 to +0.076 ns, so run 17g is not the release layout:
 commit ``01e39dc`` puts the flow back to that of run 17f.
 
+Two trials of the tree stage followed on a copy of the same placed block,
+with the flow's own figures only (their flow changes were not committed;
+neither went through the ECO stage or sign-off):
+
+- 17h: the branch of a gate whose leaves span more than 400 um stands at
+  its leaves' centre, not by its gate, and the hubs west of the spine
+  split hang on a buffer of their own, so that every hub is as deep as
+  those behind the spine. Placed, the registers spread over 1.116 / 1.444 /
+  0.852 ns (run 17f: 0.493 / 0.697 / 0.392): a gate then drives a long
+  wire to its branch, and the latest gate's leaves reached 4.31 ns at the
+  tree stage's balance at ``ss_100C_1v60`` (run 17f: 3.55). Stopped after
+  the tree stage.
+- 17i: the hubs' buffer alone. Placed 0.614 / 0.831 / 0.458 ns, one SRAM
+  clock 0.647 ns from the register mean cold; routed (``6_final``)
+  0.556 / 0.738 / 0.539 ns, every SRAM clock within 0.270 ns (run 17f:
+  0.808 / 1.028 / 0.639, 0.516), with setup at ``ss_100C_1v60`` on the
+  routing stage's extraction -0.353 ns (17f: -0.088). The ECO stage and
+  sign-off were not run in this release.
+
 Sign-off of run 17f
 -------------------
 
@@ -317,8 +336,7 @@ What was not checked
 - Runs 17a to 17e were not signed off; their figures are the flow's own.
 - Run 17g's sizing was judged at the three slow corners and by sign-off's
   timing; its variants were not tried against setup, and no sizing that
-  holds the setup paths' clock skew was written. The tree's structure (the
-  track buffer's long branches, column hub 1 on the root against the spine)
-  was not changed.
+  holds the setup paths' clock skew was written. Of the tree's structure,
+  only runs 17h and 17i were tried, up to the tree stage and the finish.
 - The fast corners' setup and the 80 MHz grade's slack fell (by up to
   0.24 ns at 80 MHz cold) and stay met; their paths were not read.

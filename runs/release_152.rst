@@ -205,8 +205,18 @@ neither went through the ECO stage or sign-off):
   clock 0.647 ns from the register mean cold; routed (``6_final``)
   0.556 / 0.738 / 0.539 ns, every SRAM clock within 0.270 ns (run 17f:
   0.808 / 1.028 / 0.639, 0.516), with setup at ``ss_100C_1v60`` on the
-  routing stage's extraction -0.353 ns (17f: -0.088). The ECO stage and
-  sign-off were not run in this release.
+  routing stage's extraction -0.353 ns (17f: -0.088). Through the ECO
+  stage of run 17f's flow: 0.696 / 0.755 / 0.619 ns, every SRAM clock
+  within 0.282 ns; the stage's own cold setup -0.326 ns (TNS -15.9; 17f
+  -0.961), hold +0.105 ns, but 6 limit violations left after its eight
+  rounds. Sign-off (``--only timing,size,placement,routing,power`` at
+  100 MHz and ``--only timing`` at 80 MHz, not recorded): setup at
+  ``ss_n40C_1v60`` -0.171 ns over 41 endpoints (TNS -2.751 ns,
+  ``u_cordic.op_q[1]`` to ``u_cordic.x_reg[19]``), every other slack met at
+  both grades, and slew over 1.0 ns on 35 pins at ``ss_100C_1v60`` (1.157
+  ns) and 269 cold (1.488 ns), the worst the D pins of lane 2's
+  ``u_fma.rows_q[1]`` registers. Its layout was neither repaired further
+  nor built from a clean checkout in this release.
 
 Sign-off of run 17f
 -------------------

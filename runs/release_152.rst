@@ -189,9 +189,9 @@ another placement); the PEs gained 0.117 ns. The setup miss would grow from
 hold fell from +0.085 to +0.076 ns, so run 17g is not the release layout:
 commit ``01e39dc`` puts the flow back to that of run 17f.
 
-Two trials of the tree stage followed on a copy of the same placed block,
-with the flow's own figures only (their flow changes were not committed;
-neither went through the ECO stage or sign-off):
+Two trials of the tree stage followed on a copy of the same placed block.
+Their flow changes were not committed; 17h stopped after the tree stage,
+17i went on through the ECO stage and sign-off without ``--record``:
 
 - 17h: the branch of a gate whose leaves span more than 400 um stands at
   its leaves' centre, not by its gate, and the hubs west of the spine

@@ -742,6 +742,17 @@ is standard-cell area as placed, or as sign-off reports it for routed runs.
      - n/a
      - about 1,011,400
      - runs/release_152.rst
+   * - release 1.5.2, trials of the tree stage (runs 17h and 17i, not taken)
+     - uncommitted changes to the tree stage on ``01e39dc``
+     - 2,620 x 1,310
+     - 17h: tree stage, stopped; 17i: ECO; sign-off timing, size, placement, routing, power at 100 MHz and timing at 80 MHz (not recorded); clock report 0.696 / 0.755 / 0.619 ns at the slow corners; slew over the limit on 269 pins cold
+     - 17i: -0.171 at ss_n40C_1v60 (100 MHz); 80 MHz met
+     - 17i: -2.751 (100 MHz); 0 (80 MHz)
+     - 17i: met
+     - 0 / 0
+     - n/a
+     - n/a
+     - runs/release_152.rst
    * - release 1.5.2, clean-checkout ``make signoff`` (run 17f)
      - ``c82357b`` to ``a2856d4``
      - 2,620 x 1,310
@@ -797,5 +808,5 @@ Files
 - ``release_151.rst`` records release 1.5.1: the constant-turn fault and
   its test, the layouts 16a to 16e and the clean-checkout sign-off.
 - ``release_152.rst`` records release 1.5.2: the causes read on run 16e,
-  runs 17a to 17g, their sign-off and clock report, and the clean-checkout
+  runs 17a to 17i, their sign-off and clock report, and the clean-checkout
   sign-off.
